@@ -1,0 +1,108 @@
+Alewife-RDC design review
+=========================
+
+The plan was reviewed against the requirements by working concrete cases through
+it: ordinary operation, limits, errors and mode changes, and the budgets. Only
+faults shown with a failing case are listed. A second review of the plan added
+cases 13 to 18. Every fix is in the specification, and the last column names the
+testbench run or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - FIR, gain, offset and tables all adapted from ``y_n - d_n``. A one-step phase error is undone by the FIR learning a fractional delay, so the phase walks to its limit, and the VGA code trades against the FIR scale.
+     - high
+     - FIR, gain and offset adapt from ``y_lin - d_n``. An adapt mask holds the FIR main tap and pre-cursor from reset.
+     - bench run ``longrun``
+   * - 2
+     - At 100 ppm the phase offset reaches its limit in about 5,000 cycles and saturates.
+     - high
+     - The AFE samples at or above the data rate. The offset wraps by four samples with an interpolator slip, a bubble like ``afe_valid`` low. Below the rate it saturates with a sticky bit.
+     - bench run ``slip``
+   * - 3
+     - Leaving host access, slots read just before took the host's word and then wrote updates after it, overwriting preloaded entries.
+     - high
+     - Ownership is set at each slot's read and gates its correction and update.
+     - bench run ``tables``
+   * - 4
+     - The loop-latency figure compared against a run without the perturbation, so it read 9 or 21 and the limit of 14 was unmeasurable.
+     - high
+     - Both runs carry the perturbation from a state with a zero timing error, other adaptation frozen, and the forward latency is subtracted.
+     - bench run ``latency`` (``FIGURE loop_latency_cycles``)
+   * - 5
+     - The timing detector assumed ``d/A`` takes five values, true only for ``g = [1 2 1]``, and locked at a wrong phase for other targets.
+     - medium
+     - Each product is built from the decision signs and the programmed taps.
+     - bench run ``target``
+   * - 6
+     - A fabric reset in mid-transfer cleared the held address and data while the core was still using them.
+     - high
+     - Holding registers have no reset and load only at a new request. ``hresetn`` clears ``req`` only.
+     - bench run ``resets``
+   * - 7
+     - The core reset had no path into ``hclk``, so a transfer during a core reset stalled, then ran on reset registers and answered OKAY.
+     - high
+     - A reset synchronizer carries ``rst_n`` into ``hclk``. While it is asserted the slave answers ERROR and drops ``req``.
+     - bench run ``resets``
+   * - 8
+     - Clock gates that hold state through ``afe_valid`` low blocked the synchronous reset, so a reset during a gap left state unchanged.
+     - high
+     - A gate whose flops have a reset is forced on by its domain's synchronized reset and by ``test_mode``.
+     - bench run ``resets`` (reset with ``afe_valid`` low), four-state reset run
+   * - 9
+     - The macros come up with unknown contents and nothing disabled them, so the first reads drove the outputs to X or a rail.
+     - high
+     - ``table_en`` resets to 0: corrections zero, no updates, host owns the ports.
+     - bench run ``tables`` (case ``noinit``)
+   * - 10
+     - Edge 9 held a 150 um wire, a five-operand sum, saturation and the error subtraction, about 888 ps against 845 at SS.
+     - high
+     - Edge 8 pre-adds each pair. Edge 9 sums three operands. The error sign moves to edge 10.
+     - placed timing at SS in ``runs/``
+   * - 11
+     - The outline was sized from a 40,000-cell estimate, so at 50,000 cells it would start at 56 to 58% utilization.
+     - medium
+     - The outline is set from the first synthesis.
+     - first-synthesis cell count in ``runs/``
+   * - 12
+     - A 40 ps early macro clock shrinks to about 22 ps at FF, leaving no hold margin at the macro inputs.
+     - medium
+     - The macro clock is at least 40 ps early at FF.
+     - hold at FF on the macro inputs in the first routed run (not run yet)
+   * - 13
+     - With the tables on, sign-error LMS cancels the timing error seen in ``y_n``, so the timing detector keeps about 5% of its gain and the phase wanders.
+     - high
+     - The timing detector reads ``y_lin``, delayed to line up with ``S_n``. The loop latency stays 12.
+     - bench runs ``workload`` and ``longrun``
+   * - 14
+     - After a slip the offset sits at -2, its lower limit, so a little jitter holds it there and sets ``slow_clock`` at a legal rate.
+     - medium
+     - The offset runs from -3 to +1 and still slips from +2 to -2.
+     - bench run ``slip``
+   * - 15
+     - A slip that falls in an ``afe_valid`` gap discards nothing, so the next block is worked on four samples early and every later bit is displaced.
+     - high
+     - The skip stays pending until the next valid block, which is discarded.
+     - bench run ``slip``
+   * - 16
+     - ``rst_n`` asserted asynchronously reaches thousands of synchronous resets at different times around one edge, so a table could write live data to entry 0 and the slave could break its ERROR response.
+     - high
+     - Both edges of ``rst_n`` pass a synchronizer in each clock. The host read-data registers have no reset.
+     - bench run ``resets``, crossings check
+   * - 17
+     - A transfer in the first cycles after ``hresetn`` rose was accepted while the slave was still held by its reset synchronizer, and was lost.
+     - high
+     - ``hresetn`` is synchronous to ``hclk`` and is the slave's synchronous reset, with no release delay.
+     - bench run ``resets``
+   * - 18
+     - The holding registers' clock gate was forced on by the fabric reset, so a fabric reset during a core access loaded the bus into them.
+     - high
+     - Only gates whose flops have a reset are forced on by it. The holding registers' gate opens only for a new request or in test mode.
+     - bench run ``resets``

@@ -1,0 +1,410 @@
+Alewife-RDC specification
+=========================
+
+Alewife-RDC is the read front end of the HAMR disk SoC. It takes four 6-bit ADC
+samples per core clock from the AFE, resamples them with an interpolator,
+equalizes them with a linear FIR and a table-based second-order correction, and
+hands four 10-bit samples with their tentative bits to the detector. A
+Mueller-Muller timing loop steers the interpolator phase and a gain loop returns
+VGA and offset codes to the AFE. An AHB-Lite slave on the fabric clock sets the
+loop gains and step sizes, and preloads and reads back the tables.
+
+The block is one flat level, ``alewife_rdc``, closed in ASAP7 on a seven-layer
+stack (M1 to M7) at 1.0 GHz. It holds about 50,000 cells and 16
+``fakeregfile_64x64`` table macros. Ports and registers are given in the
+interface specification. This document gives the function, the pipeline, the
+loops, the floorplan and the clocking, and every number that the reference model
+and the testbench need.
+
+Notation
+--------
+
+Sample ``n`` of the stream sits in lane ``n mod 4``. A cycle in which
+``afe_valid`` is high carries one *block* of four samples. A *slot* is the
+progress of one block through the pipeline. The slot captured at the input
+register on clock edge ``c`` is worked on by the register stage at edge ``c+k``
+for ``k`` from 1 to 12. A slot whose block was invalid (``afe_valid`` low, or
+skipped after a slip) is a *bubble*. Bubbles travel down the pipeline like
+slots, but change no history, loop, coefficient or table entry, and produce no
+detector output.
+
+All arithmetic is two's complement. ``a >>> s`` is an arithmetic shift right
+(rounding towards minus infinity). ``satN(x)`` clamps ``x`` to the signed
+``N``-bit range and ``usatN(x)`` to the unsigned one. ``sgn(x)`` is -1, 0 or +1.
+A tentative decision ``a`` is -1 or +1 and is carried as one bit, 1 for +1.
+
+Pipeline
+--------
+
+Every row is one register stage. The detector sees a slot 9 cycles after its
+capture and the timing loop closes in 12.
+
+===== ===================================================================== ==============
+edge  work                                                                  unit
+===== ===================================================================== ==============
+0     input register (``afe_sample``, ``afe_valid``)                        ``rdc_afe_if``
+1     window select by the phase, coefficient lookup, four products         ``rdc_interp``
+2     sum of products, round, saturate to 8 bits                            ``rdc_interp``
+3     ``FIR_TAPS`` products in each lane                                    ``rdc_fir``
+4     adder tree, ``y_lin``                                                 ``rdc_fir``
+5     slicer: ``a_n``, ``S_n``, ``d_n``, bin, ``e_lin``; decision bus      ``rdc_slicer``
+6     table read address captured in the macro; FIR and gain error terms    ``rdc_vtable``
+7     registered read data, field picked by bin; FIR LMS and gain steps     ``rdc_vtable``
+8     forwarding from updates of slots ``c-5`` to ``c-3``, pair sums        ``rdc_vtable``,
+                                                                            ``rdc_out``
+9     output sum and saturation, detector registers                         ``rdc_out``
+10    timing error ``z``; table update                                      ``rdc_timing_loop``,
+                                                                            ``rdc_vtable``
+11    loop filter; table write captured in the macro                        ``rdc_timing_loop``
+12    phase accumulator and its per-lane copies                             ``rdc_timing_loop``
+===== ===================================================================== ==============
+
+*Reset state.* Reset clears every history, so that the first slots after reset
+are fully defined: the sample history and the FIR delay line hold 0, the decision
+history holds -1 (bit 0), and the timing detector's previous ``y_lin`` and ``S``
+are 0. The valid bits, loops, accumulators, codes and detector registers take the
+reset values of the interface specification. Pure pipeline data that a valid bit
+qualifies needs no reset.
+
+Interpolator
+------------
+
+Each lane has a 4-tap, 32-phase interpolator. It keeps the input block of the
+current slot and the two previous valid blocks, twelve samples ``s[0..11]``, with
+``s[8+j]`` the current block's lane ``j``, ``s[4+j]`` the previous valid block
+and ``s[j]`` the one before. The history moves only on a valid block, skipped
+blocks included.
+
+The phase register ``P`` is 8 bits, signed, from -96 to +63. Its upper bits
+``k = P >>> 5`` (-3 to +1) are the sample offset and its lower five bits
+``mu = P & 31`` select the coefficient set. Lane ``l`` uses the samples
+``s[4+l+k+j]`` for ``j`` from 0 to 3, so the window reaches back across eleven
+of the twelve samples and never waits for a later block. With ``mu = 0`` the
+output is ``s[5+l+k]``.
+
+At edge ``c+1`` each lane registers the four products ``s * h[mu][j]`` (14 bits
+each), using the phase register copy as it stands after edge ``c``. At edge
+``c+2`` it registers ``u = sat8((p0 + p1 + p2 + p3 + 8) >>> 4)``. So ``u`` carries
+two bits below the ADC's LSB.
+
+The coefficients are a Catmull-Rom cubic, scaled by 64 and rounded, with the
+rounding error put on the largest tap so that every set sums to 64.
+
+===== ====================== ===== ======================
+mu    h0, h1, h2, h3         mu    h0, h1, h2, h3
+===== ====================== ===== ======================
+0     0, 64, 0, 0            16    -4, 36, 36, -4
+1     -1, 64, 1, 0           17    -4, 33, 39, -4
+2     -2, 64, 2, 0           18    -3, 30, 41, -4
+3     -2, 62, 4, 0           19    -3, 28, 44, -5
+4     -3, 61, 6, 0           20    -3, 25, 47, -5
+5     -4, 61, 8, -1          21    -2, 22, 49, -5
+6     -4, 59, 10, -1         22    -2, 20, 51, -5
+7     -4, 57, 12, -1         23    -2, 17, 54, -5
+8     -4, 56, 14, -2         24    -2, 14, 56, -4
+9     -5, 54, 17, -2         25    -1, 12, 57, -4
+10    -5, 51, 20, -2         26    -1, 10, 59, -4
+11    -5, 49, 22, -2         27    -1, 8, 61, -4
+12    -5, 47, 25, -3         28    0, 6, 61, -3
+13    -5, 44, 28, -3         29    0, 4, 62, -2
+14    -4, 41, 30, -3         30    0, 2, 64, -2
+15    -4, 39, 33, -4         31    0, 1, 64, -1
+===== ====================== ===== ======================
+
+Linear FIR and its LMS
+----------------------
+
+The FIR has ``FIR_TAPS`` taps (8 as built, 6 to 10 allowed) with shared 10-bit
+coefficients ``w[t]``, 8 bits of which are fractional. It is causal:
+
+``y_lin[n] = sat12((sum over t of w[t] * u[n-t] + 32) >>> 6)``
+
+``u[n-t]`` reaches back into earlier valid slots. The delay line moves only on
+valid slots. Tap 2 is the main tap and tap 1 its pre-cursor. At edge ``c+3`` each
+lane registers its ``FIR_TAPS`` products (18 bits), and at edge ``c+4`` it
+registers ``y_lin``, which has four bits below the ADC's LSB.
+
+Each coefficient is the top 10 bits of a 22-bit accumulator ``acc[t]``
+(``w[t] = acc[t] >>> 12``). The update uses the linear error of the slicer,
+rounded to 5 bits: ``e5 = sat5((e_lin + 8) >>> 4)``.
+
+- Edge ``c+6``: each lane registers ``q[l][t] = e5 * u[n-t]``, with the ``u``
+  values that made that lane's ``y_lin``.
+- Edge ``c+7``: for a valid slot, with ``fir_freeze`` low and ``fir_mask`` bit
+  ``t`` set, ``acc[t] = sat22(acc[t] - ((q[0][t] + q[1][t] + q[2][t] + q[3][t]) << fir_mu))``.
+
+The new coefficients are used by the products at edge ``c+8`` and later. A host
+write to ``FIR_COEF[t]`` sets ``acc[t]`` to the written value shifted left by 12.
+It wins over the LMS step of the same edge, which is lost. At reset ``w[2]`` is
+256 (1.0), the other taps are 0, and the adapt mask holds taps 1 and 2, so that
+the FIR cannot learn a fractional delay and walk against the timing loop.
+
+Slicer
+------
+
+The slicer makes tentative NRZ decisions against the partial-response target
+``d_n = A * S_n`` with ``S_n = g0 a_n + g1 a_(n-1) + g2 a_(n-2)``. ``A`` is 8 bits
+unsigned and ``g0``, ``g1``, ``g2`` are 3 bits signed (reset ``A = 64``,
+``g = [1 2 1]``).
+
+With ``T = A * (g1 a_(n-1) + g2 a_(n-2))``, the decision is ``a_n = +1`` when
+``y_lin >= T`` and ``g0 >= 0``, or when ``y_lin <= T`` and ``g0 < 0``. Otherwise
+``a_n = -1``. Lane 0 takes ``a_(n-1)`` and ``a_(n-2)`` from lanes 3 and 2 of the
+previous valid slot, and lanes 1 to 3 chain from the lanes before them. The
+hardware computes the four candidate decisions of each lane and chains them with
+4:1 multiplexers.
+
+At edge ``c+5`` the slicer registers for each lane ``a_n``, ``S_n`` (5 bits),
+``d_n`` (13 bits), the linear error ``e_lin = y_lin - d_n`` (14 bits), ``y_lin``
+and the amplitude bin ``b = [y_lin >= th0] + [y_lin >= th1] + [y_lin >= th2]``
+(0 to 3), with ``th0..th2`` 12 bits signed.
+
+The decision bus is 12 bits: the decisions of the slot and of the two previous
+valid slots. The window of the table of lag ``k`` in lane ``l`` is
+``a_(n-k-5) .. a_(n-k)``. Its address bit ``j`` is the decision
+``a_(n-k-j)``, so bit 0 is the newest.
+
+Table correction and its update
+-------------------------------
+
+Each lane has four tables, one per lag ``k`` (0 to 3), and each table is one
+``fakeregfile_64x64``. An entry holds four 16-bit signed corrections, one per
+bin, bin ``b`` in bits ``16b+15 .. 16b``. A correction has 6 bits below the
+output's LSB. The detector sample is
+
+``y_n = sat10(y_lin + (c0 + c1 + c2 + c3) >>> 6)``
+
+where ``c_k`` is the entry of the lag-``k`` table at the slot's window and bin.
+The sum is formed as two pair sums ``(c0 + c1)`` and ``(c2 + c3)`` at edge
+``c+8`` and added at edge ``c+9``. This equals the plain sum.
+
+For a valid slot captured at edge ``c``, table by table:
+
+=========== ======================================================================
+edge        work
+=========== ======================================================================
+``c+6``     the macro captures the read address (the window), if the slot owns the port
+``c+7``     the bin's 16-bit field of the read data is registered as ``r``
+``c+8``     ``c_k`` is the newest written update of slots ``c-3``, ``c-4``, ``c-5``
+            to the same entry and bin, else ``r``
+``c+10``    ``base`` is the newest written update of slots ``c-1``, ``c-2`` to the
+            same entry and bin, else ``c_k``.
+            ``upd = sat16(base - table_mu * sgn(y_n - d_n))`` is registered
+``c+11``    the macro captures the write of ``upd`` to the bin's field (masked)
+=========== ======================================================================
+
+A read at edge ``c+6`` sees the writes captured at edges up to ``c+5``, that is
+the updates of slots ``c-6`` and older. The macro returns the old word when a
+read and a write of one entry meet on one edge. So the value used for the
+output includes every update from slots at least 3 cycles older, and the table
+adapts as a delayed sign-error LMS with a delay of 3. The update itself starts
+from the newest value of the entry, so two updates in a row to one entry both
+count. Forwarding compares slots, not valid samples: a bubble or a slot that
+wrote nothing is skipped.
+
+*Ownership.* The control bit ``table_en`` resets to 0 because the macros come up
+with unknown contents. A slot owns the table ports if ``table_en`` is 1 when the
+slot's read is captured (edge ``c+6``). Only an owning slot reads, adds its
+corrections and writes its update. A slot that does not own the ports has
+corrections of zero (``y_n = sat10(y_lin)``) and writes nothing. An update is
+*written* when its slot is valid, owns the ports and ``table_freeze`` is 0. When
+``table_en`` falls, the updates in flight drain within five cycles. After it
+rises, the first corrections appear for slots read after it. While ``table_en``
+is 0 and no update is in flight, the host owns both ports.
+
+Output
+------
+
+At edge ``c+9`` lane ``l`` registers ``y_n`` into ``det_sample[10l+9:10l]`` and
+``a_n`` into ``det_bit[l]`` for a valid slot, and ``det_valid`` follows the
+slot's valid bit. The detector registers keep their values through bubbles.
+
+Timing loop
+-----------
+
+The Mueller-Muller detector reads ``y_lin``, delayed to line up with ``S_n`` at
+edge ``c+9``, and not ``y_n``. The tables would otherwise learn the residual
+timing error and hide it from the detector. For a valid slot, edge ``c+10``
+registers
+
+``z = sum over lanes of (y_lin[n] * S_(n-1) - y_lin[n-1] * S_n)``
+
+where lane 0 takes ``y_lin[n-1]`` and ``S_(n-1)`` from lane 3 of the previous
+valid slot. ``z`` is 19 bits. ``d = A S``, so the loop gain absorbs ``A``.
+
+The loop filter at edge ``c+11`` has a proportional gain ``tl_kp`` and an
+integral gain ``tl_ki``, both 8 bits unsigned, and a 24-bit integrator ``I``. For a
+valid slot with ``timing_freeze`` low it registers
+
+``step = sat13((z * tl_kp + I) >>> 8)`` (with ``I`` before this edge)
+
+``I = sat24(I + ((z * tl_ki) >>> 6))``
+
+and marks the step valid. Otherwise ``I`` holds and no step is made.
+
+The phase accumulator ``pacc`` is 16 bits signed in units of 1/8192 sample, so
+``P = pacc >>> 8``. Its legal range is -24576 to +16383. At edge ``c+12`` a valid
+step gives ``next = pacc + step``, and
+
+- if ``next`` is above 16383 and no skip is pending, ``pacc = next - 32768``
+  (the sample offset drops by 4) and a skip becomes pending;
+- if ``next`` is above 16383 and a skip is pending, ``pacc = 16383``;
+- if ``next`` is below -24576, ``pacc = -24576`` and the sticky status bit
+  ``slow_clock`` is set, since the AFE samples below the data rate;
+- otherwise ``pacc = next``.
+
+The four phase register copies, one per lane, are loaded with ``P`` at the same
+edge. A host write to ``PHASE`` sets ``pacc`` to the written 8-bit value shifted
+left by 8 (clamped to the legal range) and wins over the step of that edge.
+
+*Skips.* The AFE samples at or above the data rate (0 to +500 ppm). When the
+offset passes +1 it drops by 4, and the interpolator must then discard one block.
+A pending skip is taken by the first valid block that the interpolator works on
+at or after the edge that set it (edge ``e+1`` for the block captured at edge
+``e``). That block enters the sample history but leaves the pipeline as a
+bubble, exactly like ``afe_valid`` low. A skip that meets an ``afe_valid`` gap
+stays pending until the next valid block, so no block is repeated.
+
+The range of -3 to +1 for the offset, with a slip from +2 to -2, keeps one
+sample of room below the slip point. Jitter just after a slip can then move the
+phase back without meeting the lower limit, which is reached only when the AFE
+really samples below the data rate.
+
+*Latency.* A sample captured at edge 0 changes ``z`` at edge 10, ``step`` at 11
+and the phase at 12, and the new phase is used for the block captured at edge 12.
+The loop takes 12 cycles, against the specification's limit of 14.
+
+Gain and offset loops
+---------------------
+
+Both loops use the linear error, so that they cannot trade against the tables.
+For a valid slot, edge ``c+6`` registers ``ge = sum over lanes of e_lin * sgn(d_n)``
+and ``oe = sum over lanes of e_lin``, and edge ``c+7`` updates
+
+``vga_acc = usat16(vga_acc - ((ge * vga_mu) >>> 8))``, unless ``vga_freeze``
+
+``off_acc = sat14(off_acc - ((oe * off_mu) >>> 8))``, unless ``offset_freeze``
+
+``vga_mu`` and ``off_mu`` are 8 bits unsigned. The codes are
+``afe_vga_code = vga_acc >> 8`` (8 bits, reset 128) and
+``afe_offset_code = off_acc >>> 8`` (6 bits signed, reset 0). They are registered
+at the west pins at edge ``c+8`` and are loaded every cycle. A host write to
+``VGA_CODE`` or ``OFFSET_CODE`` sets the accumulator to the code shifted left by
+8 and wins over that edge's step.
+
+Why the loops use different errors
+----------------------------------
+
+The FIR, the gain loop and the offset loop adapt from ``e_lin = y_lin - d_n``.
+The tables adapt from ``sgn(y_n - d_n)``. The timing detector reads ``y_lin``.
+An FIR that adapts freely can learn a fractional delay and walk against the
+timing loop, so its main tap and pre-cursor are held by the adapt mask from reset.
+Tables that fed the timing detector would cancel most of its error. Every loop
+has a freeze bit and a host override.
+
+Clocks and resets
+-----------------
+
+========= ======== ========= ========= ==========================
+clock     port     func      shift     uncertainty setup / hold
+========= ======== ========= ========= ==========================
+``clk``   west     1.0 ns    10 ns     30 / 8 ps
+``hclk``  north    4.0 ns    10 ns     120 / 8 ps
+========= ======== ========= ========= ==========================
+
+The clocks are asynchronous. The one crossing between them is a four-phase
+handshake. The fabric side loads address, write data and direction into holding
+registers when it raises ``req``. These registers have no reset and their clock
+gate opens only for a new request or in test mode, so a fabric reset cannot
+change them under a core access. ``req`` passes a two-stage synchronizer into
+``clk``, the core performs the access, and ``ack`` passes a two-stage
+synchronizer back. Read data and the error flag are held in ``clk`` registers
+from the core's access until the next one. They are sampled in ``hclk`` once
+``ack`` has been seen, and the core's read-data register has no reset, so that a
+completed read stays valid. The SDC bounds the crossing by
+``set_max_delay -ignore_clock_latency`` of one core period with
+``set_false_path -hold``.
+
+``rst_n`` is asynchronous. Both its edges pass a two-stage synchronizer into
+``clk``, and both pass a second one into ``hclk``, so every synchronous reset
+changes only after an edge of its own clock. The core's flops are in reset from
+the second ``clk`` edge after ``rst_n`` falls until the second ``clk`` edge after
+it rises. The ``hclk`` copy tells the slave that the core is in reset, and is
+released two ``hclk`` edges after ``rst_n`` rises, after the core has left reset.
+``hresetn`` is synchronous to ``hclk``: the fabric asserts and releases it just
+after a rising ``hclk`` edge, and the slave uses it directly as its synchronous
+reset, with no release delay. ASAP7 has no scan flop with an asynchronous reset,
+so every flop resets synchronously. In test mode the reset synchronizers are
+bypassed.
+
+Clock gates are kit ICGs behind ``rdc_clock_gate``. A gate whose flops have a
+reset is forced on by its domain's synchronized reset, so a held pipeline still
+gets the edges its reset needs. Every gate is forced on by ``test_mode``. The
+macros are not cleared by reset. The resets and their minimum lengths are given
+in the interface specification.
+
+Scan has one chain set per clock domain, each chain at most 600 flops. We plan
+540 at most so that ECO flops fit. The ``shift`` mode runs both clocks at 10 ns.
+``test_mode`` forces the clock gates and bypasses the reset synchronizers, and
+``scan_en`` selects shift. No chain ends on a synchronizer's first stage. The
+scan ports stand in the RTL, outputs tied low, and are inserted by the flow.
+
+Size
+----
+
+``FIR_TAPS`` in ``rdc_pkg`` is the sizing parameter. The plan's estimate was
+about 40,000 cells at 8 taps. The first synthesis decides the count, which is
+recorded in the runs table.
+
+Floorplan
+---------
+
+Data flows west to east. The outline is 1.6:1 with the long side east-west, at
+50% starting utilization of cells and macros.
+
+- The west band, about 51 um wide and full height, holds the AFE registers at the
+  pins, the interpolators and the phase register copies, with the AHB slave in
+  the north-west corner.
+- Two macro rows of eight are flush with the north and south core edges and end
+  16 um short of the east edge. Lanes 0 and 1 are in the south row and lanes 2
+  and 3 in the north row.
+- In each row, the two tables of a pair of one lane face each other across a
+  16 um channel, which holds the pair's ``rdc_vtable`` logic and taps. Pairs
+  abut back to back. South-row macros are flipped so that their pins face the
+  middle band.
+- The middle band, about 68 um high, holds the FIR, the LMS, the slicer and the
+  decision bus, and the loop filter.
+- The east band, 16 um wide, holds the output adders and detector registers at
+  the pins, and the timing detector.
+
+A row is 4 x (2 x 8.36 + 16) = 131 um. The decision bus and the corrections run
+in the middle band and the channel mouths, so no signal needs to cross a macro,
+where only M5 to M7 are free. The AHB pins sit on the north edge west of the
+north row, and the scan pins on the south edge west of the south row.
+
+Power grid
+----------
+
+M1 and M2 carry the follow-pin rails. VDD and VSS strap pairs run vertically on
+M7 and horizontally on M6, with via stacks from M2 to M7 at every M7 crossing.
+M5 carries no straps. Over a macro, the M7 straps drop stacks to its M4 supply
+pins. The straps take at most 20% of the tracks of M6 and of M7, and about 15%
+as planned. Supplies enter at M7 feed points on a regular array of about 20 um.
+The static drop limit is 3% of the supply per rail (21 mV at the 0.70 V typical
+corner) with 2 mW per macro. We budget 12 mV in the mesh, 6 mV in vias and rails
+and keep 3 mV.
+
+Timing budget
+-------------
+
+At SS one stage has 1000 ps less 30 ps of uncertainty, about 45 ps of OCV and
+about 80 ps of clock to Q and setup, so about 845 ps of logic and wire. The
+widest stages are the FIR product (8 by 10 bits), the slicer chain and the output
+sum with its wire of up to 150 um from the channels to the east edge. That is why
+edge 8 pre-adds each pair's entries and the error sign moves to edge 10. The AFE
+stages have about 290 ps from pin to flop and from flop to pin, and the detector
+outputs about 490 ps.
+
+The macro clock pins hang earlier in the ``clk`` tree than the flops, at least
+40 ps early at FF (about 70 ps at SS). The 50 ps hold on 142 inputs of 16 macros
+is then met with few delay cells, and the read path gets the time back.
