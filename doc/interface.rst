@@ -65,7 +65,7 @@ a transfer with ``hsize`` other than 2, or with ``haddr[1:0]`` not 0, ends with
 ERROR and has no effect.
 
 A valid transfer inserts wait states (``hreadyout`` low) while the access crosses
-into the core and back, about two ``hclk`` cycles plus a few ``clk`` cycles. Its
+into the core and back, about six ``hclk`` cycles for a register. Its
 end is an OKAY, or the two-cycle ERROR response (``hresp`` high with ``hreadyout``
 low, then with ``hreadyout`` high). Read data is on ``hrdata`` in the cycle in
 which ``hreadyout`` rises with OKAY. The number of wait states is not fixed and
@@ -178,7 +178,7 @@ Resets
 ================= =======================================================================
 event             outcome
 ================= =======================================================================
-``rst_n`` alone   From the second ``clk`` edge after ``rst_n`` falls, the pipeline, loops
+``rst_n`` alone   At the third ``clk`` edge after ``rst_n`` falls, the pipeline, loops
                   and registers take their reset values: ``table_en`` 0, ``det_valid``
                   low, ``det_sample`` and ``det_bit`` 0, codes 128 and 0. Blocks are not
                   accepted. The tables keep their contents. While the ``hclk`` copy of

@@ -321,15 +321,19 @@ change them under a core access. ``req`` passes a two-stage synchronizer into
 synchronizer back. Read data and the error flag are held in ``clk`` registers
 from the core's access until the next one. They are sampled in ``hclk`` once
 ``ack`` has been seen, and the core's read-data register has no reset, so that a
-completed read stays valid. The SDC bounds the crossing by
+completed read stays valid. ``ack`` stays high for at least 8 ``clk`` cycles (two
+``hclk`` periods). A fabric reset can drop ``req`` before the core answers, and a
+shorter ``ack`` could then pass unseen by the slave, which waits for it before it
+starts the next access. The SDC bounds the crossing by
 ``set_max_delay -ignore_clock_latency`` of one core period with
 ``set_false_path -hold``.
 
 ``rst_n`` is asynchronous. Both its edges pass a two-stage synchronizer into
 ``clk``, and both pass a second one into ``hclk``, so every synchronous reset
-changes only after an edge of its own clock. The core's flops are in reset from
-the second ``clk`` edge after ``rst_n`` falls until the second ``clk`` edge after
-it rises. The ``hclk`` copy tells the slave that the core is in reset, and is
+changes only after an edge of its own clock. The synchronized reset is asserted
+from the second ``clk`` edge after ``rst_n`` falls, so the core's flops take their
+reset values at the third edge, and it is released at the second ``clk`` edge
+after ``rst_n`` rises, so the third edge is the first one out of reset. The ``hclk`` copy tells the slave that the core is in reset, and is
 released two ``hclk`` edges after ``rst_n`` rises, after the core has left reset.
 ``hresetn`` is synchronous to ``hclk``: the fabric asserts and releases it just
 after a rising ``hclk`` edge, and the slave uses it directly as its synchronous
