@@ -119,8 +119,8 @@ offset   name             bits   field                                          
 0x01C    FIR_MU           2:0    ``fir_mu``, left shift of the LMS step                   0
 0x020    FIR_MASK         T-1:0  ``fir_mask``, tap ``t`` adapts when bit ``t`` is set     all ones but
                                                                                           bits 1 and 2
-0x024    TL_GAIN          7:0    ``tl_kp``, proportional gain                             16
-                          15:8   ``tl_ki``, integral gain                                 1
+0x024    TL_GAIN          7:0    ``tl_kp``, proportional gain                             64
+                          15:8   ``tl_ki``, integral gain                                 4
 0x028    GAIN_MU          7:0    ``vga_mu``                                               4
                           15:8   ``off_mu``                                               4
 0x02C    PHASE            7:0    ``P``, signed, read: the phase; write: see below         0

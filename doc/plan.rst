@@ -114,7 +114,7 @@ mu    h0, h1, h2, h3         mu    h0, h1, h2, h3
 Linear FIR and its LMS
 ----------------------
 
-The FIR has ``FIR_TAPS`` taps (8 as built, 6 to 10 allowed) with shared 10-bit
+The FIR has ``FIR_TAPS`` taps (6 as built, 6 to 10 allowed) with shared 10-bit
 coefficients ``w[t]``, 8 bits of which are fractional. It is causal:
 
 ``y_lin[n] = sat12((sum over t of w[t] * u[n-t] + 32) >>> 6)``
@@ -207,7 +207,8 @@ with unknown contents. A slot owns the table ports if ``table_en`` is 1 when the
 slot's read is captured (edge ``c+6``). Only an owning slot reads, adds its
 corrections and writes its update. A slot that does not own the ports has
 corrections of zero (``y_n = sat10(y_lin)``) and writes nothing. An update is
-*written* when its slot is valid, owns the ports and ``table_freeze`` is 0. When
+*written* when its slot is valid, owns the ports and ``table_freeze`` is 0 at
+edge ``c+10``. When
 ``table_en`` falls, the updates in flight drain within five cycles. After it
 rises, the first corrections appear for slots read after it. While ``table_en``
 is 0 and no update is in flight, the host owns both ports.
@@ -254,8 +255,9 @@ step gives ``next = pacc + step``, and
 - otherwise ``pacc = next``.
 
 The four phase register copies, one per lane, are loaded with ``P`` at the same
-edge. A host write to ``PHASE`` sets ``pacc`` to the written 8-bit value shifted
-left by 8 (clamped to the legal range) and wins over the step of that edge.
+edge. A host write to ``PHASE`` clamps the written 8-bit value to -96 .. +63, sets
+``pacc`` to it shifted left by 8, and wins over the step of that edge. It leaves
+a pending skip as it is.
 
 *Skips.* The AFE samples at or above the data rate (0 to +500 ppm). When the
 offset passes +1 it drops by 4, and the interpolator must then discard one block.
@@ -356,9 +358,10 @@ scan ports stand in the RTL, outputs tied low, and are inserted by the flow.
 Size
 ----
 
-``FIR_TAPS`` in ``rdc_pkg`` is the sizing parameter. The plan's estimate was
-about 40,000 cells at 8 taps. The first synthesis decides the count, which is
-recorded in the runs table.
+``FIR_TAPS`` in ``rdc_pkg`` is the sizing parameter, allowed from 6 to 10. The
+plan estimated about 40,000 cells at 8 taps. The first synthesis gave 68,593
+cells at 8 taps (about 3,500 cells a tap), so 6 taps come nearest the planned
+50,000 and the block is built with 6. The runs table keeps the counts.
 
 Floorplan
 ---------

@@ -265,8 +265,8 @@ module rdc_regs
       table_mu <= 8'd4;
       fir_mu <= 3'd0;
       fir_mask <= FIR_MASK_RESET;
-      tl_kp <= 8'd16;
-      tl_ki <= 8'd1;
+      tl_kp <= 8'd64;
+      tl_ki <= 8'd4;
       vga_mu <= 8'd4;
       off_mu <= 8'd4;
     end else if (register_write) begin
