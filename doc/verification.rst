@@ -9,65 +9,73 @@ describe cycle by cycle: the resets, the AHB protocol and the crossing.
 Test-case files
 ---------------
 
-``model/gen_cases.py`` writes each case into ``tests/cases/`` as three files read
-with ``$readmemh``. Every file begins with a comment line that names its
-generator. A case starts from reset, so a case that enables the tables preloads
-every entry first.
+``model/gen_cases.py`` writes each case into ``tests/cases/`` as two files read
+with ``$readmemh``, each beginning with a comment line that names its generator.
+A case builds for the ``FIR_TAPS`` of the RTL package, which the model reads
+from there.
 
-``NAME.script.hex`` holds one 64-bit word per line: the operation in bits 63:60,
-the 16-bit AHB address in bits 47:32 (bits 59:48 are 0) and the argument in bits
-31:0.
+``NAME.script.hex`` holds one 60-bit record per line:
 
-== ========== ======================================================================
-op name       action
-== ========== ======================================================================
-1  WRITE      AHB write of the argument, which must end with OKAY
-2  READ       AHB read, which must end with OKAY and return exactly the argument
-3  WRITE_ERR  AHB write of the argument, which must end with ERROR
-4  READ_ERR   AHB read, which must end with ERROR
-5  STREAM     drive the next N stimulus words, one per ``clk`` cycle, then hold
-              ``afe_valid`` low for 24 cycles; every ``det_valid`` cycle is compared
-              in order with the next expected word
-6  IDLE       hold ``afe_valid`` low for N cycles
-0  END
-== ========== ======================================================================
+========= ======== ==========================================================
+bits      field    meaning
+========= ======== ==========================================================
+59:56     op       0 END, 1 RESET, 2 STREAM, 3 WRITE, 4 READ, 5 TAPS
+55:52     hsize    of the transfer
+51:48     hresp    expected response, 0 OKAY, 1 ERROR
+47:32     haddr    of the transfer
+31:0      data     WRITE: ``hwdata``. READ: expected ``hrdata`` (0 with ERROR).
+                   STREAM: number of stream lines. TAPS: ``FIR_TAPS`` of the case
+========= ======== ==========================================================
 
-AHB operations happen only while ``afe_valid`` is low and the pipeline has
-drained, so their exact cycle does not change the state they see.
+RESET holds ``rst_n`` low for at least its minimum length with ``afe_valid`` low,
+then waits until blocks are accepted. WRITE and READ are single AHB-Lite
+transfers, each finished before the next step. STREAM ``n`` takes the next ``n``
+stream lines. The inputs of line ``i`` are sampled at the ``i``-th ``clk`` edge
+of the stream, and the outputs after that edge must equal the line's expected
+values. Every stream ends with ``afe_valid`` low long enough for the pipeline to
+drain, so between streams the outputs are static and ``afe_valid`` may stay low
+for any number of cycles.
 
-``NAME.stim.hex`` holds one word per ``clk`` cycle of all STREAM operations in
-order: 28 bits, ``{3'b0, afe_valid, afe_sample[23:0]}``.
+``NAME.stream.hex`` holds one 92-bit line per ``clk`` cycle:
 
-``NAME.expect.hex`` holds one word per ``det_valid`` cycle, in order: 64 bits,
-``{6'b0, det_bit[3:0], det_sample[39:0], afe_vga_code[7:0], afe_offset_code[5:0]}``,
-with the codes as they are on the ports in the same cycle as ``det_valid``.
+========= =================================
+bits      field
+========= =================================
+91:88     ``afe_valid``
+87:64     ``afe_sample``
+63:60     ``det_valid``
+59:20     ``det_sample``
+19:16     ``det_bit``
+15:8      ``afe_vga_code``
+7:0       ``afe_offset_code`` (bits 5:0)
+========= =================================
 
 Cases
 -----
 
-Every case stays under about 30,000 stream cycles, because all testbench runs
-together must finish in 40 seconds.
+All testbench runs together must finish in 40 seconds, so the longest case
+streams 66,000 cycles.
 
-=============== ==================================================================
-case            contents
-=============== ==================================================================
-``workload``    sustained workload at the nominal rate (0 ppm, ``afe_valid`` high
-                every cycle, no slip), PR channel with ISI, transition shift,
-                thermal asymmetry, noise, gain and offset error, tables preloaded
-                and enabled, all loops on
-``tables``      preload of all 16 tables, read-back of every word, a stream that
-                hits one entry in every cycle (forwarding at ``c+8`` and ``c+10``),
-                then ``table_en`` cleared and every entry read back
-``noinit``      streaming from reset with ``table_en`` at 0 and no preload
-``slip``        positive frequency offset over several slips, ``afe_valid`` gaps
-                with a slip inside one, then a rate below the data rate that sets
-                ``slow_clock``, which is read, cleared and read again
-``target``      timing loop with the target ``g = [1 3 2]`` from an initial phase
-                error, locked at the end
-``longrun``     long workload with noise and all loops on; phase, codes and the
-                held FIR taps stay bounded
-``freeze``      freeze bits, host overrides of every loop, mask, step and
-                threshold changes, with read-backs
-``latency_gain`` the loop-latency stimulus with the timing loop's gain on
-``latency_zero`` the same stimulus with ``tl_kp = tl_ki = 0``
-=============== ==================================================================
+=================== ==============================================================
+case                contents
+=================== ==============================================================
+``registers``       reset value, write and read-back of every register, ERROR
+                    responses
+``linear_reset``    streaming from reset with ``table_en`` at 0 and no preload
+``table_preload``   preload and read-back of all 16 tables, a short stream with
+                    the tables on, a core reset, and the tables read back kept
+``forwarding``      long runs of equal decisions, so one entry is updated in
+                    almost every cycle (forwarding at ``c+8`` and ``c+10``, and
+                    saturation of the entries and the output)
+``target_inverted`` timing loop with the target ``g = [-1 -2 -1]``
+``slip``            +300 ppm with ``afe_valid`` gaps, seven slips, three of them
+                    inside a gap
+``slow_clock``      -300 ppm: the phase reaches -96 and ``slow_clock`` is set,
+                    read, cleared and read again
+``gain_offset``     gain and offset error, acquisition, and a step in both
+``latency_loop``    the loop-latency stimulus with the timing loop's gain on
+``latency_ref``     the same stimulus with ``tl_kp = tl_ki = 0``
+``workload``        sustained workload at the nominal rate, tables preloaded and
+                    on, all loops on (the FIR is frozen after training)
+``longrun``         66,000 cycles with noise and all loops on
+=================== ==============================================================

@@ -1,0 +1,703 @@
+#!/usr/bin/env python3
+"""Write the testbench cases in tests/cases/ from the reference model.
+
+Each case NAME has two files. NAME.script.hex is the sequence of steps, one
+60-bit record a line:
+
+    [59:56] op      0 END, 1 RESET, 2 STREAM, 3 WRITE, 4 READ, 5 TAPS
+    [55:52] hsize
+    [51:48] hresp   expected response, 0 OKAY, 1 ERROR
+    [47:32] haddr
+    [31:0]  data    WRITE: hwdata. READ: expected hrdata (0 with ERROR).
+                    STREAM: number of stream lines. TAPS: FIR_TAPS of the case.
+
+NAME.stream.hex holds the stream lines, one clk cycle a line, 92 bits:
+
+    [91:88] afe_valid        [87:64] afe_sample
+    [63:60] det_valid        [59:20] det_sample    [19:16] det_bit
+    [15:8]  afe_vga_code     [7:0]   afe_offset_code (bits 5:0)
+
+RESET holds rst_n low for at least its minimum length with afe_valid low, then
+waits until blocks are accepted. WRITE and READ are single AHB-Lite transfers,
+each finished before the next step. STREAM n takes the next n stream lines: the
+inputs of line i are sampled at the i-th clk edge of the stream, and the
+outputs after that edge must equal the expected values of the line. Every
+stream ends with afe_valid low long enough for the pipeline to drain, so
+between streams the outputs are static and afe_valid may stay low for any
+number of cycles.
+"""
+
+import os
+import random
+import sys
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from channel import Channel  # noqa: E402
+from rdc_model import (  # noqa: E402
+    CTRL, FIR_COEF, FIR_MASK, FIR_MU, GAIN_MU, OFFSET_CODE, OKAY, PHASE,
+    STATUS, TABLE_MU, TARGET, TL_GAIN, VGA_CODE, BIN_TH0, BIN_TH1, BIN_TH2,
+    RdcModel, pack_samples, table_address,
+)
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+OP_END = 0
+OP_RESET = 1
+OP_STREAM = 2
+OP_WRITE = 3
+OP_READ = 4
+OP_TAPS = 5
+
+DRAIN = 16
+ACCESS_CYCLES = 4
+
+# CTRL bits
+TABLE_EN = 1
+FIR_FREEZE = 2
+TABLE_FREEZE = 4
+TIMING_FREEZE = 8
+VGA_FREEZE = 16
+OFFSET_FREEZE = 32
+HELD = FIR_FREEZE | TIMING_FREEZE | VGA_FREEZE | OFFSET_FREEZE
+
+
+class Case:
+    def __init__(self, name, seed, fir_taps=None):
+        self.name = name
+        self.model = RdcModel(fir_taps)
+        self.fir_taps = fir_taps = self.model.fir_taps
+        self.rng = random.Random(seed)
+        self.channel = None
+        self.script = [(OP_TAPS, 0, OKAY, 0, fir_taps)]
+        self.lines = []
+        self.outputs = []
+        self.phases = []
+        self.paccs = []
+        self.model_errors = []
+        self.note = ""
+        self.reset()
+
+    # script steps
+
+    def reset(self):
+        self.model.reset()
+        self.script.append((OP_RESET, 0, OKAY, 0, 0))
+
+    def _idle(self, cycles):
+        model = self.model
+        for _ in range(cycles):
+            model.step(0, 0)
+            if self.channel is not None:
+                self.channel.tick(model.vga_code, model.offset_code)
+        if model.queued:
+            raise RuntimeError("%s: host write still waiting" % self.name)
+
+    def write(self, addr, data, size=2):
+        resp = self.model.write(addr, data, size)
+        self._idle(ACCESS_CYCLES)
+        self.script.append((OP_WRITE, size, resp, addr, data & 0xFFFFFFFF))
+        return resp
+
+    def read(self, addr, size=2):
+        resp, data = self.model.read(addr, size)
+        self.script.append((OP_READ, size, resp, addr, data))
+        return resp, data
+
+    def expect(self, addr, value):
+        resp, data = self.read(addr)
+        if resp != OKAY or data != value:
+            raise AssertionError("%s: read 0x%04x gave %s 0x%x, expected 0x%x"
+                                 % (self.name, addr, resp, data, value))
+
+    def preload(self, values):
+        """Write every half of every table, values(table, entry, half) -> word."""
+        for table in range(16):
+            for entry in range(64):
+                for half in range(2):
+                    self.write(table_address(table >> 2, table & 3, entry, half),
+                               values(table, entry, half))
+
+    def read_tables(self):
+        for table in range(16):
+            for entry in range(64):
+                for half in range(2):
+                    self.read(table_address(table >> 2, table & 3, entry, half))
+
+    # streams
+
+    def stream(self, cycles, source=None, gaps=None):
+        """Run one stream of `cycles` input cycles and a drain.
+
+        source() returns the four samples of the next valid block and defaults
+        to the channel. gaps(cycle) is true for a cycle with afe_valid low.
+        """
+        model = self.model
+        channel = self.channel
+        if source is None:
+            source = channel.block
+        start = len(self.lines)
+        rng = self.rng
+        for cycle in range(cycles + DRAIN):
+            if cycle < cycles and not (gaps is not None and gaps(cycle)):
+                valid = 1
+                word = pack_samples(source(), 6)
+            else:
+                valid = 0
+                word = rng.getrandbits(24)
+            outputs = model.step(valid, word)
+            if channel is not None:
+                channel.tick(model.vga_code, model.offset_code)
+            self.lines.append((valid, word) + outputs)
+            self.paccs.append(model.pacc)
+            if outputs[0]:
+                slot = model.pipe[9]
+                self.outputs.append(outputs)
+                self.model_errors.extend(slot.y[lane] - slot.d[lane] for lane in range(4))
+            if cycle < cycles:
+                self.phases.append(model.phase)
+        if not model.quiescent():
+            raise RuntimeError("%s: pipeline not drained" % self.name)
+        self.script.append((OP_STREAM, 0, OKAY, 0, len(self.lines) - start))
+        return start
+
+    # output
+
+    def write_files(self, directory):
+        header = ("// Generated by model/gen_cases.py from the reference model. Do not edit.\n"
+                  "// case %s, FIR_TAPS = %d\n" % (self.name, self.fir_taps))
+        script = [header, "// op hsize hresp haddr data\n"]
+        for op, size, resp, addr, data in self.script + [(OP_END, 0, OKAY, 0, 0)]:
+            script.append("%x%x%x%04x%08x\n" % (op, size, resp, addr, data))
+        (directory / (self.name + ".script.hex")).write_text("".join(script))
+
+        stream = [header, "// afe_valid afe_sample det_valid det_sample det_bit vga offset\n"]
+        for valid, word, det_valid, det_sample, det_bit, vga, offset in self.lines:
+            stream.append("%x%06x%x%010x%x%02x%02x\n"
+                          % (valid, word, det_valid, det_sample, det_bit, vga, offset))
+        (directory / (self.name + ".stream.hex")).write_text("".join(stream))
+
+
+# measurements for the summary
+
+def decisions(case, first=0, last=None):
+    bits = []
+    for _, _, det_bit, _, _ in case.outputs[first:last]:
+        bits.extend(1 if det_bit >> lane & 1 else -1 for lane in range(4))
+    return np.array(bits)
+
+
+def aligned_error_rate(found, bits, first):
+    best = 1.0
+    for lag in range(4 * first - 64, 4 * first + 64):
+        if 0 <= lag and lag + len(found) <= len(bits):
+            best = min(best, float(np.mean(bits[lag:lag + len(found)] != found)))
+    return best
+
+
+def error_rate(case, first, last, origin=0):
+    """Error rate of det_bit over outputs first..last, aligned to the channel bits.
+
+    origin is the first output that came from the channel.
+    """
+    return aligned_error_rate(decisions(case, first, last), case.channel.bits, first - origin)
+
+
+def reslice(case, first, last):
+    """Error rate of decisions made from det_sample with the slicer's rule."""
+    amplitude, (g0, g1, g2) = case.model.amplitude, case.model.g
+    found = []
+    a1 = a2 = -1
+    for _, det_sample, _, _, _ in case.outputs[first:last]:
+        for lane in range(4):
+            y = (det_sample >> (10 * lane)) & 1023
+            y -= 1024 if y & 512 else 0
+            threshold = amplitude * (g1 * a1 + g2 * a2)
+            a = 1 if (y >= threshold) == (g0 >= 0) or y == threshold else -1
+            found.append(a)
+            a1, a2 = a, a1
+    return aligned_error_rate(np.array(found), case.channel.bits, first)
+
+
+def mean_square_error(case, first, last):
+    errors = np.array(case.model_errors[4 * first:4 * last], dtype=float)
+    return float(np.mean(errors * errors))
+
+
+def slips(case):
+    return sum(1 for a, b in zip(case.phases, case.phases[1:]) if b < a - 64)
+
+
+# cases
+
+def registers(fir_taps=None, name="registers"):
+    case = Case(name, 11, fir_taps)
+    taps = case.fir_taps
+
+    # reset values
+    case.expect(CTRL, 0)
+    case.expect(STATUS, 0)
+    case.expect(TARGET, 64 | 1 << 8 | 2 << 12 | 1 << 16)
+    case.expect(BIN_TH0, 0xF80)
+    case.expect(BIN_TH1, 0)
+    case.expect(BIN_TH2, 128)
+    case.expect(TABLE_MU, 4)
+    case.expect(FIR_MU, 0)
+    case.expect(FIR_MASK, ((1 << taps) - 1) & ~6)
+    case.expect(TL_GAIN, 64 | 4 << 8)
+    case.expect(GAIN_MU, 4 | 4 << 8)
+    case.expect(PHASE, 0)
+    case.expect(VGA_CODE, 128)
+    case.expect(OFFSET_CODE, 0)
+    for tap in range(taps):
+        case.expect(FIR_COEF + 4 * tap, 256 if tap == 2 else 0)
+
+    # every field with all ones, then a pattern, read back
+    for addr in (CTRL, TARGET, BIN_TH0, BIN_TH1, BIN_TH2, TABLE_MU, FIR_MU,
+                 FIR_MASK, TL_GAIN, GAIN_MU, VGA_CODE, OFFSET_CODE):
+        for value in (0xFFFFFFFF, 0x5A5A5A5A, 0xA5A5A5A5):
+            case.write(addr, value)
+            case.read(addr)
+    for tap in range(taps):
+        case.write(FIR_COEF + 4 * tap, 0xFFFFFE00 | tap)
+        case.read(FIR_COEF + 4 * tap)
+
+    # PHASE clamps to -96 .. +63
+    for value in (0x80, 0x9F, 0xA0, 0xA1, 0xFF, 0x00, 0x3F, 0x40, 0x7F, 0x123):
+        case.write(PHASE, value)
+        case.read(PHASE)
+
+    # STATUS: read-only bits ignore writes
+    case.write(STATUS, 0xFFFFFFFF)
+    case.expect(STATUS, 0)
+
+    # responses: unlisted offsets, other regions, sizes and alignment
+    for addr in (0x038, 0x03C, 0x0FC, FIR_COEF + 4 * taps, FIR_COEF + 0x28,
+                 0x0FFC, 0x1000, 0x1FFC, 0x4000, 0x8000, 0xFFFC):
+        case.write(addr, 0x12345678)
+        case.read(addr)
+    for size in (0, 1, 3):
+        case.write(CTRL, 0x3F, size)
+        case.read(CTRL, size)
+    for offset in (1, 2, 3):
+        case.write(TABLE_MU + offset, 0x55)
+        case.read(TABLE_MU + offset)
+        case.write(table_address(1, 2, 3, 0) + offset, 0x55)
+    case.expect(TABLE_MU, 0xA5)
+
+    # tables: host access only while table_en is 0
+    case.write(CTRL, 0)
+    for lane, lag, entry in ((0, 0, 0), (3, 3, 63), (2, 1, 42), (1, 2, 21)):
+        for half in range(2):
+            case.write(table_address(lane, lag, entry, half),
+                       case.rng.getrandbits(32))
+            case.read(table_address(lane, lag, entry, half))
+    case.write(table_address(2, 1, 42, 0), 0x0000FFFF)
+    case.read(table_address(2, 1, 42, 0))
+    case.read(table_address(2, 1, 42, 1))
+    case.write(CTRL, TABLE_EN)
+    case.write(table_address(2, 1, 42, 0), 0x11111111)
+    case.read(table_address(2, 1, 42, 0))
+    case.write(CTRL, 0)
+    case.read(table_address(2, 1, 42, 0))
+
+    # reset restores every register and keeps the tables
+    case.reset()
+    case.expect(CTRL, 0)
+    case.expect(PHASE, 0)
+    case.expect(FIR_COEF + 8, 256)
+    case.read(table_address(2, 1, 42, 0))
+    case.read(table_address(3, 3, 63, 1))
+    case.stream(100, lambda: [case.rng.randint(-32, 31) for _ in range(4)])
+    return case
+
+
+MILD = dict(t50=1.0, gain=0.95, offset=0.5, phase=0.3, nlts=0.05, asymmetry=0.05,
+            quadratic=0.03, jitter=0.005, noise=0.02)
+NONLINEAR = dict(MILD, nlts=0.1, asymmetry=0.1, quadratic=0.05)
+
+
+def random_gaps(rng, share, longest):
+    """Return gaps(cycle) with bursts of afe_valid low covering about `share`."""
+    state = {"left": 0}
+
+    def gaps(cycle):
+        if state["left"]:
+            state["left"] -= 1
+            return True
+        if rng.random() < share * 2.0 / (longest + 1):
+            state["left"] = rng.randint(1, longest) - 1
+            return True
+        return False
+    return gaps
+
+
+def linear_reset():
+    case = Case("linear_reset", 21)
+    case.channel = Channel(21, 4100, **MILD)
+    case.stream(4000, gaps=random_gaps(case.rng, 0.02, 6))
+    for addr in (STATUS, PHASE, VGA_CODE, OFFSET_CODE):
+        case.read(addr)
+    for tap in range(case.fir_taps):
+        case.read(FIR_COEF + 4 * tap)
+    case.note = "P %d..%d after 1000 cycles, det_bit error rate %.4f in the last 2000 outputs" % (
+        min(case.phases[1000:]), max(case.phases[1000:]),
+        error_rate(case, len(case.outputs) - 2000, len(case.outputs)))
+    return case
+
+
+def random_word(rng, spread):
+    word = 0
+    for field in range(2):
+        word |= (rng.randint(-spread, spread) & 0xFFFF) << (16 * field)
+    return word
+
+
+def table_preload():
+    case = Case("table_preload", 31)
+    case.channel = Channel(31, 600, **MILD)
+    words = {}
+
+    def values(table, entry, half):
+        words[table, entry, half] = random_word(case.rng, 6000)
+        return words[table, entry, half]
+
+    case.preload(values)
+    for table in range(0, 16, 5):
+        for entry in range(0, 64, 9):
+            case.expect(table_address(table >> 2, table & 3, entry, 1), words[table, entry, 1])
+
+    # The first blocks after the enable use the preloaded words. Only the
+    # entries they address may change before the read-back.
+    case.write(CTRL, TABLE_EN)
+    case.stream(3)
+    case.write(CTRL, 0)
+    case.read_tables()
+
+    case.write(CTRL, TABLE_EN)
+    case.stream(300)
+    case.write(CTRL, 0)
+    case.read_tables()
+
+    # reset keeps the tables and hands them back to the host
+    case.reset()
+    case.expect(CTRL, 0)
+    for table in range(16):
+        case.read(table_address(table >> 2, table & 3, table * 4, 0))
+    case.stream(200)
+    case.note = "preload, 3 blocks, 300 cycles, reset, 200 cycles"
+    return case
+
+
+def forwarding():
+    """One entry of every table updated in almost every cycle."""
+    case = Case("forwarding", 41)
+    rng = case.rng
+
+    def values(table, entry, half):
+        if entry == 63:
+            # near the rails, so that sat16 and sat10 are reached
+            fields = [rng.choice((32700, -32700, 20000, -20000, 0)) for _ in range(2)]
+            return (fields[0] & 0xFFFF) | (fields[1] & 0xFFFF) << 16
+        return random_word(rng, 4000)
+
+    case.preload(values)
+    case.write(BIN_TH0, 100)
+    case.write(BIN_TH1, 250)
+    case.write(BIN_TH2, 400)
+    case.write(TABLE_MU, 200)
+    case.write(CTRL, TABLE_EN | HELD)
+
+    # With phase 0 and the reset FIR, y_lin is 16 times the input sample five
+    # samples earlier. Levels 13, 17 and 26 give bins 1, 2 and 3 with decision
+    # +1, and -20 a decision of -1 that moves the windows off entry 63.
+    def source():
+        return [rng.choice((13, 17, 26, 13, 17, 26, 13, 17, 26, -20)) for _ in range(4)]
+
+    case.stream(2000, source, random_gaps(rng, 0.05, 3))
+    case.write(CTRL, 0)
+    case.read_tables()
+
+    case.write(CTRL, TABLE_EN | TABLE_FREEZE | HELD)
+    case.stream(300, source)
+    case.write(CTRL, 0)
+    for table in range(16):
+        for half in range(2):
+            case.read(table_address(table >> 2, table & 3, 63, half))
+    case.note = "all four decisions +1 in %d of %d valid slots" % (
+        sum(1 for out in case.outputs if out[2] == 15), len(case.outputs))
+    return case
+
+
+def target_inverted():
+    """Non-default target: inverted polarity and a smaller scale."""
+    case = Case("target_inverted", 51)
+    case.channel = Channel(51, 8100, **dict(MILD, gain=-0.9))
+    case.write(TARGET, 60 | 7 << 8 | 6 << 12 | 7 << 16)
+    case.stream(8000)
+    case.read(PHASE)
+    case.read(VGA_CODE)
+    last = len(case.outputs)
+    case.note = "P %d..%d after 2000 cycles, det_bit error rate %.4f in the last 2000 outputs" % (
+        min(case.phases[2000:]), max(case.phases[2000:]), error_rate(case, last - 2000, last))
+    return case
+
+
+def slip_ahead(model):
+    """True when the next edge will slip the phase."""
+    slot = model.pipe[11]
+    return (slot is not None and slot.step is not None and not model.skip_pending
+            and model.pacc + slot.step > 16383)
+
+
+def slip():
+    case = Case("slip", 61)
+    rng = case.rng
+    case.channel = Channel(61, 24200, **dict(MILD, ppm=300.0))
+    case.write(TL_GAIN, 48 | 8 << 8)
+    case.stream(4000)
+    case.write(CTRL, FIR_FREEZE)
+
+    # Every other slip is given a gap that starts on the edge of the slip, so
+    # that the skip waits for the next valid block.
+    background = random_gaps(rng, 0.02, 8)
+    state = {"slips": 0, "left": 0}
+
+    def gaps(cycle):
+        if state["left"]:
+            state["left"] -= 1
+            return True
+        if slip_ahead(case.model):
+            state["slips"] += 1
+            if state["slips"] % 2:
+                state["left"] = rng.randint(1, 12) - 1
+                return True
+        return background(cycle)
+
+    case.stream(20000, gaps=gaps)
+    case.read(STATUS)
+    case.read(PHASE)
+    last = len(case.outputs)
+    case.note = "%d slips, %d in a gap, det_bit error rate %.4f in the last 4000 outputs" % (
+        slips(case), (state["slips"] + 1) // 2, error_rate(case, last - 4000, last))
+    return case
+
+
+def slow_clock():
+    case = Case("slow_clock", 71)
+    case.channel = Channel(71, 8200, **dict(MILD, ppm=-300.0))
+    case.write(TL_GAIN, 32 | 8 << 8)
+    case.stream(6000)
+    case.expect(STATUS, 1)
+    case.expect(PHASE, 0xA0)
+    case.write(STATUS, 0)
+    case.expect(STATUS, 1)
+    case.write(STATUS, 1)
+    case.expect(STATUS, 0)
+    case.write(PHASE, 0)
+    case.stream(2000)
+    case.read(STATUS)
+    case.read(PHASE)
+    first = case.phases.index(-96)
+    case.note = "phase reached -96 after %d cycles" % first
+    return case
+
+
+def gain_offset():
+    case = Case("gain_offset", 81)
+    case.channel = Channel(81, 12200, **dict(MILD, gain=0.9, offset=1.0))
+    case.write(GAIN_MU, 16 | 16 << 8)
+    case.stream(6000)
+    _, vga = case.read(VGA_CODE)
+    _, offset = case.read(OFFSET_CODE)
+
+    # push both codes away and let the loops bring them back
+    case.write(VGA_CODE, vga - 12)
+    case.write(OFFSET_CODE, (signed6(offset) + 5) & 63)
+    case.read(VGA_CODE)
+    case.read(OFFSET_CODE)
+    case.stream(4000)
+    settled = (case.model.vga_code, case.model.offset_code)
+
+    # Frozen loops hold the written codes. The FIR and the timing loop are
+    # held too, because the ADC clips at these codes.
+    case.write(CTRL, VGA_FREEZE | OFFSET_FREEZE | FIR_FREEZE | TIMING_FREEZE)
+    case.write(VGA_CODE, 0xFF)
+    case.write(OFFSET_CODE, 0x20)
+    case.stream(300)
+    case.expect(VGA_CODE, 0xFF)
+    case.expect(OFFSET_CODE, 0x20)
+    case.write(CTRL, 0)
+    case.write(VGA_CODE, vga)
+    case.write(OFFSET_CODE, offset)
+    case.stream(1500)
+    case.note = "codes %d/%d after acquisition, %d/%d after the push" % (
+        vga, signed6(offset), settled[0], settled[1])
+    return case
+
+
+def signed6(value):
+    return value - 64 if value & 32 else value
+
+
+def ideal_blocks(seed, blocks):
+    """Samples of a noise-free [1 2 1] channel at the target scale."""
+    rng = random.Random(seed)
+    bits = [-1, -1] + [rng.choice((-1, 1)) for _ in range(4 * blocks)]
+    samples = [4 * (bits[i + 2] + 2 * bits[i + 1] + bits[i]) for i in range(4 * blocks)]
+    return [samples[4 * block:4 * block + 4] for block in range(blocks)]
+
+
+LATENCY_WARMUP = 300
+LATENCY_RUN = 200
+
+
+def latency(name, loop_gain, at):
+    """Stream with z = 0 except around one perturbed sample (none if at is None)."""
+    case = Case(name, 91)
+    blocks = ideal_blocks(91, LATENCY_WARMUP + LATENCY_RUN)
+    if at is not None:
+        blocks[LATENCY_WARMUP + at][0] += 12
+    feed = iter(blocks)
+
+    frozen = FIR_FREEZE | VGA_FREEZE | OFFSET_FREEZE
+    case.write(CTRL, frozen | TIMING_FREEZE)
+    case.write(TL_GAIN, loop_gain)
+    case.stream(LATENCY_WARMUP, lambda: next(feed))
+    case.write(CTRL, frozen)
+    case.stream(LATENCY_RUN, lambda: next(feed))
+    return case
+
+
+def first_difference(first, second, start):
+    for index in range(start, min(len(first.lines), len(second.lines))):
+        if first.lines[index][2:5] != second.lines[index][2:5]:
+            return index
+    return None
+
+
+def latency_pair():
+    """The loop and loop-gain-zero runs, and the figure the testbench should find.
+
+    The testbench sees the correction only when the changed phase alters a
+    rounded output of the first block that uses it. The perturbation is
+    therefore placed at the first block from 60 on where that holds.
+    """
+    start = LATENCY_WARMUP + DRAIN
+    quiet = latency("unperturbed", 255, None)
+    for at in range(60, 120):
+        loop = latency("latency_loop", 255, at)
+        reference = latency("latency_ref", 0, at)
+        reaction = first_difference(loop, reference, start)
+        moved = next((line for line in range(start, len(loop.paccs))
+                      if loop.paccs[line] != reference.paccs[line]), None)
+        if reaction is not None and moved is not None and reaction == moved + 9:
+            break
+    else:
+        raise RuntimeError("no perturbation shows the loop latency")
+    perturbed = start + at
+    forward = first_difference(loop, quiet, start) - perturbed
+    figure = reaction - perturbed - forward
+    for case in (loop, reference):
+        case.note = ("perturbed sample on stream line %d (lane 0), forward latency %d, "
+                     "first difference %d lines after it, loop latency %d"
+                     % (perturbed, forward, reaction - perturbed, figure))
+    return loop, reference
+
+
+def workload():
+    """Sustained traffic at the nominal rate, tables trained from zero."""
+    case = Case("workload", 101)
+    case.channel = Channel(101, 32300, **dict(NONLINEAR, phase=0.35))
+    case.preload(lambda table, entry, half: 0)
+    case.write(TABLE_MU, 16)
+    case.stream(6000)
+    case.write(CTRL, FIR_FREEZE)
+    first = len(case.outputs)
+    case.stream(6000)
+    second = len(case.outputs)
+    case.write(CTRL, FIR_FREEZE | TABLE_EN)
+    case.stream(20000)
+    last = len(case.outputs)
+
+    tail = last - 6000
+    case.note = ("without tables: det_bit %.4f, det_sample %.4f, mse %.0f; "
+                 "with tables (last 6000 outputs): det_bit %.4f, det_sample %.4f, mse %.0f; "
+                 "P %d..%d after 3000 cycles" % (
+                     error_rate(case, first, second), reslice(case, first, second),
+                     mean_square_error(case, first, second),
+                     error_rate(case, tail, last), reslice(case, tail, last),
+                     mean_square_error(case, tail, last),
+                     min(case.phases[3000:]), max(case.phases[3000:])))
+    return case
+
+
+def longrun():
+    """Long traffic with noise and every loop running."""
+    case = Case("longrun", 111)
+    case.channel = Channel(111, 66300, **NONLINEAR)
+    case.preload(lambda table, entry, half: 0)
+    case.write(TABLE_MU, 16)
+    case.stream(6000)
+    case.write(CTRL, FIR_FREEZE | TABLE_EN)
+    case.stream(60000)
+    for addr in (STATUS, PHASE, VGA_CODE, OFFSET_CODE):
+        case.read(addr)
+    for tap in range(case.fir_taps):
+        case.read(FIR_COEF + 4 * tap)
+    held = case.phases[6000:]
+    last = len(case.outputs)
+    case.note = ("P %d..%d, VGA %d, offset %d over the last 60000 cycles, "
+                 "det_bit %.4f and det_sample %.4f in the last 8000" % (
+                     min(held), max(held), case.model.vga_code, case.model.offset_code,
+                     error_rate(case, last - 8000, last), reslice(case, last - 8000, last)))
+    return case
+
+
+def taps(count):
+    """Register map and an adapting stream at another FIR_TAPS."""
+    case = registers(count, "taps%d" % count)
+    case.reset()
+    case.channel = Channel(120 + count, 4100, **MILD)
+    origin = len(case.outputs)
+    settle = len(case.phases) + 1000
+    case.stream(4000)
+    for tap in range(count):
+        case.read(FIR_COEF + 4 * tap)
+    last = len(case.outputs)
+    case.note = "P %d..%d after 1000 cycles, det_bit %.4f in the last 2000 outputs" % (
+        min(case.phases[settle:]), max(case.phases[settle:]),
+        error_rate(case, last - 2000, last, origin))
+    return case
+
+
+def all_cases():
+    yield registers()
+    yield linear_reset()
+    yield table_preload()
+    yield forwarding()
+    yield target_inverted()
+    yield slip()
+    yield slow_clock()
+    yield gain_offset()
+    yield from latency_pair()
+    yield workload()
+    yield longrun()
+
+
+def main():
+    directory = Path(sys.argv[1]) if len(sys.argv) > 1 else CASES
+    directory.mkdir(parents=True, exist_ok=True)
+    for stale in directory.glob("*.hex"):
+        stale.unlink()
+    for case in all_cases():
+        case.write_files(directory)
+        print("%-16s %7d lines %5d steps  %s" % (
+            case.name, len(case.lines), len(case.script), case.note))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,265 @@
+#!/usr/bin/env python3
+"""Self-checks of the reference model. Run directly or with pytest."""
+
+import copy
+import filecmp
+import random
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from rdc_model import (  # noqa: E402
+    CTRL, FIR_COEF, INTERP_TAPS, PHASE, STATUS, TABLE_MU, TL_GAIN, BIN_TH0,
+    BIN_TH1, BIN_TH2, RdcModel, pack_samples, table_address, unpack_samples,
+)
+
+TABLE_EN = 1
+FIR_FREEZE = 2
+TIMING_FREEZE = 8
+VGA_FREEZE = 16
+OFFSET_FREEZE = 32
+HELD = FIR_FREEZE | TIMING_FREEZE | VGA_FREEZE | OFFSET_FREEZE
+
+
+def settle(model, cycles=4):
+    for _ in range(cycles):
+        model.step(0, 0)
+
+
+def write(model, addr, data):
+    model.write(addr, data)
+    settle(model)
+
+
+# interpolator coefficients
+
+def catmull_rom(mu):
+    x = mu / 32
+    taps = [(-x ** 3 + 2 * x ** 2 - x) / 2, (3 * x ** 3 - 5 * x ** 2 + 2) / 2,
+            (-3 * x ** 3 + 4 * x ** 2 + x) / 2, (x ** 3 - x ** 2) / 2]
+    rounded = [round(64 * tap) for tap in taps]
+    largest = max(range(4), key=lambda index: abs(taps[index]))
+    rounded[largest] += 64 - sum(rounded)
+    return tuple(rounded)
+
+
+def test_interp_sets_sum_to_64():
+    for mu, taps in enumerate(INTERP_TAPS):
+        assert sum(taps) == 64, (mu, taps)
+
+
+def test_interp_table_is_catmull_rom():
+    for mu, taps in enumerate(INTERP_TAPS):
+        assert taps == catmull_rom(mu), (mu, taps, catmull_rom(mu))
+
+
+# table forwarding against a plain delayed sign-error LMS
+
+def sat(value, bits):
+    return max(-(1 << (bits - 1)), min((1 << (bits - 1)) - 1, value))
+
+
+def naive_outputs(blocks, captures, initial, mu, thresholds, delay=3):
+    """det_sample of every valid slot, computed without any pipeline.
+
+    With phase 0 and the reset FIR, y_lin[n] is 16 times input sample n - 5.
+    The correction of a slot includes the updates of slots captured at least
+    `delay` cycles earlier, and its update starts from every older update.
+    """
+    samples = [0] * 5 + [value for block in blocks for value in block]
+    history = {}
+
+    def value_at(key, cycle):
+        for when, value in reversed(history.get(key, [])):
+            if when <= cycle:
+                return value
+        return initial[key]
+
+    decisions = [-1] * 8
+    results = []
+    for index, cycle in enumerate(captures):
+        y_out = []
+        pending = []
+        for lane in range(4):
+            n = 4 * index + lane
+            y_lin = 16 * samples[n]
+            a1, a2 = decisions[-1], decisions[-2]
+            a = 1 if y_lin >= 64 * (2 * a1 + a2) else -1
+            decisions.append(a)
+            d = 64 * (a + 2 * a1 + a2)
+            bin_ = sum(y_lin >= threshold for threshold in thresholds)
+            keys = []
+            for lag in range(4):
+                entry = 0
+                for bit in range(6):
+                    if decisions[-1 - lag - bit] > 0:
+                        entry |= 1 << bit
+                keys.append((4 * lane + lag, entry, bin_))
+            total = sum(value_at(key, cycle - delay) for key in keys)
+            y = sat(y_lin + (total >> 6), 10)
+            y_out.append(y)
+            sign = (y > d) - (y < d)
+            for key in keys:
+                pending.append((key, sat(value_at(key, cycle - 1) - mu * sign, 16)))
+        for key, value in pending:
+            history.setdefault(key, []).append((cycle, value))
+        results.append(y_out)
+    return results
+
+
+def run_forwarding(seed, delay=3):
+    rng = random.Random(seed)
+    model = RdcModel()
+    initial = {}
+    for table in range(16):
+        for entry in range(64):
+            for half in range(2):
+                low, high = rng.randint(-3000, 3000), rng.randint(-3000, 3000)
+                initial[table, entry, 2 * half] = low
+                initial[table, entry, 2 * half + 1] = high
+                model.write(table_address(table >> 2, table & 3, entry, half),
+                            (low & 0xFFFF) | (high & 0xFFFF) << 16)
+                model.step(0, 0)
+    thresholds = (100, 250, 400)
+    for addr, value in zip((BIN_TH0, BIN_TH1, BIN_TH2), thresholds):
+        write(model, addr, value)
+    write(model, TABLE_MU, 37)
+    write(model, CTRL, TABLE_EN | HELD)
+
+    # Mostly +1 decisions keep every table on entry 63, which is then updated
+    # in almost every cycle. Gaps check that forwarding counts slots.
+    blocks, captures, seen = [], [], []
+    for cycle in range(1500):
+        if rng.random() < 0.1:
+            model.step(0, rng.getrandbits(24))
+        else:
+            block = [rng.choice((13, 17, 26, 13, 17, 26, -20)) for _ in range(4)]
+            blocks.append(block)
+            captures.append(model.edge)
+            model.step(1, pack_samples(block, 6))
+        if model.det_valid:
+            seen.append(list(model.det_sample))
+    for _ in range(16):
+        model.step(0, 0)
+        if model.det_valid:
+            seen.append(list(model.det_sample))
+
+    expected = naive_outputs(blocks, captures, initial, 37, thresholds, delay)
+    return seen, expected
+
+
+def test_forwarding_against_delayed_lms():
+    seen, expected = run_forwarding(5)
+    assert len(seen) == len(expected)
+    for index, (got, want) in enumerate(zip(seen, expected)):
+        assert got == want, (index, got, want)
+
+
+def test_forwarding_check_sees_a_wrong_delay():
+    seen, expected = run_forwarding(5, delay=2)
+    assert seen != expected
+
+
+# slip during an afe_valid gap
+
+def test_slip_in_gap_waits_for_next_block():
+    model = RdcModel()
+    write(model, CTRL, FIR_FREEZE | VGA_FREEZE | OFFSET_FREEZE)
+    write(model, TL_GAIN, 0)
+    write(model, PHASE, 63)
+    model.integrator = 100 << 8
+
+    # three blocks, each stepping the phase by 100, the third past +16383
+    data = pack_samples([20, 20, 20, 20], 6)
+    for _ in range(3):
+        model.step(1, data)
+    pending = []
+    for _ in range(30):
+        model.step(0, 0)
+        pending.append(model.skip_pending)
+    assert pending[-1] == 1 and 0 in pending
+    assert model.pacc == 63 * 256 + 300 - 32768
+
+    valid = []
+    for _ in range(30):
+        model.step(1 if len(valid) < 20 else 0, data)
+        valid.append(model.det_valid)
+    assert model.skip_pending == 0
+    assert valid.count(1) == 19
+    assert valid[9] == 0 and valid[10] == 1
+
+
+# host writes against loop steps on one edge
+
+def test_host_write_wins_over_lms_step():
+    model = RdcModel()
+    rng = random.Random(3)
+    while True:
+        twin = copy.deepcopy(model)
+        twin.step(1, 0)
+        if twin.acc[0] != model.acc[0]:
+            break
+        model.step(1, rng.getrandbits(24))
+    model.write(FIR_COEF, 0x255)
+    model.step(1, 0)
+    assert model.acc[0] == (0x255 - 0x400) << 12
+
+
+def test_slow_clock_stays_set_on_clear_and_underflow():
+    model = RdcModel()
+    write(model, CTRL, FIR_FREEZE | VGA_FREEZE | OFFSET_FREEZE)
+    write(model, TL_GAIN, 0)
+    write(model, PHASE, 0xA0)
+    model.integrator = -(100 << 8)
+    for _ in range(12):
+        model.step(1, 0)
+    assert model.slow_clock == 0
+    model.write(STATUS, 1)
+    model.step(1, 0)
+    assert model.slow_clock == 1
+    settle(model, 20)
+    model.write(STATUS, 1)
+    model.step(0, 0)
+    assert model.slow_clock == 0
+
+
+def test_pack_round_trip():
+    values = [-32, 31, 0, -1]
+    assert unpack_samples(pack_samples(values, 6), 6) == values
+
+
+# committed cases
+
+def test_cases_are_current():
+    root = Path(__file__).resolve().parent.parent
+    with tempfile.TemporaryDirectory() as scratch:
+        subprocess.run([sys.executable, str(root / "model" / "gen_cases.py"), scratch],
+                       check=True, stdout=subprocess.DEVNULL)
+        fresh = sorted(path.name for path in Path(scratch).glob("*.hex"))
+        committed = sorted(path.name for path in (root / "tests" / "cases").glob("*.hex"))
+        assert fresh == committed, (fresh, committed)
+        _, mismatch, errors = filecmp.cmpfiles(scratch, root / "tests" / "cases", fresh,
+                                               shallow=False)
+        assert not mismatch and not errors, (mismatch, errors)
+
+
+def main():
+    tests = [(name, function) for name, function in sorted(globals().items())
+             if name.startswith("test_") and callable(function)]
+    failed = 0
+    for name, function in tests:
+        try:
+            function()
+            print("PASS", name)
+        except Exception as error:  # noqa: BLE001
+            failed += 1
+            print("FAIL", name, repr(error)[:300])
+    print("%d of %d passed" % (len(tests) - failed, len(tests)))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
