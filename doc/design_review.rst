@@ -79,7 +79,7 @@ testbench run or flow run that covers it.
    * - 13
      - With the tables on, sign-error LMS cancels the timing error seen in ``y_n``, so the timing detector keeps about 5% of its gain and the phase wanders.
      - high
-     - The timing detector reads ``y_lin``, delayed to line up with ``S_n``. The loop latency stays 12.
+     - The timing detector reads ``y_lin`` right behind the slicer, which also shortens the timing loop from 12 cycles to 9.
      - bench runs ``workload`` and ``longrun``
    * - 14
      - After a slip the offset sits at -2, its lower limit, so a little jitter holds it there and sets ``slow_clock`` at a legal rate.

@@ -37,27 +37,28 @@ Pipeline
 --------
 
 Every row is one register stage. The detector sees a slot 9 cycles after its
-capture and the timing loop closes in 12.
+capture and the timing loop closes in 9.
 
-===== ===================================================================== ==============
+===== ===================================================================== ==================
 edge  work                                                                  unit
-===== ===================================================================== ==============
+===== ===================================================================== ==================
 0     input register (``afe_sample``, ``afe_valid``)                        ``rdc_afe_if``
 1     window select by the phase, coefficient lookup, four products         ``rdc_interp``
 2     sum of products, round, saturate to 8 bits                            ``rdc_interp``
 3     ``FIR_TAPS`` products in each lane                                    ``rdc_fir``
 4     adder tree, ``y_lin``                                                 ``rdc_fir``
 5     slicer: ``a_n``, ``S_n``, ``d_n``, bin, ``e_lin``; decision bus      ``rdc_slicer``
-6     table read address captured in the macro; FIR and gain error terms    ``rdc_vtable``
-7     registered read data, field picked by bin; FIR LMS and gain steps     ``rdc_vtable``
-8     forwarding from updates of slots ``c-5`` to ``c-3``, pair sums        ``rdc_vtable``,
-                                                                            ``rdc_out``
-9     output sum and saturation, detector registers                         ``rdc_out``
-10    timing error ``z``; table update                                      ``rdc_timing_loop``,
-                                                                            ``rdc_vtable``
-11    loop filter; table write captured in the macro                        ``rdc_timing_loop``
-12    phase accumulator and its per-lane copies                             ``rdc_timing_loop``
-===== ===================================================================== ==============
+6     table read address captured in the macro; timing error ``z``; FIR    ``rdc_vtable``,
+      and gain error terms                                                  ``rdc_timing_loop``
+7     registered read data, field picked by bin; loop filter, LMS and gain  ``rdc_vtable``,
+      products                                                              ``rdc_timing_loop``
+8     forwarding from updates of slots ``c-5`` to ``c-3``, pair sums; loop  ``rdc_vtable``,
+      filter step, FIR LMS, gain and offset steps                           ``rdc_out``
+9     output sum and saturation, detector registers; phase accumulator and  ``rdc_out``,
+      its per-lane copies; AFE code registers                               ``rdc_timing_loop``
+10    table update                                                          ``rdc_vtable``
+11    table write captured in the macro                                     ``rdc_vtable``
+===== ===================================================================== ==================
 
 *Reset state.* Reset clears every history, so that the first slots after reset
 are fully defined: the sample history and the FIR delay line hold 0, the decision
@@ -130,10 +131,12 @@ rounded to 5 bits: ``e5 = sat5((e_lin + 8) >>> 4)``.
 
 - Edge ``c+6``: each lane registers ``q[l][t] = e5 * u[n-t]``, with the ``u``
   values that made that lane's ``y_lin``.
-- Edge ``c+7``: for a valid slot, with ``fir_freeze`` low and ``fir_mask`` bit
-  ``t`` set, ``acc[t] = sat22(acc[t] - ((q[0][t] + q[1][t] + q[2][t] + q[3][t]) << fir_mu))``.
+- Edge ``c+7``: the lane sums ``q[t] = q[0][t] + q[1][t] + q[2][t] + q[3][t]`` are
+  registered.
+- Edge ``c+8``: for a valid slot, with ``fir_freeze`` low and ``fir_mask`` bit
+  ``t`` set, ``acc[t] = sat22(acc[t] - (q[t] << fir_mu))``.
 
-The new coefficients are used by the products at edge ``c+8`` and later. A host
+The new coefficients are used by the products at edge ``c+9`` and later. A host
 write to ``FIR_COEF[t]`` sets ``acc[t]`` to the written value shifted left by 12.
 It wins over the LMS step of the same edge, which is lost. At reset ``w[2]`` is
 256 (1.0), the other taps are 0, and the adapt mask holds taps 1 and 2, so that
@@ -223,19 +226,20 @@ slot's valid bit. The detector registers keep their values through bubbles.
 Timing loop
 -----------
 
-The Mueller-Muller detector reads ``y_lin``, delayed to line up with ``S_n`` at
-edge ``c+9``, and not ``y_n``. The tables would otherwise learn the residual
-timing error and hide it from the detector. For a valid slot, edge ``c+10``
-registers
+The Mueller-Muller detector reads ``y_lin`` and not ``y_n``. The tables would
+otherwise learn the residual timing error and hide it from the detector. Since
+``y_lin`` and ``S_n`` are both known at edge ``c+5``, the detector works right
+behind the slicer. For a valid slot, edge ``c+6`` registers
 
 ``z = sum over lanes of (y_lin[n] * S_(n-1) - y_lin[n-1] * S_n)``
 
 where lane 0 takes ``y_lin[n-1]`` and ``S_(n-1)`` from lane 3 of the previous
 valid slot. ``z`` is 19 bits. ``d = A S``, so the loop gain absorbs ``A``.
 
-The loop filter at edge ``c+11`` has a proportional gain ``tl_kp`` and an
-integral gain ``tl_ki``, both 8 bits unsigned, and a 24-bit integrator ``I``. For a
-valid slot with ``timing_freeze`` low it registers
+The loop filter has a proportional gain ``tl_kp`` and an integral gain
+``tl_ki``, both 8 bits unsigned, and a 24-bit integrator ``I``. Edge ``c+7``
+registers the products ``z * tl_kp`` and ``(z * tl_ki) >>> 6``. For a valid slot
+with ``timing_freeze`` low, edge ``c+8`` registers
 
 ``step = sat13((z * tl_kp + I) >>> 8)`` (with ``I`` before this edge)
 
@@ -244,7 +248,7 @@ valid slot with ``timing_freeze`` low it registers
 and marks the step valid. Otherwise ``I`` holds and no step is made.
 
 The phase accumulator ``pacc`` is 16 bits signed in units of 1/8192 sample, so
-``P = pacc >>> 8``. Its legal range is -24576 to +16383. At edge ``c+12`` a valid
+``P = pacc >>> 8``. Its legal range is -24576 to +16383. At edge ``c+9`` a valid
 step gives ``next = pacc + step``, and
 
 - if ``next`` is above 16383 and no skip is pending, ``pacc = next - 32768``
@@ -272,16 +276,19 @@ sample of room below the slip point. Jitter just after a slip can then move the
 phase back without meeting the lower limit, which is reached only when the AFE
 really samples below the data rate.
 
-*Latency.* A sample captured at edge 0 changes ``z`` at edge 10, ``step`` at 11
-and the phase at 12, and the new phase is used for the block captured at edge 12.
-The loop takes 12 cycles, against the specification's limit of 14.
+*Latency.* A sample captured at edge 0 changes ``y_lin`` at edge 4, ``z`` at edge
+6, ``step`` at 8 and the phase at 9, and the new phase is used for the block
+captured at edge 9. The loop takes 9 cycles, against the specification's limit
+of 14. Every stage of the loop is a full stage at 1.0 GHz, so the loop filter's
+multiplications and its sum have one stage each.
 
 Gain and offset loops
 ---------------------
 
 Both loops use the linear error, so that they cannot trade against the tables.
 For a valid slot, edge ``c+6`` registers ``ge = sum over lanes of e_lin * sgn(d_n)``
-and ``oe = sum over lanes of e_lin``, and edge ``c+7`` updates
+and ``oe = sum over lanes of e_lin``, edge ``c+7`` registers the steps
+``(ge * vga_mu) >>> 8`` and ``(oe * off_mu) >>> 8``, and edge ``c+8`` updates
 
 ``vga_acc = usat16(vga_acc - ((ge * vga_mu) >>> 8))``, unless ``vga_freeze``
 
@@ -290,7 +297,7 @@ and ``oe = sum over lanes of e_lin``, and edge ``c+7`` updates
 ``vga_mu`` and ``off_mu`` are 8 bits unsigned. The codes are
 ``afe_vga_code = vga_acc >> 8`` (8 bits, reset 128) and
 ``afe_offset_code = off_acc >>> 8`` (6 bits signed, reset 0). They are registered
-at the west pins at edge ``c+8`` and are loaded every cycle. A host write to
+at the west pins at edge ``c+9`` and are loaded every cycle. A host write to
 ``VGA_CODE`` or ``OFFSET_CODE`` sets the accumulator to the code shifted left by
 8 and wins over that edge's step.
 

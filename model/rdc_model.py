@@ -81,7 +81,8 @@ class UnknownTableData(Exception):
 class Slot:
     __slots__ = ("samples", "u", "delay_line", "y_lin", "s", "d", "e", "bins", "addr",
                  "own", "r", "corrections", "pairs", "y", "bits", "z", "step",
-                 "written", "upd", "ge", "oe", "q")
+                 "written", "upd", "ge", "oe", "q", "q_sum", "ge_step", "oe_step",
+                 "z_prop", "z_int")
 
     def __init__(self, samples):
         self.samples = samples
@@ -272,9 +273,22 @@ class RdcModel:
             slot.addr = [(decisions >> (3 - lane + lag)) & 63
                          for lane in range(LANES) for lag in range(4)]
 
-        # edge c+6: table read, FIR and gain error terms
+        # edge c+6: timing error, table read, FIR and gain error terms
         slot = pipe[6]
         if slot is not None:
+            prev_y = self.prev_y
+            prev_s = self.prev_s
+            z = 0
+            for lane in range(LANES):
+                y = slot.y_lin[lane]
+                s = slot.s[lane]
+                z += y * prev_s - prev_y * s
+                prev_y = y
+                prev_s = s
+            self.prev_y = prev_y
+            self.prev_s = prev_s
+            slot.z = z
+
             if self.table_en:
                 slot.own = 1
                 tables = self.tables
@@ -309,8 +323,17 @@ class RdcModel:
             slot.ge = ge
             slot.oe = oe
 
-        # edge c+7: FIR LMS and gain loop steps
+        # edge c+7: lane sums of the LMS terms, gain and loop filter products
         slot = pipe[7]
+        if slot is not None:
+            slot.q_sum = slot.q
+            slot.ge_step = (slot.ge * self.vga_mu) >> 8
+            slot.oe_step = (slot.oe * self.off_mu) >> 8
+            slot.z_prop = slot.z * self.tl_kp
+            slot.z_int = (slot.z * self.tl_ki) >> 6
+
+        # edge c+8: FIR LMS, gain and offset steps, loop filter
+        slot = pipe[8]
         if slot is not None:
             if not self.fir_freeze:
                 mask = self.fir_mask
@@ -318,14 +341,18 @@ class RdcModel:
                 acc = self.acc
                 for tap in range(self.fir_taps):
                     if mask >> tap & 1:
-                        value = acc[tap] - (slot.q[tap] << shift)
+                        value = acc[tap] - (slot.q_sum[tap] << shift)
                         acc[tap] = sat(value, 22)
             if not self.vga_freeze:
-                value = self.vga_acc - ((slot.ge * self.vga_mu) >> 8)
+                value = self.vga_acc - slot.ge_step
                 self.vga_acc = 65535 if value > 65535 else 0 if value < 0 else value
             if not self.offset_freeze:
-                value = self.off_acc - ((slot.oe * self.off_mu) >> 8)
+                value = self.off_acc - slot.oe_step
                 self.off_acc = sat(value, 14)
+            if not self.timing_freeze:
+                step = (slot.z_prop + self.integrator) >> 8
+                slot.step = sat(step, 13)
+                self.integrator = sat(self.integrator + slot.z_int, 24)
 
         # edge c+8: forwarding from slots c-5 to c-3, then pair sums
         slot = pipe[8]
@@ -348,22 +375,9 @@ class RdcModel:
             else:
                 slot.pairs = [0] * 8
 
-        # edge c+10: timing error and table update
+        # edge c+10: table update
         slot = pipe[10]
         if slot is not None:
-            prev_y = self.prev_y
-            prev_s = self.prev_s
-            z = 0
-            for lane in range(LANES):
-                y = slot.y_lin[lane]
-                s = slot.s[lane]
-                z += y * prev_s - prev_y * s
-                prev_y = y
-                prev_s = s
-            self.prev_y = prev_y
-            self.prev_s = prev_s
-            slot.z = z
-
             if slot.own:
                 base = list(slot.corrections)
                 addr = slot.addr
@@ -385,14 +399,9 @@ class RdcModel:
                 slot.upd = upd
                 slot.written = not self.table_freeze
 
-        # edge c+11: loop filter and table write
+        # edge c+11: table write
         slot = pipe[11]
         if slot is not None:
-            if not self.timing_freeze:
-                z = slot.z
-                step = (z * self.tl_kp + self.integrator) >> 8
-                slot.step = sat(step, 13)
-                self.integrator = sat(self.integrator + ((z * self.tl_ki) >> 6), 24)
             if slot.written:
                 tables = self.tables
                 addr = slot.addr
@@ -401,10 +410,10 @@ class RdcModel:
                 for index in range(TABLES):
                     tables[index][addr[index]][bins[index >> 2]] = upd[index]
 
-        # edge c+12: phase accumulator, slip and phase copies
+        # edge c+9: phase accumulator, slip and phase copies
         # A host write to PHASE on this edge discards the whole step, so the
         # step can neither set a skip nor the slow_clock bit.
-        slot = pipe[12]
+        slot = pipe[9]
         underflow = False
         if (slot is not None and slot.step is not None
                 and not (self.queued and self.queued[0][0] == PHASE)):

@@ -214,7 +214,7 @@ def test_slow_clock_stays_set_on_clear_and_underflow():
     write(model, TL_GAIN, 0)
     write(model, PHASE, 0xA0)
     model.integrator = -(100 << 8)
-    for _ in range(12):
+    for _ in range(9):
         model.step(1, 0)
     assert model.slow_clock == 0
     model.write(STATUS, 1)
