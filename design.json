@@ -21,24 +21,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "hclk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "alewife_rdc_tb",
-    "files": ["tb/alewife_rdc_tb.sv"],
+    "files": [
+      "tb/alewife_rdc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=tables", "+test=ahb", "+test=resets"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=registers,linear_reset",
+      "+test=table_preload,forwarding",
+      "+test=target_inverted",
+      "+test=slip,slow_clock",
+      "+test=gain_offset",
+      "+test=longrun",
+      "+test=ahb",
+      "+test=resets"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/rdc_model.py",
-  "macros": ["fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "bench_samples_per_cycle", "claimed": 4.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_cycle",
+    "claimed": 4.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -25,22 +25,22 @@ testbench run or flow run that covers it.
      - At 100 ppm the phase offset reaches its limit in about 5,000 cycles and saturates.
      - high
      - The AFE samples at or above the data rate. The offset wraps by four samples with an interpolator slip, a bubble like ``afe_valid`` low. Below the rate it saturates with a sticky bit.
-     - bench run ``slip``
+     - bench run ``slip,slow_clock``
    * - 3
      - Leaving host access, slots read just before took the host's word and then wrote updates after it, overwriting preloaded entries.
      - high
      - Ownership is set at each slot's read and gates its correction and update.
-     - bench run ``tables``
+     - bench run ``table_preload,forwarding``
    * - 4
      - The loop-latency figure compared against a run without the perturbation, so it read 9 or 21 and the limit of 14 was unmeasurable.
      - high
      - Both runs carry the perturbation from a state with a zero timing error, other adaptation frozen, and the forward latency is subtracted.
-     - bench run ``latency`` (``FIGURE loop_latency_cycles``)
+     - bench run ``latency`` (``FIGURE loop_latency_cycles``, 9)
    * - 5
      - The timing detector assumed ``d/A`` takes five values, true only for ``g = [1 2 1]``, and locked at a wrong phase for other targets.
      - medium
      - Each product is built from the decision signs and the programmed taps.
-     - bench run ``target``
+     - bench run ``target_inverted`` (the target ``g = [-1 -2 -1]``, since ``[1 3 2]`` did not lock on the model's channels)
    * - 6
      - A fabric reset in mid-transfer cleared the held address and data while the core was still using them.
      - high
@@ -60,7 +60,7 @@ testbench run or flow run that covers it.
      - The macros come up with unknown contents and nothing disabled them, so the first reads drove the outputs to X or a rail.
      - high
      - ``table_en`` resets to 0: corrections zero, no updates, host owns the ports.
-     - bench run ``tables`` (case ``noinit``)
+     - bench run ``registers,linear_reset`` (case ``linear_reset``)
    * - 10
      - Edge 9 held a 150 um wire, a five-operand sum, saturation and the error subtraction, about 888 ps against 845 at SS.
      - high
@@ -85,12 +85,12 @@ testbench run or flow run that covers it.
      - After a slip the offset sits at -2, its lower limit, so a little jitter holds it there and sets ``slow_clock`` at a legal rate.
      - medium
      - The offset runs from -3 to +1 and still slips from +2 to -2.
-     - bench run ``slip``
+     - bench run ``slip,slow_clock``
    * - 15
      - A slip that falls in an ``afe_valid`` gap discards nothing, so the next block is worked on four samples early and every later bit is displaced.
      - high
      - The skip stays pending until the next valid block, which is discarded.
-     - bench run ``slip``
+     - bench run ``slip,slow_clock``
    * - 16
      - ``rst_n`` asserted asynchronously reaches thousands of synchronous resets at different times around one edge, so a table could write live data to entry 0 and the slave could break its ERROR response.
      - high

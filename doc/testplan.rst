@@ -132,6 +132,4 @@ Open items
 The ``latency`` run reads the stream line of the perturbed sample from a comment
 line of ``latency_loop.script.hex`` or ``latency_loop.stream.hex`` that contains
 ``perturbed sample on stream line N``. The case generator does not write that
-line yet, so the run fails with a message saying so. With the line given
-(378 for the present cases) the run finds a forward latency of 10 cycles, the
-loop's first change 22 cycles after the sample, and a loop latency of 12.
+line yet, so the run fails with a message saying so.
