@@ -27,6 +27,7 @@ STRAP_SHARE_MAX = 0.20
 CHAIN_MAX = 600
 TOP_LAYER = "M7"
 STRAP_LAYERS = {"M1", "M2", "M6", "M7"}
+LANDING_PAD_MAX = 1.0
 MACRO = "fakeregfile_64x64"
 
 # Lanes by row, and each macro's orientation by row and place in its pair
@@ -215,6 +216,11 @@ def check_pins(report, block, boxes):
     wrong = []
     for term in block.getBTerms():
         name = term.getName()
+        if term.getSigType() in ("POWER", "GROUND"):
+            layers = {shape.getTechLayer().getName() for pin in term.getBPins() for shape in pin.getBoxes()}
+            if layers != {TOP_LAYER}:
+                wrong.append(f"supply {name} has pins on {sorted(layers)}, plan: {TOP_LAYER}")
+            continue
         if name not in expected:
             wrong.append(f"{name} has no side in the plan")
             continue
@@ -242,13 +248,31 @@ def check_layers(report, database, block):
     routing = [layer.getName() for layer in tech.getLayers() if layer.getType() == "ROUTING"]
     report.check(routing and routing[-1] == TOP_LAYER and not {"M8", "M9", "Pad"} & set(routing),
                  f"technology routing layers {routing[0]} to {routing[-1]}")
+    # The via stacks leave short landing pads on M3 to M5; a strap is longer.
     off_layers = set()
     for net in block.getNets():
         for wire in net.getSWires():
             for shape in wire.getWires():
-                if not shape.isVia() and shape.getTechLayer().getName() not in STRAP_LAYERS:
+                if shape.isVia() or shape.getTechLayer().getName() in STRAP_LAYERS:
+                    continue
+                if microns(block, max(shape.getDX(), shape.getDY())) > LANDING_PAD_MAX:
                     off_layers.add(shape.getTechLayer().getName())
-    report.check(not off_layers, f"supply wires only on {sorted(STRAP_LAYERS)} ({sorted(off_layers)} found)")
+    report.check(not off_layers, f"supply straps only on {sorted(STRAP_LAYERS)} ({sorted(off_layers)} found)")
+
+
+def check_macro_straps(report, block, boxes):
+    straps = {"VDD": [], "VSS": []}
+    for name in straps:
+        for wire in block.findNet(name).getSWires():
+            for shape in wire.getWires():
+                if not shape.isVia() and shape.getTechLayer().getName() == TOP_LAYER:
+                    straps[name].append(box(block, shape))
+    bare = []
+    for (lane, lag), macro in boxes.items():
+        for name, shapes in straps.items():
+            if not any(s[0] >= macro[0] and s[2] <= macro[2] and s[1] <= macro[1] and s[3] >= macro[3] for s in shapes):
+                bare.append(f"lane {lane} lag {lag} {name}")
+    report.check(not bare, f"a VDD and a VSS {TOP_LAYER} strap cross every macro ({bare[:4]} missing)")
 
 
 def strap_share(block, layer_name):
@@ -325,7 +349,7 @@ def check_chains(report, block):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--placed", default=str(PROJECT / "build/flow/3_2_detail_place.odb"))
+    parser.add_argument("--placed", default=str(PROJECT / "build/flow/3_4_detail_place.odb"))
     parser.add_argument("--floorplan", default=str(PROJECT / "build/flow/2_2_scan.odb"))
     options = parser.parse_args()
     report = Report()
@@ -347,6 +371,7 @@ def main():
     check_pins(report, block, boxes)
     check_layers(report, database, block)
     check_straps(report, block)
+    check_macro_straps(report, block, boxes)
     check_chains(report, block)
 
     if report.failures:

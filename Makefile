@@ -1,0 +1,55 @@
+# Alewife-RDC
+
+NUM_CORES ?= 8
+export NUM_CORES
+
+# Physical design flow
+# Results go to build/flow/. flow/stages.py redoes a stage only when the
+# content of its inputs has changed.
+
+.PHONY: platform synth floorplan place check-floorplan ci-flow
+
+platform synth floorplan place:
+	python3 flow/stages.py $@
+
+check-floorplan: place
+	openroad -python -exit scripts/check_floorplan.py
+
+ci-flow: place check-floorplan
+
+# Reference model and test cases
+
+.PHONY: cases model-test
+cases:
+	python3 model/gen_cases.py
+
+model-test:
+	python3 model/test_model.py
+
+# Sign-off and the project's own checks
+# signoff is the machine's sign-off command. Each --only run gets its own
+# folder, because a run empties the folder it writes to.
+
+SIGNOFF = signoff run signoff/alewife_rdc.toml
+
+.PHONY: bench signoff-function reset-x own-checks signoff ci
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+signoff-function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
+
+reset-x:
+	python3 scripts/check_reset_x.py
+
+own-checks: reset-x
+	python3 scripts/check_slvt.py build/flow/6_final.odb
+	python3 scripts/check_straps.py build/flow/6_final.odb
+	$(PYTHON_EXE) scripts/check_gds_layers.py build/flow/6_final.gds
+	python3 scripts/check_chains.py build/flow/6_final.odb
+
+signoff: final own-checks
+	$(SIGNOFF)
+
+ci: model-test reset-x signoff-function ci-flow
+	$(SIGNOFF) --early build/flow/3_4_detail_place.odb --out build/signoff/early

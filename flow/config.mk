@@ -1,0 +1,28 @@
+# Alewife-RDC synthesis in OpenROAD-flow-scripts
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = alewife_rdc
+export DESIGN_NICKNAME = alewife_rdc
+export PLATFORM = asap7
+export PLATFORM_DIR = $(PROJECT_DIR)/build/platform/asap7_7m
+
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# Slow corner, LVT first so that flops and clock buffers are LVT
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# The stock adder map (FAx1, HAxp5) gives slow carry chains at this size.
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# Table macro
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*

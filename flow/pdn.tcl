@@ -1,0 +1,68 @@
+# Alewife-RDC power grid
+source flow/common.tcl
+read_stage 2_4_pins
+
+set block [ord::get_db_block]
+set core_x0 [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set core_y0 [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The M7 strap pitch is a quarter of the macro pair pitch, aligned so that a
+# VDD and a VSS strap cross every macro. VDD and VSS alternate at half pitch.
+set macro_width [ord::dbu_to_microns [[[ord::get_db] findMaster fakeregfile_64x64] getWidth]]
+set pair_pitch [expr {2 * $macro_width + 16.0}]
+set strap_pitch [expr {$pair_pitch / 4}]
+set strap_width 0.288
+set row_x0 1e9
+foreach inst [macros] {
+    set row_x0 [expr {min($row_x0, [ord::dbu_to_microns [[$inst getBBox] xMin]])}]
+}
+set first_strap [expr {$row_x0 + $macro_width / 2 - $strap_pitch / 4}]
+set m7_offset [expr {fmod($first_strap - $core_x0, $strap_pitch)}]
+
+# M6 runs parallel to the rails, and an M2 to M7 stack cannot pass an M6 strap.
+# Each M6 strap is therefore a bundle of four minimum-width wires on the row
+# centres, clear of every rail. VDD and VSS bundles alternate every 15 rows.
+set row_height 0.27
+set m6_pitch [expr {30 * $row_height}]
+set m6_offset [expr {14.5 * $row_height}]
+
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+foreach wire {0 1 2 3} {
+    add_pdn_stripe -grid core -layer M6 -width 0.032 -spacing [expr {$m6_pitch / 2 - 0.032}] \
+        -pitch $m6_pitch -offset [expr {$m6_offset + $wire * $row_height}] -starts_with POWER
+}
+add_pdn_stripe -grid core -layer M7 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
+    -pitch $strap_pitch -offset $m7_offset -starts_with POWER -snap_to_grid
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+# The router's default V6 arrays stand closer than the deck's cut spacing.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# Over a macro the M7 straps drop to its M4 supply pins. Nothing is drawn on M5.
+define_pdn_grid -name macro -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo {1.0 0.54 1.0 0.54}
+add_pdn_connect -grid macro -layers {M4 M7} -cut_pitch {0.078 0.078}
+
+pdngen
+
+# Every supply pin must be on its net, and each net must be whole.
+set loose {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+            lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+check {[llength $loose] == 0} "[llength $loose] supply pins unconnected: [lrange $loose 0 9]"
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+write_stage 2_5_pdn

@@ -1,0 +1,182 @@
+#!/usr/bin/env python3
+"""Run the Alewife-RDC flow up to a stage.
+
+A stage is redone only when the content of its inputs, or of an earlier
+stage's inputs, has changed. File dates are not used.
+"""
+
+import argparse
+import hashlib
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+PROJECT = Path(__file__).resolve().parent.parent
+BUILD = Path("build/flow")
+KEYS = BUILD / "keys"
+LOGS = BUILD / "logs"
+ORFS_WORK = BUILD / "orfs"
+ORFS_RESULTS = ORFS_WORK / "results/asap7/alewife_rdc/base"
+
+# The platform sets DONT_USE_CELLS with '=', so only make's command line overrides it.
+# DFFHQx4 has no scan twin and would block the flop swap.
+DONT_USE = "*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+
+# Warnings that mean a constraint named nothing, or a design that is not whole.
+FATAL_WARNINGS = [
+    r"\[WARNING STA-\d+\] \w+( \w+)? '[^']*' not found",
+    r"\[WARNING STA-\d+\] .*matched nothing",
+]
+
+
+def design_files():
+    design = json.loads((PROJECT / "design.json").read_text())
+    return ["design.json"] + list(design["files"])
+
+
+def openroad(script):
+    threads = os.environ.get("NUM_CORES", "8")
+    return ["openroad", "-no_init", "-no_splash", "-exit", "-threads", threads, script]
+
+
+def synth_command():
+    threads = os.environ.get("NUM_CORES", "8")
+    make = ["make", "-f", f"{os.environ['FLOW_HOME']}/Makefile",
+            f"DESIGN_CONFIG={PROJECT / 'flow/config.mk'}",
+            f"WORK_HOME={PROJECT / ORFS_WORK}",
+            f"NUM_CORES={threads}",
+            f"DONT_USE_CELLS={DONT_USE}",
+            "synth"]
+    return [make, ["cp", str(ORFS_RESULTS / "1_2_yosys.v"), str(BUILD / "1_synth.v")]]
+
+
+TCL_COMMON = ["flow/common.tcl"]
+FUNC_SDC = ["constraints/func.sdc"]
+
+STAGES = [
+    {"name": "platform", "inputs": ["scripts/make_platform.py"],
+     "commands": [[sys.executable, "scripts/make_platform.py"]],
+     "outputs": ["build/platform/asap7_7m/config.mk"]},
+    {"name": "synth", "inputs": ["flow/config.mk"], "more_inputs": design_files,
+     "extra": DONT_USE, "clean": [ORFS_WORK],
+     "commands": synth_command(), "outputs": [str(BUILD / "1_synth.v")]},
+    {"name": "2_1_floorplan", "inputs": ["flow/floorplan.tcl"] + TCL_COMMON + FUNC_SDC,
+     "commands": [openroad("flow/floorplan.tcl")], "outputs": [str(BUILD / "2_1_floorplan.odb")]},
+    {"name": "2_2_scan", "inputs": ["flow/scan.tcl"] + TCL_COMMON,
+     "commands": [openroad("flow/scan.tcl")], "outputs": [str(BUILD / "2_2_scan.odb")]},
+    {"name": "2_3_macros", "inputs": ["flow/macros.tcl"] + TCL_COMMON,
+     "commands": [openroad("flow/macros.tcl")], "outputs": [str(BUILD / "2_3_macros.odb")]},
+    {"name": "2_4_pins", "inputs": ["flow/pins.tcl"] + TCL_COMMON,
+     "commands": [openroad("flow/pins.tcl")], "outputs": [str(BUILD / "2_4_pins.odb")]},
+    {"name": "2_5_pdn", "inputs": ["flow/pdn.tcl"] + TCL_COMMON,
+     "commands": [openroad("flow/pdn.tcl")], "outputs": [str(BUILD / "2_5_pdn.odb")]},
+    {"name": "3_1_global_place", "inputs": ["flow/global_place.tcl"] + TCL_COMMON + FUNC_SDC,
+     "commands": [openroad("flow/global_place.tcl")], "outputs": [str(BUILD / "3_1_global_place.odb")]},
+    {"name": "3_2_scan_chains", "inputs": ["flow/scan_chains.tcl"] + TCL_COMMON,
+     "commands": [openroad("flow/scan_chains.tcl")], "outputs": [str(BUILD / "3_2_scan_chains.odb")]},
+    {"name": "3_3_resize", "inputs": ["flow/resize.tcl"] + TCL_COMMON + FUNC_SDC,
+     "commands": [openroad("flow/resize.tcl")], "outputs": [str(BUILD / "3_3_resize.odb")]},
+    {"name": "3_4_detail_place", "inputs": ["flow/detail_place.tcl"] + TCL_COMMON + FUNC_SDC,
+     "commands": [openroad("flow/detail_place.tcl")], "outputs": [str(BUILD / "3_4_detail_place.odb")]},
+    {"name": "3_5_place_report", "inputs": ["flow/report_place.tcl", "flow/images.tcl"] + TCL_COMMON + FUNC_SDC,
+     "commands": [openroad("flow/report_place.tcl")], "env": {"QT_QPA_PLATFORM": "offscreen"},
+     "outputs": [str(BUILD / "reports/3_place_timing.txt"), str(BUILD / "reports/3_place_layout.png")]},
+]
+
+TARGETS = {"platform": "platform", "synth": "synth", "floorplan": "2_5_pdn",
+           "place": "3_5_place_report"}
+
+
+def file_digest(path):
+    full = PROJECT / path
+    if not full.is_file():
+        raise SystemExit(f"stages: input {path} not found")
+    return hashlib.sha256(full.read_bytes()).hexdigest()
+
+
+def stage_key(stage, upstream):
+    total = hashlib.sha256()
+    total.update(stage["name"].encode())
+    total.update(upstream.encode())
+    total.update(stage.get("extra", "").encode())
+    inputs = list(stage["inputs"])
+    if "more_inputs" in stage:
+        inputs += stage["more_inputs"]()
+    for path in inputs:
+        total.update(path.encode())
+        total.update(file_digest(path).encode())
+    return total.hexdigest()
+
+
+def scan_log(log):
+    text = log.read_text(errors="replace")
+    bad = [line for line in text.splitlines()
+           if any(re.search(pattern, line) for pattern in FATAL_WARNINGS)]
+    if bad:
+        print("\n".join(bad[:20]), file=sys.stderr)
+        raise SystemExit(f"stages: {log} has warnings that stop the flow")
+
+
+def run_stage(stage):
+    LOGS.mkdir(parents=True, exist_ok=True)
+    for folder in stage.get("clean", []):
+        if folder.exists():
+            shutil.rmtree(folder)
+    log = LOGS / f"{stage['name']}.log"
+    environment = dict(os.environ, TMPDIR="/tmp", **stage.get("env", {}))
+    start = time.time()
+    with log.open("w") as handle:
+        for command in stage["commands"]:
+            handle.write(f"# {' '.join(command)}\n")
+            handle.flush()
+            result = subprocess.run(command, cwd=PROJECT, env=environment,
+                                    stdout=handle, stderr=subprocess.STDOUT)
+            if result.returncode != 0:
+                raise SystemExit(f"stages: {stage['name']} failed (exit {result.returncode}), see {log}")
+    scan_log(log)
+    for output in stage["outputs"]:
+        if not (PROJECT / output).is_file():
+            raise SystemExit(f"stages: {stage['name']} did not write {output}")
+    minutes = (time.time() - start) / 60
+    with (LOGS / "times.txt").open("a") as times:
+        times.write(f"{stage['name']} {minutes:.1f} min\n")
+    print(f"stages: {stage['name']} done in {minutes:.1f} min")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("target", choices=sorted(TARGETS) + [s["name"] for s in STAGES])
+    parser.add_argument("--force", action="store_true", help="redo the target stage itself")
+    options = parser.parse_args()
+    os.chdir(PROJECT)
+    if "FLOW_HOME" not in os.environ:
+        raise SystemExit("stages: FLOW_HOME is not set")
+
+    last = TARGETS.get(options.target, options.target)
+    upstream = ""
+    KEYS.mkdir(parents=True, exist_ok=True)
+    for stage in STAGES:
+        key = stage_key(stage, upstream)
+        key_file = KEYS / f"{stage['name']}.key"
+        done = (key_file.is_file() and key_file.read_text() == key
+                and all((PROJECT / output).is_file() for output in stage["outputs"]))
+        if options.force and stage["name"] == last:
+            done = False
+        if done:
+            print(f"stages: {stage['name']} is up to date")
+        else:
+            key_file.unlink(missing_ok=True)
+            run_stage(stage)
+            key_file.write_text(key)
+        upstream = key
+        if stage["name"] == last:
+            break
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,7 @@
+run,record,fir_taps,stage,cells,cell_area_um2,utilization_pct,slvt_pct,wns_ss_ps,tns_ss_ps,hold_ff_ps,overflow,drc,note
+synth_1,place_1.rst,8,synthesis,68593,8401,,13.3,,,,,,first RTL; 5549 flops
+synth_2,place_1.rst,6,synthesis,60561,7428,50.0,,,,,,,second RTL; 5205 flops; starting utilization with scan growth
+place_1,place_1.rst,6,detailed placement,78324,9036,55.3,6.1,-483.6,-314041,4.8,not routed,not run,no chains; scan_en unbuffered
+place_2,place_2.rst,6,detailed placement,78522,9105,55.6,6.1,-532.6,-328111,8.4,not routed,not run,chains stitched; all endpoints constrained
+synth_3,place_3.rst,6,synthesis,63445,7797,50.0,,,,,,,third RTL; 5452 flops
+place_3,place_3.rst,6,detailed placement,76735,9157,54.1,9.5,-220.7,-84408,8.0,not routed,not run,loop stages split in RTL
