@@ -155,7 +155,8 @@ With ``T = A * (g1 a_(n-1) + g2 a_(n-2))``, the decision is ``a_n = +1`` when
 ``a_n = -1``. Lane 0 takes ``a_(n-1)`` and ``a_(n-2)`` from lanes 3 and 2 of the
 previous valid slot, and lanes 1 to 3 chain from the lanes before them. The
 hardware computes the four candidate decisions of each lane and chains them with
-4:1 multiplexers.
+4:1 multiplexers. The thresholds and targets derived from TARGET are
+registered, so they follow a write one cycle later.
 
 At edge ``c+5`` the slicer registers for each lane ``a_n``, ``S_n`` (5 bits),
 ``d_n`` (13 bits), the linear error ``e_lin = y_lin - d_n`` (14 bits), ``y_lin``

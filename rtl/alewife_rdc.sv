@@ -98,7 +98,8 @@ module alewife_rdc
   logic                            block_take;
   logic [HISTORY*ADC_W-1:0]        samples;
   logic                            interp_valid;
-  logic signed [PHASE_W-1:0]       phase_copy [LANES];
+  logic signed [PHASE_W-1:0]       phase_next;
+  logic                            phase_load;
   logic signed [U_W-1:0]           u [LANES];
   logic signed [COEF_W-1:0]        coef [FIR_TAPS];
   logic signed [YLIN_W-1:0]        y_lin [LANES];
@@ -114,8 +115,6 @@ module alewife_rdc
   /* verilator lint_off UNUSEDSIGNAL */
   logic [LANES-1:0]                lane_det_valid;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [YLIN_W-1:0]        y_lin9 [LANES];
-  logic signed [S_W-1:0]           s_sum9 [LANES];
   logic signed [1:0]               error_sign [LANES];
   logic [VGA_CODE_W-1:0]           vga_code;
   logic signed [OFF_CODE_W-1:0]    offset_code;
@@ -236,7 +235,7 @@ module alewife_rdc
     .interp_valid    (interp_valid)
   );
 
-  // Edges c+3 to c+7, linear path
+  // Edges c+3 to c+8, FIR, slicer and the loops on e_lin
   rdc_fir u_fir (
     .clk       (clk),
     .rst       (rst),
@@ -317,12 +316,14 @@ module alewife_rdc
     rdc_interp #(
       .LANE (l)
     ) u_interp (
-      .clk       (clk),
-      .test_mode (test_mode),
-      .samples   (samples),
-      .phase     (phase_copy[l]),
-      .load      (block_take),
-      .u         (u[l])
+      .clk        (clk),
+      .rst        (rst),
+      .test_mode  (test_mode),
+      .samples    (samples),
+      .phase_next (phase_next),
+      .phase_load (phase_load),
+      .load       (block_take),
+      .u          (u[l])
     );
 
     for (genvar k = 0; k < LAGS; k++) begin : g_lag
@@ -358,15 +359,12 @@ module alewife_rdc
       .test_mode  (test_mode),
       .y_lin      (y_lin5[l]),
       .d          (d[l]),
-      .s_sum      (s_sum[l]),
       .decision   (decisions[2 * LANES + l]),
       .valid      (slot_valid),
       .correction (correction),
       .det_sample (det_sample[DET_W * l +: DET_W]),
       .det_bit    (det_bit[l]),
       .det_valid  (lane_det_valid[l]),
-      .y_lin_late (y_lin9[l]),
-      .s_late     (s_sum9[l]),
       .error_sign (error_sign[l])
     );
 
@@ -375,21 +373,23 @@ module alewife_rdc
   // Every lane keeps its own valid pipeline, and lane 0 drives the port
   assign det_valid = lane_det_valid[0];
 
-  // Edges c+10 to c+12, timing loop
+  // Edges c+6 to c+9, timing loop
   rdc_timing_loop u_timing_loop (
     .clk              (clk),
     .rst              (rst),
     .test_mode        (test_mode),
-    .y_lin            (y_lin9),
-    .s_sum            (s_sum9),
-    .valid            (det_valid),
+    .y_lin            (y_lin),
+    .y_valid          (y_valid),
+    .s_sum            (s_sum),
+    .valid            (slot_valid),
     .tl_kp            (tl_kp),
     .tl_ki            (tl_ki),
     .timing_freeze    (timing_freeze),
     .phase_write      (phase_write),
     .phase_value      (phase_value),
     .skip_taken       (skip_taken),
-    .phase_copy       (phase_copy),
+    .phase_next       (phase_next),
+    .phase_load       (phase_load),
     .phase            (phase),
     .skip_pending     (skip_pending),
     .slow_clock_event (slow_clock_event)

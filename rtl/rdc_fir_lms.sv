@@ -17,13 +17,18 @@ module rdc_fir_lms
   output logic signed [COEF_W-1:0]        coef [FIR_TAPS]
 );
 
+  localparam int QSUM_W = Q_W + 2;
+
   logic signed [U_W-1:0]       window5 [WINDOW];
   logic signed [ELIN_W-1:0]    rounded [LANES];
   logic signed [E5_W-1:0]      e5 [LANES];
   logic signed [Q_W-1:0]       q [LANES][FIR_TAPS];
   logic                        q_valid;
+  logic signed [QSUM_W-1:0]    q_sum [FIR_TAPS];
+  logic                        sum_valid;
   logic                        gclk_window;
   logic                        gclk_q;
+  logic                        gclk_sum;
 
   // Edge c+5, samples of the slot at the slicer
   rdc_clock_gate u_gate_window (
@@ -68,24 +73,39 @@ module rdc_fir_lms
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst)
-      q_valid <= 1'b0;
-    else
-      q_valid <= e_valid;
+  // Edge c+7, lane sums
+  rdc_clock_gate u_gate_sum (
+    .clk         (clk),
+    .enable      (q_valid),
+    .test_enable (test_mode),
+    .gated_clk   (gclk_sum)
+  );
+
+  always_ff @(posedge gclk_sum) begin
+    for (int t = 0; t < FIR_TAPS; t++) begin
+      q_sum[t] <= QSUM_W'(q[0][t]) + QSUM_W'(q[1][t]) + QSUM_W'(q[2][t]) + QSUM_W'(q[3][t]);
+    end
   end
 
-  // Edge c+7, accumulators
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      q_valid <= 1'b0;
+      sum_valid <= 1'b0;
+    end else begin
+      q_valid <= e_valid;
+      sum_valid <= q_valid;
+    end
+  end
+
+  // Edge c+8, accumulators
   for (genvar t = 0; t < FIR_TAPS; t++) begin : g_tap
-    logic signed [Q_W+1:0]       q_sum;
     logic signed [FIR_ACC_W:0]   acc_next;
     logic signed [FIR_ACC_W-1:0] acc;
     logic                        adapt;
     logic                        gclk_acc;
 
-    assign q_sum = (Q_W + 2)'(q[0][t]) + (Q_W + 2)'(q[1][t]) + (Q_W + 2)'(q[2][t]) + (Q_W + 2)'(q[3][t]);
-    assign acc_next = (FIR_ACC_W + 1)'(acc) - ((FIR_ACC_W + 1)'(q_sum) <<< fir_mu);
-    assign adapt = q_valid & ~fir_freeze & fir_mask[t];
+    assign acc_next = (FIR_ACC_W + 1)'(acc) - ((FIR_ACC_W + 1)'(q_sum[t]) <<< fir_mu);
+    assign adapt = sum_valid & ~fir_freeze & fir_mask[t];
 
     rdc_clock_gate u_gate_acc (
       .clk         (clk),

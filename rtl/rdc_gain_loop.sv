@@ -21,34 +21,45 @@ module rdc_gain_loop
 );
 
   localparam int GAIN_PROD_W = GAIN_ERR_W + 9;
+  localparam int GAIN_STEP_W = GAIN_PROD_W - 8;
 
+  logic signed [GAIN_ERR_W-1:0]  signed_error [LANES];
+  logic [LANES-1:0]              negated;
   logic signed [GAIN_ERR_W-1:0]  ge_next;
   logic signed [GAIN_ERR_W-1:0]  oe_next;
   logic signed [GAIN_ERR_W-1:0]  ge;
   logic signed [GAIN_ERR_W-1:0]  oe;
   logic                          error_valid;
-  logic signed [GAIN_PROD_W-1:0] ge_mu;
-  logic signed [GAIN_PROD_W-1:0] oe_mu;
+  logic signed [GAIN_STEP_W-1:0] ge_step;
+  logic signed [GAIN_STEP_W-1:0] oe_step;
+  logic                          step_valid;
   logic signed [VGA_ACC_W+1:0]   vga_next;
   logic signed [OFF_ACC_W+2:0]   off_next;
   logic [VGA_ACC_W-1:0]          vga_acc;
   logic signed [OFF_ACC_W-1:0]   off_acc;
-  logic                          vga_step;
+  logic                          vga_update;
   logic                          gclk_error;
+  logic                          gclk_step;
   logic                          gclk_vga;
 
-  // Edge c+6, error terms
+  // Edge c+6, error terms. A negative d inverts e_lin and adds one in the sum,
+  // so that both sums are single carry-save trees.
   always_comb begin
-    ge_next = '0;
-    oe_next = '0;
     for (int l = 0; l < LANES; l++) begin
-      oe_next = oe_next + GAIN_ERR_W'(e_lin[l]);
-      if (d[l] > 0)
-        ge_next = ge_next + GAIN_ERR_W'(e_lin[l]);
-      else if (d[l] < 0)
-        ge_next = ge_next - GAIN_ERR_W'(e_lin[l]);
+      negated[l] = d[l] < 0;
+      if (d[l] == 0)
+        signed_error[l] = '0;
+      else if (negated[l])
+        signed_error[l] = ~GAIN_ERR_W'(e_lin[l]);
+      else
+        signed_error[l] = GAIN_ERR_W'(e_lin[l]);
     end
   end
+
+  assign ge_next = signed_error[0] + signed_error[1] + signed_error[2] + signed_error[3]
+                 + GAIN_ERR_W'(negated[0]) + GAIN_ERR_W'(negated[1])
+                 + GAIN_ERR_W'(negated[2]) + GAIN_ERR_W'(negated[3]);
+  assign oe_next = GAIN_ERR_W'(e_lin[0]) + GAIN_ERR_W'(e_lin[1]) + GAIN_ERR_W'(e_lin[2]) + GAIN_ERR_W'(e_lin[3]);
 
   rdc_clock_gate u_gate_error (
     .clk         (clk),
@@ -62,26 +73,37 @@ module rdc_gain_loop
     oe <= oe_next;
   end
 
+  // Edge c+7, steps
+  rdc_clock_gate u_gate_step (
+    .clk         (clk),
+    .enable      (error_valid),
+    .test_enable (test_mode),
+    .gated_clk   (gclk_step)
+  );
+
+  always_ff @(posedge gclk_step) begin
+    ge_step <= GAIN_STEP_W'((GAIN_PROD_W'(ge) * GAIN_PROD_W'(signed'({1'b0, vga_mu}))) >>> 8);
+    oe_step <= GAIN_STEP_W'((GAIN_PROD_W'(oe) * GAIN_PROD_W'(signed'({1'b0, off_mu}))) >>> 8);
+  end
+
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       error_valid <= 1'b0;
-    else
+      step_valid <= 1'b0;
+    end else begin
       error_valid <= valid;
+      step_valid <= error_valid;
+    end
   end
 
-  // Edge c+7, integrators
-  always_comb begin
-    ge_mu = GAIN_PROD_W'(ge) * GAIN_PROD_W'({1'b0, vga_mu});
-    oe_mu = GAIN_PROD_W'(oe) * GAIN_PROD_W'({1'b0, off_mu});
-    vga_next = (VGA_ACC_W + 2)'({1'b0, vga_acc}) - (VGA_ACC_W + 2)'(ge_mu >>> 8);
-    off_next = (OFF_ACC_W + 3)'(off_acc) - (OFF_ACC_W + 3)'(oe_mu >>> 8);
-  end
-
-  assign vga_step = error_valid & ~vga_freeze;
+  // Edge c+8, integrators
+  assign vga_next = (VGA_ACC_W + 2)'({1'b0, vga_acc}) - (VGA_ACC_W + 2)'(ge_step);
+  assign off_next = (OFF_ACC_W + 3)'(off_acc) - (OFF_ACC_W + 3)'(oe_step);
+  assign vga_update = step_valid & ~vga_freeze;
 
   rdc_clock_gate u_gate_vga (
     .clk         (clk),
-    .enable      (vga_step | vga_write | rst),
+    .enable      (vga_update | vga_write | rst),
     .test_enable (test_mode),
     .gated_clk   (gclk_vga)
   );
@@ -105,7 +127,7 @@ module rdc_gain_loop
       off_acc <= '0;
     else if (offset_write)
       off_acc <= {offset_value, 8'b0};
-    else if (error_valid && !offset_freeze) begin
+    else if (step_valid && !offset_freeze) begin
       if (off_next > (OFF_ACC_W + 3)'(2 ** (OFF_ACC_W - 1) - 1))
         off_acc <= {1'b0, {(OFF_ACC_W - 1){1'b1}}};
       else if (off_next < -(OFF_ACC_W + 3)'(2 ** (OFF_ACC_W - 1)))

@@ -7,17 +7,16 @@ module rdc_out
   input  logic                      test_mode,
   input  logic signed [YLIN_W-1:0]  y_lin,
   input  logic signed [D_W-1:0]     d,
-  input  logic signed [S_W-1:0]     s_sum,
   input  logic                      decision,
   input  logic                      valid,
   input  logic signed [CORR_W-1:0]  correction [LAGS],
   output logic signed [DET_W-1:0]   det_sample,
   output logic                      det_bit,
   output logic                      det_valid,
-  output logic signed [YLIN_W-1:0]  y_lin_late,
-  output logic signed [S_W-1:0]     s_late,
   output logic signed [1:0]         error_sign
 );
+
+  localparam int SUM_W = PAIR_W + 2;
 
   logic valid6;
   logic valid7;
@@ -30,17 +29,15 @@ module rdc_out
   logic signed [D_W-1:0]    d7;
   logic signed [D_W-1:0]    d8;
   logic signed [D_W-1:0]    d9;
-  logic signed [S_W-1:0]    s6;
-  logic signed [S_W-1:0]    s7;
-  logic signed [S_W-1:0]    s8;
   logic                     decision6;
   logic                     decision7;
   logic                     decision8;
   logic signed [PAIR_W-1:0] pair_low;
   logic signed [PAIR_W-1:0] pair_high;
-  logic signed [PAIR_W:0]   corr_sum;
-  logic signed [YLIN_W:0]   y_sum;
-  logic signed [D_W:0]      difference;
+  logic signed [SUM_W-1:0]  y_sum;
+  logic signed [SUM_W-7:0]  y_out;
+  logic                     above;
+  logic                     equal;
 
   logic gclk6;
   logic gclk7;
@@ -72,7 +69,6 @@ module rdc_out
   always_ff @(posedge gclk6) begin
     y_lin6 <= y_lin;
     d6 <= d;
-    s6 <= s_sum;
     decision6 <= decision;
   end
 
@@ -86,7 +82,6 @@ module rdc_out
   always_ff @(posedge gclk7) begin
     y_lin7 <= y_lin6;
     d7 <= d6;
-    s7 <= s6;
     decision7 <= decision6;
   end
 
@@ -101,17 +96,15 @@ module rdc_out
   always_ff @(posedge gclk8) begin
     y_lin8 <= y_lin7;
     d8 <= d7;
-    s8 <= s7;
     decision8 <= decision7;
     pair_low <= PAIR_W'(correction[0]) + PAIR_W'(correction[1]);
     pair_high <= PAIR_W'(correction[2]) + PAIR_W'(correction[3]);
   end
 
-  // Edge c+9, detector registers
-  always_comb begin
-    corr_sum = (PAIR_W + 1)'(pair_low) + (PAIR_W + 1)'(pair_high);
-    y_sum = (YLIN_W + 1)'(y_lin8) + (YLIN_W + 1)'(corr_sum >>> 6);
-  end
+  // Edge c+9, detector registers. The output is one sum of three terms, since
+  // y_lin + ((p0 + p1) >>> 6) equals (64 y_lin + p0 + p1) >>> 6.
+  assign y_sum = (SUM_W'(y_lin8) <<< 6) + SUM_W'(pair_low) + SUM_W'(pair_high);
+  assign y_out = (SUM_W - 6)'(y_sum >>> 6);
 
   rdc_clock_gate u_gate9 (
     .clk         (clk),
@@ -125,21 +118,20 @@ module rdc_out
       det_sample <= '0;
       det_bit <= 1'b0;
     end else begin
-      if (y_sum > (YLIN_W + 1)'(511))
+      if (y_out > (SUM_W - 6)'(511))
         det_sample <= 10'sd511;
-      else if (y_sum < -(YLIN_W + 1)'(512))
+      else if (y_out < -(SUM_W - 6)'(512))
         det_sample <= -10'sd512;
       else
-        det_sample <= y_sum[DET_W-1:0];
+        det_sample <= y_out[DET_W-1:0];
       det_bit <= decision8;
     end
-    y_lin_late <= y_lin8;
-    s_late <= s8;
     d9 <= d8;
   end
 
   // Sign of y_n - d_n for the table updates
-  assign difference = (D_W + 1)'(det_sample) - (D_W + 1)'(d9);
-  assign error_sign = (difference > 0) ? 2'sb01 : (difference < 0) ? 2'sb11 : 2'sb00;
+  assign above = D_W'(det_sample) > d9;
+  assign equal = D_W'(det_sample) == d9;
+  assign error_sign = above ? 2'sb01 : equal ? 2'sb00 : 2'sb11;
 
 endmodule

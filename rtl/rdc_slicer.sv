@@ -1,10 +1,12 @@
 // Tentative decisions against the partial-response target.
 //
-// The threshold A * (g1 a(n-1) + g2 a(n-2)) and the target A * S take only four
-// and eight values, and they are shared by the lanes, so we form them once. Each
-// lane compares y_lin with the four thresholds, and the lanes chain from lane 0
-// through 4:1 multiplexers on the two previous decisions. Lane 0 takes those
-// from lanes 3 and 2 of the previous valid slot in the decision history.
+// The four thresholds A * (g1 a(n-1) + g2 a(n-2)) and the eight targets A * S
+// depend on TARGET alone, so we hold them in registers shared by the lanes. Each
+// lane compares y_lin with the four thresholds and forms its error against all
+// eight targets at once. The lanes then chain from lane 0 through 4:1
+// multiplexers on the two previous decisions, and the same multiplexers pick the
+// error, S and d. Lane 0 takes its previous decisions from lanes 3 and 2 of the
+// previous valid slot in the decision history.
 module rdc_slicer
   import rdc_pkg::*;
 (
@@ -29,41 +31,77 @@ module rdc_slicer
   output logic                      valid
 );
 
-  logic signed [S_W-1:0]   past [4];
-  logic signed [D_W-1:0]   threshold [4];
-  logic signed [S_W-1:0]   s_value [8];
-  logic signed [D_W-1:0]   d_value [8];
-  logic                    candidate [LANES][4];
-  logic [LANES-1:0]        a;
-  logic [1:0]              prior [LANES];
-  logic [2:0]              pick [LANES];
+  logic signed [S_W-1:0]    past [4];
+  logic signed [D_W-1:0]    threshold_next [4];
+  logic signed [S_W-1:0]    s_value_next [8];
+  logic signed [D_W-1:0]    d_value_next [8];
+  logic signed [D_W-1:0]    threshold [4];
+  logic signed [S_W-1:0]    s_value [8];
+  logic signed [D_W-1:0]    d_value [8];
+  logic                     inverted;
+  logic                     candidate [LANES][4];
+  logic signed [ELIN_W-1:0] error_candidate [LANES][8];
+  logic signed [ELIN_W-1:0] error_by_prior [LANES][4];
+  logic signed [S_W-1:0]    s_by_prior [LANES][4];
+  logic signed [D_W-1:0]    d_by_prior [LANES][4];
+  logic [LANES-1:0]         a;
+  logic [1:0]               prior [LANES];
   logic signed [ELIN_W-1:0] error [LANES];
-  logic [BIN_W-1:0]        level [LANES];
-  logic signed [8:0]       amplitude;
-  logic                    gclk;
+  logic signed [S_W-1:0]    s_pick [LANES];
+  logic signed [D_W-1:0]    d_pick [LANES];
+  logic [BIN_W-1:0]         level [LANES];
+  logic signed [8:0]        amplitude;
+  logic                     gclk;
 
   assign amplitude = {1'b0, target_a};
 
-  // Shared thresholds and targets, index {a(n-1), a(n-2)} and {a(n), a(n-1), a(n-2)}
+  // Thresholds and targets, index {a(n-1), a(n-2)} and {a(n), a(n-1), a(n-2)}
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       past[i] = (i[1] ? S_W'(target_g1) : -S_W'(target_g1)) + (i[0] ? S_W'(target_g2) : -S_W'(target_g2));
-      threshold[i] = D_W'(amplitude) * D_W'(past[i]);
+      threshold_next[i] = D_W'(amplitude) * D_W'(past[i]);
     end
     for (int i = 0; i < 8; i++) begin
-      s_value[i] = (i[2] ? S_W'(target_g0) : -S_W'(target_g0)) + past[i % 4];
-      d_value[i] = D_W'(amplitude) * D_W'(s_value[i]);
+      s_value_next[i] = (i[2] ? S_W'(target_g0) : -S_W'(target_g0)) + past[i % 4];
+      d_value_next[i] = D_W'(amplitude) * D_W'(s_value_next[i]);
     end
   end
 
-  // Four candidate decisions per lane
+  always_ff @(posedge clk) begin
+    threshold <= threshold_next;
+    s_value <= s_value_next;
+    d_value <= d_value_next;
+    inverted <= target_g0 < 0;
+  end
+
+  // Four candidate decisions and eight candidate errors per lane
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       for (int i = 0; i < 4; i++) begin
-        if (target_g0 < 0)
+        if (inverted)
           candidate[l][i] = (D_W'(y_lin[l]) <= threshold[i]);
         else
           candidate[l][i] = (D_W'(y_lin[l]) >= threshold[i]);
+      end
+      for (int i = 0; i < 8; i++) begin
+        error_candidate[l][i] = ELIN_W'(y_lin[l]) - ELIN_W'(d_value[i]);
+      end
+    end
+  end
+
+  // Results for each pair of previous decisions, before the chain settles
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      for (int i = 0; i < 4; i++) begin
+        if (candidate[l][i]) begin
+          error_by_prior[l][i] = error_candidate[l][4 + i];
+          s_by_prior[l][i] = s_value[4 + i];
+          d_by_prior[l][i] = d_value[4 + i];
+        end else begin
+          error_by_prior[l][i] = error_candidate[l][i];
+          s_by_prior[l][i] = s_value[i];
+          d_by_prior[l][i] = d_value[i];
+        end
       end
     end
   end
@@ -80,11 +118,12 @@ module rdc_slicer
     a[3] = candidate[3][prior[3]];
   end
 
-  // Error and amplitude bin
+  // Picks and amplitude bin
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      pick[l] = {a[l], prior[l]};
-      error[l] = ELIN_W'(y_lin[l]) - ELIN_W'(d_value[pick[l]]);
+      error[l] = error_by_prior[l][prior[l]];
+      s_pick[l] = s_by_prior[l][prior[l]];
+      d_pick[l] = d_by_prior[l][prior[l]];
       level[l] = BIN_W'(y_lin[l] >= bin_th0) + BIN_W'(y_lin[l] >= bin_th1) + BIN_W'(y_lin[l] >= bin_th2);
     end
   end
@@ -110,8 +149,8 @@ module rdc_slicer
 
   always_ff @(posedge gclk) begin
     for (int l = 0; l < LANES; l++) begin
-      s_sum[l] <= s_value[pick[l]];
-      d[l] <= d_value[pick[l]];
+      s_sum[l] <= s_pick[l];
+      d[l] <= d_pick[l];
       e_lin[l] <= error[l];
       y_lin_out[l] <= y_lin[l];
       bin[l] <= level[l];

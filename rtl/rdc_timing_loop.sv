@@ -1,7 +1,10 @@
 // Mueller-Muller timing loop: detector on y_lin, PI filter and phase accumulator.
 //
-// The detector output z is registered at c+10, the loop filter step at c+11 and
-// the phase at c+12, where every lane gets its own copy of the phase register.
+// The detector output z is registered at c+6, the filter products at c+7, the
+// step and the integrator at c+8 and the phase accumulator at c+9. We regroup
+// z by S, so that the differences of y_lin that multiply S are formed at c+5
+// beside the slicer and z takes five products instead of eight. The phase
+// copies that the interpolators hold are loaded from phase_next on phase_load.
 // When the sample offset would pass +1 we drop the accumulator by four samples
 // and leave a skip pending, which the next valid block at the interpolator takes.
 module rdc_timing_loop
@@ -11,6 +14,7 @@ module rdc_timing_loop
   input  logic                      rst,
   input  logic                      test_mode,
   input  logic signed [YLIN_W-1:0]  y_lin [LANES],
+  input  logic                      y_valid,
   input  logic signed [S_W-1:0]     s_sum [LANES],
   input  logic                      valid,
   input  logic [7:0]                tl_kp,
@@ -19,41 +23,80 @@ module rdc_timing_loop
   input  logic                      phase_write,
   input  logic signed [PHASE_W-1:0] phase_value,
   input  logic                      skip_taken,
-  output logic signed [PHASE_W-1:0] phase_copy [LANES],
+  output logic signed [PHASE_W-1:0] phase_next,
+  output logic                      phase_load,
   output logic signed [PHASE_W-1:0] phase,
   output logic                      skip_pending,
   output logic                      slow_clock_event
 );
 
-  localparam int PROD_W = YLIN_W + S_W;
   localparam int GAIN_PROD_W = Z_W + 9;
+  localparam int INTEG_STEP_W = GAIN_PROD_W - 6;
+  localparam int STEP_SUM_W = GAIN_PROD_W + 1;
 
-  logic signed [YLIN_W-1:0]      prev_y;
-  logic signed [S_W-1:0]         prev_s;
-  logic signed [PROD_W-1:0]      term [LANES];
-  logic signed [Z_W-1:0]         z_next;
-  logic signed [Z_W-1:0]         z;
-  logic                          z_valid;
-  logic signed [GAIN_PROD_W-1:0] z_kp;
-  logic signed [GAIN_PROD_W-1:0] z_ki;
-  logic signed [GAIN_PROD_W:0]   step_sum;
-  logic signed [GAIN_PROD_W-8:0] step_wide;
-  logic signed [INTEG_W:0]       integ_next;
-  logic signed [INTEG_W-1:0]     integ;
-  logic signed [STEP_W-1:0]      step;
-  logic                          step_valid;
-  logic                          advance;
-  logic signed [PACC_W:0]        pacc_sum;
-  logic signed [PACC_W-1:0]      pacc_next;
-  logic signed [PACC_W-1:0]      pacc;
-  logic signed [PHASE_W-1:0]     phase_clamped;
-  logic                          slip;
-  logic                          gclk_prev;
-  logic                          gclk_z;
-  logic                          gclk_filter;
-  logic                          gclk_phase;
+  logic signed [YLIN_W-1:0]       last_y;
+  logic signed [YLIN_W-1:0]       y_first;
+  logic signed [YLIN_W-1:0]       y_third;
+  logic signed [YLIN_W:0]         difference [LANES-1];
+  logic signed [S_W-1:0]          prev_s;
+  logic signed [Z_W-1:0]          z_next;
+  logic signed [Z_W-1:0]          z;
+  logic                           z_valid;
+  logic signed [GAIN_PROD_W-1:0]  z_kp;
+  logic signed [INTEG_STEP_W-1:0] z_ki;
+  logic                           product_valid;
+  logic signed [STEP_SUM_W-1:0]   step_sum;
+  logic signed [STEP_SUM_W-9:0]   step_wide;
+  logic signed [INTEG_W:0]        integ_next;
+  logic signed [INTEG_W-1:0]      integ;
+  logic signed [STEP_W-1:0]       step;
+  logic                           step_valid;
+  logic                           advance;
+  logic signed [PACC_W:0]         pacc_sum;
+  logic signed [PACC_W-1:0]       pacc_next;
+  logic signed [PACC_W-1:0]       pacc;
+  logic signed [PHASE_W-1:0]      phase_clamped;
+  logic                           slip;
+  logic                           gclk_last;
+  logic                           gclk_difference;
+  logic                           gclk_prev;
+  logic                           gclk_z;
+  logic                           gclk_product;
+  logic                           gclk_filter;
+  logic                           gclk_phase;
 
-  // Lane 0 pairs with lane 3 of the previous valid slot
+  // Edge c+5, y_lin of lane 3 of the previous valid slot
+  rdc_clock_gate u_gate_last (
+    .clk         (clk),
+    .enable      (y_valid | rst),
+    .test_enable (test_mode),
+    .gated_clk   (gclk_last)
+  );
+
+  always_ff @(posedge gclk_last) begin
+    if (rst)
+      last_y <= '0;
+    else
+      last_y <= y_lin[LANES-1];
+  end
+
+  // Edge c+5, the factors of S(0) to S(2) and the two single samples
+  rdc_clock_gate u_gate_difference (
+    .clk         (clk),
+    .enable      (y_valid),
+    .test_enable (test_mode),
+    .gated_clk   (gclk_difference)
+  );
+
+  always_ff @(posedge gclk_difference) begin
+    difference[0] <= (YLIN_W + 1)'(y_lin[1]) - (YLIN_W + 1)'(last_y);
+    difference[1] <= (YLIN_W + 1)'(y_lin[2]) - (YLIN_W + 1)'(y_lin[0]);
+    difference[2] <= (YLIN_W + 1)'(y_lin[3]) - (YLIN_W + 1)'(y_lin[1]);
+    y_first <= y_lin[0];
+    y_third <= y_lin[2];
+  end
+
+  // S of lane 3 of the previous valid slot
   rdc_clock_gate u_gate_prev (
     .clk         (clk),
     .enable      (valid | rst),
@@ -62,23 +105,19 @@ module rdc_timing_loop
   );
 
   always_ff @(posedge gclk_prev) begin
-    if (rst) begin
-      prev_y <= '0;
+    if (rst)
       prev_s <= '0;
-    end else begin
-      prev_y <= y_lin[LANES-1];
+    else
       prev_s <= s_sum[LANES-1];
-    end
   end
 
-  // Edge c+10, timing error
-  always_comb begin
-    term[0] = PROD_W'(y_lin[0]) * PROD_W'(prev_s) - PROD_W'(prev_y) * PROD_W'(s_sum[0]);
-    for (int l = 1; l < LANES; l++) begin
-      term[l] = PROD_W'(y_lin[l]) * PROD_W'(s_sum[l-1]) - PROD_W'(y_lin[l-1]) * PROD_W'(s_sum[l]);
-    end
-    z_next = Z_W'(term[0]) + Z_W'(term[1]) + Z_W'(term[2]) + Z_W'(term[3]);
-  end
+  // Edge c+6, timing error. With y(-1) and S(-1) from the previous slot,
+  // z = y0 S(-1) + S0 (y1 - y(-1)) + S1 (y2 - y0) + S2 (y3 - y1) - S3 y2.
+  assign z_next = Z_W'(y_first) * Z_W'(prev_s)
+                + Z_W'(s_sum[0]) * Z_W'(difference[0])
+                + Z_W'(s_sum[1]) * Z_W'(difference[1])
+                + Z_W'(s_sum[2]) * Z_W'(difference[2])
+                - Z_W'(s_sum[3]) * Z_W'(y_third);
 
   rdc_clock_gate u_gate_z (
     .clk         (clk),
@@ -91,23 +130,24 @@ module rdc_timing_loop
     z <= z_next;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst)
-      z_valid <= 1'b0;
-    else
-      z_valid <= valid;
+  // Edge c+7, filter products
+  rdc_clock_gate u_gate_product (
+    .clk         (clk),
+    .enable      (z_valid),
+    .test_enable (test_mode),
+    .gated_clk   (gclk_product)
+  );
+
+  always_ff @(posedge gclk_product) begin
+    z_kp <= GAIN_PROD_W'(z) * GAIN_PROD_W'(signed'({1'b0, tl_kp}));
+    z_ki <= INTEG_STEP_W'((GAIN_PROD_W'(z) * GAIN_PROD_W'(signed'({1'b0, tl_ki}))) >>> 6);
   end
 
-  // Edge c+11, loop filter
-  assign advance = z_valid & ~timing_freeze;
-
-  always_comb begin
-    z_kp = GAIN_PROD_W'(z) * GAIN_PROD_W'({1'b0, tl_kp});
-    z_ki = GAIN_PROD_W'(z) * GAIN_PROD_W'({1'b0, tl_ki});
-    step_sum = (GAIN_PROD_W + 1)'(z_kp) + (GAIN_PROD_W + 1)'(integ);
-    step_wide = (GAIN_PROD_W - 7)'(step_sum >>> 8);
-    integ_next = (INTEG_W + 1)'(integ) + (INTEG_W + 1)'(z_ki >>> 6);
-  end
+  // Edge c+8, step and integrator
+  assign advance = product_valid & ~timing_freeze;
+  assign step_sum = STEP_SUM_W'(z_kp) + STEP_SUM_W'(integ);
+  assign step_wide = (STEP_SUM_W - 8)'(step_sum >>> 8);
+  assign integ_next = (INTEG_W + 1)'(integ) + (INTEG_W + 1)'(z_ki);
 
   rdc_clock_gate u_gate_filter (
     .clk         (clk),
@@ -125,22 +165,28 @@ module rdc_timing_loop
       integ <= {1'b1, {(INTEG_W - 1){1'b0}}};
     else
       integ <= integ_next[INTEG_W-1:0];
-    if (step_wide > (GAIN_PROD_W - 7)'(2 ** (STEP_W - 1) - 1))
+    if (step_wide > (STEP_SUM_W - 8)'(2 ** (STEP_W - 1) - 1))
       step <= {1'b0, {(STEP_W - 1){1'b1}}};
-    else if (step_wide < -(GAIN_PROD_W - 7)'(2 ** (STEP_W - 1)))
+    else if (step_wide < -(STEP_SUM_W - 8)'(2 ** (STEP_W - 1)))
       step <= {1'b1, {(STEP_W - 1){1'b0}}};
     else
       step <= step_wide[STEP_W-1:0];
   end
 
+  // Valid bits of edges c+6 to c+8
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
+      z_valid <= 1'b0;
+      product_valid <= 1'b0;
       step_valid <= 1'b0;
-    else
+    end else begin
+      z_valid <= valid;
+      product_valid <= z_valid;
       step_valid <= advance;
+    end
   end
 
-  // Edge c+12, phase accumulator with slip and underflow hold
+  // Edge c+9, phase accumulator with slip and underflow hold
   assign pacc_sum = (PACC_W + 1)'(pacc) + (PACC_W + 1)'(step);
   assign slip = step_valid & ~phase_write & ~skip_pending & (pacc_sum > (PACC_W + 1)'(PACC_MAX));
   assign slow_clock_event = step_valid & ~phase_write & (pacc_sum < (PACC_W + 1)'(PACC_MIN));
@@ -168,9 +214,11 @@ module rdc_timing_loop
       pacc_next = pacc_sum[PACC_W-1:0];
   end
 
+  assign phase_load = step_valid | phase_write;
+
   rdc_clock_gate u_gate_phase (
     .clk         (clk),
-    .enable      (step_valid | phase_write | rst),
+    .enable      (phase_load | rst),
     .test_enable (test_mode),
     .gated_clk   (gclk_phase)
   );
@@ -183,17 +231,7 @@ module rdc_timing_loop
   end
 
   assign phase = pacc[PACC_W-1:PACC_W-PHASE_W];
-
-  // One copy per lane, kept apart in synthesis for the fan-out to the taps
-  for (genvar l = 0; l < LANES; l++) begin : g_copy
-    (* keep *)
-    always_ff @(posedge gclk_phase) begin
-      if (rst)
-        phase_copy[l] <= '0;
-      else
-        phase_copy[l] <= pacc_next[PACC_W-1:PACC_W-PHASE_W];
-    end
-  end
+  assign phase_next = pacc_next[PACC_W-1:PACC_W-PHASE_W];
 
   // Skip pending from the slip until a valid block takes it
   always_ff @(posedge clk) begin

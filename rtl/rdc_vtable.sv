@@ -42,6 +42,7 @@ module rdc_vtable
   logic [ENTRY_W-1:0] waddr;
   logic [WORD_W-1:0]  wdata;
   logic [WORD_W-1:0]  wmask;
+  logic [3:0]         field_write;
 
   logic own6;
   logic own7;
@@ -70,8 +71,12 @@ module rdc_vtable
   logic signed [CORR_W-1:0] forward8;
   logic signed [CORR_W-1:0] corr8;
   logic signed [CORR_W-1:0] corr9;
-  logic signed [CORR_W-1:0] base;
-  logic signed [CORR_W:0]   stepped;
+  logic signed [CORR_W:0]   step;
+  logic signed [CORR_W:0]   stepped9;
+  logic signed [CORR_W:0]   stepped10;
+  logic signed [CORR_W:0]   stepped11;
+  logic                     match10;
+  logic                     match11;
   logic signed [CORR_W-1:0] update;
   logic                     write_next;
   logic signed [CORR_W-1:0] update10;
@@ -84,6 +89,12 @@ module rdc_vtable
   logic gclk10;
   logic gclk11;
   logic gclk12;
+
+  function automatic logic signed [CORR_W-1:0] saturate(input logic signed [CORR_W:0] value);
+    if (value[CORR_W] != value[CORR_W-1])
+      return {value[CORR_W], {(CORR_W - 1){~value[CORR_W]}}};
+    return value[CORR_W-1:0];
+  endfunction
 
   // Window of lag LAG in lane LANE, bit 0 newest
   always_comb begin
@@ -182,30 +193,29 @@ module rdc_vtable
     bin9 <= bin8;
   end
 
-  // Edge c+10, update from the newest value, slots c-1 (newest) and c-2
-  always_comb begin
-    base = corr9;
-    if (written11 && entry11 == entry9 && bin11 == bin9)
-      base = update11;
-    if (written10 && entry10 == entry9 && bin10 == bin9)
-      base = update10;
-  end
-
+  // Edge c+10, update from the newest value, slots c-1 (newest) and c-2. The
+  // step is added to all three starting values while the entries are compared.
   always_comb begin
     case (error_sign)
-      2'sb01:  stepped = (CORR_W + 1)'(base) - (CORR_W + 1)'(table_mu);
-      2'sb11:  stepped = (CORR_W + 1)'(base) + (CORR_W + 1)'(table_mu);
-      default: stepped = (CORR_W + 1)'(base);
+      2'sb01:  step = -(CORR_W + 1)'(table_mu);
+      2'sb11:  step = (CORR_W + 1)'(table_mu);
+      default: step = '0;
     endcase
   end
 
+  assign stepped9 = (CORR_W + 1)'(corr9) + step;
+  assign stepped10 = (CORR_W + 1)'(update10) + step;
+  assign stepped11 = (CORR_W + 1)'(update11) + step;
+  assign match10 = written10 && entry10 == entry9 && bin10 == bin9;
+  assign match11 = written11 && entry11 == entry9 && bin11 == bin9;
+
   always_comb begin
-    if (stepped > (CORR_W + 1)'(32767))
-      update = 16'sh7FFF;
-    else if (stepped < -(CORR_W + 1)'(32768))
-      update = 16'sh8000;
+    if (match10)
+      update = saturate(stepped10);
+    else if (match11)
+      update = saturate(stepped11);
     else
-      update = stepped[CORR_W-1:0];
+      update = saturate(stepped9);
   end
 
   assign write_next = own9 & ~table_freeze;
@@ -250,18 +260,26 @@ module rdc_vtable
     bin12 <= bin11;
   end
 
-  // Write port, host or edge c+11
+  // Write port, host or edge c+11. The mask is formed per field and then
+  // widened, so that the host half select drives four gates per table and not
+  // one per bit.
   always_comb begin
     if (host_write_here) begin
       wen = 1'b1;
       waddr = host_entry;
       wdata = {2{host_wdata}};
-      wmask = host_half ? {{HALF_W{1'b1}}, {HALF_W{1'b0}}} : {{HALF_W{1'b0}}, {HALF_W{1'b1}}};
+      field_write = host_half ? 4'b1100 : 4'b0011;
     end else begin
       wen = written10;
       waddr = entry10;
       wdata = {4{update10}};
-      wmask = {{(WORD_W - CORR_W){1'b0}}, {CORR_W{1'b1}}} << (CORR_W * bin10);
+      field_write = 4'b0001 << bin10;
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      wmask[CORR_W * b +: CORR_W] = {CORR_W{field_write[b]}};
     end
   end
 
