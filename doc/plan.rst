@@ -259,8 +259,10 @@ step gives ``next = pacc + step``, and
   ``slow_clock`` is set, since the AFE samples below the data rate;
 - otherwise ``pacc = next``.
 
-The four phase register copies, one per lane, are loaded with ``P`` at the same
-edge. A host write to ``PHASE`` clamps the written 8-bit value to -96 .. +63, sets
+The four phase register copies, one per lane, are loaded at the same edge. Each
+holds the decoded sample offset and the four coefficients of the new ``P``
+rather than ``P`` itself, so that the interpolator's first stage has only the
+window select and the products. A host write to ``PHASE`` clamps the written 8-bit value to -96 .. +63, sets
 ``pacc`` to it shifted left by 8, and wins over the step of that edge. It leaves
 a pending skip as it is.
 

@@ -19,14 +19,11 @@ module rdc_fir
   output logic signed [U_W-1:0]                 window [WINDOW]
 );
 
-  // Each product is within +-2^16, so four extra bits hold up to 15 taps
-  localparam int SUM_W = FPROD_W + 4;
-
   logic signed [U_W-1:0]     window_next [WINDOW];
   logic signed [U_W-1:0]     window3 [WINDOW];
   logic signed [FPROD_W-1:0] product [LANES][FIR_TAPS];
-  logic signed [SUM_W-1:0]   sum [LANES];
-  logic signed [SUM_W-7:0]   scaled [LANES];
+  logic signed [23:0]        sum [LANES];
+  logic signed [17:0]        scaled [LANES];
   logic                      product_valid;
   logic                      gclk_window;
   logic                      gclk_product;
@@ -74,15 +71,15 @@ module rdc_fir
     end
   end
 
-  // Edge c+4, adder tree. The loop with the rounding constant becomes one
-  // multi-operand sum, which synthesis builds as a carry-save tree.
+  // Edge c+4, adder tree. Synthesis folds the loop and the rounding constant
+  // into one multi-operand sum and builds it as a carry-save tree.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      sum[l] = SUM_W'(32);
+      sum[l] = 24'sd32;
       for (int t = 0; t < FIR_TAPS; t++) begin
-        sum[l] = sum[l] + SUM_W'(product[l][t]);
+        sum[l] = sum[l] + 24'(product[l][t]);
       end
-      scaled[l] = (SUM_W - 6)'(sum[l] >>> 6);
+      scaled[l] = 18'(sum[l] >>> 6);
     end
   end
 
@@ -95,9 +92,9 @@ module rdc_fir
 
   always_ff @(posedge gclk_output) begin
     for (int l = 0; l < LANES; l++) begin
-      if (scaled[l] > (SUM_W - 6)'(2047))
+      if (scaled[l] > 18'sd2047)
         y_lin[l] <= 12'sd2047;
-      else if (scaled[l] < -(SUM_W - 6)'(2048))
+      else if (scaled[l] < -18'sd2048)
         y_lin[l] <= -12'sd2048;
       else
         y_lin[l] <= scaled[l][YLIN_W-1:0];
