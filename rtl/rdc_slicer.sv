@@ -68,9 +68,13 @@ module rdc_slicer
   end
 
   always_ff @(posedge clk) begin
-    threshold <= threshold_next;
-    s_value <= s_value_next;
-    d_value <= d_value_next;
+    for (int i = 0; i < 4; i++) begin
+      threshold[i] <= threshold_next[i];
+    end
+    for (int i = 0; i < 8; i++) begin
+      s_value[i] <= s_value_next[i];
+      d_value[i] <= d_value_next[i];
+    end
     inverted <= target_g0 < 0;
   end
 
