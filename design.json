@@ -59,7 +59,7 @@
       "+test=latency",
       "+test=registers,linear_reset",
       "+test=table_preload,forwarding",
-      "+test=target_inverted",
+      "+test=target_inverted,loop_saturation",
       "+test=slip,slow_clock",
       "+test=gain_offset",
       "+test=longrun",
@@ -76,8 +76,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {

@@ -31,9 +31,9 @@ Runs
    * - ``table_preload,forwarding``
      - Preload and read-back of all 16 tables, tables kept through a core reset, and one entry updated in almost every cycle.
      - design review, cases 3 and 9, specification, Table correction and its update
-   * - ``target_inverted``
-     - Timing loop with the target ``g = [-1 -2 -1]``.
-     - design review, case 5
+   * - ``target_inverted,loop_saturation``
+     - Timing loop with the target ``g = [-1 -2 -1]``, and the loop's step held at its lower limit by the largest gains.
+     - design review, case 5, specification, Timing loop
    * - ``slip,slow_clock``
      - Slips at +300 ppm, three of them in ``afe_valid`` gaps, and the phase at -96 with ``slow_clock`` set, read and cleared at -300 ppm.
      - design review, cases 2, 14 and 15

@@ -68,6 +68,8 @@ case                contents
                     almost every cycle (forwarding at ``c+8`` and ``c+10``, and
                     saturation of the entries and the output)
 ``target_inverted`` timing loop with the target ``g = [-1 -2 -1]``
+``loop_saturation`` the largest loop gains, so that the step is clipped at
+                    -4096 (the channels here never drive it to +4095)
 ``slip``            +300 ppm with ``afe_valid`` gaps, seven slips, three of them
                     inside a gap
 ``slow_clock``      -300 ppm: the phase reaches -96 and ``slow_clock`` is set,

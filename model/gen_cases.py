@@ -448,9 +448,31 @@ def target_inverted():
     return case
 
 
+def loop_saturation():
+    """Loop step driven into its lower limit by the largest gains.
+
+    With these channels the integrator always winds up negative, so the upper
+    limit is not reached here."""
+    case = Case("loop_saturation", 71)
+    case.channel = Channel(71, 3100, **MILD)
+    case.write(CTRL, FIR_FREEZE | VGA_FREEZE | OFFSET_FREEZE)
+    case.write(TL_GAIN, 255 | 255 << 8)
+    case.write(PHASE, 0x40)
+    case.stream(1500)
+    case.write(PHASE, 0xB0)
+    case.stream(1500)
+    case.read(PHASE)
+    case.read(STATUS)
+    low, high = case.model.step_saturations
+    if not low:
+        raise AssertionError("loop_saturation: the step reached its limits %d and %d times" % (low, high))
+    case.note = "step clipped %d times at -4096 and %d times at +4095" % (low, high)
+    return case
+
+
 def slip_ahead(model):
     """True when the next edge will slip the phase."""
-    slot = model.pipe[11]
+    slot = model.pipe[8]
     return (slot is not None and slot.step is not None and not model.skip_pending
             and model.pacc + slot.step > 16383)
 
@@ -682,6 +704,7 @@ def all_cases():
     yield table_preload()
     yield forwarding()
     yield target_inverted()
+    yield loop_saturation()
     yield slip()
     yield slow_clock()
     yield gain_offset()

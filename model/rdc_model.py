@@ -119,6 +119,7 @@ class RdcModel:
         # Macro contents are unknown at power-up and survive reset. None marks
         # a field never written.
         self.tables = [[[None] * 4 for _ in range(64)] for _ in range(TABLES)]
+        self.step_saturations = [0, 0]
         self.reset()
 
     # reset
@@ -351,6 +352,10 @@ class RdcModel:
                 self.off_acc = sat(value, 14)
             if not self.timing_freeze:
                 step = (slot.z_prop + self.integrator) >> 8
+                if step < -4096:
+                    self.step_saturations[0] += 1
+                elif step > 4095:
+                    self.step_saturations[1] += 1
                 slot.step = sat(step, 13)
                 self.integrator = sat(self.integrator + slot.z_int, 24)
 
