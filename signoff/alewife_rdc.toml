@@ -1,13 +1,41 @@
 # Alewife-RDC sign-off configuration
 
-include = "signoff/alewife_rdc.limits.toml"
+include = ["signoff/alewife_rdc.limits.toml", "signoff/alewife_rdc.power.toml"]
 design = "design.json"
 patience = 4
 
+[vars]
+odb = "build/flow/6_final.odb"
+
+# The odb var lets a check run on an earlier database: -D odb=build/flow/2_1_floorplan.odb
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
+odb = "$odb"
 gds = "build/flow/6_final.gds"
+
+# Seven-layer platform
+# The database is built on the derived technology LEF, which has no M8, M9 or
+# their vias, and its RC rules stop at M7 to match.
+
+[platform]
+lef = [
+    "build/platform/asap7_7m/lef/asap7_tech_1x_201209.lef",
+    "build/platform/asap7_7m/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+    "build/platform/asap7_7m/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+    "build/platform/asap7_7m/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]
+
+[[corner]]
+name = "SS"
+rcx = "build/platform/asap7_7m/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+rcx = "build/platform/asap7_7m/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+rcx = "build/platform/asap7_7m/rcx_patterns.rules"
 
 # Modes
 
@@ -34,3 +62,98 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# Port budgets that the locked limits leave out
+
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = ["scan_in[15]"]
+modes = ["func"]
+input_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = ["scan_out[15]"]
+modes = ["func"]
+output_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["afe_valid", "afe_sample"]
+modes = ["shift"]
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["afe_vga_code", "afe_offset_code"]
+modes = ["shift"]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["det_valid", "det_sample", "det_bit"]
+modes = ["shift"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["hsel", "haddr", "htrans", "hwrite", "hsize", "hburst", "hprot", "hwdata", "hready"]
+modes = ["shift"]
+input_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = ["hrdata", "hreadyout", "hresp"]
+modes = ["shift"]
+output_ns = [0.0, 1.6]
+
+# Crossings between clk and hclk, and the asynchronous core reset
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_core.sync_first", "u_reset_host.sync_first"]
+modes = ["func"]
+reason = "rst_n is asynchronous to both clocks and passes a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.req"]
+to = ["u_regs.u_req_sync.sync_first"]
+gated_by = ["u_reset_core.sync_last"]
+reason = "the four-phase request from hclk, cleared by the synchronized core reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack"]
+to = ["u_ahb_slave.u_ack_sync.sync_first"]
+gated_by = ["u_reset_host.sync_last"]
+reason = "the acknowledge back to hclk, cleared by the hclk copy of the core reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.hold_addr", "u_ahb_slave.hold_wdata", "u_ahb_slave.hold_write"]
+reason = "holding registers, loaded only for a new request and stable until the core has seen req through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_rdata", "u_regs.ack_err"]
+reason = "the response is registered before ack rises and is sampled in hclk only after ack has passed its synchronizer"
