@@ -10,24 +10,30 @@ the loops and preloads the 16 correction tables. The block is one flat level,
 `alewife_rdc`, built in ASAP7 on a seven-layer metal stack (M1 to M7) for a
 1.0 GHz core clock.
 
-![placed layout](runs/place_3_layout.png)
+![placed layout](runs/place_4_layout.png)
 
-The block is **not signed off**. The table below gives the specification's
-targets against what has been measured so far, with the run behind each figure.
+The block is **not signed off**: it has been taken through placement, and the
+clock tree, routing, GDS and the whole sign-off run are still to come. The table
+gives the specification's targets against what has been measured so far. Each
+figure names its run (records in `runs/`) and the commit it ran on.
 
-| target | specification | measured | run |
+| target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, WNS >= 0 | WNS -533 ps at placement, no repair | `place_2` (runs/) |
-| throughput | 4 samples per cycle | 4.0 | bench `workload` |
-| timing loop latency | at most 14 cycles | 9 | bench `latency` |
-| cells | about 50,000 (locked limit 100,000) | 60,561 after synthesis, 78,522 placed with taps and buffers | `synth_2`, `place_2` |
-| SLVT share | at most 25% of cells | 6.1% | `place_2` |
-| starting utilization | 50% | 50.0% | `synth_2` |
-| outline | 1.6:1, long side east-west | 192.3 x 120.2 um core | `synth_2` |
-| strap share on M6 and M7 | at most 20% of tracks | not measured on the block yet | |
-| static IR drop | 3% per rail | not run | |
-| no shape on M8 or M9 | none | not run (no GDS yet) | |
-| scan chains | at most 600 flops | stitched, not yet measured by the chain check | `place_2` |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, WNS >= 0 | WNS -117 ps at placement (ideal clocks, no repair); target at this stage -50 ps | `place_4`, 4999072 |
+| throughput | at least 4 samples per cycle | 4.0 | bench `workload`, 56e46d3 |
+| timing loop latency | at most 14 cycles | 9 | bench `latency`, 56e46d3 |
+| cells | about 50,000 (locked limit 100,000) | 62,244 after synthesis, 70,708 placed with taps and buffers | `place_4`, 4999072 |
+| SLVT share | at most 25% of cells | 14.0% placed (`check_slvt`, taps and fill not counted) | `place_4`, 4999072 |
+| starting utilization | 50% | 50.0% | `place_4`, 4999072 |
+| outline | 1.6:1, long side east-west | 194.5 x 121.5 um core (1.60:1) | `place_4`, 4999072 |
+| scan chains | at most 600 flops | 16 chains (15 on clk, 1 on hclk), all 5,515 flops, longest 361 | `place_4`, 4999072 |
+| strap share on M6 and M7 | at most 20% of tracks | 12.9% and 11.1% | `place_4`, 4999072 |
+| static IR drop | 3% per rail, 2 mW per macro | not run | |
+| no shape on M8 or M9 | none in the GDS | not run (no GDS yet) | |
+
+The bench figures come from `signoff run signoff/alewife_rdc.toml --only
+lock,design,bench`. Mutants pass their bars with three survivors, and the
+coverage check cannot build yet (see `signoff/pending`).
 
 ## Layout of the repository
 
@@ -58,7 +64,10 @@ seven-layer platform into `build/platform/` from it.
     make model-test      # the model's self-checks
     make bench           # signoff: lock, design and the testbench on the RTL
     make place           # synthesis through detailed placement, in build/flow
-    make ci              # the test command that CI runs
+    make ci              # the test command that CI runs: model checks, the
+                         # four-state reset run, signoff's lock, design, bench
+                         # and mutants, the flow through placement with its
+                         # floorplan check, and signoff's early run
 
 `build/` may be a link to a folder outside the checkout. Every result is rebuilt
 from committed files.
