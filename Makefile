@@ -28,15 +28,16 @@ model-test:
 
 # Sign-off and the project's own checks
 # signoff is the machine's sign-off command. Each --only run gets its own
-# folder, because a run empties the folder it writes to.
+# folder, because a run empties the folder it writes to. The configuration
+# names the derived platform, so it is built first.
 
 SIGNOFF = signoff run signoff/alewife_rdc.toml
 
 .PHONY: bench signoff-function reset-x own-checks signoff ci
-bench:
+bench: platform
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
-signoff-function:
+signoff-function: platform
 	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
 
 reset-x:
