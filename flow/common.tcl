@@ -39,6 +39,9 @@ proc read_stage {name} {
     global build platform min_routing_layer min_clock_layer max_routing_layer
     read_db $build/$name.odb
     source $platform/setRC.tcl
+    # The platform's clock wire (51 ohm/um) is an average over all layers. The
+    # tree is routed on M4 to M7, and M5 comes nearest.
+    set_wire_rc -clock -layer M5
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 }
 
@@ -47,10 +50,14 @@ proc write_stage {name} {
     write_db $build/$name.odb
 }
 
-# The resizer keeps to the cells that the platform allows, and leaves SLVT
-# for timing repair after the clock tree.
-proc restrict_cells {} {
-    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
+# The resizer keeps to the cells that the platform allows. SLVT is opened
+# only for setup repair.
+proc restrict_cells {{slvt closed}} {
+    unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+    if {$slvt ne "open"} {
+        set_dont_use {*_ASAP7_75t_SL}
+    }
 }
 
 proc instance_area {inst} {

@@ -12,9 +12,10 @@ export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import js
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 export SYNTH_HDL_FRONTEND = slang
 
-# Slow corner, LVT first so that flops and clock buffers are LVT
+# Slow corner, LVT first so that flops and clock buffers are LVT.
+# SLVT is left to timing repair after placement, which keeps its share in check.
 export CORNER = WC
-export ASAP7_USE_VT = LVT RVT SLVT
+export ASAP7_USE_VT = LVT RVT
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # The stock adder map (FAx1, HAxp5) gives slow carry chains at this size.

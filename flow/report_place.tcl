@@ -50,5 +50,7 @@ close $handle
 check {![regexp {There are (\d+) unconstrained endpoints} $text]} "unconstrained endpoints, see ${prefix}_unconstrained.txt"
 
 # Pictures need the GUI, which runs offscreen here.
+set image_prefix $prefix
+set heat_map RUDY
 gui::show "source flow/images.tcl" false
 

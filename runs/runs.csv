@@ -6,3 +6,4 @@ place_2,place_2.rst,6,detailed placement,78522,9105,55.6,6.1,-532.6,-328111,8.4,
 synth_3,place_3.rst,6,synthesis,63445,7797,50.0,,,,,,,third RTL; 5452 flops
 place_3,place_3.rst,6,detailed placement,76735,9157,54.1,9.5,-220.7,-84408,8.0,not routed,not run,loop stages split in RTL
 place_4,place_4.rst,6,detailed placement,70708,8664,52.5,13.3,-116.8,-13305,2.0,not routed,not run,restructured RTL 4999072; flow 50e2e7c; no repair
+place_5,place_5.rst,6,detailed placement,78516,9251,55.0,18.0,-1.6,-2,-2.2,not routed,not run,flavour swaps and setup repair at placement; 20 min from synthesis
