@@ -64,6 +64,7 @@
       "+test=gain_offset",
       "+test=longrun",
       "+test=ahb",
+      "+test=saturation",
       "+test=resets"
     ]
   },

@@ -46,9 +46,16 @@ Runs
    * - ``ahb``
      - AHB map, protocol and table ownership, described below.
      - interface, AHB-Lite slave, Address map, Registers, Tables and ownership, design review, case 3
+   * - ``saturation``
+     - The upper and lower limits of the FIR accumulators and of the VGA and offset accumulators, described below.
+     - interface, Tables and ownership (saturations), specification, Linear FIR and its LMS, Gain and offset loops
    * - ``resets``
      - Each reset alone and both together, described below.
-     - interface, Resets, design review, cases 6, 7, 8, 16, 17 and 18
+     - interface, Resets, specification, Clocks and resets, design review, cases 6, 7, 8, 16, 17 and 18
+
+The ``latency`` run takes the stream line of the perturbed sample from the
+comment that the case generator writes at the top of ``latency_loop``
+(``perturbed sample on stream line N``).
 
 The ``ahb`` run finds ``FIR_TAPS`` as the first ``FIR_COEF`` offset that answers
 ERROR, then checks the reset value of every register and the codes on the ports,
@@ -72,6 +79,23 @@ of slots at least 3 cycles older, through both forwarding paths), the owning
 slots must be contiguous, and after ``table_en`` falls each table must hold
 ``1600 - 16 N`` for ``N`` owning slots, with bin 2, the other half and the next
 entry unchanged.
+
+The ``saturation`` run needs no model either. ``FIR_COEF[2]`` is written to 0,
+the adapt mask to tap 0 alone, ``fir_mu`` to 0 and both gain steps to 255. A
+constant block of +31 gives ``u = 124`` in every lane, so ``y_lin`` depends on
+``w[0]`` alone and the error keeps its sign in every slot. Each phase streams 8
+blocks with every loop frozen, so that the histories hold the block, then 40
+blocks with its loops on. Every output and both codes are checked in every cycle,
+and the limits are read back at the end.
+
+================= ======== ===== ============== ======= ======= ================ ============
+phase             ``w[0]`` A     loops on       y_lin   d       outputs          codes
+================= ======== ===== ============== ======= ======= ================ ============
+upper limits      511      255   FIR, gain,     990     1020    511, bits 1111   255 and 31
+                                 offset
+FIR lower limit   -512     255   FIR            -992    -1020   -512, bits 0000  255 and 31
+code lower limits 511      64    gain, offset   990     256     511, bits 1111   0 and -32
+================= ======== ===== ============== ======= ======= ================ ============
 
 The ``resets`` run records the outputs of a fixed 200-block stimulus after the
 power-up reset and replays it after the resets below. It must give the same
@@ -99,6 +123,10 @@ outputs in the same cycles.
 - Each reset at its minimum length from random traffic (random blocks with gaps
   and random register writes, ``table_en`` set), ``rst_n`` twice, ``hresetn`` and
   both.
+- ``rst_n`` in test mode, in mid-traffic after host writes to both codes. The
+  outputs and codes take their reset values at the first ``clk`` edge, since the
+  synchronizers are bypassed. Test mode ends while the synchronizers hold the
+  reset, and S after the release must match the reference.
 
 Checks in every run
 -------------------
@@ -129,7 +157,11 @@ not by the testbench.
 Open items
 ----------
 
-The ``latency`` run reads the stream line of the perturbed sample from a comment
-line of ``latency_loop.script.hex`` or ``latency_loop.stream.hex`` that contains
-``perturbed sample on stream line N``. The case generator does not write that
-line yet, so the run fails with a message saying so.
+Four branches of ``rdc_timing_loop`` are not reached by any run. Each needs a
+test of its own:
+
+- the upper and lower limits of the integrator, which need the loop error to
+  keep one sign over many slots,
+- the upper limit of the step (+4095), which the channels here never drive,
+- the hold of the phase accumulator at 16383 while a skip is pending, which needs
+  a host write to ``PHASE`` in one of the eight cycles after a slip.

@@ -81,3 +81,57 @@ case                contents
                     on, all loops on (the FIR is frozen after training)
 ``longrun``         66,000 cycles with noise and all loops on
 =================== ==============================================================
+
+Coverage
+--------
+
+Coverage is measured by the sign-off coverage check. It builds the testbench with
+Verilator's line and branch coverage, runs all eleven testbench runs and merges
+them. The figures below come from ``signoff run signoff/alewife_rdc.toml --only
+lock,design,coverage`` on those eleven runs, against a bar of 90% for lines and
+for branches. The check gives no toggle figure for this design.
+
+========== =========== ========
+measure    covered     figure
+========== =========== ========
+lines      643 of 651  98.8%
+branches   232 of 236  98.3%
+========== =========== ========
+
+Two pieces of RTL are excluded in the sign-off configuration because no input
+can reach them.
+
+=================== ===================================== ==========================================
+module              code                                  why it cannot be reached
+=================== ===================================== ==========================================
+``rdc_regs``        ``TABLE_WAIT`` while ``table_busy``   A table access is decoded at least ten
+                                                          ``clk`` cycles after the write that
+                                                          cleared ``table_en``, and the updates in
+                                                          flight drain within five.
+``rdc_timing_loop`` both limits of the ``phase_value``    ``rdc_regs`` clamps a ``PHASE`` write to
+                    clamp                                 -96 .. +63 before it reaches the loop.
+=================== ===================================== ==========================================
+
+The four branches left are all in ``rdc_timing_loop`` and can be reached. They
+are listed in the testbench plan, under Open items.
+
+The testbench runs its side activities (a reset during a transfer, blocks beside
+bus traffic) in always blocks started by flags rather than in fork blocks. We did
+this because Verilator's coverage build could not compile a fork inside the large
+initial process of the testbench.
+
+Mutants
+-------
+
+The sign-off mutant check (``signoff run signoff/alewife_rdc.toml --only
+lock,design,bench,mutants``) catches 28 of the 30 mutants of its general draw and
+19 of the 20 in control logic, against bars of 26 and 14. Three survive:
+
+- Two only add reads to the table of lane 2, lag 1 (its read enable stuck on, and
+  its host select stuck on for reads). The host read-back picks one table by
+  address and the datapath takes read data only for an owning slot, so no output
+  can show these reads.
+- One sets bit 18 of ``step_wide`` in the lower limit of the loop step. It changes
+  the step only when the unclipped step lies just below -2^18, which needs ``z``
+  near the end of its range and the integrator near its lower limit. No test
+  reaches that.

@@ -815,13 +815,50 @@ module alewife_rdc_tb;
     hclk_aligned_at = $realtime;
   endtask
 
+  // Reset drivers beside the test sequence
+  // Side processes are always blocks started by a flag rather than forks. Verilator's
+  // coverage build splits the large initial process and then fails to compile a fork in it.
+  bit core_reset_go = 1'b0;
+  int core_reset_cycles = 0;
+  bit fabric_reset_go = 1'b0;
+  int fabric_reset_cycles = 0;
+
+  always begin
+    wait (core_reset_go);
+    core_reset(core_reset_cycles);
+    core_reset_go = 1'b0;
+  end
+
+  always begin
+    wait (fabric_reset_go);
+    fabric_reset(fabric_reset_cycles);
+    fabric_reset_go = 1'b0;
+  end
+
+  task automatic start_core_reset(input int cycles);
+    core_reset_cycles = cycles;
+    core_reset_go = 1'b1;
+  endtask
+
+  task automatic start_fabric_reset(input int cycles);
+    fabric_reset_cycles = cycles;
+    fabric_reset_go = 1'b1;
+  endtask
+
+  task automatic wait_resets();
+    wait (!core_reset_go && !fabric_reset_go);
+  endtask
+
+  task automatic both_resets(input int core_cycles, input int fabric_cycles);
+    start_core_reset(core_cycles);
+    start_fabric_reset(fabric_cycles);
+    wait_resets();
+  endtask
+
   // Both resets, then the slave's release in hclk
   task automatic reset_all(input int core_cycles = 40, input int fabric_cycles = 4);
     afe_valid = 1'b0;
-    fork
-      core_reset(core_cycles);
-      fabric_reset(fabric_cycles);
-    join
+    both_resets(core_cycles, fabric_cycles);
     repeat (4) hclk_tick();
     shadow_reset();
   endtask
@@ -934,6 +971,65 @@ module alewife_rdc_tb;
       end else if (resp == RESP_HUNG)
         fail($sformatf("random write to %s hangs", reg_name(offset)));
     end
+  endtask
+
+  // A constant block of +20 in every lane, recorded like S
+  task automatic drive_constant(input int count);
+    clk_align();
+    record_start(clk_edge + 1);
+    for (int i = 0; i < count; i++) begin
+      afe_valid = 1'b1;
+      afe_sample = {4{6'd20}};
+      clk_tick();
+    end
+    afe_valid = 1'b0;
+    repeat (2 * FORWARD_LATENCY) clk_tick();
+    record_on = 1'b0;
+  endtask
+
+  // Block and bus drivers beside the test sequence
+  typedef enum int {BLOCKS_IDLE, BLOCKS_RANDOM, BLOCKS_S, BLOCKS_CONSTANT} blocks_t;
+
+  blocks_t     blocks_mode = BLOCKS_IDLE;
+  int          constant_count = 0;
+  bit          random_writes_go = 1'b0;
+  bit          side_write_go = 1'b0;
+  logic [15:0] side_write_addr = '0;
+  logic [31:0] side_write_data = '0;
+  logic [31:0] side_write_unused;
+  resp_t       side_write_resp = RESP_HUNG;
+
+  always begin
+    wait (blocks_mode != BLOCKS_IDLE);
+    case (blocks_mode)
+      BLOCKS_RANDOM: random_blocks();
+      BLOCKS_S:      drive_s();
+      default:       drive_constant(constant_count);
+    endcase
+    blocks_mode = BLOCKS_IDLE;
+  end
+
+  always begin
+    wait (random_writes_go);
+    random_writes();
+    random_writes_go = 1'b0;
+  end
+
+  always begin
+    wait (side_write_go);
+    ahb_transfer(1'b1, side_write_addr, side_write_data, WORD, side_write_unused, side_write_resp);
+    side_write_go = 1'b0;
+  end
+
+  task automatic wait_blocks();
+    wait (blocks_mode == BLOCKS_IDLE);
+  endtask
+
+  task automatic start_side_write(input logic [15:0] addr, input logic [31:0] data);
+    side_write_addr = addr;
+    side_write_data = data;
+    side_write_resp = RESP_HUNG;
+    side_write_go = 1'b1;
   endtask
 
   // Test-case files
@@ -1465,26 +1561,13 @@ module alewife_rdc_tb;
     write_shadowed(TABLE_MU, 32'd16);
     write_shadowed(CTRL, FROZEN);
 
-    fork
-      begin
-        clk_align();
-        record_start(clk_edge + 1);
-        for (int i = 0; i < stream_length; i++) begin
-          afe_valid = 1'b1;
-          afe_sample = {4{6'd20}};
-          clk_tick();
-        end
-        afe_valid = 1'b0;
-        repeat (2 * FORWARD_LATENCY) clk_tick();
-        record_on = 1'b0;
-      end
-      begin
-        repeat (10) hclk_tick();
-        write_shadowed(CTRL, FROZEN | TABLE_EN, "ownership: ");
-        write_shadowed(CTRL, FROZEN, "ownership: ");
-        read_okay(table_addr(0, 0, 63, 1), during, "ownership, right after table_en fell: ");
-      end
-    join
+    constant_count = stream_length;
+    blocks_mode = BLOCKS_CONSTANT;
+    repeat (10) hclk_tick();
+    write_shadowed(CTRL, FROZEN | TABLE_EN, "ownership: ");
+    write_shadowed(CTRL, FROZEN, "ownership: ");
+    read_okay(table_addr(0, 0, 63, 1), during, "ownership, right after table_en fell: ");
+    wait_blocks();
 
     // Outputs: no correction, then a contiguous run of owning slots, then no correction
     for (int k = settle; k < record_count; k++) begin
@@ -1532,6 +1615,75 @@ module alewife_rdc_tb;
     test_bursts();
     test_table_access();
     test_ownership();
+  endtask
+
+  // Test: accumulator limits
+  // A constant block of +31 gives u = 124 in every lane, and with tap 0 alone set, y_lin
+  // depends on w[0] only. The error then keeps its sign in every slot, so each loop
+  // that is not frozen pushes its accumulator against one limit for the whole stream.
+  task automatic steady_blocks(input int count, input bit check_samples, input logic [9:0] sample,
+                               input logic [3:0] bits, input logic [7:0] vga, input logic [5:0] offset,
+                               input string what);
+    int outputs = 0;
+    clk_align();
+    for (int i = 0; i < count + 2 * FORWARD_LATENCY; i++) begin
+      afe_valid = i < count;
+      afe_sample = {4{6'd31}};
+      clk_tick();
+      if (det_valid) begin
+        outputs++;
+        if (check_samples && (det_sample !== {4{sample}} || det_bit !== bits))
+          fail($sformatf("%sdet_sample %h det_bit %b, expected %0d in every lane and %b", what, det_sample, det_bit,
+                         $signed(sample), bits));
+      end
+      if (afe_vga_code !== vga || afe_offset_code !== offset)
+        fail($sformatf("%scodes %0d and %0d, expected %0d and %0d", what, afe_vga_code, $signed(afe_offset_code),
+                       vga, $signed(offset)));
+    end
+    afe_valid = 1'b0;
+    if (outputs != count)
+      fail($sformatf("%s%0d outputs for %0d blocks", what, outputs, count));
+  endtask
+
+  task automatic test_saturation();
+    find_taps();
+    shadow_reset();
+    write_shadowed(CTRL, FROZEN);
+    write_shadowed(FIR_COEF + 16'h8, 32'h0);
+    write_shadowed(FIR_MASK, 32'h1);
+    write_shadowed(FIR_MU, 32'h0);
+    write_shadowed(GAIN_MU, 32'hFFFF);
+
+    // Upper limits: w[0] = 511 gives y_lin = 990 below d = 1020 (A = 255)
+    write_shadowed(TARGET, 32'h121FF);
+    write_shadowed(FIR_COEF, 32'h1FF);
+    write_shadowed(VGA_CODE, 32'hFF);
+    write_shadowed(OFFSET_CODE, 32'h1F);
+    steady_blocks(8, 1'b0, '0, '0, 8'd255, 6'd31, "upper limits, frozen: ");
+    write_shadowed(CTRL, TIMING_FREEZE);
+    steady_blocks(40, 1'b1, 10'd511, 4'b1111, 8'd255, 6'd31, "upper limits: ");
+    read_check(FIR_COEF, 32'h1FF, "upper limits: ");
+    read_check(VGA_CODE, 32'hFF, "upper limits: ");
+    read_check(OFFSET_CODE, 32'h1F, "upper limits: ");
+
+    // FIR lower limit: w[0] = -512 gives y_lin = -992 above d = -1020
+    write_shadowed(CTRL, FROZEN);
+    write_shadowed(FIR_COEF, 32'h200);
+    steady_blocks(8, 1'b0, '0, '0, 8'd255, 6'd31, "FIR lower limit, frozen: ");
+    write_shadowed(CTRL, TIMING_FREEZE | VGA_FREEZE | OFFSET_FREEZE);
+    steady_blocks(40, 1'b1, 10'h200, 4'b0000, 8'd255, 6'd31, "FIR lower limit: ");
+    read_check(FIR_COEF, 32'h200, "FIR lower limit: ");
+
+    // Code lower limits: y_lin = 990 above d = 256 (A = 64)
+    write_shadowed(CTRL, FROZEN);
+    write_shadowed(TARGET, 32'h12140);
+    write_shadowed(FIR_COEF, 32'h1FF);
+    write_shadowed(VGA_CODE, 32'h0);
+    write_shadowed(OFFSET_CODE, 32'h20);
+    steady_blocks(8, 1'b0, '0, '0, 8'd0, 6'h20, "code lower limits, frozen: ");
+    write_shadowed(CTRL, FIR_FREEZE | TIMING_FREEZE);
+    steady_blocks(40, 1'b1, 10'd511, 4'b1111, 8'd0, 6'h20, "code lower limits: ");
+    check_registers("after the limits: ");
   endtask
 
   // Test: resets of the core domain
@@ -1594,29 +1746,23 @@ module alewife_rdc_tb;
     write_shadowed(TL_GAIN, 32'h0505);
     traffic_stop = 1'b0;
     traffic_seed = 32'h0BAD_CAFE;
-    fork
-      random_blocks();
-      begin
-        repeat (300) clk_tick();
-        traffic_stop = 1'b1;
-      end
-    join
+    blocks_mode = BLOCKS_RANDOM;
+    repeat (300) clk_tick();
+    traffic_stop = 1'b1;
+    wait_blocks();
     repeat (20) clk_tick();
 
     // Transfers while the core is in reset end with ERROR
-    fork
-      core_reset(CORE_RESET_MIN);
-      begin
-        @(negedge rst_n);
-        repeat (2) hclk_tick();
-        ahb_transfer(1'b1, TABLE_MU, 32'h77, WORD, data, resp);
-        if (resp != RESP_ERROR)
-          fail($sformatf("write during rst_n ended %s, expected ERROR", resp_name(resp)));
-        ahb_transfer(1'b0, TARGET, '0, WORD, data, resp);
-        if (resp != RESP_ERROR)
-          fail($sformatf("read during rst_n ended %s, expected ERROR", resp_name(resp)));
-      end
-    join
+    start_core_reset(CORE_RESET_MIN);
+    @(negedge rst_n);
+    repeat (2) hclk_tick();
+    ahb_transfer(1'b1, TABLE_MU, 32'h77, WORD, data, resp);
+    if (resp != RESP_ERROR)
+      fail($sformatf("write during rst_n ended %s, expected ERROR", resp_name(resp)));
+    ahb_transfer(1'b0, TARGET, '0, WORD, data, resp);
+    if (resp != RESP_ERROR)
+      fail($sformatf("read during rst_n ended %s, expected ERROR", resp_name(resp)));
+    wait_resets();
     repeat (30) clk_tick();
     shadow_reset();
     if (afe_vga_code !== 8'd128 || afe_offset_code !== 6'd0)
@@ -1634,10 +1780,7 @@ module alewife_rdc_tb;
       resp_t resp;
       logic [31:0] value = 32'h40 + 32'(k);
       if (with_fabric)
-        fork
-          core_reset(CORE_RESET_MIN);
-          fabric_reset(FABRIC_RESET_MIN);
-        join
+        both_resets(CORE_RESET_MIN, FABRIC_RESET_MIN);
       else
         core_reset(CORE_RESET_MIN);
       // The address goes out at once for k = 1, since the next hclk edge is the first after the rise
@@ -1660,7 +1803,6 @@ module alewife_rdc_tb;
     logic [15:0] addr = table_target ? table_addr(2, 1, 37, 1) : TARGET;
     int word = table_word(2, 1, 37, 1);
     int span;
-    logic [31:0] unused;
     resp_t resp;
     string what;
     string outcomes;
@@ -1680,38 +1822,20 @@ module alewife_rdc_tb;
       what = $sformatf("%s at %0d clk cycles into a %s write: ", with_fabric ? "both resets" : "rst_n", d,
                        table_target ? "table" : "register");
       address_flag = 1'b0;
-      fork
-        ahb_transfer(1'b1, addr, new_value, WORD, unused, resp);
-        begin
-          wait (address_flag);
-          #(address_presented_at + HCLK_PERIOD - HCLK_DRIVE + d * clk_period + 0.3 - $realtime);
-          if (with_fabric) begin
-            // hresetn follows just after the next hclk edge
-            rst_n = 1'b0;
-            fork
-              begin
-                repeat (CORE_RESET_MIN) @(posedge clk);
-                #(0.3 * clk_period);
-                rst_n = 1'b1;
-              end
-              begin
-                @(posedge hclk);
-                #(HCLK_DRIVE);
-                hresetn = 1'b0;
-                bus_idle();
-                repeat (FABRIC_RESET_MIN) @(posedge hclk);
-                #(HCLK_DRIVE);
-                hresetn = 1'b1;
-              end
-            join
-          end else begin
-            rst_n = 1'b0;
-            repeat (CORE_RESET_MIN) @(posedge clk);
-            #(0.3 * clk_period);
-            rst_n = 1'b1;
-          end
-        end
-      join
+      start_side_write(addr, new_value);
+      wait (address_flag);
+      #(address_presented_at + HCLK_PERIOD - HCLK_DRIVE + d * clk_period + 0.3 - $realtime);
+      rst_n = 1'b0;
+
+      // hresetn follows just after the next hclk edge
+      if (with_fabric)
+        start_fabric_reset(FABRIC_RESET_MIN);
+      repeat (CORE_RESET_MIN) @(posedge clk);
+      #(0.3 * clk_period);
+      rst_n = 1'b1;
+      wait_resets();
+      wait (!side_write_go);
+      resp = side_write_resp;
       if (resp == RESP_HUNG)
         fail({what, "the transfer hangs"});
       outcomes = {outcomes, resp_letter(resp)};
@@ -1743,40 +1867,36 @@ module alewife_rdc_tb;
     write_shadowed(CTRL, TABLE_EN);
     traffic_stop = 1'b0;
     traffic_seed = seed;
-    fork
-      random_blocks();
-      random_writes();
-      begin
-        repeat (delay) @(posedge clk);
-        // Blocks and writes stop as a core reset starts, so that S after it starts from the reset state
-        if (core)
-          traffic_stop = 1'b1;
-        else
-          bus_hold = 1'b1;
-        if (core && fabric)
-          fork
-            core_reset(CORE_RESET_MIN);
-            fabric_reset(FABRIC_RESET_MIN);
-          join
-        else if (core)
-          core_reset(CORE_RESET_MIN);
-        else
-          fabric_reset(FABRIC_RESET_MIN);
-        if (!core) begin
-          // The first transfer after hresetn is performed
-          logic [31:0] unused;
-          resp_t resp;
-          ahb_transfer(1'b1, BIN_TH1, 32'h0000_0777, WORD, unused, resp);
-          if (resp != RESP_OKAY)
-            fail({what, $sformatf("the write in the first cycle after hresetn ended %s", resp_name(resp))});
-          shadow[reg_index(BIN_TH1)] = 32'h777;
-          shadow_either[reg_index(BIN_TH1)] = 1'b0;
-          bus_hold = 1'b0;
-          repeat (100) @(posedge clk);
-        end
-        traffic_stop = 1'b1;
-      end
-    join
+    blocks_mode = BLOCKS_RANDOM;
+    random_writes_go = 1'b1;
+    repeat (delay) @(posedge clk);
+
+    // Blocks and writes stop as a core reset starts, so that S after it starts from the reset state
+    if (core)
+      traffic_stop = 1'b1;
+    else
+      bus_hold = 1'b1;
+    if (core && fabric)
+      both_resets(CORE_RESET_MIN, FABRIC_RESET_MIN);
+    else if (core)
+      core_reset(CORE_RESET_MIN);
+    else
+      fabric_reset(FABRIC_RESET_MIN);
+    if (!core) begin
+      // The first transfer after hresetn is performed
+      logic [31:0] unused;
+      resp_t resp;
+      ahb_transfer(1'b1, BIN_TH1, 32'h0000_0777, WORD, unused, resp);
+      if (resp != RESP_OKAY)
+        fail({what, $sformatf("the write in the first cycle after hresetn ended %s", resp_name(resp))});
+      shadow[reg_index(BIN_TH1)] = 32'h777;
+      shadow_either[reg_index(BIN_TH1)] = 1'b0;
+      bus_hold = 1'b0;
+      repeat (100) @(posedge clk);
+    end
+    traffic_stop = 1'b1;
+    wait_blocks();
+    wait (!random_writes_go);
     repeat (2 * FORWARD_LATENCY) clk_tick();
     repeat (4) hclk_tick();
     if (core) begin
@@ -1821,15 +1941,12 @@ module alewife_rdc_tb;
   task automatic fabric_reset_in_traffic();
     core_reset(CORE_RESET_MIN);
     repeat (4) hclk_tick();
-    fork
-      drive_s();
-      begin
-        repeat (50) @(posedge clk);
-        fabric_reset(FABRIC_RESET_MIN);
-        repeat (60) @(posedge clk);
-        fabric_reset(5);
-      end
-    join
+    blocks_mode = BLOCKS_S;
+    repeat (50) @(posedge clk);
+    fabric_reset(FABRIC_RESET_MIN);
+    repeat (60) @(posedge clk);
+    fabric_reset(5);
+    wait_blocks();
     compare_with_reference("S with hresetn pulsed while it streams");
     shadow_reset();
   endtask
@@ -1859,18 +1976,16 @@ module alewife_rdc_tb;
       resp_t follow_resp;
       string what = $sformatf("hresetn %0d hclk cycles into a %s write: ", h, table_target ? "table" : "register");
       address_flag = 1'b0;
-      fork
-        ahb_transfer(1'b1, addr, new_value, WORD, unused, resp);
-        begin
-          wait (address_flag);
-          repeat (h) @(posedge hclk);
-          #(HCLK_DRIVE);
-          hresetn = 1'b0;
-          repeat (FABRIC_RESET_MIN) @(posedge hclk);
-          #(HCLK_DRIVE);
-          hresetn = 1'b1;
-        end
-      join
+      start_side_write(addr, new_value);
+      wait (address_flag);
+      repeat (h) @(posedge hclk);
+      #(HCLK_DRIVE);
+      hresetn = 1'b0;
+      repeat (FABRIC_RESET_MIN) @(posedge hclk);
+      #(HCLK_DRIVE);
+      hresetn = 1'b1;
+      wait (!side_write_go);
+      resp = side_write_resp;
       outcomes = {outcomes, resp_letter(resp)};
 
       // The transfer in the first cycle with hresetn high is performed
@@ -1903,6 +2018,45 @@ module alewife_rdc_tb;
              table_target ? "table" : "reg", span, outcomes);
   endtask
 
+  // In test mode rst_n bypasses both synchronizers, so the flops reset at the first clk edge
+  task automatic core_reset_in_test_mode();
+    logic [31:0] state = 32'h7E57_0001;
+    write_shadowed(VGA_CODE, 32'd77);
+    write_shadowed(OFFSET_CODE, 32'h15);
+    clk_align();
+    repeat (30) begin
+      state = shuffle(state);
+      afe_valid = 1'b1;
+      afe_sample = state[23:0];
+      clk_tick();
+    end
+    #(0.1 * clk_period);
+    test_mode = 1'b1;
+    rst_n = 1'b0;
+    for (int k = 1; k <= CORE_RESET_MIN; k++) begin
+      state = shuffle(state);
+      afe_sample = state[23:0];
+      clk_tick();
+      if (k <= 2 && (det_valid !== 1'b0 || det_sample !== '0 || det_bit !== '0 || afe_vga_code !== 8'd128 ||
+                     afe_offset_code !== 6'd0))
+        fail($sformatf("test mode: det_valid %b det_sample %h det_bit %b codes %0d and %0d at clk edge %0d after rst_n fell",
+                       det_valid, det_sample, det_bit, afe_vga_code, $signed(afe_offset_code), k));
+
+      // Both synchronizers hold the reset by now, so test mode can end without a release
+      if (k == 12)
+        test_mode = 1'b0;
+    end
+    #(0.1 * clk_period);
+    rst_n = 1'b1;
+    afe_valid = 1'b0;
+    repeat (2 * FORWARD_LATENCY) clk_tick();
+    repeat (4) hclk_tick();
+    shadow_reset();
+    check_registers("after rst_n in test mode: ");
+    drive_s();
+    compare_with_reference("S after rst_n in test mode");
+  endtask
+
   task automatic test_resets_fabric();
     fabric_reset_in_traffic();
     sweep_fabric_reset(1'b0);
@@ -1912,6 +2066,7 @@ module alewife_rdc_tb;
     sweep_core_reset(1'b0, 1'b1);
     sweep_core_reset(1'b1, 1'b1);
     reset_from_random_state(32'h0000_4680, 1'b1, 1'b1);
+    core_reset_in_test_mode();
   endtask
 
   // Watchdog, in ns of simulated time
@@ -1936,19 +2091,17 @@ module alewife_rdc_tb;
     end
 
     // Power-up reset; outputs are judged once it has acted
-    fork
-      begin
-        repeat (8) @(posedge clk);
-        checks_on = 1'b1;
-      end
-      core_reset(40);
-      fabric_reset(4);
-    join
+    start_core_reset(40);
+    start_fabric_reset(4);
+    repeat (8) @(posedge clk);
+    checks_on = 1'b1;
+    wait_resets();
     repeat (4) hclk_tick();
 
     case (test_name)
       "latency":        test_latency();
       "ahb":            test_ahb();
+      "saturation":     test_saturation();
       "resets": begin
         test_resets_core();
         test_resets_fabric();
