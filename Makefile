@@ -7,10 +7,16 @@ export NUM_CORES
 # Results go to build/flow/. flow/stages.py redoes a stage only when the
 # content of its inputs has changed.
 
-.PHONY: platform synth floorplan place check-floorplan ci-flow
+.PHONY: platform synth floorplan place cts route final views check-floorplan ci-flow
 
-platform synth floorplan place:
+platform synth floorplan place cts route views:
 	python3 flow/stages.py $@
+
+# The feed points follow the M7 straps, so they are written again from the
+# final database. A change shows in git.
+final:
+	python3 flow/stages.py $@
+	openroad -python -exit scripts/power_sources.py --odb build/flow/6_final.odb
 
 check-floorplan: place
 	openroad -python -exit scripts/check_floorplan.py
@@ -33,7 +39,7 @@ model-test:
 
 SIGNOFF = signoff run signoff/alewife_rdc.toml
 
-.PHONY: bench signoff-function reset-x own-checks signoff ci
+.PHONY: bench signoff-function reset-x scan-shift own-checks signoff ci
 bench: platform
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
@@ -43,7 +49,10 @@ signoff-function: platform
 reset-x:
 	python3 scripts/check_reset_x.py
 
-own-checks: reset-x
+scan-shift:
+	python3 scripts/check_scan_shift.py build/flow/6_final.v
+
+own-checks: reset-x scan-shift
 	python3 scripts/check_slvt.py build/flow/6_final.odb
 	python3 scripts/check_straps.py build/flow/6_final.odb
 	$(PYTHON_EXE) scripts/check_gds_layers.py build/flow/6_final.gds

@@ -3,9 +3,10 @@ source flow/common.tcl
 read_stage 3_2_scan_chains
 read_sdc constraints/func.sdc
 restrict_cells
-# The flow leaves scan_en and test_mode free, so that their trees get buffered
-# and the shift paths are timed and repaired along with the functional ones.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# The flow leaves scan_en free, so that the shift paths are timed and repaired
+# along with the functional ones. test_mode stays low: with it free, rst_n
+# would reach every register through the reset bypass, a path that no mode has.
+unset_case_analysis [get_ports scan_en]
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L

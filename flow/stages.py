@@ -34,9 +34,16 @@ FATAL_WARNINGS = [
 ]
 
 
+# design.json also holds the bench and sign-off settings, so synthesis keys
+# on its top and source list only.
 def design_files():
     design = json.loads((PROJECT / "design.json").read_text())
-    return ["design.json"] + list(design["files"])
+    return list(design["files"])
+
+
+def design_sources():
+    design = json.loads((PROJECT / "design.json").read_text())
+    return json.dumps([design["top"], design["files"]])
 
 
 def openroad(script):
@@ -55,6 +62,56 @@ def synth_command():
     return [make, ["cp", str(ORFS_RESULTS / "1_2_yosys.v"), str(BUILD / "1_synth.v")]]
 
 
+def gds_commands():
+    platform = PROJECT / "build/platform/asap7_7m"
+    lefs = [platform / "lef/asap7_tech_1x_201209.lef"]
+    lefs += [platform / f"lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ["L", "R", "SL"]]
+    lefs += [platform / "lef/fakeregfile_64x64.lef"]
+    cells = [platform / f"gds/asap7sc7p5t_28_{vt}_220121a.gds" for vt in ["L", "R", "SL"]]
+    utilities = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "util"
+    python = os.environ.get("PYTHON_EXE", sys.executable)
+    # The technology file names the LEFs relative to the DEF's folder, or the
+    # GDS loses its vias.
+    technology = [python, str(utilities / "generate_klayout_tech.py"),
+                  "--template", str(platform / "KLayout/asap7.lyt"),
+                  "--output", str(BUILD / "klayout.lyt"),
+                  "--lef-files", *map(str, lefs),
+                  "--reference-dir", str(BUILD)]
+    stream = ["klayout", "-zz",
+              "-rd", "design_name=alewife_rdc",
+              "-rd", f"in_def={BUILD / '6_final.def'}",
+              "-rd", f"in_files={' '.join(map(str, cells))}",
+              "-rd", "seal_file=",
+              "-rd", f"out_file={BUILD / '6_final.gds'}",
+              "-rd", f"tech_file={BUILD / 'klayout.lyt'}",
+              "-rd", "layer_map=",
+              "-r", str(utilities / "def2stream.py")]
+    return [technology, stream]
+
+
+VIEWS = BUILD / "views"
+
+# Each timing model is written in a session of its own corner. The shift mode
+# gets models too, for the top's scan timing.
+VIEW_SESSIONS = [("func", "ss"), ("func", "tt"), ("func", "ff"), ("shift", "ss"), ("shift", "ff")]
+
+
+def views_commands():
+    commands = [["env", f"VIEWS_MODE={mode}", f"VIEWS_CORNER={corner}", *openroad("flow/views.tcl")]
+                for mode, corner in VIEW_SESSIONS]
+    for suffix in ["v", "spef", "gds"]:
+        commands.append(["cp", str(BUILD / f"6_final.{suffix}"), str(VIEWS / f"alewife_rdc.{suffix}")])
+    return commands
+
+
+def views_outputs():
+    names = ["alewife_rdc.lef", "alewife_rdc.v", "alewife_rdc.spef", "alewife_rdc.gds",
+             "alewife_rdc_func.sdc", "alewife_rdc_shift.sdc"]
+    names += [f"alewife_rdc_{mode}_{corner}.lib" for mode, corner in VIEW_SESSIONS]
+    names += [f"alewife_rdc_clock_latency_{corner}.txt" for mode, corner in VIEW_SESSIONS if mode == "func"]
+    return [str(VIEWS / name) for name in names]
+
+
 TCL_COMMON = ["flow/common.tcl"]
 FUNC_SDC = ["constraints/func.sdc"]
 
@@ -63,7 +120,7 @@ STAGES = [
      "commands": [[sys.executable, "scripts/make_platform.py"]],
      "outputs": ["build/platform/asap7_7m/config.mk"]},
     {"name": "synth", "inputs": ["flow/config.mk"], "more_inputs": design_files,
-     "extra": DONT_USE, "clean": [ORFS_WORK],
+     "extra": DONT_USE + design_sources(), "clean": [ORFS_WORK],
      "commands": synth_command(), "outputs": [str(BUILD / "1_synth.v")]},
     {"name": "2_1_floorplan", "inputs": ["flow/floorplan.tcl"] + TCL_COMMON + FUNC_SDC,
      "commands": [openroad("flow/floorplan.tcl")], "outputs": [str(BUILD / "2_1_floorplan.odb")]},
@@ -86,10 +143,31 @@ STAGES = [
     {"name": "3_5_place_report", "inputs": ["flow/report_place.tcl", "flow/images.tcl"] + TCL_COMMON + FUNC_SDC,
      "commands": [openroad("flow/report_place.tcl")], "env": {"QT_QPA_PLATFORM": "offscreen"},
      "outputs": [str(BUILD / "reports/3_place_timing.txt"), str(BUILD / "reports/3_place_layout.png")]},
+
+    {"name": "4_1_cts", "inputs": ["flow/cts.tcl"] + TCL_COMMON + FUNC_SDC,
+     "commands": [openroad("flow/cts.tcl")], "outputs": [str(BUILD / "4_1_cts.odb")]},
+    {"name": "4_2_cts_repair", "inputs": ["flow/cts_repair.tcl"] + TCL_COMMON + FUNC_SDC,
+     "commands": [openroad("flow/cts_repair.tcl")], "outputs": [str(BUILD / "4_2_cts_repair.odb")]},
+    {"name": "5_1_global_route", "inputs": ["flow/global_route.tcl", "flow/images.tcl"] + TCL_COMMON + FUNC_SDC,
+     "commands": [openroad("flow/global_route.tcl")], "env": {"QT_QPA_PLATFORM": "offscreen"},
+     "outputs": [str(BUILD / "5_1_global_route.odb"), str(BUILD / "reports/5_1_congestion.png")]},
+    {"name": "5_2_route", "inputs": ["flow/detail_route.tcl"] + TCL_COMMON + FUNC_SDC,
+     "commands": [openroad("flow/detail_route.tcl")], "outputs": [str(BUILD / "5_2_route.odb")]},
+    {"name": "6_1_fill", "inputs": ["flow/fill.tcl"] + TCL_COMMON,
+     "commands": [openroad("flow/fill.tcl")], "outputs": [str(BUILD / "6_1_fill.odb")]},
+    {"name": "6_2_final", "inputs": ["flow/final.tcl", "flow/images.tcl"] + TCL_COMMON + FUNC_SDC,
+     "commands": [openroad("flow/final.tcl")], "env": {"QT_QPA_PLATFORM": "offscreen"},
+     "outputs": [str(BUILD / name) for name in ["6_final.odb", "6_final.def", "6_final.v", "6_final.spef",
+                                                "reports/6_final_layout.png"]]},
+    {"name": "6_3_gds", "inputs": [], "commands": gds_commands(), "extra": repr(gds_commands()),
+     "env": {"GDS_ALLOW_EMPTY": "fake.*"}, "outputs": [str(BUILD / "6_final.gds")]},
+    {"name": "7_views", "inputs": ["flow/views.tcl", "constraints/func.sdc", "constraints/shift.sdc"],
+     "extra": repr(VIEW_SESSIONS), "clean": [VIEWS], "commands": views_commands(), "outputs": views_outputs()},
 ]
 
 TARGETS = {"platform": "platform", "synth": "synth", "floorplan": "2_5_pdn",
-           "place": "3_5_place_report"}
+           "place": "3_5_place_report", "cts": "4_2_cts_repair", "route": "5_2_route",
+           "final": "6_3_gds", "views": "7_views"}
 
 
 def file_digest(path):

@@ -1,0 +1,187 @@
+Alewife-RDC integration notes
+=============================
+
+``alewife_rdc`` is one hardened block in ASAP7 on the seven-layer stack of the
+SoC (M1 to M7). It holds the read front end with its 16 ``fakeregfile_64x64`` table
+macros, runs its core on ``clk`` at 1.0 GHz and its AHB-Lite slave on ``hclk``
+at 250 MHz, and is fed on VDD and VSS from M7. The function is given in the
+Alewife-RDC specification and the ports in the Alewife-RDC interface
+specification.
+
+Views
+-----
+
+``make views`` runs the flow to the final database and writes the views into
+``build/flow/views/``. Each timing model comes from an OpenROAD session that
+has loaded the Liberty of its corner alone.
+
+=============================== ==========================================================
+file                            contents
+=============================== ==========================================================
+``alewife_rdc.gds``             layout, M1 to M7, streamed from the final DEF
+``alewife_rdc.lef``             abstract: outline, signal pins, VDD and VSS pins, and M1
+                                to M7 blocked over the whole outline
+``alewife_rdc_func_ss.lib``     timing model, functional mode, SS (0.63 V, 100 C)
+``alewife_rdc_func_tt.lib``     timing model, functional mode, TT (0.70 V, 25 C)
+``alewife_rdc_func_ff.lib``     timing model, functional mode, FF (0.77 V, 0 C)
+``alewife_rdc_shift_ss.lib``    timing model, scan shift mode, SS
+``alewife_rdc_shift_ff.lib``    timing model, scan shift mode, FF
+``alewife_rdc.v``               final netlist, without tap and filler cells
+``alewife_rdc.spef``            parasitics of the final database, extracted with the
+                                seven-layer rules
+``alewife_rdc_func.sdc``        block constraints, functional mode, propagated clocks
+``alewife_rdc_shift.sdc``       block constraints, scan shift mode, propagated clocks
+``alewife_rdc_clock_latency_*`` clock latency report at SS, TT and FF
+=============================== ==========================================================
+
+The SDC files are written by OpenSTA from ``constraints/func.sdc`` and
+``constraints/shift.sdc`` after the clock tree is built, so each port budget
+names the register whose clock arrival it counts from. The reasons for the
+exceptions are given as comments in the project's SDC files, and not in the
+written copies.
+
+One extraction serves all corners. The SPEF is the one that the flow times
+the block with at SS and FF.
+
+Outline and pins
+----------------
+
+The outline is 198.828 x 125.820 um, a core of 194.508 x 121.500 um with a
+2.16 um margin on each side (run ``place_5``). Data flows from west to east.
+Signal pins are 0.024 um wide and reach 0.192 um into the block, on the routing
+tracks of their layer. The abstract gives the position of each pin.
+
+====== ======= ========================================================== ==============================
+edge   layer   ports, in order along the edge                             span
+====== ======= ========================================================== ==============================
+west   M4      ``afe_vga_code[0..7]``, ``afe_offset_code[0..5]``,         middle 70% of the core height,
+               ``rst_n``, ``clk``, ``afe_valid``, ``afe_sample[0..23]``   south to north
+east   M4      lanes 0 and 1 (``det_sample``, then ``det_bit``),          middle 80% of the core height,
+               ``det_valid``, lanes 2 and 3                               south to north
+north  M5      ``hclk``, ``hresetn``, ``hsel``, ``hready``, ``htrans``,   west end of the edge, west of
+               ``hwrite``, ``hsize``, ``hburst``, ``hprot``, ``haddr``,   the north macro row
+               ``hwdata``, ``hrdata``, ``hreadyout``, ``hresp``
+south  M5      ``test_mode``, ``scan_en``, then ``scan_in[i]`` and        west end of the edge, west of
+               ``scan_out[i]`` for chain 0 to 15                          the south macro row
+====== ======= ========================================================== ==============================
+
+Nothing above M7
+----------------
+
+The block has no shape on M8 or M9, and the SoC has neither layer. The abstract
+blocks M1 to M7 over the whole outline, so no signal or strap of the top can
+cross the block, and all connections are made at the pins on its edges.
+``flow/views.tcl`` stops if the abstract holds a metal or cut layer outside M1
+to M7, and ``scripts/check_gds_layers.py`` (``make own-checks``) does the same
+for the GDS.
+
+Clocks
+------
+
+The two clocks are asynchronous to each other. The top must treat all paths
+between them as asynchronous. Inside the block the crossing is a four-phase
+handshake (Alewife-RDC specification, section Clocks and resets).
+
+======== ====== =========== =========== ================================ ================================
+clock    edge   func        shift       insertion delay at SS            insertion delay at FF
+======== ====== =========== =========== ================================ ================================
+``clk``  west   1.0 ns      10 ns       not yet measured                 not yet measured
+``hclk`` north  4.0 ns      10 ns       not yet measured                 not yet measured
+======== ====== =========== =========== ================================ ================================
+
+The insertion delay is the latency from the clock pin to the registers of the
+block. The clock tree of the top must reach ``clk`` and ``hclk`` earlier than
+its own registers by that amount, so that both sets of registers line up. Each model carries the
+delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on both clock
+pins, and the latency reports in the views give the spread over the registers.
+Note that the clock pins of the table macros are tapped earlier than the flops
+on purpose (Alewife-RDC specification, section Timing budget).
+
+Timing models
+-------------
+
+The block is built to the port budgets of the Alewife-RDC interface
+specification (section Ports), counted from the mean clock arrival at its
+registers. The top may
+therefore use the budget outside each pin, for example 450 ps from a detector
+output pin to its capturing register.
+
+The models are made by ``write_timing_model`` from an SDC without
+``set_driving_cell``. With a driver, the tool adds the delay of the driver to
+each arc, including those from the clock pins, and the top would read hold
+better than it is. The tool also leaves out all timing derates, so the models
+carry no on-chip variation and the top must derate the block as it derates its
+own cells (the block is closed with 5%). Setup and hold checks are single
+values that do not depend on the slew at the pin, and clock-to-output arcs are
+tables of the output load only.
+
+Power
+-----
+
+VDD and VSS are pins on the M7 straps of the block, which run north to south. Each
+rail has a strap every 8.192 um, 0.288 um wide, and the rails alternate. M6
+carries the horizontal straps and M5 carries none. Supplies enter at M7 feed
+points, one on every second strap of each rail, in rows 20 um apart.
+``scripts/power_sources.py`` writes the list in
+``signoff/alewife_rdc.power.toml`` from the final database, and ``make final``
+writes it again. The top must deliver both rails at these points.
+
+The static drop limit of 3% per rail is taken by the block alone, with ideal
+sources at the feed points and 2 mW per macro. The drop in the grid of the top
+up to the feed points adds to it, so the top must budget for both.
+
+Modes and scan
+--------------
+
+The SoC must hold ``test_mode`` and ``scan_en`` low outside test. The block
+has one test mode besides the functional one.
+
+=========== ============= =========== ================ ================= =========================
+mode        ``test_mode`` ``scan_en`` ``rst_n``        ``hresetn``       clocks
+=========== ============= =========== ================ ================= =========================
+``func``    0             0           as needed        as needed         ``clk`` 1.0 ns, ``hclk`` 4.0 ns
+``shift``   1             1           1                1                 both 10 ns
+=========== ============= =========== ================ ================= =========================
+
+``test_mode`` forces all clock gates open and bypasses the reset
+synchronizers. There are 16 chains, each from ``scan_in[i]`` to
+``scan_out[i]``. Chains 0 to 14 shift on ``clk`` and chain 15 on ``hclk``, and
+no chain is longer than 600 flops (5,515 flops in all, the longest chain 361, run
+``place_4``). Each scan flop passes its inverted output (QN) to the next, so
+the data inverts at every stage of a chain. The scan ports are timed in the
+functional mode too, with 200 ps on ``clk`` and 800 ps on ``hclk``, because
+they toggle there. In shift mode they have 2 ns.
+
+Resets
+------
+
+The rules are given in the Alewife-RDC interface specification, section
+Resets, and the SoC must keep them:
+
+- ``rst_n`` is asynchronous and active low. It must stay low for at least 32
+  ``clk`` cycles with both clocks running.
+- ``hresetn`` is synchronous to ``hclk``. It is asserted and released just
+  after a rising ``hclk`` edge and must stay low for at least 2 ``hclk``
+  cycles.
+- After ``rst_n`` rises, the first block is accepted at the third ``clk``
+  edge. AHB transfers sampled before the third ``hclk`` edge end with ERROR.
+
+Reset does not clear the tables. Software preloads them through the AHB slave
+while ``table_en`` is 0 (Alewife-RDC interface specification, section Tables
+and ownership).
+
+Not yet characterised
+---------------------
+
+- The block has not been routed yet. The insertion delays above and the arcs
+  of the models are not yet measured on a routed database, static IR drop is not analysed, and the
+  block is not signed off.
+- The table macro has a typical Liberty view only. The SS and FF models time
+  the paths through the tables with it, so those arcs are estimates. Our
+  own analysis of the block adds a 10% derate to the macro, which the models leave
+  out with the other derates.
+- The models have no power data and no ``pg_pin`` groups.
+- The abstract has no antenna values, so nets that cross the block edge must be
+  checked for antennas in the merged GDS of the top.
+- There is no shift-mode model at TT, and there are no constraints for capture
+  at speed.

@@ -1,0 +1,45 @@
+# Alewife-RDC setup and hold repair on the built clock trees
+source flow/common.tcl
+read_stage 4_1_cts
+
+# Port budgets follow the tree, so the SDC is read again with it built.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# Setup at SS, then hold at SS and FF
+restrict_cells open
+repair_timing -setup -max_passes 100 -repair_tns 100 -verbose
+restrict_cells
+repair_timing -hold -hold_margin 15 -verbose
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+# Every macro input must hold at FF.
+set macro_inputs {}
+foreach inst [macros] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "CLOCK"} {
+            lappend macro_inputs [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+}
+# get_property gives the slack in the libraries' unit, ps.
+set worst 1e9
+foreach pin $macro_inputs {
+    set worst [expr {min($worst, [get_property $pin slack_min])}]
+}
+puts [format "macro inputs: %d, worst hold slack %.1f ps" [llength $macro_inputs] $worst]
+check {$worst >= 0.0} "hold missed on a macro input"
+
+write_stage 4_2_cts_repair

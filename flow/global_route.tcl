@@ -1,0 +1,38 @@
+# Alewife-RDC global routing, with repair on its parasitics
+source flow/common.tcl
+read_stage 4_2_cts_repair
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+
+# Repair on global-route parasitics, then route the changed nets again
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+restrict_cells
+repair_design
+restrict_cells open
+repair_timing -setup -max_passes 50 -repair_tns 100 -verbose
+restrict_cells
+repair_timing -hold -hold_margin 10 -verbose
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_after_repair.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+write_stage 5_1_global_route
+
+set image_prefix $build/reports/5_1
+set heat_map Routing
+gui::show "source flow/images.tcl" false

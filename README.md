@@ -64,6 +64,8 @@ seven-layer platform into `build/platform/` from it.
     make model-test      # the model's self-checks
     make bench           # signoff: lock, design and the testbench on the RTL
     make place           # synthesis through detailed placement, in build/flow
+    make views           # the hand-off views (GDS, LEF, Liberty, netlist, SPEF,
+                         # SDC) in build/flow/views
     make ci              # the test command that CI runs: model checks, the
                          # four-state reset run, signoff's lock, design, bench
                          # and mutants, the flow through placement with its
