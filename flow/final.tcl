@@ -7,9 +7,9 @@ read_sdc constraints/func.sdc
 global_connect
 write_stage 6_final
 write_def $build/6_final.def
-set physical_only {}
-foreach master {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} {
-    lappend physical_only $master
+set physical_only {TAPCELL_ASAP7_75t_L}
+foreach flavour {L R SL} {
+    lappend physical_only FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
 write_verilog -remove_cells $physical_only $build/6_final.v
 
