@@ -2,174 +2,174 @@
 
 [power]
 sources.VDD = [
-    ["M7", 10.896, 2.910],
-    ["M7", 10.896, 22.910],
-    ["M7", 10.896, 42.910],
-    ["M7", 10.896, 62.910],
-    ["M7", 10.896, 82.910],
-    ["M7", 10.896, 102.910],
-    ["M7", 10.896, 122.910],
-    ["M7", 27.280, 2.910],
-    ["M7", 27.280, 22.910],
-    ["M7", 27.280, 42.910],
-    ["M7", 27.280, 62.910],
-    ["M7", 27.280, 82.910],
-    ["M7", 27.280, 102.910],
-    ["M7", 27.280, 122.910],
-    ["M7", 43.664, 2.910],
-    ["M7", 43.664, 22.910],
-    ["M7", 43.664, 42.910],
-    ["M7", 43.664, 62.910],
-    ["M7", 43.664, 82.910],
-    ["M7", 43.664, 102.910],
-    ["M7", 43.664, 122.910],
-    ["M7", 60.048, 2.910],
-    ["M7", 60.048, 22.910],
-    ["M7", 60.048, 42.910],
-    ["M7", 60.048, 62.910],
-    ["M7", 60.048, 82.910],
-    ["M7", 60.048, 102.910],
-    ["M7", 60.048, 122.910],
-    ["M7", 76.432, 2.910],
-    ["M7", 76.432, 22.910],
-    ["M7", 76.432, 42.910],
-    ["M7", 76.432, 62.910],
-    ["M7", 76.432, 82.910],
-    ["M7", 76.432, 102.910],
-    ["M7", 76.432, 122.910],
-    ["M7", 92.816, 2.910],
-    ["M7", 92.816, 22.910],
-    ["M7", 92.816, 42.910],
-    ["M7", 92.816, 62.910],
-    ["M7", 92.816, 82.910],
-    ["M7", 92.816, 102.910],
-    ["M7", 92.816, 122.910],
-    ["M7", 109.200, 2.910],
-    ["M7", 109.200, 22.910],
-    ["M7", 109.200, 42.910],
-    ["M7", 109.200, 62.910],
-    ["M7", 109.200, 82.910],
-    ["M7", 109.200, 102.910],
-    ["M7", 109.200, 122.910],
-    ["M7", 125.584, 2.910],
-    ["M7", 125.584, 22.910],
-    ["M7", 125.584, 42.910],
-    ["M7", 125.584, 62.910],
-    ["M7", 125.584, 82.910],
-    ["M7", 125.584, 102.910],
-    ["M7", 125.584, 122.910],
-    ["M7", 141.968, 2.910],
-    ["M7", 141.968, 22.910],
-    ["M7", 141.968, 42.910],
-    ["M7", 141.968, 62.910],
-    ["M7", 141.968, 82.910],
-    ["M7", 141.968, 102.910],
-    ["M7", 141.968, 122.910],
-    ["M7", 158.352, 2.910],
-    ["M7", 158.352, 22.910],
-    ["M7", 158.352, 42.910],
-    ["M7", 158.352, 62.910],
-    ["M7", 158.352, 82.910],
-    ["M7", 158.352, 102.910],
-    ["M7", 158.352, 122.910],
-    ["M7", 174.736, 2.910],
-    ["M7", 174.736, 22.910],
-    ["M7", 174.736, 42.910],
-    ["M7", 174.736, 62.910],
-    ["M7", 174.736, 82.910],
-    ["M7", 174.736, 102.910],
-    ["M7", 174.736, 122.910],
-    ["M7", 191.120, 2.910],
-    ["M7", 191.120, 22.910],
-    ["M7", 191.120, 42.910],
-    ["M7", 191.120, 62.910],
-    ["M7", 191.120, 82.910],
-    ["M7", 191.120, 102.910],
-    ["M7", 191.120, 122.910],
+    ["M7", 11.024, 2.910],
+    ["M7", 11.024, 22.910],
+    ["M7", 11.024, 42.910],
+    ["M7", 11.024, 62.910],
+    ["M7", 11.024, 82.910],
+    ["M7", 11.024, 102.910],
+    ["M7", 11.024, 122.910],
+    ["M7", 27.408, 2.910],
+    ["M7", 27.408, 22.910],
+    ["M7", 27.408, 42.910],
+    ["M7", 27.408, 62.910],
+    ["M7", 27.408, 82.910],
+    ["M7", 27.408, 102.910],
+    ["M7", 27.408, 122.910],
+    ["M7", 43.792, 2.910],
+    ["M7", 43.792, 22.910],
+    ["M7", 43.792, 42.910],
+    ["M7", 43.792, 62.910],
+    ["M7", 43.792, 82.910],
+    ["M7", 43.792, 102.910],
+    ["M7", 43.792, 122.910],
+    ["M7", 60.176, 2.910],
+    ["M7", 60.176, 22.910],
+    ["M7", 60.176, 42.910],
+    ["M7", 60.176, 62.910],
+    ["M7", 60.176, 82.910],
+    ["M7", 60.176, 102.910],
+    ["M7", 60.176, 122.910],
+    ["M7", 76.560, 2.910],
+    ["M7", 76.560, 22.910],
+    ["M7", 76.560, 42.910],
+    ["M7", 76.560, 62.910],
+    ["M7", 76.560, 82.910],
+    ["M7", 76.560, 102.910],
+    ["M7", 76.560, 122.910],
+    ["M7", 92.944, 2.910],
+    ["M7", 92.944, 22.910],
+    ["M7", 92.944, 42.910],
+    ["M7", 92.944, 62.910],
+    ["M7", 92.944, 82.910],
+    ["M7", 92.944, 102.910],
+    ["M7", 92.944, 122.910],
+    ["M7", 109.328, 2.910],
+    ["M7", 109.328, 22.910],
+    ["M7", 109.328, 42.910],
+    ["M7", 109.328, 62.910],
+    ["M7", 109.328, 82.910],
+    ["M7", 109.328, 102.910],
+    ["M7", 109.328, 122.910],
+    ["M7", 125.712, 2.910],
+    ["M7", 125.712, 22.910],
+    ["M7", 125.712, 42.910],
+    ["M7", 125.712, 62.910],
+    ["M7", 125.712, 82.910],
+    ["M7", 125.712, 102.910],
+    ["M7", 125.712, 122.910],
+    ["M7", 142.096, 2.910],
+    ["M7", 142.096, 22.910],
+    ["M7", 142.096, 42.910],
+    ["M7", 142.096, 62.910],
+    ["M7", 142.096, 82.910],
+    ["M7", 142.096, 102.910],
+    ["M7", 142.096, 122.910],
+    ["M7", 158.480, 2.910],
+    ["M7", 158.480, 22.910],
+    ["M7", 158.480, 42.910],
+    ["M7", 158.480, 62.910],
+    ["M7", 158.480, 82.910],
+    ["M7", 158.480, 102.910],
+    ["M7", 158.480, 122.910],
+    ["M7", 174.864, 2.910],
+    ["M7", 174.864, 22.910],
+    ["M7", 174.864, 42.910],
+    ["M7", 174.864, 62.910],
+    ["M7", 174.864, 82.910],
+    ["M7", 174.864, 102.910],
+    ["M7", 174.864, 122.910],
+    ["M7", 191.248, 2.910],
+    ["M7", 191.248, 22.910],
+    ["M7", 191.248, 42.910],
+    ["M7", 191.248, 62.910],
+    ["M7", 191.248, 82.910],
+    ["M7", 191.248, 102.910],
+    ["M7", 191.248, 122.910],
 ]
 sources.VSS = [
-    ["M7", 14.992, 2.910],
-    ["M7", 14.992, 22.910],
-    ["M7", 14.992, 42.910],
-    ["M7", 14.992, 62.910],
-    ["M7", 14.992, 82.910],
-    ["M7", 14.992, 102.910],
-    ["M7", 14.992, 122.910],
-    ["M7", 31.376, 2.910],
-    ["M7", 31.376, 22.910],
-    ["M7", 31.376, 42.910],
-    ["M7", 31.376, 62.910],
-    ["M7", 31.376, 82.910],
-    ["M7", 31.376, 102.910],
-    ["M7", 31.376, 122.910],
-    ["M7", 47.760, 2.910],
-    ["M7", 47.760, 22.910],
-    ["M7", 47.760, 42.910],
-    ["M7", 47.760, 62.910],
-    ["M7", 47.760, 82.910],
-    ["M7", 47.760, 102.910],
-    ["M7", 47.760, 122.910],
-    ["M7", 64.144, 2.910],
-    ["M7", 64.144, 22.910],
-    ["M7", 64.144, 42.910],
-    ["M7", 64.144, 62.910],
-    ["M7", 64.144, 82.910],
-    ["M7", 64.144, 102.910],
-    ["M7", 64.144, 122.910],
-    ["M7", 80.528, 2.910],
-    ["M7", 80.528, 22.910],
-    ["M7", 80.528, 42.910],
-    ["M7", 80.528, 62.910],
-    ["M7", 80.528, 82.910],
-    ["M7", 80.528, 102.910],
-    ["M7", 80.528, 122.910],
-    ["M7", 96.912, 2.910],
-    ["M7", 96.912, 22.910],
-    ["M7", 96.912, 42.910],
-    ["M7", 96.912, 62.910],
-    ["M7", 96.912, 82.910],
-    ["M7", 96.912, 102.910],
-    ["M7", 96.912, 122.910],
-    ["M7", 113.296, 2.910],
-    ["M7", 113.296, 22.910],
-    ["M7", 113.296, 42.910],
-    ["M7", 113.296, 62.910],
-    ["M7", 113.296, 82.910],
-    ["M7", 113.296, 102.910],
-    ["M7", 113.296, 122.910],
-    ["M7", 129.680, 2.910],
-    ["M7", 129.680, 22.910],
-    ["M7", 129.680, 42.910],
-    ["M7", 129.680, 62.910],
-    ["M7", 129.680, 82.910],
-    ["M7", 129.680, 102.910],
-    ["M7", 129.680, 122.910],
-    ["M7", 146.064, 2.910],
-    ["M7", 146.064, 22.910],
-    ["M7", 146.064, 42.910],
-    ["M7", 146.064, 62.910],
-    ["M7", 146.064, 82.910],
-    ["M7", 146.064, 102.910],
-    ["M7", 146.064, 122.910],
-    ["M7", 162.448, 2.910],
-    ["M7", 162.448, 22.910],
-    ["M7", 162.448, 42.910],
-    ["M7", 162.448, 62.910],
-    ["M7", 162.448, 82.910],
-    ["M7", 162.448, 102.910],
-    ["M7", 162.448, 122.910],
-    ["M7", 178.832, 2.910],
-    ["M7", 178.832, 22.910],
-    ["M7", 178.832, 42.910],
-    ["M7", 178.832, 62.910],
-    ["M7", 178.832, 82.910],
-    ["M7", 178.832, 102.910],
-    ["M7", 178.832, 122.910],
-    ["M7", 195.216, 2.910],
-    ["M7", 195.216, 22.910],
-    ["M7", 195.216, 42.910],
-    ["M7", 195.216, 62.910],
-    ["M7", 195.216, 82.910],
-    ["M7", 195.216, 102.910],
-    ["M7", 195.216, 122.910],
+    ["M7", 15.120, 2.910],
+    ["M7", 15.120, 22.910],
+    ["M7", 15.120, 42.910],
+    ["M7", 15.120, 62.910],
+    ["M7", 15.120, 82.910],
+    ["M7", 15.120, 102.910],
+    ["M7", 15.120, 122.910],
+    ["M7", 31.504, 2.910],
+    ["M7", 31.504, 22.910],
+    ["M7", 31.504, 42.910],
+    ["M7", 31.504, 62.910],
+    ["M7", 31.504, 82.910],
+    ["M7", 31.504, 102.910],
+    ["M7", 31.504, 122.910],
+    ["M7", 47.888, 2.910],
+    ["M7", 47.888, 22.910],
+    ["M7", 47.888, 42.910],
+    ["M7", 47.888, 62.910],
+    ["M7", 47.888, 82.910],
+    ["M7", 47.888, 102.910],
+    ["M7", 47.888, 122.910],
+    ["M7", 64.272, 2.910],
+    ["M7", 64.272, 22.910],
+    ["M7", 64.272, 42.910],
+    ["M7", 64.272, 62.910],
+    ["M7", 64.272, 82.910],
+    ["M7", 64.272, 102.910],
+    ["M7", 64.272, 122.910],
+    ["M7", 80.656, 2.910],
+    ["M7", 80.656, 22.910],
+    ["M7", 80.656, 42.910],
+    ["M7", 80.656, 62.910],
+    ["M7", 80.656, 82.910],
+    ["M7", 80.656, 102.910],
+    ["M7", 80.656, 122.910],
+    ["M7", 97.040, 2.910],
+    ["M7", 97.040, 22.910],
+    ["M7", 97.040, 42.910],
+    ["M7", 97.040, 62.910],
+    ["M7", 97.040, 82.910],
+    ["M7", 97.040, 102.910],
+    ["M7", 97.040, 122.910],
+    ["M7", 113.424, 2.910],
+    ["M7", 113.424, 22.910],
+    ["M7", 113.424, 42.910],
+    ["M7", 113.424, 62.910],
+    ["M7", 113.424, 82.910],
+    ["M7", 113.424, 102.910],
+    ["M7", 113.424, 122.910],
+    ["M7", 129.808, 2.910],
+    ["M7", 129.808, 22.910],
+    ["M7", 129.808, 42.910],
+    ["M7", 129.808, 62.910],
+    ["M7", 129.808, 82.910],
+    ["M7", 129.808, 102.910],
+    ["M7", 129.808, 122.910],
+    ["M7", 146.192, 2.910],
+    ["M7", 146.192, 22.910],
+    ["M7", 146.192, 42.910],
+    ["M7", 146.192, 62.910],
+    ["M7", 146.192, 82.910],
+    ["M7", 146.192, 102.910],
+    ["M7", 146.192, 122.910],
+    ["M7", 162.576, 2.910],
+    ["M7", 162.576, 22.910],
+    ["M7", 162.576, 42.910],
+    ["M7", 162.576, 62.910],
+    ["M7", 162.576, 82.910],
+    ["M7", 162.576, 102.910],
+    ["M7", 162.576, 122.910],
+    ["M7", 178.960, 2.910],
+    ["M7", 178.960, 22.910],
+    ["M7", 178.960, 42.910],
+    ["M7", 178.960, 62.910],
+    ["M7", 178.960, 82.910],
+    ["M7", 178.960, 102.910],
+    ["M7", 178.960, 122.910],
+    ["M7", 195.344, 2.910],
+    ["M7", 195.344, 22.910],
+    ["M7", 195.344, 42.910],
+    ["M7", 195.344, 62.910],
+    ["M7", 195.344, 82.910],
+    ["M7", 195.344, 102.910],
+    ["M7", 195.344, 122.910],
 ]

@@ -169,3 +169,10 @@ reason = "A table access enters TABLE_WAIT only with table_en at 0. table_en las
 module = "rdc_timing_loop"
 text = ["if (phase_value > PHASE_W'(PHASE_MAX))", "else if (phase_value < PHASE_W'(PHASE_MIN))"]
 reason = "phase_value comes from rdc_regs, which already clamps a PHASE write to -96 .. +63. Neither arm of this second clamp can be taken."
+
+# Inputs that the slave does not read
+
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "htrans[0]"]
+reason = "the slave ignores hburst and hprot, and treats BUSY as IDLE, so only htrans[1] is read"
