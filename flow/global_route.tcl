@@ -14,7 +14,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 restrict_cells
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 restrict_cells open
 repair_timing -setup -max_passes 50 -repair_tns 100 -verbose
 restrict_cells

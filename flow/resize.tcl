@@ -8,9 +8,14 @@ restrict_cells
 # would reach every register through the reset bypass, a path that no mode has.
 unset_case_analysis [get_ports scan_en]
 
+# Port buffers and the test_mode tree. buffer_ports and repair_design skip a
+# net under case analysis, which left 160 clock-gate pins on test_mode with
+# 2.8 ns of slew, so test_mode is freed for them alone.
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 report_design_area
 
 # Buffered nets lose their estimates, and the timer would see them as bare
