@@ -10,30 +10,41 @@ the loops and preloads the 16 correction tables. The block is one flat level,
 `alewife_rdc`, built in ASAP7 on a seven-layer metal stack (M1 to M7) for a
 1.0 GHz core clock.
 
-![placed layout](runs/place_4_layout.png)
+![routed layout](runs/route_1_layout.png)
 
-The block is **not signed off**: it has been taken through placement, and the
-clock tree, routing, GDS and the whole sign-off run are still to come. The table
-gives the specification's targets against what has been measured so far. Each
-figure names its run (records in `runs/`) and the commit it ran on.
+The block is **not signed off**. It has been routed and streamed to GDS, and
+one whole sign-off run has been made on it (`signoff_1`). Of its checks,
+function, equivalence, crossings, placement, routing, grid, power, LVS,
+corners, parasitics, clocks and the SDC checks pass. IR drop, DRC, setup and
+hold slack, slew on test_mode, the comparison with the RTL and the run record
+are open, each with its figure in `signoff/pending`. The table gives the
+specification's targets against what has been measured. Each figure names its
+run (records in `runs/`) and the commit it ran on.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, WNS >= 0 | WNS -117 ps at placement (ideal clocks, no repair); target at this stage -50 ps | `place_4`, 4999072 |
-| throughput | at least 4 samples per cycle | 4.0 | bench `workload`, 56e46d3 |
-| timing loop latency | at most 14 cycles | 9 | bench `latency`, 56e46d3 |
-| cells | about 50,000 (locked limit 100,000) | 62,244 after synthesis, 70,708 placed with taps and buffers | `place_4`, 4999072 |
-| SLVT share | at most 25% of cells | 14.0% placed (`check_slvt`, taps and fill not counted) | `place_4`, 4999072 |
-| starting utilization | 50% | 50.0% | `place_4`, 4999072 |
-| outline | 1.6:1, long side east-west | 194.5 x 121.5 um core (1.60:1) | `place_4`, 4999072 |
-| scan chains | at most 600 flops | 16 chains (15 on clk, 1 on hclk), all 5,515 flops, longest 361 | `place_4`, 4999072 |
-| strap share on M6 and M7 | at most 20% of tracks | 12.9% and 11.1% | `place_4`, 4999072 |
-| static IR drop | 3% per rail, 2 mW per macro | not run | |
-| no shape on M8 or M9 | none in the GDS | not run (no GDS yet) | |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, WNS >= 0 | setup WNS -37.5 ps at SS after routing (82 endpoints); hold -6.0 ps on one scan input path | `signoff_1`, 5380d3a (flow 974c56a) |
+| placement timing | WNS >= -50 ps at SS | -1.6 ps | `place_5`, 17c438f |
+| throughput | at least 4 samples per cycle | 4.0 | `signoff_1` bench `workload`, 5380d3a |
+| timing loop latency | at most 14 cycles | 9 | `signoff_1` bench `latency`, 5380d3a |
+| cells | about 50,000 (locked limit 100,000) | 62,239 after synthesis, 80,918 placed with buffers and hold cells | `signoff_1`, 5380d3a |
+| SLVT share | at most 25% of cells | 17.9% (`check_slvt`) | `route_1`, 974c56a |
+| starting utilization | 50% | 50.0%; 57.6% routed | `route_1`, 974c56a |
+| outline | 1.6:1, long side east-west | 194.5 x 121.5 um core (1.60:1) | `route_1`, 974c56a |
+| scan chains | at most 600 flops | 16 chains (15 on clk, 1 on hclk), all 5,515 flops, longest 361; every chain shifts a pattern through the final netlist | `route_1`, 974c56a |
+| strap share on M6 and M7 | at most 20% of tracks | 12.9% and 11.1% | `route_1`, 974c56a |
+| static IR drop | 3% per rail, 2 mW per macro | **28.8%** on VDD, 25.7% on VSS, at the table macros | `signoff_1`, 5380d3a |
+| DRC | no error beyond a stock block's | **101** V6.M6.EN.1 at M6 strap ends | `signoff_1`, 5380d3a |
+| no shape on M8 or M9 | none in the GDS | none (`check_gds_layers`) | `route_1`, 974c56a |
+| coverage | 90% of lines and branches | 98.8% and 98.3% | `signoff_1`, 5380d3a |
 
-The bench figures come from `signoff run signoff/alewife_rdc.toml --only
-lock,design,bench`. Mutants pass their bars with three survivors, and the
-coverage check cannot build yet (see `signoff/pending`).
+RTL freeze: the RTL is frozen at commit 4999072, on which every run above was
+made. A later RTL change needs a reason from a report, a review or a failing
+test, and is recorded with it.
+
+`signoff` can't judge three things, so the project's own scripts in `scripts/`
+check them: the four-state reset run, the scan shift through every chain, and
+the SLVT, strap, GDS-layer and chain targets (`make own-checks`).
 
 ## Layout of the repository
 
@@ -64,6 +75,10 @@ seven-layer platform into `build/platform/` from it.
     make model-test      # the model's self-checks
     make bench           # signoff: lock, design and the testbench on the RTL
     make place           # synthesis through detailed placement, in build/flow
+    make route           # clock trees, routing and the repair on the routed database
+    make final           # fill, final database, DEF, netlist, SPEF and GDS
+    make signoff         # everything from a clean checkout, the whole sign-off
+                         # run and the project's own checks
     make views           # the hand-off views (GDS, LEF, Liberty, netlist, SPEF,
                          # SDC) in build/flow/views
     make ci              # the test command that CI runs: model checks, the
