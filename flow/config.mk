@@ -21,7 +21,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # The stock adder map (FAx1, HAxp5) gives slow carry chains at this size.
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
-export ABC_AREA = 0
+# The platform's area script maps for delay with ABC's map command. The speed
+# script left every adder as a ripple chain of MAJ cells, 118 ps short at SS
+# in LVT with ideal wires; this one meets it, for 10% more cells.
+export ABC_AREA = 1
 
 # Table macro
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
