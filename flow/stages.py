@@ -153,8 +153,6 @@ STAGES = [
      "outputs": [str(BUILD / "5_1_global_route.odb"), str(BUILD / "reports/5_1_congestion.png")]},
     {"name": "5_2_route", "inputs": ["flow/detail_route.tcl"] + TCL_COMMON + FUNC_SDC,
      "commands": [openroad("flow/detail_route.tcl")], "outputs": [str(BUILD / "5_2_route.odb")]},
-    {"name": "5_3_eco", "inputs": ["flow/eco.tcl"] + TCL_COMMON + FUNC_SDC,
-     "commands": [openroad("flow/eco.tcl")], "outputs": [str(BUILD / "5_3_eco.odb")]},
     {"name": "6_1_fill", "inputs": ["flow/fill.tcl"] + TCL_COMMON,
      "commands": [openroad("flow/fill.tcl")], "outputs": [str(BUILD / "6_1_fill.odb")]},
     {"name": "6_2_final", "inputs": ["flow/final.tcl", "flow/images.tcl"] + TCL_COMMON + FUNC_SDC,
@@ -168,7 +166,7 @@ STAGES = [
 ]
 
 TARGETS = {"platform": "platform", "synth": "synth", "floorplan": "2_5_pdn",
-           "place": "3_5_place_report", "cts": "4_2_cts_repair", "route": "5_3_eco",
+           "place": "3_5_place_report", "cts": "4_2_cts_repair", "route": "5_2_route",
            "final": "6_3_gds", "views": "7_views"}
 
 
