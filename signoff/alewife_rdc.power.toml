@@ -2,174 +2,174 @@
 
 [power]
 sources.VDD = [
-    ["M7", 11.024, 2.910],
-    ["M7", 11.024, 22.910],
-    ["M7", 11.024, 42.910],
-    ["M7", 11.024, 62.910],
-    ["M7", 11.024, 82.910],
-    ["M7", 11.024, 102.910],
-    ["M7", 11.024, 122.910],
-    ["M7", 27.408, 2.910],
-    ["M7", 27.408, 22.910],
-    ["M7", 27.408, 42.910],
-    ["M7", 27.408, 62.910],
-    ["M7", 27.408, 82.910],
-    ["M7", 27.408, 102.910],
-    ["M7", 27.408, 122.910],
-    ["M7", 43.792, 2.910],
-    ["M7", 43.792, 22.910],
-    ["M7", 43.792, 42.910],
-    ["M7", 43.792, 62.910],
-    ["M7", 43.792, 82.910],
-    ["M7", 43.792, 102.910],
-    ["M7", 43.792, 122.910],
-    ["M7", 60.176, 2.910],
-    ["M7", 60.176, 22.910],
-    ["M7", 60.176, 42.910],
-    ["M7", 60.176, 62.910],
-    ["M7", 60.176, 82.910],
-    ["M7", 60.176, 102.910],
-    ["M7", 60.176, 122.910],
-    ["M7", 76.560, 2.910],
-    ["M7", 76.560, 22.910],
-    ["M7", 76.560, 42.910],
-    ["M7", 76.560, 62.910],
-    ["M7", 76.560, 82.910],
-    ["M7", 76.560, 102.910],
-    ["M7", 76.560, 122.910],
-    ["M7", 92.944, 2.910],
-    ["M7", 92.944, 22.910],
-    ["M7", 92.944, 42.910],
-    ["M7", 92.944, 62.910],
-    ["M7", 92.944, 82.910],
-    ["M7", 92.944, 102.910],
-    ["M7", 92.944, 122.910],
-    ["M7", 109.328, 2.910],
-    ["M7", 109.328, 22.910],
-    ["M7", 109.328, 42.910],
-    ["M7", 109.328, 62.910],
-    ["M7", 109.328, 82.910],
-    ["M7", 109.328, 102.910],
-    ["M7", 109.328, 122.910],
-    ["M7", 125.712, 2.910],
-    ["M7", 125.712, 22.910],
-    ["M7", 125.712, 42.910],
-    ["M7", 125.712, 62.910],
-    ["M7", 125.712, 82.910],
-    ["M7", 125.712, 102.910],
-    ["M7", 125.712, 122.910],
-    ["M7", 142.096, 2.910],
-    ["M7", 142.096, 22.910],
-    ["M7", 142.096, 42.910],
-    ["M7", 142.096, 62.910],
-    ["M7", 142.096, 82.910],
-    ["M7", 142.096, 102.910],
-    ["M7", 142.096, 122.910],
-    ["M7", 158.480, 2.910],
-    ["M7", 158.480, 22.910],
-    ["M7", 158.480, 42.910],
-    ["M7", 158.480, 62.910],
-    ["M7", 158.480, 82.910],
-    ["M7", 158.480, 102.910],
-    ["M7", 158.480, 122.910],
-    ["M7", 174.864, 2.910],
-    ["M7", 174.864, 22.910],
-    ["M7", 174.864, 42.910],
-    ["M7", 174.864, 62.910],
-    ["M7", 174.864, 82.910],
-    ["M7", 174.864, 102.910],
-    ["M7", 174.864, 122.910],
-    ["M7", 191.248, 2.910],
-    ["M7", 191.248, 22.910],
-    ["M7", 191.248, 42.910],
-    ["M7", 191.248, 62.910],
-    ["M7", 191.248, 82.910],
-    ["M7", 191.248, 102.910],
-    ["M7", 191.248, 122.910],
+    ["M7", 14.736, 4.125],
+    ["M7", 14.736, 24.125],
+    ["M7", 14.736, 44.125],
+    ["M7", 14.736, 64.125],
+    ["M7", 14.736, 84.125],
+    ["M7", 14.736, 104.125],
+    ["M7", 14.736, 124.125],
+    ["M7", 31.120, 4.125],
+    ["M7", 31.120, 24.125],
+    ["M7", 31.120, 44.125],
+    ["M7", 31.120, 64.125],
+    ["M7", 31.120, 84.125],
+    ["M7", 31.120, 104.125],
+    ["M7", 31.120, 124.125],
+    ["M7", 47.504, 4.125],
+    ["M7", 47.504, 24.125],
+    ["M7", 47.504, 44.125],
+    ["M7", 47.504, 64.125],
+    ["M7", 47.504, 84.125],
+    ["M7", 47.504, 104.125],
+    ["M7", 47.504, 124.125],
+    ["M7", 63.888, 4.125],
+    ["M7", 63.888, 24.125],
+    ["M7", 63.888, 44.125],
+    ["M7", 63.888, 64.125],
+    ["M7", 63.888, 84.125],
+    ["M7", 63.888, 104.125],
+    ["M7", 63.888, 124.125],
+    ["M7", 80.272, 4.125],
+    ["M7", 80.272, 24.125],
+    ["M7", 80.272, 44.125],
+    ["M7", 80.272, 64.125],
+    ["M7", 80.272, 84.125],
+    ["M7", 80.272, 104.125],
+    ["M7", 80.272, 124.125],
+    ["M7", 96.656, 4.125],
+    ["M7", 96.656, 24.125],
+    ["M7", 96.656, 44.125],
+    ["M7", 96.656, 64.125],
+    ["M7", 96.656, 84.125],
+    ["M7", 96.656, 104.125],
+    ["M7", 96.656, 124.125],
+    ["M7", 113.040, 4.125],
+    ["M7", 113.040, 24.125],
+    ["M7", 113.040, 44.125],
+    ["M7", 113.040, 64.125],
+    ["M7", 113.040, 84.125],
+    ["M7", 113.040, 104.125],
+    ["M7", 113.040, 124.125],
+    ["M7", 129.424, 4.125],
+    ["M7", 129.424, 24.125],
+    ["M7", 129.424, 44.125],
+    ["M7", 129.424, 64.125],
+    ["M7", 129.424, 84.125],
+    ["M7", 129.424, 104.125],
+    ["M7", 129.424, 124.125],
+    ["M7", 145.808, 4.125],
+    ["M7", 145.808, 24.125],
+    ["M7", 145.808, 44.125],
+    ["M7", 145.808, 64.125],
+    ["M7", 145.808, 84.125],
+    ["M7", 145.808, 104.125],
+    ["M7", 145.808, 124.125],
+    ["M7", 162.192, 4.125],
+    ["M7", 162.192, 24.125],
+    ["M7", 162.192, 44.125],
+    ["M7", 162.192, 64.125],
+    ["M7", 162.192, 84.125],
+    ["M7", 162.192, 104.125],
+    ["M7", 162.192, 124.125],
+    ["M7", 178.576, 4.125],
+    ["M7", 178.576, 24.125],
+    ["M7", 178.576, 44.125],
+    ["M7", 178.576, 64.125],
+    ["M7", 178.576, 84.125],
+    ["M7", 178.576, 104.125],
+    ["M7", 178.576, 124.125],
+    ["M7", 194.960, 4.125],
+    ["M7", 194.960, 24.125],
+    ["M7", 194.960, 44.125],
+    ["M7", 194.960, 64.125],
+    ["M7", 194.960, 84.125],
+    ["M7", 194.960, 104.125],
+    ["M7", 194.960, 124.125],
 ]
 sources.VSS = [
-    ["M7", 15.120, 2.910],
-    ["M7", 15.120, 22.910],
-    ["M7", 15.120, 42.910],
-    ["M7", 15.120, 62.910],
-    ["M7", 15.120, 82.910],
-    ["M7", 15.120, 102.910],
-    ["M7", 15.120, 122.910],
-    ["M7", 31.504, 2.910],
-    ["M7", 31.504, 22.910],
-    ["M7", 31.504, 42.910],
-    ["M7", 31.504, 62.910],
-    ["M7", 31.504, 82.910],
-    ["M7", 31.504, 102.910],
-    ["M7", 31.504, 122.910],
-    ["M7", 47.888, 2.910],
-    ["M7", 47.888, 22.910],
-    ["M7", 47.888, 42.910],
-    ["M7", 47.888, 62.910],
-    ["M7", 47.888, 82.910],
-    ["M7", 47.888, 102.910],
-    ["M7", 47.888, 122.910],
-    ["M7", 64.272, 2.910],
-    ["M7", 64.272, 22.910],
-    ["M7", 64.272, 42.910],
-    ["M7", 64.272, 62.910],
-    ["M7", 64.272, 82.910],
-    ["M7", 64.272, 102.910],
-    ["M7", 64.272, 122.910],
-    ["M7", 80.656, 2.910],
-    ["M7", 80.656, 22.910],
-    ["M7", 80.656, 42.910],
-    ["M7", 80.656, 62.910],
-    ["M7", 80.656, 82.910],
-    ["M7", 80.656, 102.910],
-    ["M7", 80.656, 122.910],
-    ["M7", 97.040, 2.910],
-    ["M7", 97.040, 22.910],
-    ["M7", 97.040, 42.910],
-    ["M7", 97.040, 62.910],
-    ["M7", 97.040, 82.910],
-    ["M7", 97.040, 102.910],
-    ["M7", 97.040, 122.910],
-    ["M7", 113.424, 2.910],
-    ["M7", 113.424, 22.910],
-    ["M7", 113.424, 42.910],
-    ["M7", 113.424, 62.910],
-    ["M7", 113.424, 82.910],
-    ["M7", 113.424, 102.910],
-    ["M7", 113.424, 122.910],
-    ["M7", 129.808, 2.910],
-    ["M7", 129.808, 22.910],
-    ["M7", 129.808, 42.910],
-    ["M7", 129.808, 62.910],
-    ["M7", 129.808, 82.910],
-    ["M7", 129.808, 102.910],
-    ["M7", 129.808, 122.910],
-    ["M7", 146.192, 2.910],
-    ["M7", 146.192, 22.910],
-    ["M7", 146.192, 42.910],
-    ["M7", 146.192, 62.910],
-    ["M7", 146.192, 82.910],
-    ["M7", 146.192, 102.910],
-    ["M7", 146.192, 122.910],
-    ["M7", 162.576, 2.910],
-    ["M7", 162.576, 22.910],
-    ["M7", 162.576, 42.910],
-    ["M7", 162.576, 62.910],
-    ["M7", 162.576, 82.910],
-    ["M7", 162.576, 102.910],
-    ["M7", 162.576, 122.910],
-    ["M7", 178.960, 2.910],
-    ["M7", 178.960, 22.910],
-    ["M7", 178.960, 42.910],
-    ["M7", 178.960, 62.910],
-    ["M7", 178.960, 82.910],
-    ["M7", 178.960, 102.910],
-    ["M7", 178.960, 122.910],
-    ["M7", 195.344, 2.910],
-    ["M7", 195.344, 22.910],
-    ["M7", 195.344, 42.910],
-    ["M7", 195.344, 62.910],
-    ["M7", 195.344, 82.910],
-    ["M7", 195.344, 102.910],
-    ["M7", 195.344, 122.910],
+    ["M7", 18.832, 4.125],
+    ["M7", 18.832, 24.125],
+    ["M7", 18.832, 44.125],
+    ["M7", 18.832, 64.125],
+    ["M7", 18.832, 84.125],
+    ["M7", 18.832, 104.125],
+    ["M7", 18.832, 124.125],
+    ["M7", 35.216, 4.125],
+    ["M7", 35.216, 24.125],
+    ["M7", 35.216, 44.125],
+    ["M7", 35.216, 64.125],
+    ["M7", 35.216, 84.125],
+    ["M7", 35.216, 104.125],
+    ["M7", 35.216, 124.125],
+    ["M7", 51.600, 4.125],
+    ["M7", 51.600, 24.125],
+    ["M7", 51.600, 44.125],
+    ["M7", 51.600, 64.125],
+    ["M7", 51.600, 84.125],
+    ["M7", 51.600, 104.125],
+    ["M7", 51.600, 124.125],
+    ["M7", 67.984, 4.125],
+    ["M7", 67.984, 24.125],
+    ["M7", 67.984, 44.125],
+    ["M7", 67.984, 64.125],
+    ["M7", 67.984, 84.125],
+    ["M7", 67.984, 104.125],
+    ["M7", 67.984, 124.125],
+    ["M7", 84.368, 4.125],
+    ["M7", 84.368, 24.125],
+    ["M7", 84.368, 44.125],
+    ["M7", 84.368, 64.125],
+    ["M7", 84.368, 84.125],
+    ["M7", 84.368, 104.125],
+    ["M7", 84.368, 124.125],
+    ["M7", 100.752, 4.125],
+    ["M7", 100.752, 24.125],
+    ["M7", 100.752, 44.125],
+    ["M7", 100.752, 64.125],
+    ["M7", 100.752, 84.125],
+    ["M7", 100.752, 104.125],
+    ["M7", 100.752, 124.125],
+    ["M7", 117.136, 4.125],
+    ["M7", 117.136, 24.125],
+    ["M7", 117.136, 44.125],
+    ["M7", 117.136, 64.125],
+    ["M7", 117.136, 84.125],
+    ["M7", 117.136, 104.125],
+    ["M7", 117.136, 124.125],
+    ["M7", 133.520, 4.125],
+    ["M7", 133.520, 24.125],
+    ["M7", 133.520, 44.125],
+    ["M7", 133.520, 64.125],
+    ["M7", 133.520, 84.125],
+    ["M7", 133.520, 104.125],
+    ["M7", 133.520, 124.125],
+    ["M7", 149.904, 4.125],
+    ["M7", 149.904, 24.125],
+    ["M7", 149.904, 44.125],
+    ["M7", 149.904, 64.125],
+    ["M7", 149.904, 84.125],
+    ["M7", 149.904, 104.125],
+    ["M7", 149.904, 124.125],
+    ["M7", 166.288, 4.125],
+    ["M7", 166.288, 24.125],
+    ["M7", 166.288, 44.125],
+    ["M7", 166.288, 64.125],
+    ["M7", 166.288, 84.125],
+    ["M7", 166.288, 104.125],
+    ["M7", 166.288, 124.125],
+    ["M7", 182.672, 4.125],
+    ["M7", 182.672, 24.125],
+    ["M7", 182.672, 44.125],
+    ["M7", 182.672, 64.125],
+    ["M7", 182.672, 84.125],
+    ["M7", 182.672, 104.125],
+    ["M7", 182.672, 124.125],
+    ["M7", 199.056, 4.125],
+    ["M7", 199.056, 24.125],
+    ["M7", 199.056, 44.125],
+    ["M7", 199.056, 64.125],
+    ["M7", 199.056, 84.125],
+    ["M7", 199.056, 104.125],
+    ["M7", 199.056, 124.125],
 ]

@@ -10,33 +10,38 @@ the loops and preloads the 16 correction tables. The block is one flat level,
 `alewife_rdc`, built in ASAP7 on a seven-layer metal stack (M1 to M7) for a
 1.0 GHz core clock.
 
-![routed layout](runs/route_1_layout.png)
+![routed layout](runs/route_2_layout.png)
 
 The block is **not signed off**. It has been routed and streamed to GDS, and
-one whole sign-off run has been made on it (`signoff_1`). Of its checks,
-function, equivalence, crossings, placement, routing, grid, power, LVS,
-corners, parasitics, clocks and the SDC checks pass. IR drop, DRC, setup and
-hold slack, slew on test_mode, the comparison with the RTL and the run record
-are open, each with its figure in `signoff/pending`. The table gives the
+two whole sign-off runs have been made on it. In the second (`signoff_2`), 22
+checks pass, among them bench, coverage, mutants, gate simulation,
+equivalence, crossings, routing, LVS, clocks and setup at every corner.
+IR drop, DRC, one hold path, slew on test_mode and the comparison with the
+RTL are open, each with its figure in `signoff/pending`. The table gives the
 specification's targets against what has been measured. Each figure names its
 run (records in `runs/`) and the commit it ran on.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, WNS >= 0 | setup WNS -37.5 ps at SS after routing (82 endpoints); hold -6.0 ps on one scan input path | `signoff_1`, 5380d3a (flow 974c56a) |
-| placement timing | WNS >= -50 ps at SS | -1.6 ps | `place_5`, 17c438f |
-| throughput | at least 4 samples per cycle | 4.0 | `signoff_1` bench `workload`, 5380d3a |
-| timing loop latency | at most 14 cycles | 9 | `signoff_1` bench `latency`, 5380d3a |
-| cells | about 50,000 (locked limit 100,000) | 62,239 after synthesis, 80,918 placed with buffers and hold cells | `signoff_1`, 5380d3a |
-| SLVT share | at most 25% of cells | 17.9% (`check_slvt`) | `route_1`, 974c56a |
-| starting utilization | 50% | 50.0%; 57.6% routed | `route_1`, 974c56a |
-| outline | 1.6:1, long side east-west | 194.5 x 121.5 um core (1.60:1) | `route_1`, 974c56a |
-| scan chains | at most 600 flops | 16 chains (15 on clk, 1 on hclk), all 5,515 flops, longest 361; every chain shifts a pattern through the final netlist | `route_1`, 974c56a |
-| strap share on M6 and M7 | at most 20% of tracks | 12.9% and 11.1% | `route_1`, 974c56a |
-| static IR drop | 3% per rail, 2 mW per macro | **28.8%** on VDD, 25.7% on VSS, at the table macros | `signoff_1`, 5380d3a |
-| DRC | no error beyond a stock block's | **101** V6.M6.EN.1 at M6 strap ends | `signoff_1`, 5380d3a |
-| no shape on M8 or M9 | none in the GDS | none (`check_gds_layers`) | `route_1`, 974c56a |
-| coverage | 90% of lines and branches | 98.8% and 98.3% | `signoff_1`, 5380d3a |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | setup +1.6 ps at SS (met at every corner); hold **-2.5 ps** on one scan input path at SS | `signoff_2`, flow 797b2d0 without de5cd30 |
+| placement timing | WNS >= -50 ps at SS | -3.8 ps | `place_6` and CI, 797b2d0 |
+| throughput | at least 4 samples per cycle | 4.0 | `signoff_2` bench `workload` |
+| timing loop latency | at most 14 cycles | 9 | `signoff_2` bench `latency` |
+| cells | about 50,000 (locked limit 100,000) | 68,445 after synthesis, 84,671 placed with buffers and hold cells | `signoff_2` |
+| SLVT share | at most 25% of cells | 6.8% (`check_slvt`) | `route_2` |
+| starting utilization | 50% | 50.0%; 56.5% routed | `route_2` |
+| outline | 1.6:1, long side east-west | 198.2 x 123.9 um core (1.60:1) | `route_2` |
+| scan chains | at most 600 flops | 16 chains (15 on clk, 1 on hclk), all 5,515 flops, longest 361; every chain shifts a pattern through the final netlist | `route_2` |
+| strap share on M6 and M7 | at most 20% of tracks | 12.8% and 10.8% | `route_2` |
+| static IR drop | 3% per rail, 2 mW per macro | **27.1%** (VSS), 25.9% (VDD), at the table macros | `signoff_2` |
+| DRC | no error beyond a stock block's | **118** V6.M6.EN.1 at M6 strap ends | `signoff_2` |
+| no shape on M8 or M9 | none in the GDS | none (`check_gds_layers`) | `route_2` |
+| coverage | 90% of lines and branches | 98.8% and 98.3% | `signoff_2` |
+| power | no limit | 134.6 mW, of which 120.2 mW in the 16 macros | `signoff_2` |
+
+`runs/signoff.csv` holds the figures of `signoff_2`, written by `signoff run
+--record`. The first routed run (`route_1`, `signoff_1`) is kept in `runs/`
+for comparison.
 
 RTL freeze: the RTL is frozen at commit 4999072, on which every run above was
 made. A later RTL change needs a reason from a report, a review or a failing
