@@ -85,12 +85,12 @@ handshake (Alewife-RDC specification, section Clocks and resets).
 ======== ====== =========== =========== ================================ ================================
 clock    edge   func        shift       insertion delay at SS            insertion delay at FF
 ======== ====== =========== =========== ================================ ================================
-``clk``  west   1.0 ns      10 ns       not yet measured                 not yet measured
-``hclk`` north  4.0 ns      10 ns       not yet measured                 not yet measured
+``clk``  west   1.0 ns      10 ns       392 ps (run ``signoff_2``)       226 ps (run ``signoff_2``)
+``hclk`` north  4.0 ns      10 ns       152 ps (run ``signoff_2``)       86 ps (run ``signoff_2``)
 ======== ====== =========== =========== ================================ ================================
 
-The insertion delay is the latency from the clock pin to the registers of the
-block. The clock tree of the top must reach ``clk`` and ``hclk`` earlier than
+The insertion delay is the mean latency from the clock pin to the registers of
+the block, as the sign-off run measures it. The clock tree of the top must reach ``clk`` and ``hclk`` earlier than
 its own registers by that amount, so that both sets of registers line up. Each model carries the
 delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on both clock
 pins, and the latency reports in the views give the spread over the registers.
@@ -173,9 +173,10 @@ and ownership).
 Not yet characterised
 ---------------------
 
-- The block has not been routed yet. The insertion delays above and the arcs
-  of the models are not yet measured on a routed database, static IR drop is not analysed, and the
-  block is not signed off.
+- The block is routed (run ``route_2``) but not signed off. Its static IR
+  drop is 27% at the table macros against 3%, so the supply grid over the
+  macros will change. ``make views`` has not yet been run on a routed
+  database, so the arcs of the models are not yet measured.
 - The table macro has a typical Liberty view only. The SS and FF models time
   the paths through the tables with it, so those arcs are estimates. Our
   own analysis of the block adds a 10% derate to the macro, which the models leave
