@@ -46,8 +46,8 @@ the block with at SS and FF.
 Outline and pins
 ----------------
 
-The outline is 198.828 x 125.820 um, a core of 194.508 x 121.500 um with a
-2.16 um margin on each side (run ``place_5``). Data flows from west to east.
+The outline is 202.554 x 128.250 um, a core of 198.234 x 123.930 um with a
+2.16 um margin on each side (run ``route_2``). Data flows from west to east.
 Signal pins are 0.024 um wide and reach 0.192 um into the block, on the routing
 tracks of their layer. The abstract gives the position of each pin.
 
