@@ -80,3 +80,13 @@ proc check {condition message} {
         error "check failed: $message"
     }
 }
+
+# Sign-off refers the input budgets to its own mean-arrival register, which can
+# sit 15 ps or more later than the flow's (hold -2.5 ps on scan_in[1] in run
+# signoff_2). Hold repair therefore sees 25 ps less input delay on every input
+# port. The SDC must have been read first, since its port lists are used here.
+proc tighten_input_hold {} {
+    global core fabric afe_inputs core_scan_inputs ahb_inputs
+    set_input_delay {*}$core -min -25 [concat $afe_inputs $core_scan_inputs]
+    set_input_delay {*}$fabric -min -25 [concat $ahb_inputs [get_ports {scan_in[15]}]]
+}

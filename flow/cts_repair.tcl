@@ -6,6 +6,7 @@ read_stage 4_1_cts
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
+tighten_input_hold
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

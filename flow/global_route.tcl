@@ -4,6 +4,7 @@ read_stage 4_2_cts_repair
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
+tighten_input_hold
 
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 pin_access
