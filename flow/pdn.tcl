@@ -16,13 +16,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set macro_width [ord::dbu_to_microns [[[ord::get_db] findMaster fakeregfile_64x64] getWidth]]
 set pair_pitch [expr {2 * $macro_width + 16.0}]
 set strap_pitch [expr {$pair_pitch / 4}]
-set strap_width 0.288
 set row_x0 1e9
 foreach inst [macros] {
     set row_x0 [expr {min($row_x0, [ord::dbu_to_microns [[$inst getBBox] xMin]])}]
 }
 set first_strap [expr {$row_x0 + $macro_width / 2 - $strap_pitch / 4}]
 set m7_offset [expr {fmod($first_strap - $core_x0, $strap_pitch)}]
+
+# The straps are as wide as M7 allows. Each table macro draws about 10 mA
+# through the strap pair over it, and at 0.288 um the strap alone dropped
+# 11 mV of the 21 mV limit.
+set strap_width 0.544
+set m7_offset [expr {$m7_offset - ($strap_width - 0.288) / 2}]
 
 # M6 runs parallel to the rails, and an M2 to M7 stack cannot pass an M6 strap.
 # Each M6 strap is therefore a bundle of four minimum-width wires on the row
@@ -50,6 +55,49 @@ define_pdn_grid -name macro -macro -cells fakeregfile_64x64 -voltage_domains COR
 add_pdn_connect -grid macro -layers {M4 M7} -cut_pitch {0.078 0.078}
 
 pdngen
+
+# pdngen ends each M6 strap flush with the last M7 strap it meets, so the V6
+# there lacks its 11 nm end enclosure (V6.M6.EN.1). Such ends are carried one
+# M6 pitch past the M7 strap. Short M6 shapes are via landings and are left.
+set overhang [ord::microns_to_dbu 0.064]
+set extended 0
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    set m6_straps {}
+    set m7_straps {}
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia]} {
+                continue
+            }
+            set layer [[$shape getTechLayer] getName]
+            if {$layer eq "M6" && [$shape getDX] > [ord::microns_to_dbu 1.0]} {
+                lappend m6_straps $shape
+            } elseif {$layer eq "M7"} {
+                lappend m7_straps [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    set swire [lindex [$net getSWires] 0]
+    foreach shape $m6_straps {
+        set layer [$shape getTechLayer]
+        foreach strap $m7_straps {
+            lassign $strap x0 y0 x1 y1
+            if {[$shape yMin] < $y0 || [$shape yMax] > $y1} {
+                continue
+            }
+            if {[$shape xMin] >= $x0 && [$shape xMin] <= $x1} {
+                odb::dbSBox_create $swire $layer [expr {$x0 - $overhang}] [$shape yMin] [$shape xMin] [$shape yMax] STRIPE
+                incr extended
+            }
+            if {[$shape xMax] >= $x0 && [$shape xMax] <= $x1} {
+                odb::dbSBox_create $swire $layer [$shape xMax] [$shape yMin] [expr {$x1 + $overhang}] [$shape yMax] STRIPE
+                incr extended
+            }
+        }
+    }
+}
+puts "M6 strap ends extended: $extended"
 
 # Every supply pin must be on its net, and each net must be whole.
 set loose {}

@@ -11,13 +11,14 @@ import odb
 
 PROJECT = Path(__file__).resolve().parent.parent
 
-# The plan's feed array: about 20 um in both directions, on the M7 straps
 PITCH = 20.0
 LAYER = "M7"
 RAILS = ["VDD", "VSS"]
+SPREAD = [-0.22, 0.0, 0.22]
 
 
 def strap_boxes(block, net_name):
+    """The net's M7 straps."""
     net = block.findNet(net_name)
     if net is None:
         raise SystemExit(f"power_sources: no net {net_name}")
@@ -25,30 +26,39 @@ def strap_boxes(block, net_name):
     boxes = []
     for wire in net.getSWires():
         for shape in wire.getWires():
-            if shape.isVia() or shape.getTechLayer().getName() != LAYER:
-                continue
-            boxes.append(tuple(value / scale for value in
-                               (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
+            if not shape.isVia() and shape.getTechLayer().getName() == LAYER:
+                boxes.append(tuple(value / scale for value in
+                                   (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
     if not boxes:
         raise SystemExit(f"power_sources: {net_name} has no straps on {LAYER}")
     return sorted(boxes)
 
 
-def feed_points(boxes, core):
-    # Straps of one rail stand at a regular pitch. Every n-th strap is fed,
-    # with n chosen so that the feed pitch comes nearest PITCH.
-    centres = [(x0 + x1) / 2 for x0, _, x1, _ in boxes]
-    strap_pitch = (centres[-1] - centres[0]) / max(1, len(centres) - 1)
-    step = max(1, round(PITCH / strap_pitch))
-    rows = int((core[3] - core[1]) // PITCH)
-    margin = (core[3] - core[1] - rows * PITCH) / 2
+def feed_rows(block):
+    # Two rows cross each macro row, symmetric about its centre, and the rest
+    # follow at the same pitch, which comes nearest PITCH.
+    scale = block.getDbUnitsPerMicron()
+    centres = sorted({(inst.getBBox().yMin() + inst.getBBox().yMax()) / 2 / scale
+                      for inst in block.getInsts() if inst.getMaster().isBlock()})
+    if len(centres) != 2:
+        raise SystemExit(f"power_sources: expected two macro rows, found {len(centres)}")
+    south, north = centres
+    intervals = max(1, round((north - south) / PITCH))
+    pitch = (north - south) / intervals
+    return [south - pitch / 2 + row * pitch for row in range(intervals + 2)]
+
+
+def feed_points(boxes, rows):
+    # Every strap is fed in each row. A feed is a 0.73 um stretch of the strap,
+    # given as three points 0.22 um apart. The drop solver joins a point only to
+    # a node of its own mesh, whose nodes on M7 stand up to 0.64 um apart.
     points = []
-    for x0, y0, x1, y1 in boxes[step // 2::step]:
-        x = round((x0 + x1) / 2, 3)
-        for row in range(rows + 1):
-            y = round(core[1] + margin + row * PITCH, 3)
-            if y0 <= y <= y1:
-                points.append((x, y))
+    for x0, y0, x1, y1 in boxes:
+        for row in rows:
+            for offset in SPREAD:
+                y = row + offset
+                if y0 + 0.2 <= y <= y1 - 0.2:
+                    points.append((round((x0 + x1) / 2, 3), round(y, 3)))
     return points
 
 
@@ -61,17 +71,15 @@ def main():
     database = odb.dbDatabase.create()
     odb.read_db(database, options.odb)
     block = database.getChip().getBlock()
-    scale = block.getDbUnitsPerMicron()
-    area = block.getCoreArea()
-    core = tuple(value / scale for value in (area.xMin(), area.yMin(), area.xMax(), area.yMax()))
+    rows = feed_rows(block)
 
     lines = ["# Supply feed points on the M7 straps, written by scripts/power_sources.py", "", "[power]"]
     for rail in RAILS:
-        points = feed_points(strap_boxes(block, rail), core)
+        points = feed_points(strap_boxes(block, rail), rows)
         lines.append(f"sources.{rail} = [")
         lines += [f'    ["{LAYER}", {x:.3f}, {y:.3f}],' for x, y in points]
         lines.append("]")
-        print(f"power_sources: {rail}, {len(points)} points")
+        print(f"power_sources: {rail}, {len(points)} points in {len(rows)} rows")
     Path(options.out).write_text("\n".join(lines) + "\n")
 
 
