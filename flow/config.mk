@@ -11,6 +11,10 @@ export PLATFORM_DIR = $(PROJECT_DIR)/build/platform/asap7_7m
 export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 export SYNTH_HDL_FRONTEND = slang
+# Unpacked arrays stay registers under their own names. As memories, Yosys
+# widened the slicer's eight targets into two words, and sign-off's RTL
+# comparison then paired registers of the same name but other entries.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
 
 # Slow corner, LVT first so that flops and clock buffers are LVT.
 # SLVT is left to timing repair after placement, which keeps its share in check.
