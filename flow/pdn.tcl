@@ -23,10 +23,11 @@ foreach inst [macros] {
 set first_strap [expr {$row_x0 + $macro_width / 2 - $strap_pitch / 4}]
 set m7_offset [expr {fmod($first_strap - $core_x0, $strap_pitch)}]
 
-# The straps are as wide as M7 allows. Each table macro draws about 10 mA
-# through the strap pair over it, and at 0.288 um the strap alone dropped
-# 11 mV of the 21 mV limit.
-set strap_width 0.544
+# Each table macro draws about 10 mA through the straps over it. At 0.288 um
+# a single strap pair dropped 11 mV of the 21 mV limit along the strap alone.
+# Over the macros each strap is drawn twice, further below, so 0.416 um keeps
+# M7 under its 20% share.
+set strap_width 0.416
 set m7_offset [expr {$m7_offset - ($strap_width - 0.288) / 2}]
 
 # M6 runs parallel to the rails, and an M2 to M7 stack cannot pass an M6 strap.
@@ -98,6 +99,61 @@ foreach name {VDD VSS} {
     }
 }
 puts "M6 strap ends extended: $extended"
+
+# Over each macro, each rail's strap and its stacks to the M4 pins are drawn
+# again 1.05 um nearer the macro's centre. The table current then enters every
+# pin at two points, and the M4 pins carry it half as far.
+set shift [ord::microns_to_dbu 1.05]
+set copied 0
+foreach inst [macros] {
+    set box [$inst getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    foreach name {VDD VSS} {
+        set net [$block findNet $name]
+        set swire [lindex [$net getSWires] 0]
+        set straps {}
+        set stacks {}
+        foreach wire [$net getSWires] {
+            foreach shape [$wire getWires] {
+                if {[$shape isVia]} {
+                    lassign [$shape getViaXY] x y
+                    if {$y > [$box yMin] && $y < [$box yMax]} {
+                        lappend stacks $shape
+                    }
+                } elseif {[[$shape getTechLayer] getName] eq "M7"
+                          && [$shape xMin] > [$box xMin] && [$shape xMax] < [$box xMax]
+                          && [$shape yMin] < [$box yMax] && [$shape yMax] > [$box yMin]} {
+                    lappend straps $shape
+                }
+            }
+        }
+        foreach strap $straps {
+            set middle [expr {([$strap xMin] + [$strap xMax]) / 2}]
+            set step [expr {$middle < $centre ? $shift : -$shift}]
+            set low 1e12
+            set high -1e12
+            foreach stack $stacks {
+                lassign [$stack getViaXY] x y
+                if {$x < [$strap xMin] || $x > [$strap xMax]} {
+                    continue
+                }
+                set via [$stack getBlockVia]
+                if {$via eq "NULL" || $via eq ""} {
+                    set via [$stack getTechVia]
+                }
+                odb::dbSBox_create $swire $via [expr {$x + $step}] $y [$stack getWireShapeType]
+                set low [expr {min($low, $y)}]
+                set high [expr {max($high, $y)}]
+            }
+            check {$high > $low} "no stacks under the $name strap over [$inst getName]"
+            set half [expr {([$strap xMax] - [$strap xMin]) / 2}]
+            odb::dbSBox_create $swire [$strap getTechLayer] [expr {$middle + $step - $half}] [expr {int($low) - $half}] \
+                [expr {$middle + $step + $half}] [expr {int($high) + $half}] STRIPE
+            incr copied
+        }
+    }
+}
+puts "straps drawn again over the macros: $copied"
 
 # Every supply pin must be on its net, and each net must be whole.
 set loose {}
