@@ -119,16 +119,18 @@ Power
 -----
 
 VDD and VSS are pins on the M7 straps of the block, which run north to south. Each
-rail has a strap every 8.192 um, 0.288 um wide, and the rails alternate. M6
-carries the horizontal straps and M5 carries none. Supplies enter at M7 feed
-points, one on every second strap of each rail, in rows 20 um apart.
+rail has a strap every 8.192 um, 0.416 um wide, and the rails alternate. Over each
+table macro every strap is doubled. M6 carries the horizontal straps and M5
+carries none. Supplies enter at M7 feed points on every strap of both rails, in
+rows 19.2 um apart, each feed a 0.73 um stretch of the strap.
 ``scripts/power_sources.py`` writes the list in
 ``signoff/alewife_rdc.power.toml`` from the final database, and ``make final``
 writes it again. The top must deliver both rails at these points.
 
 The static drop limit of 3% per rail is taken by the block alone, with ideal
-sources at the feed points and 2 mW per macro. The drop in the grid of the top
-up to the feed points adds to it, so the top must budget for both.
+sources at the feed points and each macro at 7.5 mW (its Liberty power plus
+2 mW). The drop in the grid of the top up to the feed points adds to it, so the
+top must budget for both.
 
 Modes and scan
 --------------

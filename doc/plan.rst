@@ -404,12 +404,26 @@ Power grid
 
 M1 and M2 carry the follow-pin rails. VDD and VSS strap pairs run vertically on
 M7 and horizontally on M6, with via stacks from M2 to M7 at every M7 crossing.
-M5 carries no straps. Over a macro, the M7 straps drop stacks to its M4 supply
-pins. The straps take at most 20% of the tracks of M6 and of M7, and about 15%
-as planned. Supplies enter at M7 feed points on a regular array of about 20 um.
-The static drop limit is 3% of the supply per rail (21 mV at the 0.70 V typical
-corner) with 2 mW per macro. We budget 12 mV in the mesh, 6 mV in vias and rails
-and keep 3 mV.
+M5 carries no straps. The M7 straps are 0.416 um wide, and each rail has one
+every 8.192 um (a quarter of the macro pair pitch on the track grid), placed so
+that a VDD and a VSS strap cross every macro. Over a macro, the M7 straps drop
+stacks to its M4 supply pins, and each strap is drawn a second time 1.05 um
+nearer the macro's centre with its own stacks. The straps take at most 20% of
+the tracks of M6 and of M7.
+
+Supplies enter at M7 feed points on every strap of both rails, in rows 19.2 um
+apart. The rows are placed so that two of them cross each macro row, 9.6 um
+either side of its centre. Each feed is a 0.73 um stretch of strap. The static
+drop limit is 3% of the supply per rail (21 mV at the 0.70 V typical corner).
+Sign-off takes each macro at its Liberty power (5.5 mW at 1 GHz) plus 2 mW, so
+7.5 mW, and the 16 macros draw 120 of the block's 135 mW. We budget 12 mV in the
+mesh, 6 mV in vias and rails and keep 3 mV.
+
+The table current sets the grid over the macros. With one strap pair over each
+macro and every second strap fed, the drop reached 26% (run signoff_2), because
+the straps over the macros had no feed of their own and carried each macro's
+10.7 mA from their neighbours. The grid record in runs/ gives the steps that led
+to the grid above.
 
 Timing budget
 -------------
