@@ -4,7 +4,7 @@ Alewife-RDC design review
 The plan was reviewed against the requirements by working concrete cases through
 it: ordinary operation, limits, errors and mode changes, and the budgets. Only
 faults shown with a failing case are listed. A second review of the plan added
-cases 13 to 18. Every fix is in the specification, and the last column names the
+cases 13 to 18, and a review of the revised power grid cases 19 to 21. Every fix is in the specification, and the last column names the
 testbench run or flow run that covers it.
 
 .. list-table::
@@ -106,3 +106,18 @@ testbench run or flow run that covers it.
      - high
      - Only gates whose flops have a reset are forced on by it. The holding registers' gate opens only for a new request or in test mode.
      - bench run ``resets``
+   * - 19
+     - With the straps over the macros doubled, the short second straps took feeds in columns of their own, off the regular feed array, and reached the grid only through the macro's M4 pins. Without those feeds all 10.7 mA of a macro passed 18 stacks with one V5 cut each, about 9 mV against 6 mV budgeted for vias and rails.
+     - high
+     - An M6 bar joins each copied stack to its original, and only full-length straps are fed.
+     - run ``grid_1``, whole sign-off ``ir``
+   * - 20
+     - The 0.416 um straps gave the macro stacks 0.336 um M5 landings, an even multiple of the 24 nm M5 width (M5.W.3), 592 of them.
+     - high
+     - The macro stacks have an 80 nm cut pitch, so the landings are 0.344 um.
+     - whole sign-off ``drc``
+   * - 21
+     - The second straps moved by 1.05 um, 26 nm off the M7 tracks, each blocking one track more.
+     - low
+     - They move by 1.024 um, 16 M7 pitches.
+     - ``check_straps.py``

@@ -407,12 +407,16 @@ M7 and horizontally on M6, with via stacks from M2 to M7 at every M7 crossing.
 M5 carries no straps. The M7 straps are 0.416 um wide, and each rail has one
 every 8.192 um (a quarter of the macro pair pitch on the track grid), placed so
 that a VDD and a VSS strap cross every macro. Over a macro, the M7 straps drop
-stacks to its M4 supply pins, and each strap is drawn a second time 1.05 um
-nearer the macro's centre with its own stacks. The straps take at most 20% of
-the tracks of M6 and of M7.
+stacks to its M4 supply pins, and each strap is drawn a second time 1.024 um
+(16 M7 pitches) nearer the macro's centre with its own stacks. An M6 bar joins
+each stack to its copy. The straps take at most 20% of the tracks of M6 and of
+M7. The M5 landings of the stacks must stay within 0.48 um and must not be an
+even multiple of 24 nm (M5.W.2, M5.W.3), which bounds the strap width at
+0.416 um and sets the cut pitch of the macro stacks to 80 nm.
 
-Supplies enter at M7 feed points on every strap of both rails, in rows 19.2 um
-apart. The rows are placed so that two of them cross each macro row, 9.6 um
+Supplies enter at M7 feed points on every full-length strap of both rails, in
+rows 19.2 um apart, so the feeds form a regular array of 4.096 by 19.2 um. The
+second straps over the macros take no feed. The rows are placed so that two of them cross each macro row, 9.6 um
 either side of its centre. Each feed is a 0.73 um stretch of strap. The static
 drop limit is 3% of the supply per rail (21 mV at the 0.70 V typical corner).
 Sign-off takes each macro at its Liberty power (5.5 mW at 1 GHz) plus 2 mW, so

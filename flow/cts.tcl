@@ -151,11 +151,12 @@ set flop_ff [mean_register_arrival ff min]
 puts [format "clk registers, mean arrival: SS %.1f ps, FF %.1f ps" $flop_ss $flop_ff]
 
 # Each macro gets a BUFx12 beside its clock pins, fed from a nearby ungated
-# tree net that comes nearest to leading the registers by 90 ps at SS. The
+# tree net that comes nearest to leading the registers by 130 ps at SS. The
 # pick rests on a rough wire estimate, so we measure and pick again for the
-# macros that lead by less than 44 ps at FF. 40 ps is required. A long input
-# wire would also slow the other loads of its tree net, hence the weight on
-# distance.
+# macros that lead by less than 50 ps at FF. A long input wire would also slow
+# the other loads of its tree net, hence the weight on distance. Picking for
+# 90 ps directly swung between nets from round to round, since each new pick
+# loads a net that other macros hang on.
 set tree_nets {}
 foreach candidate [ungated_tree_nets] {
     lassign $candidate inst net
@@ -170,7 +171,7 @@ foreach candidate [ungated_tree_nets] {
 }
 set target [dict create]
 foreach name [dict keys $macro_clock_pins] {
-    dict set target $name [expr {$flop_ss - 90.0}]
+    dict set target $name [expr {$flop_ss - 130.0}]
 }
 
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
@@ -221,12 +222,32 @@ for {set round 0} {$round < 10 && [llength $pending] > 0} {incr round} {
         set lead_ss [expr {$flop_ss - [clock_arrival $pin ss max]}]
         set lead_ff [expr {$flop_ff - [clock_arrival $pin ff min]}]
         puts [format "round %d, %s: leads by %.1f ps at SS, %.1f ps at FF" $round $name $lead_ss $lead_ff]
-        if {$lead_ff < 44.0 || $lead_ss > 140.0} {
-            dict set target $name [expr {[dict get $target $name] + $lead_ss - 90.0 - ($lead_ff < 44.0 ? 10.0 : 0.0)}]
+        if {$lead_ff < 50.0} {
+            dict set target $name [expr {[dict get $target $name] + $lead_ss - 140.0}]
             lappend pending $name
         }
     }
 }
+
+# BUFx2 stages in front of each macro buffer then take the lead down towards
+# 95 ps at SS, about 22 ps a stage. They load the tree net no more than the
+# macro buffer did, so the other macros keep their leads.
+set macro_delays 0
+foreach name [dict keys $macro_clock_pins] {
+    set pin [sta::find_pin $name/rclk]
+    set lead_ss [expr {$flop_ss - [clock_arrival $pin ss max]}]
+    set buffer_name "macro_clock_buffer_[string map {\\ {} . _ [ _ ] _} $name]"
+    set buffer [$block findInst $buffer_name]
+    lassign [$buffer getLocation] x y
+    for {set stage 0} {$stage < int(($lead_ss - 95.0) / 22.0)} {incr stage} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list [sta::find_pin $buffer_name/A]] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name macro_clock_delay -net_name macro_clock_delay_net
+        [[$buffer findITerm A] getNet] setSigType CLOCK
+        incr macro_delays
+    }
+}
+puts "macro clock delay stages: $macro_delays"
 
 # Legalize the macro buffers and measure again
 global_connect

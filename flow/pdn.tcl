@@ -53,7 +53,9 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # Over a macro the M7 straps drop to its M4 supply pins. Nothing is drawn on M5.
 define_pdn_grid -name macro -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo {1.0 0.54 1.0 0.54}
-add_pdn_connect -grid macro -layers {M4 M7} -cut_pitch {0.078 0.078}
+# 80 nm keeps the V6 cuts 48 nm apart and makes the M5 landings 0.344 um wide.
+# At 78 nm they were 0.336 um, an even multiple of the M5 width (M5.W.3).
+add_pdn_connect -grid macro -layers {M4 M7} -cut_pitch {0.08 0.08}
 
 pdngen
 
@@ -101,9 +103,10 @@ foreach name {VDD VSS} {
 puts "M6 strap ends extended: $extended"
 
 # Over each macro, each rail's strap and its stacks to the M4 pins are drawn
-# again 1.05 um nearer the macro's centre. The table current then enters every
-# pin at two points, and the M4 pins carry it half as far.
-set shift [ord::microns_to_dbu 1.05]
+# again 16 M7 pitches (1.024 um) nearer the macro's centre, and an M6 bar joins
+# each stack to its copy. The table current then enters every pin at two
+# points, and the M4 pins carry it half as far.
+set shift [ord::microns_to_dbu 1.024]
 set copied 0
 foreach inst [macros] {
     set box [$inst getBBox]
@@ -113,6 +116,7 @@ foreach inst [macros] {
         set swire [lindex [$net getSWires] 0]
         set straps {}
         set stacks {}
+        set pads {}
         foreach wire [$net getSWires] {
             foreach shape [$wire getWires] {
                 if {[$shape isVia]} {
@@ -120,10 +124,15 @@ foreach inst [macros] {
                     if {$y > [$box yMin] && $y < [$box yMax]} {
                         lappend stacks $shape
                     }
-                } elseif {[[$shape getTechLayer] getName] eq "M7"
-                          && [$shape xMin] > [$box xMin] && [$shape xMax] < [$box xMax]
-                          && [$shape yMin] < [$box yMax] && [$shape yMax] > [$box yMin]} {
+                    continue
+                }
+                set layer [[$shape getTechLayer] getName]
+                set inside [expr {[$shape yMin] < [$box yMax] && [$shape yMax] > [$box yMin]}]
+                if {$layer eq "M7" && $inside && [$shape xMin] > [$box xMin] && [$shape xMax] < [$box xMax]} {
                     lappend straps $shape
+                } elseif {($layer eq "M5" || $layer eq "M6") && $inside
+                          && [$shape xMin] > [$box xMin] && [$shape xMax] < [$box xMax]} {
+                    lappend pads $shape
                 }
             }
         }
@@ -146,6 +155,20 @@ foreach inst [macros] {
                 set high [expr {max($high, $y)}]
             }
             check {$high > $low} "no stacks under the $name strap over [$inst getName]"
+            foreach pad $pads {
+                set pad_middle [expr {([$pad xMin] + [$pad xMax]) / 2}]
+                if {$pad_middle < [$strap xMin] || $pad_middle > [$strap xMax]} {
+                    continue
+                }
+                set layer [$pad getTechLayer]
+                if {[$layer getName] eq "M5"} {
+                    odb::dbSBox_create $swire $layer [expr {[$pad xMin] + $step}] [$pad yMin] \
+                        [expr {[$pad xMax] + $step}] [$pad yMax] STRIPE
+                } else {
+                    odb::dbSBox_create $swire $layer [expr {min([$pad xMin], [$pad xMin] + $step)}] [$pad yMin] \
+                        [expr {max([$pad xMax], [$pad xMax] + $step)}] [$pad yMax] STRIPE
+                }
+            }
             set half [expr {([$strap xMax] - [$strap xMin]) / 2}]
             odb::dbSBox_create $swire [$strap getTechLayer] [expr {$middle + $step - $half}] [expr {int($low) - $half}] \
                 [expr {$middle + $step + $half}] [expr {int($high) + $half}] STRIPE

@@ -44,6 +44,9 @@ same                                           every strap, rows  3.59%  3.49%  
 same                                           three points       2.98%         17.0%
 0.544 um straps, each drawn twice over a macro three points       1.59%  1.52%  19.8%
 0.416 um straps, each drawn twice over a macro three points       1.70%  1.76%  16.2%
+same, copies 1.024 um off and joined by M6    three points       1.71%  1.76%  16.0%
+same                                           three points, full 2.25%  2.29%  16.0%
+                                               straps only
 ============================================== ================== ====== ====== ======
 
 The rows of the first two lines were 20 um apart from the core's edge. The
@@ -51,8 +54,19 @@ others cross each macro row 9.6 um either side of its centre, 19.2 um apart.
 Rows 16 and 13.7 um apart, with one strap pair, gave 2.83% and 2.74%, so the
 feed pitch was not the main term. M7 is the strap share of ``check_straps.py``.
 
-The last line is the grid of ``flow/pdn.tcl`` from commit 499b46b. The routed
-runs that follow judge it with the final placement and activity.
+A review of the doubled grid found three faults, all taken up in the last two
+lines. The short second straps were fed in columns of their own, off the
+regular array, and they joined the grid only through the macro's M4 pins. They
+are now joined to the first strap by an M6 bar at each stack and take no feed.
+The 0.336 um M5 landings of the 0.416 um stacks were an even multiple of the
+24 nm M5 width (M5.W.3), so the macro stacks now have an 80 nm cut pitch and
+0.344 um landings. At 0.544 um the M5 landings were 0.488 um, over the 0.48 um
+maximum (M5.W.2), so that width is not usable. The copies were also 26 nm off
+the M7 tracks and now move by 16 pitches.
+
+The last line is the grid of ``flow/pdn.tcl`` with feeds from
+``scripts/power_sources.py``, commit of this record. The routed runs that
+follow judge it with the final placement and activity.
 
 M6 strap ends
 -------------

@@ -29,6 +29,11 @@ def strap_boxes(block, net_name):
             if not shape.isVia() and shape.getTechLayer().getName() == LAYER:
                 boxes.append(tuple(value / scale for value in
                                    (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
+    # The short second straps over the macros are joined to the grid below
+    # and take no feed, so that the feeds keep to the regular columns.
+    if boxes:
+        longest = max(y1 - y0 for _, y0, _, y1 in boxes)
+        boxes = [box for box in boxes if box[3] - box[1] > longest / 2]
     if not boxes:
         raise SystemExit(f"power_sources: {net_name} has no straps on {LAYER}")
     return sorted(boxes)
