@@ -44,7 +44,7 @@ bench: platform
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
 signoff-function: platform
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 reset-x:
 	python3 scripts/check_reset_x.py
