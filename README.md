@@ -10,38 +10,44 @@ the loops and preloads the 16 correction tables. The block is one flat level,
 `alewife_rdc`, built in ASAP7 on a seven-layer metal stack (M1 to M7) for a
 1.0 GHz core clock.
 
-![routed layout](runs/route_2_layout.png)
+![routed layout](runs/route_3_layout.png)
 
-The block is **not signed off**. It has been routed and streamed to GDS, and
-two whole sign-off runs have been made on it. In the second (`signoff_2`), 22
-checks pass, among them bench, coverage, mutants, gate simulation,
-equivalence, crossings, routing, LVS, clocks and setup at every corner.
-IR drop, DRC, one hold path, slew on test_mode and the comparison with the
-RTL are open, each with its figure in `signoff/pending`. The table gives the
-specification's targets against what has been measured. Each figure names its
-run (records in `runs/`) and the commit it ran on.
+The block is **not signed off**. `make signoff` has run from a clean checkout
+of commit 3547e38 to GDS and through the whole sign-off run (`route_3`,
+`signoff_3`). 23 checks pass, among them bench, coverage, mutants, gate
+simulation, equivalence, the comparison with the RTL, crossings, routing, LVS,
+IR drop, electrical, and setup and hold at every corner in both modes. DRC is
+open with 11,130 V6 spacing markers of the new power grid, and `record` fails
+because `runs/signoff.csv` still holds `signoff_2`. Each miss stands in
+`signoff/pending` with its figure. The table gives the specification's targets
+against what has been measured, each with its run (records in `runs/`).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | setup +1.6 ps at SS (met at every corner); hold **-2.5 ps** on one scan input path at SS | `signoff_2`, flow 797b2d0 without de5cd30 |
-| placement timing | WNS >= -50 ps at SS | -3.8 ps | `place_6` and CI, 797b2d0 |
-| throughput | at least 4 samples per cycle | 4.0 | `signoff_2` bench `workload` |
-| timing loop latency | at most 14 cycles | 9 | `signoff_2` bench `latency` |
-| cells | about 50,000 (locked limit 100,000) | 68,445 after synthesis, 84,671 placed with buffers and hold cells | `signoff_2` |
-| SLVT share | at most 25% of cells | 6.8% (`check_slvt`) | `route_2` |
-| starting utilization | 50% | 50.0%; 56.5% routed | `route_2` |
-| outline | 1.6:1, long side east-west | 198.2 x 123.9 um core (1.60:1) | `route_2` |
-| scan chains | at most 600 flops | 16 chains (15 on clk, 1 on hclk), all 5,515 flops, longest 361; every chain shifts a pattern through the final netlist | `route_2` |
-| strap share on M6 and M7 | at most 20% of tracks | 12.8% and 10.8% | `route_2` |
-| static IR drop | 3% per rail, 2 mW per macro | **27.1%** (VSS), 25.9% (VDD), at the table macros | `signoff_2` |
-| DRC | no error beyond a stock block's | **118** V6.M6.EN.1 at M6 strap ends | `signoff_2` |
-| no shape on M8 or M9 | none in the GDS | none (`check_gds_layers`) | `route_2` |
-| coverage | 90% of lines and branches | 98.8% and 98.3% | `signoff_2` |
-| power | no limit | 134.6 mW, of which 120.2 mW in the 16 macros | `signoff_2` |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | setup +4.2 ps at SS, hold +8.1 ps at FF, both modes | `signoff_3`, 3547e38 |
+| placement timing | WNS >= -50 ps at SS | -10.4 ps | `route_3`, 3547e38 |
+| throughput | at least 4 samples per cycle | 4.0 | `signoff_3` bench `workload` |
+| timing loop latency | at most 14 cycles | 9 | `signoff_3` bench `latency` |
+| cells | about 50,000 (locked limit 100,000) | 70,900 after synthesis, 86,761 placed with buffers and hold cells | `signoff_3` |
+| SLVT share | at most 25% of cells | 7.5% (`check_slvt`) | `route_3` |
+| utilization | 50% at the start | 56.3% routed | `signoff_3` |
+| outline | 1.6:1, long side east-west | 198.2 x 123.9 um core (1.60:1) | `route_3` |
+| scan chains | at most 600 flops | 16 chains (15 on clk, 1 on hclk), all 5,515 flops, longest 361; every chain shifts a pattern through the final netlist | `route_3` |
+| strap share on M6 and M7 | at most 20% of tracks | 14.1% and 15.8% | `route_3` |
+| static IR drop | 3% per rail, 2 mW per macro | 2.26% (15.8 mV), each macro at its Liberty power plus 2 mW | `signoff_3` |
+| DRC | no error beyond a stock block's | **11,130** V6.S.1-2-3 | `signoff_3` |
+| no shape on M8 or M9 | none in the GDS | none (`check_gds_layers`) | `route_3` |
+| coverage | 90% of lines and branches | passes (6 of 6 items) | `signoff_3` |
+| power | no limit | 134.9 mW, of which 120.2 mW in the 16 macros | `signoff_3` |
 
 `runs/signoff.csv` holds the figures of `signoff_2`, written by `signoff run
---record`. The first routed run (`route_1`, `signoff_1`) is kept in `runs/`
-for comparison.
+--record`. The earlier routed runs (`route_1`, `route_2`) are kept in `runs/`
+for comparison. The commit after 3547e38 gives the grid's M2 to M7 stacks a
+cut pitch for the DRC miss. It has not been routed.
+
+Known weakness of the drop check: its solver joins a feed point only to a node
+of its own mesh and leaves out the others without a message, so each feed is
+given as three points along the strap (`runs/grid_1.rst`).
 
 RTL freeze: the RTL is frozen at commit 4999072, on which every run above was
 made. A later RTL change needs a reason from a report, a review or a failing
@@ -80,7 +86,7 @@ seven-layer platform into `build/platform/` from it.
     make model-test      # the model's self-checks
     make bench           # signoff: lock, design and the testbench on the RTL
     make place           # synthesis through detailed placement, in build/flow
-    make route           # clock trees, routing and the repair on the routed database
+    make route           # clock trees and routing
     make final           # fill, final database, DEF, netlist, SPEF and GDS
     make signoff         # everything from a clean checkout, the whole sign-off
                          # run and the project's own checks
