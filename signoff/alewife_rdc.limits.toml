@@ -87,3 +87,10 @@ min = 4.0
 [[goal]]
 figure = "bench_loop_latency_cycles"
 max = 14
+
+# Outline at RTL freeze: 1.6:1, 50% starting utilization of the frozen
+# synthesis with scan flops and macros (run signoff_3)
+
+[[goal]]
+figure = "die_area_um2"
+max = 26430
