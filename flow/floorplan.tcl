@@ -24,14 +24,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 check {[llength [macros]] == 16} "16 table macros expected, found [llength [macros]]"
 
-# Core at 50% starting utilization, 1.6:1 with the long side east-west
-set utilization 0.50
-set aspect 1.6
+# Core frozen with the RTL. Run signoff_3 set it at 50% starting utilization
+# of that synthesis, scan growth and macros included, 1.6:1 with the long side
+# east-west. Later netlists report their own utilization in this outline.
 set row_height 0.27
 set site_width 0.054
-set core_area [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $aspect / $row_height) * $row_height}]
+set core_width 200.016
+set core_height 125.010
+check {abs($core_width / $site_width - round($core_width / $site_width)) < 1e-6} "core width off the site grid"
+check {abs($core_height / $row_height - round($core_height / $row_height)) < 1e-6} "core height off the row grid"
 
 # The margin leaves room for pin access around the core.
 set margin 2.16

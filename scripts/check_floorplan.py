@@ -103,8 +103,7 @@ def flow_settings():
 
 def check_settings(report):
     settings = flow_settings()
-    expected = {"utilization": START_UTILIZATION, "aspect": ASPECT, "channel": CHANNEL,
-                "east_band": EAST_BAND}
+    expected = {"channel": CHANNEL, "east_band": EAST_BAND}
     for name, value in expected.items():
         report.check(name in settings and abs(float(settings[name]) - value) < 1e-9,
                      f"flow setting {name} = {settings.get(name)} (target {value})")
@@ -123,6 +122,12 @@ def check_outline(report, block):
     width, height = core[2] - core[0], core[3] - core[1]
     report.check(width > height and abs(width / height - ASPECT) / ASPECT < 0.01,
                  f"core {width:.2f} x {height:.2f} um, aspect {width / height:.3f} (target {ASPECT}, long side east-west)")
+    die = box(block, block.getDieArea())
+    area = (die[2] - die[0]) * (die[3] - die[1])
+    limits = (PROJECT / "signoff/alewife_rdc.limits.toml").read_text()
+    match = re.search(r'figure = "die_area_um2"\s*\nmax = ([\d.]+)', limits)
+    report.check(match is not None and area <= float(match.group(1)),
+                 f"die area {area:.1f} um2 (at most {match.group(1) if match else 'missing'})")
 
 
 def macro_layout(block):
