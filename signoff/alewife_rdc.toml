@@ -6,12 +6,14 @@ patience = 4
 
 [vars]
 odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
 
-# The odb var lets a check run on an earlier database: -D odb=build/flow/2_1_floorplan.odb
+# The vars let a check run on an earlier database and its own stream:
+# -D odb=build/flow/2_1_floorplan.odb -D gds=build/scratch/grid.gds
 [files]
 synth = "build/flow/1_synth.v"
 odb = "$odb"
-gds = "build/flow/6_final.gds"
+gds = "$gds"
 
 # Seven-layer platform
 # The database is built on the derived technology LEF, which has no M8, M9 or
