@@ -38,6 +38,8 @@ model-test:
 # names the derived platform, so it is built first.
 
 SIGNOFF = signoff run signoff/alewife_rdc.toml
+# The run that the README quotes records its figures: make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_FLAGS ?=
 
 .PHONY: bench signoff-function reset-x scan-shift own-checks signoff ci
 bench: platform
@@ -59,7 +61,7 @@ own-checks: reset-x scan-shift
 	python3 scripts/check_chains.py build/flow/6_final.odb
 
 signoff: final own-checks
-	$(SIGNOFF)
+	$(SIGNOFF) $(SIGNOFF_FLAGS)
 
 ci: model-test reset-x signoff-function ci-flow
 	$(SIGNOFF) --early build/flow/3_4_detail_place.odb --out build/signoff/early
