@@ -55,7 +55,6 @@ module rdc_timing_loop
   logic signed [PACC_W:0]         pacc_sum;
   logic signed [PACC_W-1:0]       pacc_next;
   logic signed [PACC_W-1:0]       pacc;
-  logic signed [PHASE_W-1:0]      phase_clamped;
   logic                           slip;
   logic                           gclk_last;
   logic                           gclk_difference;
@@ -191,19 +190,11 @@ module rdc_timing_loop
   assign slip = step_valid & ~phase_write & ~skip_pending & (pacc_sum > (PACC_W + 1)'(PACC_MAX));
   assign slow_clock_event = step_valid & ~phase_write & (pacc_sum < (PACC_W + 1)'(PACC_MIN));
 
-  always_comb begin
-    if (phase_value > PHASE_W'(PHASE_MAX))
-      phase_clamped = PHASE_W'(PHASE_MAX);
-    else if (phase_value < PHASE_W'(PHASE_MIN))
-      phase_clamped = PHASE_W'(PHASE_MIN);
-    else
-      phase_clamped = phase_value;
-  end
-
-  // A host write wins over the step of the same edge
+  // A host write wins over the step of the same edge. rdc_regs has already
+  // clamped the written phase to -96 .. +63.
   always_comb begin
     if (phase_write)
-      pacc_next = {phase_clamped, 8'b0};
+      pacc_next = {phase_value, 8'b0};
     else if (pacc_sum > (PACC_W + 1)'(PACC_MAX) && !skip_pending)
       pacc_next = PACC_W'(pacc_sum - (PACC_W + 1)'(PACC_WRAP));
     else if (pacc_sum > (PACC_W + 1)'(PACC_MAX))

@@ -165,11 +165,6 @@ module = "rdc_regs"
 text = ["if (!table_busy) begin"]
 reason = "A table access enters TABLE_WAIT only with table_en at 0. table_en last changed in the DECODE state of an earlier access at least ten clk cycles before, because RESPOND, the seven-cycle ack hold and the return to IDLE come in between. Updates in flight drain within five cycles of table_en falling, so table_busy is always low in TABLE_WAIT."
 
-[[coverage.exclude]]
-module = "rdc_timing_loop"
-text = ["if (phase_value > PHASE_W'(PHASE_MAX))", "else if (phase_value < PHASE_W'(PHASE_MIN))"]
-reason = "phase_value comes from rdc_regs, which already clamps a PHASE write to -96 .. +63. Neither arm of this second clamp can be taken."
-
 # Inputs that the slave does not read
 
 [[allow]]
