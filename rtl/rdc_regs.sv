@@ -204,6 +204,17 @@ module rdc_regs
     end
   end
 
+  // Table wait never taken
+  // An access is decoded at least ten cycles after table_en last fell, and a
+  // core reset clears table_en and the update flags together, so table_busy
+  // must already be low when the wait state is entered.
+  always @(posedge clk) begin
+    if (!rst && state == TABLE_WAIT) begin
+      table_wait_idle: assert (!table_busy)
+        else $error("table access waited for an update in flight");
+    end
+  end
+
   // Response
   // Neither register has a reset, so a response that has crossed to hclk
   // stays valid through a core reset.
