@@ -88,18 +88,21 @@ Coverage
 Coverage is measured by the sign-off coverage check. It builds the testbench with
 Verilator's line and branch coverage, runs all eleven testbench runs and merges
 them. The figures below come from ``signoff run signoff/alewife_rdc.toml --only
-lock,design,coverage`` on those eleven runs, against a bar of 90% for lines and
-for branches. The check gives no toggle figure for this design.
+lock,design,bench,coverage,mutants --out build/signoff/function`` on commit
+06f4216, against a bar of 90% for lines and for branches. The check gives no
+toggle figure for this design.
 
 ========== =========== ========
 measure    covered     figure
 ========== =========== ========
 lines      643 of 651  98.8%
-branches   232 of 236  98.3%
+branches   233 of 237  98.3%
 ========== =========== ========
 
-Two pieces of RTL are excluded in the sign-off configuration because no input
-can reach them.
+One piece of RTL is excluded in the sign-off configuration because no input can
+reach it. The interface specification asks for it, so it stays in the RTL, and
+the assertion ``table_wait_idle`` in ``rdc_regs`` fails any testbench run that
+reaches it.
 
 =================== ===================================== ==========================================
 module              code                                  why it cannot be reached
@@ -107,9 +110,9 @@ module              code                                  why it cannot be reach
 ``rdc_regs``        ``TABLE_WAIT`` while ``table_busy``   A table access is decoded at least ten
                                                           ``clk`` cycles after the write that
                                                           cleared ``table_en``, and the updates in
-                                                          flight drain within five.
-``rdc_timing_loop`` both limits of the ``phase_value``    ``rdc_regs`` clamps a ``PHASE`` write to
-                    clamp                                 -96 .. +63 before it reaches the loop.
+                                                          flight drain within five. A core reset
+                                                          clears ``table_en`` and the update flags
+                                                          together.
 =================== ===================================== ==========================================
 
 The four branches left are all in ``rdc_timing_loop`` and can be reached. They
@@ -119,6 +122,45 @@ The testbench runs its side activities (a reset during a transfer, blocks beside
 bus traffic) in always blocks started by flags rather than in fork blocks. We did
 this because Verilator's coverage build could not compile a fork inside the large
 initial process of the testbench.
+
+Changes after the RTL freeze
+----------------------------
+
+The RTL was frozen at commit 4999072. Two later changes remove or guard code that
+coverage showed could never act.
+
+``rdc_timing_loop`` clamped ``phase_value`` to -96 .. +63 a second time, and
+neither arm of that clamp could be taken because ``rdc_regs`` already clamps
+every ``PHASE`` write to the same range. We removed the second clamp and its
+coverage exclusion.
+
+``rdc_regs`` keeps its ``TABLE_WAIT`` state, because the Alewife-RDC interface
+specification (Tables and ownership) has a table transfer wait until no update
+is in flight. We added the assertion ``table_wait_idle``, which stops a run when
+``table_busy`` is high in ``TABLE_WAIT``. It sits in ``rdc_regs`` and not in the
+testbench, because the sign-off bench rules allow the testbench to see only the
+ports of ``alewife_rdc``.
+
+Both changes were checked by the run ``build/signoff/function`` named above
+(commit 06f4216), which passed bench, coverage and mutants with the clamp
+exclusion gone. The four-state reset run and the model's own tests passed on the
+same commit. To see the assertion fail once, a scratch copy of ``rdc_vtable``
+was given table reads that go on after ``table_en`` falls, and the ``ahb`` run
+then stopped at ``table_wait_idle``.
+
+================================= ========================= =========================
+result                            ``signoff_3`` (3547e38)   ``function`` (06f4216)
+================================= ========================= =========================
+coverage exclusions               2                         1
+lines                             643 of 651                643 of 651
+branches                          232 of 236                233 of 237
+mutants caught, general draw      28 of 30                  28 of 30
+mutants caught, control logic     19 of 20                  19 of 20
+================================= ========================= =========================
+
+The extra branch point comes from the ``if`` that guards the new assertion, and
+it is covered. The flow has not been rerun on the changed RTL, so the layout
+figures elsewhere still come from the frozen RTL.
 
 Mutants
 -------
