@@ -47,9 +47,10 @@ foreach wire {0 1 2 3} {
 add_pdn_stripe -grid core -layer M7 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
     -pitch $strap_pitch -offset $m7_offset -starts_with POWER -snap_to_grid
 add_pdn_connect -grid core -layers {M1 M2}
-# The default V6 arrays of these stacks under 0.416 um straps are taken to be
-# the 11130 V6.S.1-2-3 markers (cuts under 45 nm apart) of run signoff_3.
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
+# The default arrays of these stacks put their V6 cuts 34 nm apart under the
+# 0.416 um straps (V6.S.1-2-3 wants 45). At 78 nm the M5 landings came out an
+# even multiple of the M5 width (M5.W.3), so 80 nm as in the macro grid.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.08 0.08}
 # The router's default V6 arrays stand closer than the deck's cut spacing.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
