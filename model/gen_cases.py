@@ -320,6 +320,7 @@ def registers(fir_taps=None, name="registers"):
 MILD = dict(t50=1.0, gain=0.95, offset=0.5, phase=0.3, nlts=0.05, asymmetry=0.05,
             quadratic=0.03, jitter=0.005, noise=0.02)
 NONLINEAR = dict(MILD, nlts=0.1, asymmetry=0.1, quadratic=0.05)
+CLEAN = dict(nlts=0.0, asymmetry=0.0, quadratic=0.0, jitter=0.0, noise=0.0, offset=0.0)
 
 
 def random_gaps(rng, share, longest):
@@ -469,6 +470,32 @@ def loop_saturation():
     case.note = "step clipped %d times at -4096 and %d times at +4095" % (low, high)
     return case
 
+
+
+def integrator_limit():
+    """Timing loop wound into the lower limit of its integrator.
+
+    A clean channel near the top of the ADC range pulls the phase down to -96.
+    The loop error keeps its sign there, so the integrator reaches -2^23 and
+    stays at it while the step is clipped at -4096."""
+    case = Case("integrator_limit", 131)
+    case.channel = Channel(131, 1700, **dict(CLEAN, gain=1.9, ppm=-100.0))
+    case.write(CTRL, FIR_FREEZE | VGA_FREEZE | OFFSET_FREEZE)
+    case.write(TL_GAIN, 16 | 255 << 8)
+    case.stream(1500)
+    case.expect(PHASE, 0xA0)
+    case.expect(STATUS, 1)
+
+    # From +63 the clipped step brings the phase back to -96
+    case.write(PHASE, 0x3F)
+    case.stream(100)
+    case.expect(PHASE, 0xA0)
+    low, high = case.model.integrator_saturations
+    if not low:
+        raise AssertionError("integrator_limit: the integrator never reached its lower limit")
+    case.note = ("integrator clipped %d times at -2^23 and %d times at 2^23 - 1, "
+                 "lowest unclipped step %d" % (low, high, case.model.step_range[0]))
+    return case
 
 def slip_ahead(model):
     """True when the next edge will slip the phase."""
@@ -705,6 +732,7 @@ def all_cases():
     yield forwarding()
     yield target_inverted()
     yield loop_saturation()
+    yield integrator_limit()
     yield slip()
     yield slow_clock()
     yield gain_offset()

@@ -120,6 +120,8 @@ class RdcModel:
         # a field never written.
         self.tables = [[[None] * 4 for _ in range(64)] for _ in range(TABLES)]
         self.step_saturations = [0, 0]
+        self.integrator_saturations = [0, 0]
+        self.step_range = [0, 0]
         self.reset()
 
     # reset
@@ -356,8 +358,14 @@ class RdcModel:
                     self.step_saturations[0] += 1
                 elif step > 4095:
                     self.step_saturations[1] += 1
+                self.step_range = [min(self.step_range[0], step), max(self.step_range[1], step)]
                 slot.step = sat(step, 13)
-                self.integrator = sat(self.integrator + slot.z_int, 24)
+                integrator = self.integrator + slot.z_int
+                if integrator < -(1 << 23):
+                    self.integrator_saturations[0] += 1
+                elif integrator >= 1 << 23:
+                    self.integrator_saturations[1] += 1
+                self.integrator = sat(integrator, 24)
 
         # edge c+8: forwarding from slots c-5 to c-3, then pair sums
         slot = pipe[8]
