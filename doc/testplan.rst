@@ -31,8 +31,8 @@ Runs
    * - ``table_preload,forwarding``
      - Preload and read-back of all 16 tables, tables kept through a core reset, and one entry updated in almost every cycle.
      - design review, cases 3 and 9, specification, Table correction and its update
-   * - ``target_inverted,loop_saturation``
-     - Timing loop with the target ``g = [-1 -2 -1]``, and the loop's step held at its lower limit by the largest gains.
+   * - ``target_inverted,loop_saturation,integrator_limit``
+     - Timing loop with the target ``g = [-1 -2 -1]``, the loop's step held at its lower limit by the largest gains, and the integrator wound into its lower limit of -2^23 with the phase held at -96.
      - design review, case 5, specification, Timing loop
    * - ``slip,slow_clock``
      - Slips at +300 ppm, three of them in ``afe_valid`` gaps, and the phase at -96 with ``slow_clock`` set, read and cleared at -300 ppm.
@@ -56,6 +56,11 @@ Runs
 The ``latency`` run takes the stream line of the perturbed sample from the
 comment that the case generator writes at the top of ``latency_loop``
 (``perturbed sample on stream line N``).
+
+The ``integrator_limit`` case was run once on a copy of the RTL whose
+integrator wraps instead of holding at -2^23. It failed with 202 mismatching
+outputs, the first on stream line 1373, while ``target_inverted`` and
+``loop_saturation`` still passed on that copy.
 
 The ``ahb`` run finds ``FIR_TAPS`` as the first ``FIR_COEF`` offset that answers
 ERROR, then checks the reset value of every register and the codes on the ports,
@@ -154,14 +159,76 @@ The design review's cases 10 and 12 are timing cases and are covered by the
 placed and routed timing runs, case 11 by the cell count of the first synthesis,
 not by the testbench.
 
+Mutant survivors
+----------------
+
+The sign-off mutant check of run ``signoff_3`` left three survivors. We looked
+for an access pattern or a stream that lets each of them change an output, and
+found none, so they have no test of their own. The reasons are below. The check
+sets aside a mutant that only adds RAM reads that no output uses, but only for
+a macro with the pin names of fakeram, OpenRAM or the IHP RAMs.
+``fakeregfile_64x64`` has pins of its own (``rclk``, ``ren_in``, ``raddr_in``,
+``rdata_out``), so the check counts a change on them as a change at an output
+and keeps the two table mutants. Its equivalence proof of the step mutant did
+not finish within its time limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - why no output can show it
+   * - ``rdc_timing_loop``: ``step_wide[18]`` stuck at 1 in the lower limit of
+       the step, ``step_wide < -4096``
+     - The comparison changes only for a negative ``step_wide`` with bit 18
+       clear, that is a value below -2^18 (-262,144). The step never gets
+       there (see below). A positive ``step_wide`` is below 2^18 as well, so it
+       stays positive with bit 18 set.
+   * - ``rdc_vtable`` of lane 2, lag 1: ``host_select`` stuck at 1 in
+       ``host_select & host_read``
+     - The table also reads ``host_entry`` when the host reads another table.
+       Its read data then changes, but nothing takes it before the next read
+       of its own.
+   * - ``rdc_vtable`` of lane 2, lag 1: the macro's ``ren`` stuck at 1
+     - The table reads in every cycle. Again only the read data changes, and
+       both users take it in the cycle right after their own read.
+
+*Lower limit of the step.* ``y_lin`` lies within -2048 .. 2047 and S within -12
+.. 12, since S is a signed sum of the three 3-bit target taps. Each of the eight
+products that make up ``z`` is therefore at most 24,576 in size, and
+``|z| <= 196,608``. With ``tl_kp`` at most 255 and ``I`` at -2^23 or above,
+the unclipped step is at least (-196,608 * 255 - 2^23) / 256 = -228,608, which
+is 33,536 above -2^18. For comparison, the ``integrator_limit`` case holds the
+integrator at -2^23 for 236 slots, and its lowest unclipped step is -33,092
+(from the header of the generated case).
+
+*Added table reads.* A read changes nothing but the macro's registered read
+data, whether the macro keeps that data between reads or not. It has two users:
+
+- the datapath registers the field of its bin at ``c+7`` only for a slot that
+  read the table at ``c+6`` (``own6``),
+- a host read registers the addressed half in ``TABLE_DATA``, one cycle after
+  the host read pulse, from the table that ``host_rdata`` selects by address.
+
+Each user therefore sees the data of its own read. An added read on the edge
+where a user registers the data is too late to change what it registers. No
+write can reach the entry between the read and its use, because a host access
+waits in ``TABLE_WAIT`` until no update is in flight. A host access and a
+datapath read cannot meet on one table either. A table transfer with
+``table_en`` at 1 ends with ERROR before any pulse, the datapath reads only
+while ``table_en`` is 1, and ``table_en`` changes only in the ``DECODE`` state
+of a register write, which never overlaps a table access because ``rdc_regs``
+serves one access at a time.
+
 Open items
 ----------
 
-Four branches of ``rdc_timing_loop`` are not reached by any run. Each needs a
+Three branches of ``rdc_timing_loop`` are not reached by any run. Each needs a
 test of its own:
 
-- the upper and lower limits of the integrator, which need the loop error to
-  keep one sign over many slots,
+- the upper limit of the integrator, which needs the loop error to keep one
+  sign over many slots (the ``integrator_limit`` case does this for the lower
+  limit only, with the phase held at -96),
 - the upper limit of the step (+4095), which the channels here never drive,
 - the hold of the phase accumulator at 16383 while a skip is pending, which needs
   a host write to ``PHASE`` in one of the eight cycles after a slip.

@@ -56,31 +56,35 @@ Cases
 All testbench runs together must finish in 40 seconds, so the longest case
 streams 66,000 cycles.
 
-=================== ==============================================================
-case                contents
-=================== ==============================================================
-``registers``       reset value, write and read-back of every register, ERROR
-                    responses
-``linear_reset``    streaming from reset with ``table_en`` at 0 and no preload
-``table_preload``   preload and read-back of all 16 tables, a short stream with
-                    the tables on, a core reset, and the tables read back kept
-``forwarding``      long runs of equal decisions, so one entry is updated in
-                    almost every cycle (forwarding at ``c+8`` and ``c+10``, and
-                    saturation of the entries and the output)
-``target_inverted`` timing loop with the target ``g = [-1 -2 -1]``
-``loop_saturation`` the largest loop gains, so that the step is clipped at
-                    -4096 (the channels here never drive it to +4095)
-``slip``            +300 ppm with ``afe_valid`` gaps, seven slips, three of them
-                    inside a gap
-``slow_clock``      -300 ppm: the phase reaches -96 and ``slow_clock`` is set,
-                    read, cleared and read again
-``gain_offset``     gain and offset error, acquisition, and a step in both
-``latency_loop``    the loop-latency stimulus with the timing loop's gain on
-``latency_ref``     the same stimulus with ``tl_kp = tl_ki = 0``
-``workload``        sustained workload at the nominal rate, tables preloaded and
-                    on, all loops on (the FIR is frozen after training)
-``longrun``         66,000 cycles with noise and all loops on
-=================== ==============================================================
+==================== ==============================================================
+case                 contents
+==================== ==============================================================
+``registers``        reset value, write and read-back of every register, ERROR
+                     responses
+``linear_reset``     streaming from reset with ``table_en`` at 0 and no preload
+``table_preload``    preload and read-back of all 16 tables, a short stream with
+                     the tables on, a core reset, and the tables read back kept
+``forwarding``       long runs of equal decisions, so one entry is updated in
+                     almost every cycle (forwarding at ``c+8`` and ``c+10``, and
+                     saturation of the entries and the output)
+``target_inverted``  timing loop with the target ``g = [-1 -2 -1]``
+``loop_saturation``  the largest loop gains, so that the step is clipped at
+                     -4096 (the channels here never drive it to +4095)
+``integrator_limit`` a clean channel near the top of the ADC range with
+                     ``tl_ki = 255``, which holds the phase at -96 and the
+                     integrator at -2^23, then a write of ``PHASE = +63`` from
+                     which the clipped step brings the phase back
+``slip``             +300 ppm with ``afe_valid`` gaps, seven slips, three of them
+                     inside a gap
+``slow_clock``       -300 ppm: the phase reaches -96 and ``slow_clock`` is set,
+                     read, cleared and read again
+``gain_offset``      gain and offset error, acquisition, and a step in both
+``latency_loop``     the loop-latency stimulus with the timing loop's gain on
+``latency_ref``      the same stimulus with ``tl_kp = tl_ki = 0``
+``workload``         sustained workload at the nominal rate, tables preloaded and
+                     on, all loops on (the FIR is frozen after training)
+``longrun``          66,000 cycles with noise and all loops on
+==================== ==============================================================
 
 Coverage
 --------
@@ -88,14 +92,15 @@ Coverage
 Coverage is measured by the sign-off coverage check. It builds the testbench with
 Verilator's line and branch coverage, runs all eleven testbench runs and merges
 them. The figures below come from ``signoff run signoff/alewife_rdc.toml --only
-lock,design,coverage`` on those eleven runs, against a bar of 90% for lines and
+lock,design,bench,coverage,mutants`` on those eleven runs, with the
+``integrator_limit`` case in the loop run, against a bar of 90% for lines and
 for branches. The check gives no toggle figure for this design.
 
 ========== =========== ========
 measure    covered     figure
 ========== =========== ========
-lines      643 of 651  98.8%
-branches   232 of 236  98.3%
+lines      645 of 651  99.1%
+branches   233 of 236  98.7%
 ========== =========== ========
 
 Two pieces of RTL are excluded in the sign-off configuration because no input
@@ -112,7 +117,7 @@ module              code                                  why it cannot be reach
                     clamp                                 -96 .. +63 before it reaches the loop.
 =================== ===================================== ==========================================
 
-The four branches left are all in ``rdc_timing_loop`` and can be reached. They
+The three branches left are all in ``rdc_timing_loop`` and can be reached. They
 are listed in the testbench plan, under Open items.
 
 The testbench runs its side activities (a reset during a transfer, blocks beside
@@ -124,14 +129,9 @@ Mutants
 -------
 
 The sign-off mutant check (``signoff run signoff/alewife_rdc.toml --only
-lock,design,bench,mutants``) catches 28 of the 30 mutants of its general draw and
-19 of the 20 in control logic, against bars of 26 and 14. Three survive:
-
-- Two only add reads to the table of lane 2, lag 1 (its read enable stuck on, and
-  its host select stuck on for reads). The host read-back picks one table by
-  address and the datapath takes read data only for an owning slot, so no output
-  can show these reads.
-- One sets bit 18 of ``step_wide`` in the lower limit of the loop step. It changes
-  the step only when the unclipped step lies just below -2^18, which needs ``z``
-  near the end of its range and the integrator near its lower limit. No test
-  reaches that.
+lock,design,bench,coverage,mutants``, the same run as the coverage figures)
+catches 28 of the 30 mutants of its general draw and 19 of the 20 in control
+logic, against bars of 26 and 14, as in run ``signoff_3``. The same three
+survive. Two only add reads to the table of lane 2, lag 1, and one sets bit 18
+of ``step_wide`` in the lower limit of the loop step. None of them can change
+an output. The testbench plan gives the reasons, under Mutant survivors.
