@@ -121,3 +121,18 @@ testbench run or flow run that covers it.
      - low
      - They move by 1.024 um, 16 M7 pitches.
      - ``check_straps.py``
+   * - 22
+     - The M2 to M7 stacks under the 0.416 um straps kept pdngen's default V6 array, six cuts 34 nm apart against the 45 nm that the deck asks for, 11,130 markers in ``signoff_3``.
+     - high
+     - The stacks have an 80 nm cut pitch, as the macro stacks do. 78 nm cleared V6 but gave M5.W.3 on the landings.
+     - run ``drc_1`` (grid-only stream), whole sign-off ``drc``
+   * - 23
+     - The clock gates' GCLK arcs hold only when ``(ENA) + (!ENA * SE)``, and OpenSTA drops them once ``SE`` is held at 1. The flow therefore left every flop behind a gate untimed in shift mode (392 of 5,515 scan inputs timed at ``4_1_cts`` of ``route_3``), while sign-off timed them.
+     - high
+     - The derived platform's Liberty drops that condition from the GCLK arcs, so the flow times all 5,515 scan inputs in shift mode.
+     - shift-mode timing of the flow and whole sign-off ``slack``
+   * - 24
+     - The second phase clamp in ``rdc_timing_loop`` could never act, because ``rdc_regs`` already clamps a ``PHASE`` write to -96 .. +63. Coverage had to exclude it.
+     - low
+     - The clamp is removed and so is its exclusion.
+     - coverage check, ``doc/verification.rst`` (Changes after the RTL freeze)
