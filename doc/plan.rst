@@ -10,8 +10,9 @@ VGA and offset codes to the AFE. An AHB-Lite slave on the fabric clock sets the
 loop gains and step sizes, and preloads and reads back the tables.
 
 The block is one flat level, ``alewife_rdc``, closed in ASAP7 on a seven-layer
-stack (M1 to M7) at 1.0 GHz. It holds about 50,000 cells and 16
-``fakeregfile_64x64`` table macros. Ports and registers are given in the
+stack (M1 to M7) at 1.0 GHz. It holds 16 ``fakeregfile_64x64`` table macros
+and about 71,000 standard cells after synthesis, 87,000 once placed and
+repaired (run route_3). Ports and registers are given in the
 interface specification. This document gives the function, the pipeline, the
 loops, the floorplan and the clocking, and every number that the reference model
 and the testbench need.
@@ -369,9 +370,60 @@ Size
 ----
 
 ``FIR_TAPS`` in ``rdc_pkg`` is the sizing parameter, allowed from 6 to 10. The
-plan estimated about 40,000 cells at 8 taps. The first synthesis gave 68,593
-cells at 8 taps (about 3,500 cells a tap), so 6 taps come nearest the planned
-50,000 and the block is built with 6. The runs table keeps the counts.
+block is built with 6, the smallest count allowed. At 6 taps the synthesized
+netlist of run route_3 has 70,900 standard cells (8,351 um2), and placement,
+clock tree and repair bring it to 86,761. A trial synthesis at 8 taps gave
+75,376 cells, so a tap costs about 2,240 cells (units_2 in runs/). At that rate
+the block would still hold about 57,500 cells without its FIR, so no allowed tap
+count comes near the 50,000 that the requirements name. The first estimate of 40,000 cells
+and the first synthesis at 8 taps (68,593 cells, older RTL) stand in the runs
+table.
+
+The table splits the route_3 netlist by unit (units_1 in runs/). Flops are
+counted by name. Every other cell is counted in the unit of the nearest flop
+that it feeds, so the logic in front of a unit's registers belongs to that unit.
+Expected flops follow from the word widths above. A synthesis that keeps every
+module gives 97,728 cells, 38% more than the flat netlist, because nothing is
+shared or trimmed across the module ports, so it serves only as a cross-check.
+
+======================= ================================================ ======== ======== ======= ======
+unit                    arithmetic and storage                           flops    flops    cells   share
+                                                                         expected found
+======================= ================================================ ======== ======== ======= ======
+AFE registers           input block, two previous blocks, AFE codes      87       83       151     0.2%
+interpolators (4)       16 products of 6 by 8 bits, 4 four-input sums,   396      332      4,116   5.8%
+                        window select, phase copies
+FIR                     24 products of 8 by 10 bits, 4 adder trees of    624      626      15,499  21.9%
+                        6, window and its delayed copy
+FIR LMS                 24 products of 5 by 8 bits, 6 four-input sums,   606      606      13,747  19.4%
+                        6 accumulators of 22 bits with shift
+slicer                  12 target products, per lane 4 threshold and 3   393      371      6,634   9.4%
+                        bin compares and 8 error subtractions
+table engines (16)      per table a 16-of-64 field select, 5 forwarding  2,544    2,331    16,441  23.2%
+                        compares, 3 saturating 17-bit updates
+output adders (4)       per lane 3 adders of 17 to 18 bits,              572      547      2,592   3.7%
+                        saturation, error sign
+timing loop             5 products of 13 by 5 bits, 2 of 19 by 8 bits,   206      205      6,403   9.0%
+                        integrator, phase accumulator
+gain loop               2 four-input sums, 2 products of 16 by 8 bits,   94       96       2,254   3.2%
+                        2 accumulators
+AHB slave               holding registers, response                      \-       99       296     0.4%
+registers               control registers, 16-to-1 table read mux of     \-       211      2,732   3.9%
+                        64 bits
+synchronizers           2 request and acknowledge, 2 reset               8        8        18      0.0%
+total                                                                             5,515    70,883
+======================= ================================================ ======== ======== ======= ======
+
+The 17 cells left over are one tie cell and the 16 buffers of the scan outputs,
+which stay tied low until the flow inserts the chains. The
+interpolators hold fewer flops than expected because each phase copy keeps its
+coefficients in the bits that their ranges need. The table engines hold 213
+flops fewer than expected because synthesis merges the ownership and valid
+pipelines that all 16 tables compute alike. The slicer and the table engines
+compute every candidate result and then select one (8 error subtractions per
+lane, 3 updates per table). That keeps the select off the critical path, and
+at about 100 cells for each extra adder it costs an estimated 6,000 cells over
+a single subtraction or update each.
 
 Floorplan
 ---------
