@@ -418,8 +418,8 @@ The 17 cells left over are one tie cell and the 16 buffers of the scan outputs,
 which stay tied low until the flow inserts the chains. The
 interpolators hold fewer flops than expected because each phase copy keeps its
 coefficients in the bits that their ranges need. The table engines hold 213
-flops fewer than expected because synthesis merges the ownership and valid
-pipelines that all 16 tables compute alike. The slicer and the table engines
+flops fewer than expected because synthesis merges the ownership, write, entry
+and bin registers that several tables compute alike. The slicer and the table engines
 compute every candidate result and then select one (8 error subtractions per
 lane, 3 updates per table). That keeps the select off the critical path, and
 at about 100 cells for each extra adder it costs an estimated 6,000 cells over
