@@ -48,8 +48,8 @@ edge  work                                                                  unit
 2     sum of products, round, saturate to 8 bits                            ``rdc_interp``
 3     ``FIR_TAPS`` products in each lane                                    ``rdc_fir``
 4     adder tree, ``y_lin``                                                 ``rdc_fir``
-5     slicer: ``a_n``, ``S_n``, ``d_n``, bin, ``e_lin``; decision bus      ``rdc_slicer``
-6     table read address captured in the macro; timing error ``z``; FIR    ``rdc_vtable``,
+5     slicer: ``a_n``, ``S_n``, ``d_n``, bin, ``e_lin``; decision bus       ``rdc_slicer``
+6     table read address captured in the macro; timing error ``z``; FIR     ``rdc_vtable``,
       and gain error terms                                                  ``rdc_timing_loop``
 7     registered read data, field picked by bin; loop filter, LMS and gain  ``rdc_vtable``,
       products                                                              ``rdc_timing_loop``
