@@ -383,8 +383,9 @@ The table splits the route_3 netlist by unit (units_1 in runs/). Flops are
 counted by name. Every other cell is counted in the unit of the nearest flop
 that it feeds, so the logic in front of a unit's registers belongs to that unit.
 Expected flops follow from the word widths above. A synthesis that keeps every
-module gives 97,728 cells, 38% more than the flat netlist, because nothing is
-shared or trimmed across the module ports, so it serves only as a cross-check.
+module gives 97,728 cells, 38% more than the flat netlist, because every module
+is optimized and mapped on its own and nothing is shared or trimmed across its
+ports, so it serves only as a cross-check.
 
 ======================= ================================================ ======== ======== ======= ======
 unit                    arithmetic and storage                           flops    flops    cells   share
@@ -415,15 +416,15 @@ total                                                                           
 ======================= ================================================ ======== ======== ======= ======
 
 The 17 cells left over are one tie cell and the 16 buffers of the scan outputs,
-which stay tied low until the flow inserts the chains. The
-interpolators hold fewer flops than expected because each phase copy keeps its
-coefficients in the bits that their ranges need. The table engines hold 213
-flops fewer than expected because synthesis merges the ownership, write, entry
-and bin registers that several tables compute alike. The slicer and the table engines
-compute every candidate result and then select one (8 error subtractions per
-lane, 3 updates per table). That keeps the select off the critical path, and
-at about 100 cells for each extra adder it costs an estimated 6,000 cells over
-a single subtraction or update each.
+which stay tied low until the flow inserts the chains. The interpolators hold
+fewer flops than expected because each phase copy keeps its coefficients in the
+bits that their ranges need. The table engines hold 213 flops fewer than
+expected because synthesis merges the ownership, write, entry and bin registers
+that several tables compute alike. The slicer and the table engines compute
+every candidate result and then select one (8 error subtractions per lane, 3
+updates per table). That keeps the select off the critical path, and at about
+100 cells for each extra adder it costs an estimated 6,000 cells over a single
+subtraction or update each.
 
 Floorplan
 ---------

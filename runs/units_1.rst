@@ -51,8 +51,9 @@ block without its FIR            not given         about 57,500
 Notes
 -----
 
-The hierarchical netlist is 38% larger than the flat one, because nothing is
-shared or trimmed across module ports, so the plan uses the flat figures. Its
+The hierarchical netlist is 38% larger than the flat one, because every module
+is optimized and mapped on its own and nothing is shared or trimmed across its
+ports, so the plan uses the flat figures. Its
 flop count per table engine (159) matches the count expected from the plan's
 widths exactly, and the flat netlist has 213 fewer because synthesis merges
 the ownership, write, entry and bin registers that several tables compute
