@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Unit of every standard cell of a flat netlist or database, by connectivity."""
+"""Unit of every standard cell of a flat netlist or database, by connectivity.
+
+Runs under openroad -python, for example
+    openroad -python -exit scripts/unit_cells.py --odb build/flow/6_final.odb --cells build/units/cells.tsv
+"""
 
 import argparse
 import re
