@@ -58,7 +58,8 @@ own-checks: reset-x scan-shift
 	$(PYTHON_EXE) scripts/check_gds_layers.py build/flow/6_final.gds
 	python3 scripts/check_chains.py build/flow/6_final.odb
 
-signoff: final own-checks
+# The committed views in views/ are compared with the ones built here.
+signoff: final views own-checks
 	$(SIGNOFF)
 
 ci: model-test reset-x signoff-function ci-flow

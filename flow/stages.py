@@ -93,22 +93,24 @@ VIEWS = BUILD / "views"
 
 # Each timing model is written in a session of its own corner. The shift mode
 # gets models too, for the top's scan timing.
-VIEW_SESSIONS = [("func", "ss"), ("func", "tt"), ("func", "ff"), ("shift", "ss"), ("shift", "ff")]
+VIEW_SESSIONS = [("func", "ss"), ("func", "tt"), ("func", "ff"), ("shift", "ss"), ("shift", "tt"), ("shift", "ff")]
 
 
 def views_commands():
     commands = [["env", f"VIEWS_MODE={mode}", f"VIEWS_CORNER={corner}", *openroad("flow/views.tcl")]
                 for mode, corner in VIEW_SESSIONS]
-    for suffix in ["v", "spef", "gds"]:
+    for suffix in ["spef", "gds"]:
         commands.append(["cp", str(BUILD / f"6_final.{suffix}"), str(VIEWS / f"alewife_rdc.{suffix}")])
+    python = os.environ.get("PYTHON_EXE", sys.executable)
+    commands.append([python, "scripts/check_gds_layers.py", str(VIEWS / "alewife_rdc.gds")])
     return commands
 
 
 def views_outputs():
-    names = ["alewife_rdc.lef", "alewife_rdc.v", "alewife_rdc.spef", "alewife_rdc.gds",
+    names = ["alewife_rdc.lef", "alewife_rdc.v", "alewife_rdc_physical.v", "alewife_rdc.spef", "alewife_rdc.gds",
              "alewife_rdc_func.sdc", "alewife_rdc_shift.sdc"]
     names += [f"alewife_rdc_{mode}_{corner}.lib" for mode, corner in VIEW_SESSIONS]
-    names += [f"alewife_rdc_clock_latency_{corner}.txt" for mode, corner in VIEW_SESSIONS if mode == "func"]
+    names += [f"alewife_rdc_clock_latency_{mode}_{corner}.txt" for mode, corner in VIEW_SESSIONS]
     return [str(VIEWS / name) for name in names]
 
 
@@ -161,7 +163,8 @@ STAGES = [
                                                 "reports/6_final_layout.png"]]},
     {"name": "6_3_gds", "inputs": [], "commands": gds_commands(), "extra": repr(gds_commands()),
      "env": {"GDS_ALLOW_EMPTY": "fake.*"}, "outputs": [str(BUILD / "6_final.gds")]},
-    {"name": "7_views", "inputs": ["flow/views.tcl", "constraints/func.sdc", "constraints/shift.sdc"],
+    {"name": "7_views", "inputs": ["flow/views.tcl", "constraints/func.sdc", "constraints/shift.sdc",
+                                   "scripts/check_gds_layers.py"],
      "extra": repr(VIEW_SESSIONS), "clean": [VIEWS], "commands": views_commands(), "outputs": views_outputs()},
 ]
 
