@@ -37,6 +37,18 @@ rcx = "build/platform/asap7_7m/rcx_patterns.rules"
 name = "FF"
 rcx = "build/platform/asap7_7m/rcx_patterns.rules"
 
+# Hand-off views
+# make views writes them from the final database, and views/ keeps the
+# copies that are handed to the SoC.
+
+[[rebuilt]]
+committed = "views/alewife_rdc.lef"
+built = "build/flow/views/alewife_rdc.lef"
+
+[[rebuilt]]
+committed = "views/alewife_rdc_*.lib"
+built = "build/flow/views/alewife_rdc_*.lib"
+
 # Modes
 
 [[mode]]
