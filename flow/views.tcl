@@ -160,10 +160,13 @@ write_abstract_lef -bloat_occupied_layers $abstract
 # Pin cut-outs
 # The blockage of a layer also covers the pins on it, and the router of the
 # top then finds no access to them. Each signal pin is cut out of the
-# blockage with two track pitches around it, because the router counts the
-# blockage as wide metal, which keeps 0.072 um from a minimum wire on M4 and
-# M5. A supply strap is cut out to its own outline only, since the block
-# routes signals beside it.
+# blockage with 0.072 um around it, because the router counts the blockage as
+# wide metal, which the kit's spacing tables keep 0.072 um from a
+# minimum-width wire on M2 to M7. A wider cut-out would take in the block's
+# own jogs beside the pins (afe_sample[4] has one two tracks away). A supply
+# strap is cut out to its own outline only, since the block routes signals
+# beside it.
+set wide_spacing 72
 proc nanometres {value} {
     return [expr {round($value * 1000)}]
 }
@@ -214,7 +217,7 @@ foreach line [split $text \n] {
     } elseif {[regexp {USE (POWER|GROUND) ;} $line]} {
         set supply 1
     } elseif {[regexp {LAYER (\S+) ;} $line -> layer]} {
-        set keep_out [expr {$supply ? 0 : 2 * [nanometres [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer] getPitch]]]}]
+        set keep_out [expr {$supply ? 0 : $wide_spacing}]
     } elseif {[regexp {RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> left bottom right top]} {
         dict lappend cuts $layer [list \
             [expr {max(0, [nanometres $left] - $keep_out)}] [expr {max(0, [nanometres $bottom] - $keep_out)}] \
