@@ -12,27 +12,36 @@ Views
 -----
 
 ``make views`` runs the flow to the final database and writes the views into
-``build/flow/views/``. Each timing model comes from an OpenROAD session that
-has loaded the Liberty of its corner alone.
+``build/flow/views/``, and ``make signoff`` makes them too. Each timing model
+comes from an OpenROAD session that has loaded the Liberty of its corner
+alone. The abstract and the timing models are also committed in ``views/``, and
+the sign-off run checks that they equal the ones built from the final
+database (``rebuilt``). After a new layout the built LEF and Liberty files
+are copied from ``build/flow/views/`` into ``views/`` and committed with the
+run's record.
 
-=============================== ==========================================================
-file                            contents
-=============================== ==========================================================
-``alewife_rdc.gds``             layout, M1 to M7, streamed from the final DEF
-``alewife_rdc.lef``             abstract: outline, signal pins, VDD and VSS pins, and M1
-                                to M7 blocked over the whole outline
-``alewife_rdc_func_ss.lib``     timing model, functional mode, SS (0.63 V, 100 C)
-``alewife_rdc_func_tt.lib``     timing model, functional mode, TT (0.70 V, 25 C)
-``alewife_rdc_func_ff.lib``     timing model, functional mode, FF (0.77 V, 0 C)
-``alewife_rdc_shift_ss.lib``    timing model, scan shift mode, SS
-``alewife_rdc_shift_ff.lib``    timing model, scan shift mode, FF
-``alewife_rdc.v``               final netlist, without tap and filler cells
-``alewife_rdc.spef``            parasitics of the final database, extracted with the
-                                seven-layer rules
-``alewife_rdc_func.sdc``        block constraints, functional mode, propagated clocks
-``alewife_rdc_shift.sdc``       block constraints, scan shift mode, propagated clocks
-``alewife_rdc_clock_latency_*`` clock latency report at SS, TT and FF
-=============================== ==========================================================
+======================================= ==========================================================
+file                                    contents
+======================================= ==========================================================
+``alewife_rdc.gds``                     layout, M1 to M7, streamed from the final DEF
+``alewife_rdc.lef``                     abstract: outline, signal pins, VDD and VSS pins on the
+                                        M7 straps, and M1 to M7 blocked except at the pins
+``alewife_rdc_func_ss.lib``             timing model, functional mode, SS (0.63 V, 100 C)
+``alewife_rdc_func_tt.lib``             timing model, functional mode, TT (0.70 V, 25 C)
+``alewife_rdc_func_ff.lib``             timing model, functional mode, FF (0.77 V, 0 C)
+``alewife_rdc_shift_ss.lib``            timing model, scan shift mode, SS
+``alewife_rdc_shift_tt.lib``            timing model, scan shift mode, TT
+``alewife_rdc_shift_ff.lib``            timing model, scan shift mode, FF
+``alewife_rdc.v``                       final netlist, without tap and filler cells
+``alewife_rdc_physical.v``              final netlist with tap and filler cells and the VDD
+                                        and VSS connections
+``alewife_rdc.spef``                    parasitics of the final database, extracted with the
+                                        seven-layer rules
+``alewife_rdc_func.sdc``                block constraints, functional mode, propagated clocks
+``alewife_rdc_shift.sdc``               block constraints, scan shift mode, propagated clocks
+``alewife_rdc_clock_latency_*.txt``     clock latency report of each mode and corner, with the
+                                        mean register latency of each clock
+======================================= ==========================================================
 
 The SDC files are written by OpenSTA from ``constraints/func.sdc`` and
 ``constraints/shift.sdc`` after the clock tree is built, so each port budget
@@ -40,14 +49,21 @@ names the register whose clock arrival it counts from. The reasons for the
 exceptions are given as comments in the project's SDC files, and not in the
 written copies.
 
-One extraction serves all corners. The SPEF is the one that the flow times
-the block with at SS and FF.
+One extraction serves all corners, because the kit's extraction rules have a
+single RC corner. The SPEF is the one that the flow times the block with at
+SS, TT and FF.
+
+The abstract blocks every layer that holds a shape over the whole outline,
+except around the pins. A signal pin is left free with 0.072 um around it,
+because the router treats the blockage as wide metal, which must keep that
+distance from a minimum-width wire. Each supply strap is left free over its
+own outline only. The read-back of run ``views_1`` finds no metal of the
+block in the free area other than the pins' own.
 
 Outline and pins
 ----------------
 
-The outline is 202.554 x 128.250 um, a core of 198.234 x 123.930 um with a
-2.16 um margin on each side (run ``route_2``). Data flows from west to east.
+The outline is 204.336 x 129.330 um (abstract of run ``route_3``). Data flows from west to east.
 Signal pins are 0.024 um wide and reach 0.192 um into the block, on the routing
 tracks of their layer. The abstract gives the position of each pin.
 
@@ -113,7 +129,20 @@ better than it is. The tool also leaves out all timing derates, so the models
 carry no on-chip variation and the top must derate the block as it derates its
 own cells (the block is closed with 5%). Setup and hold checks are single
 values that do not depend on the slew at the pin, and clock-to-output arcs are
-tables of the output load only.
+tables of the output load only. The clock arcs assume a sharp edge at the
+clock pins. At SS the mean register latency of ``clk`` is 342.2 ps with a sharp
+edge and 393.5 ps behind the SDC's port driver (``BUFx2``), so the top must add
+the delay that its own clock slew causes in the block's first clock buffer (run
+``views_1``).
+
+The top must time the block with propagated clocks. With an ideal clock,
+OpenSTA moves the block's clock pin earlier by the ``min_clock_tree_path``
+arc, which is set by the early taps of the table macros (183 ps at SS) and not
+by the flops, so every port arc would be off by the difference to the mean
+(about 160 ps at SS). ``tests/views/read_back.tcl`` shows the propagated set-up
+at a one-instance top. It moves every external delay by the mean register
+latency, which stands for a clock tree of the top that reaches the block's
+clock pins that much earlier than its own registers.
 
 Power
 -----
@@ -176,16 +205,20 @@ and ownership).
 Not yet characterised
 ---------------------
 
-- The block is routed (run ``route_2``) but not signed off. Its static IR
-  drop is 27% at the table macros against 3%, so the supply grid over the
-  macros will change. ``make views`` has not yet been run on a routed
-  database, so the arcs of the models are not yet measured.
-- The table macro has a typical Liberty view only. The SS and FF models time
-  the paths through the tables with it, so those arcs are estimates. Our
-  own analysis of the block adds a 10% derate to the macro, which the models leave
-  out with the other derates.
-- The models have no power data and no ``pg_pin`` groups.
+- The block is routed (run ``route_3``) but not signed off. The models, the
+  abstract and the other views of run ``views_1`` come from that database.
+- The table macro has a typical Liberty view only. Every model, SS and FF
+  included, times the table macros with it. The port arcs begin or end at
+  flops, but the clock arcs (``min_clock_tree_path`` is a macro clock pin) and
+  the clock latencies rest on it, so those figures are estimates. Our own
+  analysis of the block adds a 10% derate to the macro, which the models
+  leave out with the other derates.
+- The models have no power data.
+- The shift models have no arc on ``scan_in[0..14]``, ``det_sample``,
+  ``det_bit`` and most of ``scan_out[0..14]``. In shift mode OpenSTA passes
+  only the falling edge of ``clk`` through the clock gates, so the flops
+  behind them have no timed shift path (run ``views_1``). The scan chains
+  on ``clk`` are therefore not timed at the top in shift mode.
 - The abstract has no antenna values, so nets that cross the block edge must be
   checked for antennas in the merged GDS of the top.
-- There is no shift-mode model at TT, and there are no constraints for capture
-  at speed.
+- There are no constraints for capture at speed.

@@ -71,6 +71,7 @@ the SLVT, strap, GDS-layer and chain targets (`make own-checks`).
 | `flow/` | ORFS synthesis set-up and the project's own Tcl stages |
 | `signoff/` | sign-off configuration and the specification's locked limits |
 | `runs/` | run table and records of the runs that decided something |
+| `views/` | committed abstract (LEF) and timing models (Liberty), written by `make views` |
 
 ## Tools
 
@@ -92,6 +93,8 @@ seven-layer platform into `build/platform/` from it.
                          # run and the project's own checks
     make views           # the hand-off views (GDS, LEF, Liberty, netlist, SPEF,
                          # SDC) in build/flow/views
+    python3 tests/views/read_back.py
+                         # reads the views back in OpenROAD, OpenSTA and KLayout
     make ci              # the test command that CI runs: model checks, the
                          # four-state reset run, signoff's lock, design, bench
                          # and mutants, the flow through placement with its
