@@ -1,6 +1,6 @@
 # Alewife-RDC filler cells
 source flow/common.tcl
-read_stage 5_2_route
+read_stage 5_3_eco
 
 # Plain fillers only. Decap cells placed after routing can break spacing to wires.
 # Each flavour needs its own, so that a gap takes the implant of its neighbours.

@@ -112,6 +112,15 @@ def views_outputs():
     return [str(VIEWS / name) for name in names]
 
 
+# The routed database is timed in each mode before and after the ECO, each
+# session extracting its own parasitics.
+def eco_commands():
+    def timing(database):
+        return [["env", f"ECO_DATABASE={database}", f"ECO_MODE={mode}", *openroad("flow/eco_timing.tcl")]
+                for mode in ["func", "shift"]]
+    return timing("5_2_route") + [openroad("flow/eco.tcl")] + timing("5_3_eco")
+
+
 TCL_COMMON = ["flow/common.tcl"]
 FUNC_SDC = ["constraints/func.sdc"]
 
@@ -153,6 +162,9 @@ STAGES = [
      "outputs": [str(BUILD / "5_1_global_route.odb"), str(BUILD / "reports/5_1_congestion.png")]},
     {"name": "5_2_route", "inputs": ["flow/detail_route.tcl"] + TCL_COMMON + FUNC_SDC,
      "commands": [openroad("flow/detail_route.tcl")], "outputs": [str(BUILD / "5_2_route.odb")]},
+    {"name": "5_3_eco", "inputs": ["flow/eco.tcl", "flow/eco_timing.tcl"] + TCL_COMMON + FUNC_SDC
+     + ["constraints/shift.sdc"],
+     "commands": eco_commands(), "outputs": [str(BUILD / "5_3_eco.odb"), str(BUILD / "reports/5_3_eco_changes.txt")]},
     {"name": "6_1_fill", "inputs": ["flow/fill.tcl"] + TCL_COMMON,
      "commands": [openroad("flow/fill.tcl")], "outputs": [str(BUILD / "6_1_fill.odb")]},
     {"name": "6_2_final", "inputs": ["flow/final.tcl", "flow/images.tcl"] + TCL_COMMON + FUNC_SDC,
@@ -166,7 +178,7 @@ STAGES = [
 ]
 
 TARGETS = {"platform": "platform", "synth": "synth", "floorplan": "2_5_pdn",
-           "place": "3_5_place_report", "cts": "4_2_cts_repair", "route": "5_2_route",
+           "place": "3_5_place_report", "cts": "4_2_cts_repair", "route": "5_3_eco",
            "final": "6_3_gds", "views": "7_views"}
 
 
