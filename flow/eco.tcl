@@ -128,17 +128,22 @@ puts "eco: [llength $added] cells added, [llength $resized] resized, [llength $r
 global_route -end_incremental
 
 # Detailed route
-# The router can stop on a pin without access point on a net that the repair
-# did not touch (DRT-1231). That net loses its wires too, and routing is
-# started again.
+# The router can stop on a pin without access point (DRT-1231), on a net that
+# the repair did not touch. The error names only its number, so the pin is
+# read from the log. That net loses its wires too, and routing starts again.
 set attempts 0
-while {[catch {detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1} message]} {
+while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
     incr attempts
-    if {$attempts > 3 || ![regexp {DRT-1231\] No access point for (\S+)/([^/\s]+) \(} $message -> inst_name pin_name]} {
+    if {$attempts > 3 || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $output -> inst_name pin_name]} {
         error $message
     }
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    set net [$iterm getNet]
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
     puts "eco: no access point on $inst_name/$pin_name, net [$net getName] routed again"
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
