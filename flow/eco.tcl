@@ -18,6 +18,7 @@ set hold_margin [setting ECO_HOLD_MARGIN 5]
 # Extracted slack of the routed database
 set setup_miss 0
 set hold_miss 0
+set before {}
 foreach mode {func shift} {
     set file $build/reports/5_2_route_${mode}_summary.txt
     check {[file exists $file]} "$file is missing, so the routed database was not timed in $mode"
@@ -27,7 +28,8 @@ foreach mode {func shift} {
     }
     set setup [dict get $summary setup_wns_ps]
     set hold [dict get $summary hold_wns_ps]
-    puts "eco: $mode setup $setup ps at SS, hold $hold ps at FF"
+    lappend before "$mode setup $setup ps at SS, hold $hold ps at FF"
+    puts "eco: [lindex $before end]"
     if {$setup < $setup_margin} {
         set setup_miss 1
     }
@@ -37,6 +39,7 @@ foreach mode {func shift} {
 }
 
 set changes [open $build/reports/5_3_eco_changes.txt w]
+puts $changes "before: [join $before {; }]"
 if {!$setup_miss && !$hold_miss} {
     puts $changes "unchanged: setup at least $setup_margin ps at SS and hold at least $hold_margin ps at FF in func and shift"
     close $changes
