@@ -75,8 +75,8 @@ the router again. In the second try it did so, and the router passed that
 pin. Pin access ran over the whole block again (about 19 minutes), and the
 first iteration began with the 1,019 markers of the stopped attempt and ended
 with 3,729 (route_3 had 21,531 after its first iteration). The run was stopped
-at the start of the second iteration, 1 h 50 min after it began, to meet the
-deadline of this trial.
+at the start of the second iteration, 1 h 15 min after it began, for lack of
+time.
 
 ::
 
