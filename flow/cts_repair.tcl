@@ -3,9 +3,12 @@ source flow/common.tcl
 read_stage 4_1_cts
 
 # Port budgets follow the tree, so the SDC is read again with it built.
+# Hold is repaired in the functional mode exactly as sign-off reads it. It
+# covers shift as well: SDFH's scan-input hold check has an arc without a
+# condition, and the clock gates pass the clock. The shift SDC would hide every
+# flop behind a gate, because OpenSTA passes no edge through a forced-open ICG.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
 tighten_input_hold
 estimate_parasitics -placement
 report_worst_slack -max
@@ -15,7 +18,9 @@ report_worst_slack -min
 restrict_cells open
 repair_timing -setup -max_passes 100 -repair_tns 100 -verbose
 restrict_cells
-repair_timing -hold -hold_margin 15 -verbose
+# The margin covers the worst loss of a near-critical endpoint between this
+# estimate and sign-off, 8.6 ps in run route_3.
+repair_timing -hold -hold_margin 10 -verbose
 
 detailed_placement
 optimize_mirroring

@@ -3,7 +3,6 @@ source flow/common.tcl
 read_stage 4_2_cts_repair
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
 tighten_input_hold
 
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
@@ -15,13 +14,17 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 restrict_cells
-unset_case_analysis [get_ports test_mode]
+# repair_design skips a net under case analysis, so the scan_en and test_mode
+# trees are freed for it alone.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
-set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 restrict_cells open
 repair_timing -setup -max_passes 50 -repair_tns 100 -verbose
 restrict_cells
-repair_timing -hold -hold_margin 10 -verbose
+# The margin covers the worst loss of a near-critical endpoint between this
+# estimate and sign-off, 6.5 ps in run route_3.
+repair_timing -hold -hold_margin 8 -verbose
 
 global_route -start_incremental
 detailed_placement
