@@ -3,10 +3,11 @@ source flow/common.tcl
 read_stage 4_1_cts
 
 # Port budgets follow the tree, so the SDC is read again with it built.
-# Hold is repaired in the functional mode exactly as sign-off reads it. It
-# covers shift as well: SDFH's scan-input hold check has an arc without a
-# condition, and the clock gates pass the clock. The shift SDC would hide every
-# flop behind a gate, because OpenSTA passes no edge through a forced-open ICG.
+# Hold is repaired in the functional mode as sign-off reads it, and that
+# covers shift too. SDFH's scan-input hold check has an arc without a
+# condition, and the clock gates pass the clock. The shift SDC would leave
+# every flop behind a gate untimed, because OpenSTA passes no edge through a
+# forced-open ICG.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 tighten_input_hold
