@@ -23,8 +23,9 @@ restrict_cells open
 repair_timing -setup -max_passes 50 -repair_tns 100 -verbose
 restrict_cells
 # The margin covers the worst loss of a near-critical endpoint between this
-# estimate and sign-off, 6.5 ps in run route_3.
-repair_timing -hold -hold_margin 8 -verbose
+# estimate and sign-off (6.5 ps in run route_3), and the loss in the
+# incremental routing after the repair (1.6 ps in run hold_1).
+repair_timing -hold -hold_margin 10 -verbose
 
 global_route -start_incremental
 detailed_placement
