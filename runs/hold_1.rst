@@ -4,8 +4,8 @@ Hold repair after the clock tree
 Run ``route_3`` put 4,315 hold buffers into the design in the repair after the
 tree, nearly all of them on scan inputs (SI pins). Run ``hold_1`` is that
 repair stage (``flow/cts_repair.tcl``) run again on the ``route_3`` database
-``4_1_cts.odb`` with the changes below, on 2 threads. Nothing after the stage
-was run. The figures come from OpenROAD on placement parasitics unless a line
+``4_1_cts.odb`` with the changes below, on 2 threads, and then the global
+route stage on 4 threads. Detailed routing and sign-off were not run. The figures come from OpenROAD on placement parasitics unless a line
 says otherwise, with hold at FF and setup at SS.
 
 Cause
@@ -79,8 +79,10 @@ global route                    2,446      -4.2 ps   -6.2 ps   -6.5 ps
 =============================== ========== ========= ========= ==========
 
 The repair after the tree now keeps 10 ps, which covers the worst loss of
-8.6 ps. The repair at global route keeps 8 ps against the worst loss of
-6.5 ps. The project's runs give only one such comparison. In ``route_1`` the
+8.6 ps. At global route we first tried 8 ps against the worst loss of
+6.5 ps. The incremental routing after that repair took the worst endpoint
+from 8.0 to 6.4 ps, which leaves no guard against 6.5 ps, so the margin there
+stays at 10 ps. The project's runs give only one such comparison. In ``route_1`` the
 flow's final hold was +7.2 ps against -1.2 ps in sign-off, on a scan input
 port, before the inputs' hold budgets were tightened. In ``route_3`` the two
 agree at +8.1 ps. ``route_2`` has no hold figure at FF from sign-off.
@@ -91,8 +93,8 @@ Change
 Both repair stages read ``constraints/func.sdc`` as it is, with scan_en held
 at 0, which is sign-off's functional mode. ``flow/global_route.tcl`` frees
 scan_en with test_mode for ``repair_design`` alone, because that command
-skips a net under case analysis. The hold margins are 10 ps after the tree
-(was 15) and 8 ps at global route (was 10).
+skips a net under case analysis. The hold margin after the tree is 10 ps
+(was 15). At global route it stays at 10 ps.
 
 Results
 -------
@@ -127,6 +129,24 @@ hold, shift as written, FF           +14.4 ps       +8.55 ps
 stage time                           13.4 min (12)  17.7 min (2)
 ==================================== ============== ==============
 
+The global route stage with the 8 ps margin on this database:
+
+.. code-block:: text
+
+   worst slack max -60.11
+   worst slack min 3.48
+   [INFO RSZ-0046] Found 63 endpoints with hold violations.
+       final |       0 |      66 |            0 |    +0.0% |   8.029 |   0.000 | g_lane[2].g_lag[0].u_vtable.entry8[1]$_DFF_P_/SI
+   [INFO RSZ-0032] Inserted 66 hold buffers.
+   worst slack max -27.00
+   worst slack min 6.42
+   tns max -704.51
+   Design area 13978 um^2 56% utilization.
+
+In ``route_3`` the same stage found 7 endpoints, put in 8 hold buffers and
+ended at -26.02 ps setup, +10.04 ps hold and 14,081 um2. The stage took
+52 minutes on 4 threads here, against 25 on 12.
+
 The power figure uses report_power's default activity, so it is an estimate,
 and the macros carry a third of it. The hold buffers change it by less than
 the last digit. The shift row "as written" leaves the flops behind the clock
@@ -135,10 +155,12 @@ gates untimed, as explained above.
 Not run or not met
 ------------------
 
-- Global route, detailed route and sign-off were not run on this database, so
-  the 8 ps margin at global route and sign-off's hold are not confirmed. The
-  7.35 ps left after legalization is under the 10 ps margin but above 0, and
-  the repair at global route is expected to take such endpoints up to 8 ps.
+- Detailed route and sign-off were not run on this database, so sign-off's
+  hold is not confirmed. The global route stage with the 10 ps margin that
+  the flow now keeps was not finished when this record was written.
+- The legalization after each repair loses margin (10.0 to 7.35 ps after the
+  tree, 8.0 to 6.4 ps at global route). The stage after it is relied on to
+  restore it, and nothing follows global route.
 - Sign-off can't judge hold before routing. ``signoff run --early`` refuses
   ``--only`` ("--early has its own checks, and goes without --only"). Alone it
   gave SIGNOFF PARTIAL with lock, placement, constrained, exceptions and sdc
