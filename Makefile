@@ -23,6 +23,15 @@ check-floorplan: place
 
 ci-flow: place check-floorplan
 
+# Pin order and scan chains of the final database, for the SoC and the
+# tester. views/alewife_rdc_pins.csv is a committed copy of the pin order.
+.PHONY: pin-order scan-chains
+pin-order:
+	openroad -python -exit scripts/write_pin_order.py --odb build/flow/6_final.odb --out build/flow/alewife_rdc_pins.csv
+
+scan-chains:
+	openroad -python -exit scripts/write_scan_chains.py --odb build/flow/6_final.odb --out build/flow/alewife_rdc_scan.stil
+
 # Reference model and test cases
 
 .PHONY: cases model-test
@@ -49,8 +58,8 @@ signoff-function: platform
 reset-x:
 	python3 scripts/check_reset_x.py
 
-scan-shift:
-	python3 scripts/check_scan_shift.py build/flow/6_final.v
+scan-shift: scan-chains
+	python3 scripts/check_scan_shift.py build/flow/6_final.v --chains build/flow/alewife_rdc_scan.stil
 
 own-checks: reset-x scan-shift
 	python3 scripts/check_slvt.py build/flow/6_final.odb
@@ -58,7 +67,7 @@ own-checks: reset-x scan-shift
 	$(PYTHON_EXE) scripts/check_gds_layers.py build/flow/6_final.gds
 	python3 scripts/check_chains.py build/flow/6_final.odb
 
-signoff: final own-checks
+signoff: final own-checks pin-order
 	$(SIGNOFF)
 
 ci: model-test reset-x signoff-function ci-flow

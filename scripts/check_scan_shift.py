@@ -12,7 +12,7 @@ from collections import defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check_chains import CLOCK_GATE, PASS_THROUGH, SCAN_FLOP, clock_root, graph_from_verilog  # noqa: E402
+from check_chains import CLOCK_GATE, SCAN_FLOP, clock_root, graph_from_verilog  # noqa: E402
 from database import PROJECT, CheckError  # noqa: E402
 
 NAME = "check_scan_shift"
@@ -20,7 +20,6 @@ TOP = "scan_shift_tb"
 BENCH = PROJECT / "tb/scan_shift_tb.sv"
 MACRO_MODEL = PROJECT / "tb/models/fakeregfile_64x64.sv"
 CLOCK_GATE_MODEL = PROJECT / "tb/models/ICGx2_ASAP7_75t_L.sv"
-INVERTER = re.compile(r"^(INV|CKINV)")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 
 # A cell's function is the same at every corner, so the typical files serve.
@@ -33,11 +32,13 @@ LIBERTY_FILES = [
 ]
 
 MARGIN = 32
+SNAPSHOTS = 16
 MAX_CYCLES = 8192
 STEP_SECONDS = 300
 PRINT_LIMIT = 5
 
 OUTPUT_LINE = re.compile(r"^OUT (\d+) ([01xzXZ]+)$")
+CELLS_LINE = re.compile(r"^CELLS (\d+) (\d+) ([01xzXZ]+)$")
 DONE_LINE = re.compile(r"^DONE (\d+)$")
 FINISH_LINE = re.compile(r"^\S+:\d+: \$finish called at \d+ \(\d+\w+\)$")
 
@@ -105,59 +106,119 @@ def write_clock_gate_models(graph, models):
     models.write_text("".join(template.replace(name, master) for master in masters))
 
 
-# Chain trace
+# Scan description
+# The chains are read from the STIL scan structures that make scan-chains
+# writes, not traced here, so a netlist stitched in another order than the
+# one the tester is given fails the cell compare below.
 
-def hop(graph, net):
-    """SI pins and scan_out ports that a net reaches through buffers and inverters, with the inversions on the way."""
-    targets = []
-    seen = set()
-    pending = [(net, 0)]
-    while pending:
-        current, inversions = pending.pop()
-        if current in seen:
-            continue
-        seen.add(current)
-        for port in graph.output_ports.get(current, []):
-            if port.startswith("scan_out["):
-                targets.append(("port", port, inversions))
-        for inst, pin in graph.sinks.get(current, []):
-            master = graph.masters[inst]
-            if SCAN_FLOP.match(master) and pin == "SI":
-                targets.append(("flop", inst, inversions))
-            elif PASS_THROUGH.match(master) and (inst, "Y") in graph.pin_net:
-                pending.append((graph.pin_net[(inst, "Y")], inversions + bool(INVERTER.match(master))))
-    return targets
+STIL_TOKEN = re.compile(r'\s+|//[^\n]*|"(?P<string>[^"]*)"|(?P<word>[^\s{};!"]+)|(?P<symbol>[{};!])')
 
 
-def trace(graph, index):
-    """Flops of chain index in shift order, and the number of inversions from scan_in to scan_out."""
-    net = graph.input_port_net.get(f"scan_in[{index}]")
-    flops = []
-    seen = set()
-    inversions = 0
-    while True:
-        targets = hop(graph, net) if net is not None else []
-        if len(targets) != 1:
-            where = flops[-1] if flops else f"scan_in[{index}]"
-            found = ", ".join(name for _kind, name, _count in targets[:3]) or "nothing"
-            raise CheckError(f"broken after {where}, which reaches {found}")
-        kind, name, count = targets[0]
-        inversions += count
-        if kind == "port":
-            if name != f"scan_out[{index}]":
-                raise CheckError(f"ends at {name}")
-            if not flops:
-                raise CheckError("holds no flop")
-            return flops, inversions
-        if name in seen:
-            raise CheckError(f"runs in a loop at {name}")
-        seen.add(name)
-        flops.append(name)
-        if (name, "QN") in graph.pin_net:
-            inversions += 1
-            net = graph.pin_net[(name, "QN")]
+def stil_tokens(text):
+    tokens = []
+    position = 0
+    while position < len(text):
+        match = STIL_TOKEN.match(text, position)
+        if match is None:
+            line = text.count("\n", 0, position) + 1
+            raise CheckError(f"line {line} of the scan description: cannot read {text[position:position + 40]!r}")
+        position = match.end()
+        if match.lastgroup is not None:
+            tokens.append(match.group(match.lastgroup))
+    return tokens
+
+
+def skip_block(tokens, position):
+    """Position after the block or statement that starts at position."""
+    depth = 0
+    while position < len(tokens):
+        token = tokens[position]
+        position += 1
+        if token == "{":
+            depth += 1
+        elif token == "}":
+            depth -= 1
+            if depth == 0:
+                return position
+        elif token == ";" and depth == 0:
+            return position
+    raise CheckError("the scan description ends inside a block")
+
+
+def read_chain(tokens, position):
+    """One ScanChain block: its fields, and its cells with the inversion before each."""
+    chain = {"cells": [], "out_inversion": 0}
+    if tokens[position] != "{":
+        raise CheckError(f"a ScanChain has no body at {tokens[position]}")
+    position += 1
+    while tokens[position] != "}":
+        key = tokens[position]
+        if key == "ScanCells":
+            position += 1
+            inversion = 0
+            while tokens[position] != ";":
+                if tokens[position] == "!":
+                    inversion ^= 1
+                else:
+                    chain["cells"].append((tokens[position], inversion))
+                    inversion = 0
+                position += 1
+            chain["out_inversion"] = inversion
+            position += 1
+        elif key in ("ScanLength", "ScanIn", "ScanOut", "ScanInversion", "ScanMasterClock"):
+            if tokens[position + 2] != ";":
+                raise CheckError(f"{key} takes one value")
+            chain[key] = tokens[position + 1]
+            position += 3
         else:
-            net = graph.pin_net.get((name, "Q"))
+            position = skip_block(tokens, position)
+    return chain, position + 1
+
+
+def read_description(path):
+    """Chains of a STIL file by index, each with its cells in shift order."""
+    if not path.is_file():
+        raise CheckError(f"no scan description {shown(path)} (make scan-chains)")
+    tokens = stil_tokens(path.read_text()) + ["}"]
+    position = 0
+    chains = {}
+    while position < len(tokens) - 1:
+        if tokens[position] != "ScanStructures":
+            position = skip_block(tokens, position)
+            continue
+        position += 2
+        while tokens[position] != "}":
+            if tokens[position] != "ScanChain":
+                position = skip_block(tokens, position)
+                continue
+            chain, position = read_chain(tokens, position + 2)
+            scan_in = re.match(r"^scan_in\[(\d+)\]$", chain.get("ScanIn", ""))
+            if scan_in is None:
+                raise CheckError(f"a chain has ScanIn {chain.get('ScanIn')}")
+            index = int(scan_in.group(1))
+            if index in chains:
+                raise CheckError(f"scan_in[{index}] starts two chains")
+            chains[index] = chain
+        position += 1
+    if not chains:
+        raise CheckError(f"{shown(path)} describes no chain")
+
+    owner = {}
+    for index, chain in sorted(chains.items()):
+        cells = chain["cells"]
+        if chain.get("ScanOut") != f"scan_out[{index}]":
+            raise CheckError(f"chain {index} ends at {chain.get('ScanOut')}")
+        if not cells or chain.get("ScanLength") != str(len(cells)):
+            raise CheckError(f"chain {index} lists {len(cells)} cells against ScanLength {chain.get('ScanLength')}")
+        inversions = (sum(inversion for _name, inversion in cells) + chain["out_inversion"]) % 2
+        if chain.get("ScanInversion") != str(inversions):
+            raise CheckError(f"chain {index} has ScanInversion {chain.get('ScanInversion')} "
+                             f"but its cells invert {inversions} times")
+        for name, _inversion in cells:
+            if name in owner:
+                raise CheckError(f"{name} is on chain {owner[name]} and chain {index}")
+            owner[name] = index
+    return chains
 
 
 # Netlist edits
@@ -241,25 +302,52 @@ def write_pattern(path, chains, cycles, seed):
     return words
 
 
+# The cells are read from the QN pins by hierarchical name, in a second top
+# module beside the bench, in each of the last SNAPSHOTS cycles.
+def write_probe(path, chains):
+    lines = ["`timescale 1ns/1ps", "", "module scan_probe;", ""]
+    for index, chain in sorted(chains.items()):
+        lines.append(f"  logic [{len(chain['cells']) - 1}:0] chain{index};")
+        for position, (name, _inversion) in enumerate(chain["cells"]):
+            lines.append(f"  assign chain{index}[{position}] = {TOP}.dut.\\{name} .QN;")
+        lines.append("")
+    lines += ["  int cycles;", "",
+              "  initial begin",
+              '    if ($value$plusargs("cycles=%d", cycles)) begin',
+              f"      #((cycles - {SNAPSHOTS}) * 10.0 + 9.6);",
+              f"      for (int cycle = cycles - {SNAPSHOTS}; cycle < cycles; cycle++) begin"]
+    lines += [f'        $display("CELLS %0d {index} %b", cycle, chain{index});' for index in sorted(chains)]
+    lines += ["        #10.0;", "      end", "    end", "  end", "", "endmodule", ""]
+    path.write_text("\n".join(lines))
+
+
 def read_response(lines, chains, cycles):
     response = {}
+    cells = {}
     done = False
     for line in lines:
         output = OUTPUT_LINE.match(line)
-        if output and len(output.group(2)) == chains:
+        snapshot = CELLS_LINE.match(line)
+        if output and len(output.group(2)) == len(chains):
             response[int(output.group(1))] = output.group(2).lower()[::-1]
+        elif snapshot and int(snapshot.group(2)) in chains:
+            cells[(int(snapshot.group(1)), int(snapshot.group(2)))] = snapshot.group(3).lower()[::-1]
         elif DONE_LINE.match(line):
             done = int(DONE_LINE.match(line).group(1)) == cycles
         elif not FINISH_LINE.match(line):
             raise CheckError(f"unexpected simulator output: {line}")
     if not done or sorted(response) != list(range(cycles)):
         raise CheckError(f"the simulation printed {len(response)} of {cycles} cycles")
-    return response
+    if len(cells) != SNAPSHOTS * len(chains):
+        raise CheckError(f"the simulation printed {len(cells)} of {SNAPSHOTS * len(chains)} cell snapshots")
+    return response, cells
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("design", help="netlist (.v) or OpenROAD database (.odb) with stitched chains")
+    parser.add_argument("--chains", default="build/flow/alewife_rdc_scan.stil",
+                        help="STIL scan structures of the design (make scan-chains)")
     parser.add_argument("--work", default="build/checks/scan_shift", help="folder for models, logs and the image")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--full", action="store_true",
@@ -279,6 +367,7 @@ def main():
         for model in (BENCH, MACRO_MODEL, CLOCK_GATE_MODEL):
             if not model.is_file():
                 raise CheckError(f"no model {shown(model)}")
+        chains = read_description(PROJECT / args.chains)
 
         # Netlist
         netlist = design
@@ -288,34 +377,30 @@ def main():
         graph = graph_from_verilog(netlist)
 
         if args.self_test:
-            flops, _inversions = trace(graph, 0)
-            victim = flops[len(flops) // 2]
+            cells = chains[min(chains)]["cells"]
+            victim = cells[len(cells) // 2][0]
             broken = work / f"{netlist.stem}_broken_se.v"
             break_scan_enable(netlist, victim, broken)
-            print(f"self-test: SE of {victim}, flop {len(flops) // 2} of chain 0, tied low in {shown(broken)}")
+            print(f"self-test: SE of {victim}, flop {len(cells) // 2} of chain {min(chains)}, "
+                  f"tied low in {shown(broken)}")
             netlist = broken
             graph = graph_from_verilog(netlist)
 
-        # Chains
-        chains = len([port for port in graph.input_port_net if port.startswith("scan_in[")])
-        if chains == 0:
-            raise CheckError("the design has no scan_in port")
-        traced = {}
-        problems = {}
+        # Chains against the netlist
+        ports = sorted(int(port[8:-1]) for port in graph.input_port_net if port.startswith("scan_in["))
+        if ports != sorted(chains):
+            raise CheckError(f"the netlist has {len(ports)} scan_in ports and the description {len(chains)} chains")
         clock_cache = {}
-        for index in range(chains):
-            try:
-                flops, inversions = trace(graph, index)
-            except CheckError as error:
-                problems[index] = str(error)
-                continue
-            clocks = sorted({clock_root(graph, flop, clock_cache) for flop in flops})
-            traced[index] = (flops, inversions, "+".join(clocks))
-        if not traced:
-            for index, problem in problems.items():
-                print(f"chain {index:2}  {problem}")
-            raise CheckError("no chain could be traced")
-        cycles = max(len(flops) for flops, _inversions, _clocks in traced.values()) + MARGIN
+        for index, chain in sorted(chains.items()):
+            for name, _inversion in chain["cells"]:
+                if not SCAN_FLOP.match(graph.masters.get(name, "")):
+                    raise CheckError(f"chain {index} lists {name}, which is no scan flop of the netlist")
+                clock = clock_root(graph, name, clock_cache)
+                if clock != chain.get("ScanMasterClock"):
+                    raise CheckError(f"{name} of chain {index} is clocked from {clock}, "
+                                     f"not {chain.get('ScanMasterClock')}")
+        longest = max(len(chain["cells"]) for chain in chains.values())
+        cycles = longest + MARGIN
         if cycles > MAX_CYCLES:
             raise CheckError(f"{cycles} shift cycles exceed the bench's {MAX_CYCLES}")
 
@@ -331,13 +416,15 @@ def main():
         write_cell_models(cell_models, work)
         clock_gate_models = work / "clock_gate_models.v"
         write_clock_gate_models(graph, clock_gate_models)
+        probe = work / "scan_probe.sv"
+        write_probe(probe, chains)
 
         # Compile
         image = work / f"{TOP}.vvp"
         image.unlink(missing_ok=True)
-        sources = [cell_models, clock_gate_models, MACRO_MODEL, simulated, BENCH]
-        compiled = run(["iverilog", "-g2012", "-o", str(image), "-s", TOP] + [str(source) for source in sources],
-                       work / "compile.log", "iverilog")
+        sources = [cell_models, clock_gate_models, MACRO_MODEL, simulated, BENCH, probe]
+        compiled = run(["iverilog", "-g2012", "-o", str(image), "-s", TOP, "-s", "scan_probe"]
+                       + [str(source) for source in sources], work / "compile.log", "iverilog")
         if compiled or not image.is_file():
             for line in compiled[:PRINT_LIMIT]:
                 print(line)
@@ -345,46 +432,65 @@ def main():
 
         # Shift
         pattern = work / "pattern.txt"
-        words = write_pattern(pattern, chains, cycles, args.seed)
+        words = write_pattern(pattern, len(chains), cycles, args.seed)
         lines = run(["vvp", "-n", str(image), f"+pattern={pattern}", f"+cycles={cycles}"],
                     work / "run.log", "vvp")
-        response = read_response(lines, chains, cycles)
+        response, snapshots = read_response(lines, chains, cycles)
     except (CheckError, OSError, KeyError, ValueError) as error:
         return verdict(False, f"cannot run: {error}")
 
     # Compare
-    # The bit that enters at cycle c leaves a chain of n flops at cycle c+n-1,
-    # inverted once for every QN and inverter on the way.
+    # The bit that enters at cycle c sits in cell k at cycle c+k and leaves a
+    # chain of n cells at cycle c+n-1, inverted at every '!' on the way. A
+    # cell's QN shows its bit inverted once more.
     failed = 0
-    for index in range(chains):
-        if index in problems:
-            print(f"chain {index:2}  FAIL not traced: {problems[index]}")
-            failed += 1
-            continue
-        flops, inversions, clocks = traced[index]
-        length = len(flops)
+    for index, chain in sorted(chains.items()):
+        cells_of_chain = chain["cells"]
+        length = len(cells_of_chain)
+        parities = []
+        parity = 0
+        for _name, inversion in cells_of_chain:
+            parity ^= inversion
+            parities.append(parity)
+        inversions = parity ^ chain["out_inversion"]
+
         wrong = []
-        for cycle in range(max(length - 1, 0), cycles):
-            expected = str(words[cycle - length + 1][index] ^ (inversions % 2))
+        for cycle in range(length - 1, cycles):
+            expected = str(words[cycle - length + 1][index] ^ inversions)
             got = response[cycle][index]
             if got != expected:
                 wrong.append((cycle, expected, got))
-        compared = cycles - max(length - 1, 0)
-        parity = "inverting" if inversions % 2 else "non-inverting"
-        summary = f"chain {index:2}  {clocks:8} {length:4} flops, {parity:13}"
-        if wrong:
-            cycle, expected, got = wrong[0]
-            print(f"{summary}  FAIL {len(wrong)} of {compared} bits wrong, "
-                  f"first at cycle {cycle} (expected {expected}, got {got})")
+        compared = cycles - (length - 1)
+
+        misplaced = {}
+        for cycle in range(cycles - SNAPSHOTS, cycles):
+            seen = snapshots[(cycle, index)]
+            for position, (name, _inversion) in enumerate(cells_of_chain):
+                expected = str(words[cycle - position][index] ^ parities[position] ^ 1)
+                if seen[position] != expected:
+                    misplaced.setdefault(position, name)
+
+        kind = "inverting" if inversions else "non-inverting"
+        summary = f"chain {index:2}  {chain.get('ScanMasterClock', ''):8} {length:4} flops, {kind:13}"
+        if wrong or misplaced:
+            problems = []
+            if wrong:
+                cycle, expected, got = wrong[0]
+                problems.append(f"{len(wrong)} of {compared} bits wrong, first at cycle {cycle} "
+                                f"(expected {expected}, got {got})")
+            if misplaced:
+                position = min(misplaced)
+                problems.append(f"{len(misplaced)} of {length} cells out of order, first {misplaced[position]} "
+                                f"at position {position}")
+            print(f"{summary}  FAIL {'; '.join(problems)}")
             failed += 1
         else:
-            print(f"{summary}  PASS {compared} bits")
+            print(f"{summary}  PASS {compared} bits, {length} cells in order")
 
     seconds = time.monotonic() - started
-    longest = max(len(flops) for flops, _inversions, _clocks in traced.values())
-    return verdict(failed == 0, f"{chains - failed} of {chains} chains deliver the pattern, longest {longest} flops, "
-                                f"{cycles} shift cycles, {cells} of {len(graph.masters)} cells simulated, "
-                                f"{seconds:.0f} s")
+    return verdict(failed == 0, f"{len(chains) - failed} of {len(chains)} chains deliver the pattern in the "
+                                f"described order, longest {longest} flops, {cycles} shift cycles, "
+                                f"{cells} of {len(graph.masters)} cells simulated, {seconds:.0f} s")
 
 
 if __name__ == "__main__":
