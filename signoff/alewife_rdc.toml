@@ -176,3 +176,66 @@ reason = "phase_value comes from rdc_regs, which already clamps a PHASE write to
 what = "unread_input"
 names = ["hburst", "hprot", "htrans[0]"]
 reason = "the slave ignores hburst and hprot, and treats BUSY as IDLE, so only htrans[1] is read"
+
+# Pin order, committed for the SoC floorplan
+
+[[rebuilt]]
+committed = "views/alewife_rdc_pins.csv"
+built = "build/flow/alewife_rdc_pins.csv"
+
+# Own checks, each seen to fail on a planted fault
+
+[[fault]]
+name = "reset_x_offset"
+patch = "tests/faults/reset_x_offset.patch"
+command = "make reset-x"
+says = "check_reset_x: FAIL"
+release = true
+
+[[fault]]
+name = "scan_chain_order"
+patch = "tests/faults/scan_chain_order.patch"
+command = "make scan-shift"
+says = "cells out of order"
+release = true
+needs = ["build/flow/6_final.odb", "build/flow/6_final.v", "build/platform/asap7_7m/lib/NLDM/*_TT_*"]
+
+[[fault]]
+name = "slvt_everywhere"
+build = "openroad -no_init -no_splash -exit -threads 2 tests/faults/slvt_everywhere.tcl"
+command = "python3 scripts/check_slvt.py build/flow/6_final.odb"
+says = "check_slvt: FAIL"
+release = true
+needs = ["build/flow/6_final.odb"]
+
+[[fault]]
+name = "straps_doubled"
+build = "openroad -no_init -no_splash -exit -threads 2 tests/faults/straps_doubled.tcl"
+command = "python3 scripts/check_straps.py build/flow/6_final.odb"
+says = "check_straps: FAIL"
+release = true
+needs = ["build/flow/6_final.odb"]
+
+[[fault]]
+name = "gds_on_m8"
+build = "$PYTHON_EXE tests/faults/gds_on_m8.py"
+command = "$PYTHON_EXE scripts/check_gds_layers.py build/flow/6_final.gds"
+says = "shapes above M7"
+release = true
+needs = ["build/flow/6_final.gds"]
+
+[[fault]]
+name = "chain_cut"
+build = "openroad -no_init -no_splash -exit -threads 2 tests/faults/chain_cut.tcl"
+command = "python3 scripts/check_chains.py build/flow/6_final.odb"
+says = "check_chains: FAIL"
+release = true
+needs = ["build/flow/6_final.odb"]
+
+[[fault]]
+name = "pin_on_wrong_edge"
+build = "openroad -no_init -no_splash -exit -threads 2 tests/faults/pin_on_wrong_edge.tcl"
+command = "openroad -python -exit -threads 2 scripts/check_floorplan.py"
+says = "check_floorplan: FAIL"
+release = true
+needs = ["build/flow/3_4_detail_place.odb", "build/flow/2_2_scan.odb"]
