@@ -46,24 +46,49 @@ the block with at SS and FF.
 Outline and pins
 ----------------
 
-The outline is 202.554 x 128.250 um, a core of 198.234 x 123.930 um with a
-2.16 um margin on each side (run ``route_2``). Data flows from west to east.
+The outline is 204.336 x 129.330 um, a core of 200.016 x 125.010 um with a
+2.16 um margin on each side (run ``route_3``). Data flows from west to east.
 Signal pins are 0.024 um wide and reach 0.192 um into the block, on the routing
-tracks of their layer. The abstract gives the position of each pin.
+tracks of their layer. VDD and VSS are pins on the M7 straps (see Power below).
 
-====== ======= ========================================================== ==============================
-edge   layer   ports, in order along the edge                             span
-====== ======= ========================================================== ==============================
-west   M4      ``afe_vga_code[0..7]``, ``afe_offset_code[0..5]``,         middle 70% of the core height,
-               ``rst_n``, ``clk``, ``afe_valid``, ``afe_sample[0..23]``   south to north
-east   M4      lanes 0 and 1 (``det_sample``, then ``det_bit``),          middle 80% of the core height,
-               ``det_valid``, lanes 2 and 3                               south to north
-north  M5      ``hclk``, ``hresetn``, ``hsel``, ``hready``, ``htrans``,   west end of the edge, west of
-               ``hwrite``, ``hsize``, ``hburst``, ``hprot``, ``haddr``,   the north macro row
-               ``hwdata``, ``hrdata``, ``hreadyout``, ``hresp``
-south  M5      ``test_mode``, ``scan_en``, then ``scan_in[i]`` and        west end of the edge, west of
-               ``scan_out[i]`` for chain 0 to 15                          the south macro row
-====== ======= ========================================================== ==============================
+The pin order is written from the final database by ``make pin-order`` into
+``build/flow/alewife_rdc_pins.csv``, and a copy is kept in
+``views/alewife_rdc_pins.csv``. It lists every signal port with its direction,
+edge, place in order along the edge, layer, and the centre of its pin. Pins
+are numbered from 1 on each edge, from south to north on the west and east
+edges and from west to east on the north and south edges. The pins follow from
+the floorplan alone, so every run of one floorplan gives the same file, and
+the sign-off run compares the copy with the one just built. After a change to
+the floorplan or to ``flow/pins.tcl`` we copy the new file into ``views/`` and
+commit it. The table below groups the file by interface (run ``route_3``).
+Positions are the pin centres in um, along the edge from the south-west
+corner of the outline.
+
+====== ===== ======== ================================================== =================
+edge   layer order    ports                                              position (um)
+====== ===== ======== ================================================== =================
+west   M4    1-8      ``afe_vga_code[0]`` to ``[7]``                     20.892-36.204
+west   M4    9-14     ``afe_offset_code[0]`` to ``[5]``                  38.412-49.356
+west   M4    15-17    ``rst_n``, ``clk``, ``afe_valid``                  51.516-55.932
+west   M4    18-41    ``afe_sample[0]`` to ``[23]``                      58.092-108.396
+north  M5    1-4      ``hclk``, ``hresetn``, ``hsel``, ``hready``        3.180-4.716
+north  M5    5-17     ``htrans[0..1]``, ``hwrite``, ``hsize[0..2]``,     5.196-11.340
+                      ``hburst[0..2]``, ``hprot[0..3]``
+north  M5    18-33    ``haddr[0]`` to ``[15]``                           11.868-19.548
+north  M5    34-65    ``hwdata[0]`` to ``[31]``                          20.028-35.916
+north  M5    66-97    ``hrdata[0]`` to ``[31]``                          36.396-52.284
+north  M5    98-99    ``hreadyout``, ``hresp``                           52.764-53.292
+east   M4    1-11     lane 0: ``det_sample[0..9]``, ``det_bit[0]``       14.652-37.404
+east   M4    12-22    lane 1: ``det_sample[10..19]``, ``det_bit[1]``     39.660-62.412
+east   M4    23       ``det_valid``                                      64.668
+east   M4    24-34    lane 2: ``det_sample[20..29]``, ``det_bit[2]``     66.924-89.676
+east   M4    35-45    lane 3: ``det_sample[30..39]``, ``det_bit[3]``     91.932-114.684
+south  M5    1-2      ``test_mode``, ``scan_en``                         3.180-4.668
+south  M5    3-34     ``scan_in[i]`` then ``scan_out[i]``, chain 0 to 15 6.204-53.292
+====== ===== ======== ================================================== =================
+
+Buses run from bit 0 upwards within each group. The north and south pins stay
+west of the macro rows, which both begin at x = 55.296 um.
 
 Nothing above M7
 ----------------
@@ -154,6 +179,36 @@ no chain is longer than 600 flops (5,515 flops in all, the longest chain 361, ru
 the data inverts at every stage of a chain. The scan ports are timed in the
 functional mode too, with 200 ps on ``clk`` and 800 ps on ``hclk``, because
 they toggle there. In shift mode they have 2 ns.
+
+The scan description for the tester is written from the final database by
+``make scan-chains`` into ``build/flow/alewife_rdc_scan.stil``. It holds the
+STIL ``Signals`` and ``ScanStructures`` blocks. Each chain gets its ports,
+clock, length, overall inversion and its cells in shift order, starting from
+the cell next to ``scan_in[i]``. A ``!`` before a cell marks an inversion
+between that cell and the one before it (or ``scan_in[i]``), and a ``!`` after
+the last cell marks one on the way to ``scan_out[i]``. Timing, procedures and
+patterns are left to the test program. The chains of run ``route_3`` are:
+
+========= ================= ================== ========== ====== ============================
+chain     input             output             clock      flops  ``scan_in`` to ``scan_out``
+========= ================= ================== ========== ====== ============================
+0 to 13   ``scan_in[i]``    ``scan_out[i]``    ``clk``    361    inverting
+14        ``scan_in[14]``   ``scan_out[14]``   ``clk``    358    non-inverting
+15        ``scan_in[15]``   ``scan_out[15]``   ``hclk``   103    inverting
+========= ================= ================== ========== ====== ============================
+
+The chains are stitched by location after global placement, so their order
+follows the placement and changes with it even for one netlist. The netlist of
+``route_3``, placed under the power grids of commits 40108fa and 499b46b, kept
+only 205 and 390 of its 5,515 cells at the same place in the chains. The
+description is therefore built with each run and not kept in the repository,
+and the tester must take it from the same run as the GDS.
+
+``make scan-shift`` shifts a random pattern through every chain of the final
+netlist and takes the chains from this description. It compares each
+``scan_out[i]`` with the pattern after the described length and inversion,
+and in the last 16 shift cycles it also reads the state of every cell, so a
+chain stitched in another order than the description fails.
 
 Resets
 ------

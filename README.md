@@ -56,6 +56,9 @@ test, and is recorded with it.
 `signoff` can't judge three things, so the project's own scripts in `scripts/`
 check them: the four-state reset run, the scan shift through every chain, and
 the SLVT, strap, GDS-layer and chain targets (`make own-checks`).
+Each of them and the floorplan check (`scripts/check_floorplan.py`) is seen to
+fail on a planted fault (`tests/faults/`), which the sign-off run plants again
+in a copy at every release.
 
 ## Layout of the repository
 
@@ -92,6 +95,8 @@ seven-layer platform into `build/platform/` from it.
                          # run and the project's own checks
     make views           # the hand-off views (GDS, LEF, Liberty, netlist, SPEF,
                          # SDC) in build/flow/views
+    make pin-order       # pin order of the final database, for views/alewife_rdc_pins.csv
+    make scan-chains     # scan description (STIL) of the final database
     make ci              # the test command that CI runs: model checks, the
                          # four-state reset run, signoff's lock, design, bench
                          # and mutants, the flow through placement with its
