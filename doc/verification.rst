@@ -135,3 +135,43 @@ lock,design,bench,mutants``) catches 28 of the 30 mutants of its general draw an
   the step only when the unclipped step lies just below -2^18, which needs ``z``
   near the end of its range and the integrator near its lower limit. No test
   reaches that.
+
+Own checks and their faults
+---------------------------
+
+The targets that ``signoff`` does not measure are held by the project's own
+scripts. Each of them must be seen to fail on a bad input, so the sign-off
+configuration plants one fault per check in a copy of the project and its
+build, and requires the check to fail with a given line. The faults are marked
+for release and run with ``signoff run --release``. Their files are in
+``tests/faults/``, and every one of them says in its first lines that it is a
+deliberate test bug.
+
+================== ====================== ========================================= ==========================================
+check              run by                 planted fault                             failing line
+================== ====================== ========================================= ==========================================
+four-state reset   ``make reset-x``       the offset integrator loses its core      778 of 3,440 cycles with an unknown
+                                          reset (patch to ``rdc_gain_loop.sv``)     control output (``afe_offset_code``)
+scan shift         ``make scan-shift``    chain 0 described with its 11th and       2 of 361 cells hold the wrong bit,
+                                          12th cells swapped                        first at position 10
+SLVT share         ``check_slvt.py``      every LVT and RVT cell swapped to SLVT    100.0% SLVT (limit 25%)
+strap share        ``check_straps.py``    extra VDD straps 0.4 um wide every        M6 39.7%, M7 39.2% (limit 20%)
+                                          2 um on M6 and M7
+GDS layers         ``check_gds_layers``   one shape on M8 (80/0)                    shapes above M7: 80/0 (1)
+chains             ``check_chains.py``    the SI pin of one stitched flop open      chain 0 broken, 297 flops on no chain
+floorplan          ``check_floorplan.py`` ``det_valid`` moved to the west edge      det_valid on M4 at 0.00 60.00,
+                                                                                    plan: east M4
+================== ====================== ========================================= ==========================================
+
+The figures come from ``signoff run --only faults`` on the databases of run
+``route_3``, in which all seven faults were caught. ``--release`` refuses
+``--only``, so for that run the release marks were taken off in a working copy
+of the configuration. The faults have not yet run inside a whole release run.
+
+The first fault tried for the reset run left ``hreadyout`` out of the
+``hclk`` reset, and the run passed. The reset bench releases ``hresetn`` first
+and ``rst_n`` some cycles later, and checking starts only once both are
+released. In between, the slave answers the core reset that is still asserted
+with an error response, which sets ``hreadyout`` again. The run therefore
+cannot see a register without reset that the logic sets in that interval, and
+it tries only this one order of the two releases.

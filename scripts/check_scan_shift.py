@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Flush a random pattern through every scan chain of a netlist or database and compare what comes out."""
+"""Shift a random pattern through every scan chain in the order of its scan description, and compare what comes out."""
 
 import argparse
 import random
@@ -480,8 +480,8 @@ def main():
                                 f"(expected {expected}, got {got})")
             if misplaced:
                 position = min(misplaced)
-                problems.append(f"{len(misplaced)} of {length} cells out of order, first {misplaced[position]} "
-                                f"at position {position}")
+                problems.append(f"{len(misplaced)} of {length} cells hold the wrong bit, "
+                                f"first {misplaced[position]} at position {position}")
             print(f"{summary}  FAIL {'; '.join(problems)}")
             failed += 1
         else:

@@ -196,7 +196,7 @@ release = true
 name = "scan_chain_order"
 patch = "tests/faults/scan_chain_order.patch"
 command = "make scan-shift"
-says = "cells out of order"
+says = "cells hold the wrong bit"
 release = true
 needs = ["build/flow/6_final.odb", "build/flow/6_final.v", "build/platform/asap7_7m/lib/NLDM/*_TT_*"]
 
