@@ -179,7 +179,13 @@ def read_description(path):
     """Chains of a STIL file by index, each with its cells in shift order."""
     if not path.is_file():
         raise CheckError(f"no scan description {shown(path)} (make scan-chains)")
-    tokens = stil_tokens(path.read_text()) + ["}"]
+    try:
+        return check_description(path, parse_description(stil_tokens(path.read_text()) + ["}"]))
+    except IndexError:
+        raise CheckError(f"{shown(path)} ends inside a statement")
+
+
+def parse_description(tokens):
     position = 0
     chains = {}
     while position < len(tokens) - 1:
@@ -200,6 +206,10 @@ def read_description(path):
                 raise CheckError(f"scan_in[{index}] starts two chains")
             chains[index] = chain
         position += 1
+    return chains
+
+
+def check_description(path, chains):
     if not chains:
         raise CheckError(f"{shown(path)} describes no chain")
 
@@ -213,7 +223,7 @@ def read_description(path):
         inversions = (sum(inversion for _name, inversion in cells) + chain["out_inversion"]) % 2
         if chain.get("ScanInversion") != str(inversions):
             raise CheckError(f"chain {index} has ScanInversion {chain.get('ScanInversion')} "
-                             f"but its cells invert {inversions} times")
+                             f"but its cells give {inversions}")
         for name, _inversion in cells:
             if name in owner:
                 raise CheckError(f"{name} is on chain {owner[name]} and chain {index}")
