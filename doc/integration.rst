@@ -57,7 +57,8 @@ The pin order is written from the final database by ``make pin-order`` into
 edge, place in order along the edge, layer, and the centre of its pin. Pins
 are numbered from 1 on each edge, from south to north on the west and east
 edges and from west to east on the north and south edges. The pins follow from
-the floorplan alone, so every run of one floorplan gives the same file, and
+the floorplan alone, so every run of one floorplan gives the same file (the
+databases of commits 40108fa, 499b46b and 3547e38 give identical files), and
 the sign-off run compares the copy with the one just built. After a change to
 the floorplan or to ``flow/pins.tcl`` we copy the new file into ``views/`` and
 commit it. The table below groups the file by interface (run ``route_3``).
