@@ -21,7 +21,12 @@ final:
 check-floorplan: place
 	openroad -python -exit scripts/check_floorplan.py
 
-ci-flow: place check-floorplan
+# CI's flow stops at detailed placement, without the placement report. The
+# keep-out check needs a legal placement, because global placement ignores
+# the macro halos and leaves cells inside them.
+ci-flow: platform
+	python3 flow/stages.py detail_place
+	openroad -python -exit scripts/check_floorplan.py
 
 # Reference model and test cases
 
@@ -43,8 +48,9 @@ SIGNOFF = signoff run signoff/alewife_rdc.toml
 bench: platform
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
+FUNCTION_CORES ?= $(NUM_CORES)
 signoff-function: platform
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) --out build/signoff/function
 
 reset-x:
 	python3 scripts/check_reset_x.py
@@ -61,5 +67,14 @@ own-checks: reset-x scan-shift
 signoff: final own-checks
 	$(SIGNOFF)
 
-ci: model-test reset-x signoff-function ci-flow
-	$(SIGNOFF) --early build/flow/3_4_detail_place.odb --out build/signoff/early
+# CI runs two lanes side by side, the flow on one half of the cores and the
+# function checks on the other. signoff takes every core it can see unless
+# told, so both get -j. Output is held per target to keep the log readable.
+CI_FUNCTION_CORES = $(shell echo $$(( $(NUM_CORES) > 1 ? $(NUM_CORES) / 2 : 1 )))
+CI_FLOW_CORES = $(shell echo $$(( $(NUM_CORES) > 1 ? $(NUM_CORES) - $(NUM_CORES) / 2 : 1 )))
+
+ci:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target \
+	    ci-flow model-test reset-x signoff-function \
+	    NUM_CORES=$(CI_FLOW_CORES) FUNCTION_CORES=$(CI_FUNCTION_CORES)
+	$(SIGNOFF) --early build/flow/3_4_detail_place.odb -j $(NUM_CORES) --out build/signoff/early
