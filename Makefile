@@ -67,13 +67,16 @@ own-checks: reset-x scan-shift
 signoff: final own-checks
 	$(SIGNOFF)
 
-# CI runs two lanes side by side, the flow on one half of the cores and the
-# function checks on the other. signoff takes every core it can see unless
-# told, so both get -j. Output is held per target to keep the log readable.
+# CI synthesizes on every core, then runs two lanes side by side, the rest of
+# the flow on one half of the cores and the function checks on the other.
+# signoff takes every core it can see unless told, so each run gets -j.
+# Output is held per target to keep the log readable.
 CI_FUNCTION_CORES = $(shell echo $$(( $(NUM_CORES) > 1 ? $(NUM_CORES) / 2 : 1 )))
 CI_FLOW_CORES = $(shell echo $$(( $(NUM_CORES) > 1 ? $(NUM_CORES) - $(NUM_CORES) / 2 : 1 )))
 
+ci: export PLACE_TIMING_DRIVEN = 0
 ci:
+	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory -j 2 --output-sync=target \
 	    ci-flow model-test reset-x signoff-function \
 	    NUM_CORES=$(CI_FLOW_CORES) FUNCTION_CORES=$(CI_FUNCTION_CORES)

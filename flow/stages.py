@@ -133,6 +133,7 @@ STAGES = [
     {"name": "2_5_pdn", "inputs": ["flow/pdn.tcl"] + TCL_COMMON,
      "commands": [openroad("flow/pdn.tcl")], "outputs": [str(BUILD / "2_5_pdn.odb")]},
     {"name": "3_1_global_place", "inputs": ["flow/global_place.tcl"] + TCL_COMMON + FUNC_SDC,
+     "extra": "untimed" if os.environ.get("PLACE_TIMING_DRIVEN") == "0" else "",
      "commands": [openroad("flow/global_place.tcl")], "outputs": [str(BUILD / "3_1_global_place.odb")]},
     {"name": "3_2_scan_chains", "inputs": ["flow/scan_chains.tcl"] + TCL_COMMON,
      "commands": [openroad("flow/scan_chains.tcl")], "outputs": [str(BUILD / "3_2_scan_chains.odb")]},
