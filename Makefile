@@ -21,12 +21,10 @@ final:
 check-floorplan: place
 	openroad -python -exit scripts/check_floorplan.py
 
-# CI's flow stops at detailed placement, without the placement report. The
-# keep-out check needs a legal placement, because global placement ignores
-# the macro halos and leaves cells inside them.
-ci-flow: platform
-	python3 flow/stages.py detail_place
-	openroad -python -exit scripts/check_floorplan.py
+# CI's flow runs through the placement report, which stops on an
+# unconstrained endpoint. The keep-out check needs a legal placement, because
+# global placement ignores the macro halos and leaves cells inside them.
+ci-flow: place check-floorplan
 
 # Reference model and test cases
 

@@ -167,8 +167,8 @@ STAGES = [
 ]
 
 TARGETS = {"platform": "platform", "synth": "synth", "floorplan": "2_5_pdn",
-           "detail_place": "3_4_detail_place", "place": "3_5_place_report",
-           "cts": "4_2_cts_repair", "route": "5_2_route", "final": "6_3_gds", "views": "7_views"}
+           "place": "3_5_place_report", "cts": "4_2_cts_repair", "route": "5_2_route",
+           "final": "6_3_gds", "views": "7_views"}
 
 
 def file_digest(path):
