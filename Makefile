@@ -41,6 +41,8 @@ model-test:
 # names the derived platform, so it is built first.
 
 SIGNOFF = signoff run signoff/alewife_rdc.toml
+# The run that the README quotes records its figures: make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_FLAGS ?=
 
 .PHONY: bench signoff-function reset-x scan-shift own-checks signoff ci
 bench: platform
@@ -62,8 +64,9 @@ own-checks: reset-x scan-shift
 	$(PYTHON_EXE) scripts/check_gds_layers.py build/flow/6_final.gds
 	python3 scripts/check_chains.py build/flow/6_final.odb
 
-signoff: final own-checks
-	$(SIGNOFF)
+# The committed views in views/ are compared with the ones built here.
+signoff: final views own-checks
+	$(SIGNOFF) $(SIGNOFF_FLAGS)
 
 # CI synthesizes on every core, then runs two lanes side by side, the rest of
 # the flow on one half of the cores and the function checks on the other.

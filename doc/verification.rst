@@ -56,31 +56,35 @@ Cases
 All testbench runs together must finish in 40 seconds, so the longest case
 streams 66,000 cycles.
 
-=================== ==============================================================
-case                contents
-=================== ==============================================================
-``registers``       reset value, write and read-back of every register, ERROR
-                    responses
-``linear_reset``    streaming from reset with ``table_en`` at 0 and no preload
-``table_preload``   preload and read-back of all 16 tables, a short stream with
-                    the tables on, a core reset, and the tables read back kept
-``forwarding``      long runs of equal decisions, so one entry is updated in
-                    almost every cycle (forwarding at ``c+8`` and ``c+10``, and
-                    saturation of the entries and the output)
-``target_inverted`` timing loop with the target ``g = [-1 -2 -1]``
-``loop_saturation`` the largest loop gains, so that the step is clipped at
-                    -4096 (the channels here never drive it to +4095)
-``slip``            +300 ppm with ``afe_valid`` gaps, seven slips, three of them
-                    inside a gap
-``slow_clock``      -300 ppm: the phase reaches -96 and ``slow_clock`` is set,
-                    read, cleared and read again
-``gain_offset``     gain and offset error, acquisition, and a step in both
-``latency_loop``    the loop-latency stimulus with the timing loop's gain on
-``latency_ref``     the same stimulus with ``tl_kp = tl_ki = 0``
-``workload``        sustained workload at the nominal rate, tables preloaded and
-                    on, all loops on (the FIR is frozen after training)
-``longrun``         66,000 cycles with noise and all loops on
-=================== ==============================================================
+==================== ==============================================================
+case                 contents
+==================== ==============================================================
+``registers``        reset value, write and read-back of every register, ERROR
+                     responses
+``linear_reset``     streaming from reset with ``table_en`` at 0 and no preload
+``table_preload``    preload and read-back of all 16 tables, a short stream with
+                     the tables on, a core reset, and the tables read back kept
+``forwarding``       long runs of equal decisions, so one entry is updated in
+                     almost every cycle (forwarding at ``c+8`` and ``c+10``, and
+                     saturation of the entries and the output)
+``target_inverted``  timing loop with the target ``g = [-1 -2 -1]``
+``loop_saturation``  the largest loop gains, so that the step is clipped at
+                     -4096 (the channels here never drive it to +4095)
+``integrator_limit`` a clean channel near the top of the ADC range with
+                     ``tl_ki = 255``, which holds the phase at -96 and the
+                     integrator at -2^23, then a write of ``PHASE = +63`` from
+                     which the clipped step brings the phase back
+``slip``             +300 ppm with ``afe_valid`` gaps, seven slips, three of them
+                     inside a gap
+``slow_clock``       -300 ppm: the phase reaches -96 and ``slow_clock`` is set,
+                     read, cleared and read again
+``gain_offset``      gain and offset error, acquisition, and a step in both
+``latency_loop``     the loop-latency stimulus with the timing loop's gain on
+``latency_ref``      the same stimulus with ``tl_kp = tl_ki = 0``
+``workload``         sustained workload at the nominal rate, tables preloaded and
+                     on, all loops on (the FIR is frozen after training)
+``longrun``          66,000 cycles with noise and all loops on
+==================== ==============================================================
 
 Coverage
 --------
@@ -88,18 +92,22 @@ Coverage
 Coverage is measured by the sign-off coverage check. It builds the testbench with
 Verilator's line and branch coverage, runs all eleven testbench runs and merges
 them. The figures below come from ``signoff run signoff/alewife_rdc.toml --only
-lock,design,coverage`` on those eleven runs, against a bar of 90% for lines and
-for branches. The check gives no toggle figure for this design.
+lock,design,bench,coverage,mutants`` on commit a744839, with the
+``integrator_limit`` case in the loop run and the phase clamp of
+``rdc_timing_loop`` still in place, against a bar of 90% for lines and for
+branches. The check gives no toggle figure for this design.
 
 ========== =========== ========
 measure    covered     figure
 ========== =========== ========
-lines      643 of 651  98.8%
-branches   232 of 236  98.3%
+lines      645 of 651  99.1%
+branches   233 of 236  98.7%
 ========== =========== ========
 
-Two pieces of RTL are excluded in the sign-off configuration because no input
-can reach them.
+One piece of RTL is excluded in the sign-off configuration because no input can
+reach it. The interface specification asks for it, so it stays in the RTL, and
+the assertion ``table_wait_idle`` in ``rdc_regs`` fails any testbench run that
+reaches it.
 
 =================== ===================================== ==========================================
 module              code                                  why it cannot be reached
@@ -107,12 +115,12 @@ module              code                                  why it cannot be reach
 ``rdc_regs``        ``TABLE_WAIT`` while ``table_busy``   A table access is decoded at least ten
                                                           ``clk`` cycles after the write that
                                                           cleared ``table_en``, and the updates in
-                                                          flight drain within five.
-``rdc_timing_loop`` both limits of the ``phase_value``    ``rdc_regs`` clamps a ``PHASE`` write to
-                    clamp                                 -96 .. +63 before it reaches the loop.
+                                                          flight drain within five. A core reset
+                                                          clears ``table_en`` and the update flags
+                                                          together.
 =================== ===================================== ==========================================
 
-The four branches left are all in ``rdc_timing_loop`` and can be reached. They
+The three branches left are all in ``rdc_timing_loop`` and can be reached. They
 are listed in the testbench plan, under Open items.
 
 The testbench runs its side activities (a reset during a transfer, blocks beside
@@ -120,18 +128,52 @@ bus traffic) in always blocks started by flags rather than in fork blocks. We di
 this because Verilator's coverage build could not compile a fork inside the large
 initial process of the testbench.
 
+Changes after the RTL freeze
+----------------------------
+
+The RTL was frozen at commit 4999072. Two later changes remove or guard code that
+coverage showed could never act.
+
+``rdc_timing_loop`` clamped ``phase_value`` to -96 .. +63 a second time, and
+neither arm of that clamp could be taken because ``rdc_regs`` already clamps
+every ``PHASE`` write to the same range. We removed the second clamp and its
+coverage exclusion.
+
+``rdc_regs`` keeps its ``TABLE_WAIT`` state, because the Alewife-RDC interface
+specification (Tables and ownership) has a table transfer wait until no update
+is in flight. We added the assertion ``table_wait_idle``, which stops a run when
+``table_busy`` is high in ``TABLE_WAIT``. It sits in ``rdc_regs`` and not in the
+testbench, because the sign-off bench rules allow the testbench to see only the
+ports of ``alewife_rdc``.
+
+Both changes were checked by the run ``build/signoff/function`` named above
+(commit 06f4216), which passed bench, coverage and mutants with the clamp
+exclusion gone. The four-state reset run and the model's own tests passed on the
+same commit. To see the assertion fail once, a scratch copy of ``rdc_vtable``
+was given table reads that go on after ``table_en`` falls, and the ``ahb`` run
+then stopped at ``table_wait_idle``.
+
+================================= ========================= =========================
+result                            ``signoff_3`` (3547e38)   ``function`` (06f4216)
+================================= ========================= =========================
+coverage exclusions               2                         1
+lines                             643 of 651                643 of 651
+branches                          232 of 236                233 of 237
+mutants caught, general draw      28 of 30                  28 of 30
+mutants caught, control logic     19 of 20                  19 of 20
+================================= ========================= =========================
+
+The extra branch point comes from the ``if`` that guards the new assertion, and
+it is covered. The flow has not been rerun on the changed RTL, so the layout
+figures elsewhere still come from the frozen RTL.
+
 Mutants
 -------
 
 The sign-off mutant check (``signoff run signoff/alewife_rdc.toml --only
-lock,design,bench,mutants``) catches 28 of the 30 mutants of its general draw and
-19 of the 20 in control logic, against bars of 26 and 14. Three survive:
-
-- Two only add reads to the table of lane 2, lag 1 (its read enable stuck on, and
-  its host select stuck on for reads). The host read-back picks one table by
-  address and the datapath takes read data only for an owning slot, so no output
-  can show these reads.
-- One sets bit 18 of ``step_wide`` in the lower limit of the loop step. It changes
-  the step only when the unclipped step lies just below -2^18, which needs ``z``
-  near the end of its range and the integrator near its lower limit. No test
-  reaches that.
+lock,design,bench,coverage,mutants``, the same run as the coverage figures)
+catches 28 of the 30 mutants of its general draw and 19 of the 20 in control
+logic, against bars of 26 and 14, as in run ``signoff_3``. The same three
+survive. Two only add reads to the table of lane 2, lag 1, and one sets bit 18
+of ``step_wide`` in the lower limit of the loop step. None of them can change
+an output. The testbench plan gives the reasons, under Mutant survivors.

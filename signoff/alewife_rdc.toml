@@ -6,12 +6,14 @@ patience = 4
 
 [vars]
 odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
 
-# The odb var lets a check run on an earlier database: -D odb=build/flow/2_1_floorplan.odb
+# The vars let a check run on an earlier database and its own stream:
+# -D odb=build/flow/2_1_floorplan.odb -D gds=build/scratch/grid.gds
 [files]
 synth = "build/flow/1_synth.v"
 odb = "$odb"
-gds = "build/flow/6_final.gds"
+gds = "$gds"
 
 # Seven-layer platform
 # The database is built on the derived technology LEF, which has no M8, M9 or
@@ -36,6 +38,18 @@ rcx = "build/platform/asap7_7m/rcx_patterns.rules"
 [[corner]]
 name = "FF"
 rcx = "build/platform/asap7_7m/rcx_patterns.rules"
+
+# Hand-off views
+# make views writes them from the final database, and views/ keeps the
+# copies that are handed to the SoC.
+
+[[rebuilt]]
+committed = "views/alewife_rdc.lef"
+built = "build/flow/views/alewife_rdc.lef"
+
+[[rebuilt]]
+committed = "views/alewife_rdc_*.lib"
+built = "build/flow/views/alewife_rdc_*.lib"
 
 # Modes
 
@@ -163,12 +177,7 @@ reason = "the response is registered before ack rises and is sampled in hclk onl
 [[coverage.exclude]]
 module = "rdc_regs"
 text = ["if (!table_busy) begin"]
-reason = "A table access enters TABLE_WAIT only with table_en at 0. table_en last changed in the DECODE state of an earlier access at least ten clk cycles before, because RESPOND, the seven-cycle ack hold and the return to IDLE come in between. Updates in flight drain within five cycles of table_en falling, so table_busy is always low in TABLE_WAIT."
-
-[[coverage.exclude]]
-module = "rdc_timing_loop"
-text = ["if (phase_value > PHASE_W'(PHASE_MAX))", "else if (phase_value < PHASE_W'(PHASE_MIN))"]
-reason = "phase_value comes from rdc_regs, which already clamps a PHASE write to -96 .. +63. Neither arm of this second clamp can be taken."
+reason = "A table access enters TABLE_WAIT only with table_en at 0. table_en last changed in the DECODE state of an earlier access at least ten clk cycles before, because RESPOND, the seven-cycle ack hold and the return to IDLE come in between. Updates in flight drain within five cycles of table_en falling, so table_busy is always low in TABLE_WAIT. A core reset clears table_en and the update flags together. The assertion table_wait_idle in rdc_regs checks this in every bench run on the RTL."
 
 # Inputs that the slave does not read
 
