@@ -21,6 +21,9 @@ final:
 check-floorplan: place
 	openroad -python -exit scripts/check_floorplan.py
 
+# CI's flow runs through the placement report, which stops on an
+# unconstrained endpoint. The keep-out check needs a legal placement, because
+# global placement ignores the macro halos and leaves cells inside them.
 ci-flow: place check-floorplan
 
 # Pin order and scan chains of the final database, for the SoC and the
@@ -54,8 +57,9 @@ SIGNOFF_FLAGS ?=
 bench: platform
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
+FUNCTION_CORES ?= $(NUM_CORES)
 signoff-function: platform
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) --out build/signoff/function
 
 reset-x:
 	python3 scripts/check_reset_x.py
@@ -73,5 +77,17 @@ own-checks: reset-x scan-shift
 signoff: final views own-checks pin-order
 	$(SIGNOFF) $(SIGNOFF_FLAGS)
 
-ci: model-test reset-x signoff-function ci-flow
-	$(SIGNOFF) --early build/flow/3_4_detail_place.odb --out build/signoff/early
+# CI synthesizes on every core, then runs two lanes side by side, the rest of
+# the flow on one half of the cores and the function checks on the other.
+# signoff takes every core it can see unless told, so each run gets -j.
+# Output is held per target to keep the log readable.
+CI_FUNCTION_CORES = $(shell echo $$(( $(NUM_CORES) > 1 ? $(NUM_CORES) / 2 : 1 )))
+CI_FLOW_CORES = $(shell echo $$(( $(NUM_CORES) > 1 ? $(NUM_CORES) - $(NUM_CORES) / 2 : 1 )))
+
+ci: export PLACE_TIMING_DRIVEN = 0
+ci:
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory -j 2 --output-sync=target \
+	    ci-flow model-test reset-x signoff-function \
+	    NUM_CORES=$(CI_FLOW_CORES) FUNCTION_CORES=$(CI_FUNCTION_CORES)
+	$(SIGNOFF) --early build/flow/3_4_detail_place.odb -j $(NUM_CORES) --out build/signoff/early
