@@ -82,7 +82,7 @@ The repair after the tree now keeps 10 ps, which covers the worst loss of
 8.6 ps. At global route we first tried 8 ps against the worst loss of
 6.5 ps. The incremental routing after that repair took the worst endpoint
 from 8.0 to 6.4 ps, which leaves no guard against 6.5 ps, so the margin there
-stays at 10 ps. The project's runs give only one such comparison. In ``route_1`` the
+stays at 10 ps. With 10 ps the same routing left 7.3 ps. The project's runs give only one such comparison. In ``route_1`` the
 flow's final hold was +7.2 ps against -1.2 ps in sign-off, on a scan input
 port, before the inputs' hold budgets were tightened. In ``route_3`` the two
 agree at +8.1 ps. ``route_2`` has no hold figure at FF from sign-off.
@@ -143,9 +143,32 @@ The global route stage with the 8 ps margin on this database:
    tns max -704.51
    Design area 13978 um^2 56% utilization.
 
-In ``route_3`` the same stage found 7 endpoints, put in 8 hold buffers and
-ended at -26.02 ps setup, +10.04 ps hold and 14,081 um2. The stage took
-52 minutes on 4 threads here, against 25 on 12.
+and with the 10 ps margin that the flow keeps:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 196 endpoints with hold violations.
+       final |       0 |     201 |            0 |    +0.1% |  10.001 |   0.000 | u_fir_lms.q_sum[17]$_DFF_P_/SI
+   [INFO RSZ-0032] Inserted 201 hold buffers.
+   worst slack max -26.10
+   worst slack min 7.30
+   tns max -760.21
+   Design area 13988 um^2 56% utilization.
+
+================================ ============ ============ ============
+global route stage               route_3      8 ps         10 ps
+================================ ============ ============ ============
+hold buffers in the stage        8            66           201
+hold buffers, both stages        4,323        2,903        3,038
+setup after the stage            -26.02 ps    -27.00 ps    -26.10 ps
+setup TNS                        -848.8 ps    -704.5 ps    -760.2 ps
+hold after the stage             +10.04 ps    +6.42 ps     +7.30 ps
+design area                      14,081 um2   13,978 um2   13,988 um2
+================================ ============ ============ ============
+
+These figures are the flow's own, on global-route parasitics with the
+tightened input budgets. Each global route stage took about 52 minutes on
+4 threads, against 25 on 12 in ``route_3``.
 
 The power figure uses report_power's default activity, so it is an estimate,
 and the macros carry a third of it. The hold buffers change it by less than
@@ -156,11 +179,13 @@ Not run or not met
 ------------------
 
 - Detailed route and sign-off were not run on this database, so sign-off's
-  hold is not confirmed. The global route stage with the 10 ps margin that
-  the flow now keeps was not finished when this record was written.
-- The legalization after each repair loses margin (10.0 to 7.35 ps after the
-  tree, 8.0 to 6.4 ps at global route). The stage after it is relied on to
-  restore it, and nothing follows global route.
+  hold is not confirmed.
+- The legalization and routing after each repair lose margin (10.0 to
+  7.35 ps after the tree, 10.0 to 7.3 ps at global route). No repair follows
+  global route, so 7.3 ps meets a worst loss of 6.5 ps on the way to
+  sign-off with under 1 ps to spare, where ``route_3`` kept 10.0 ps. A hold
+  miss of a few picoseconds in sign-off is possible, and the ECO stage would
+  then have to mend it.
 - Sign-off can't judge hold before routing. ``signoff run --early`` refuses
   ``--only`` ("--early has its own checks, and goes without --only"). Alone it
   gave SIGNOFF PARTIAL with lock, placement, constrained, exceptions and sdc
