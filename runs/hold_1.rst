@@ -82,7 +82,9 @@ The repair after the tree now keeps 10 ps, which covers the worst loss of
 8.6 ps. At global route we first tried 8 ps against the worst loss of
 6.5 ps. The incremental routing after that repair took the worst endpoint
 from 8.0 to 6.4 ps, which leaves no guard against 6.5 ps, so the margin there
-stays at 10 ps. With 10 ps the same routing left 7.3 ps. The project's runs give only one such comparison. In ``route_1`` the
+stays at 10 ps. With 10 ps the same routing left 7.3 ps.
+
+The project's runs give only one such comparison. In ``route_1`` the
 flow's final hold was +7.2 ps against -1.2 ps in sign-off, on a scan input
 port, before the inputs' hold budgets were tightened. In ``route_3`` the two
 agree at +8.1 ps. ``route_2`` has no hold figure at FF from sign-off.
