@@ -136,3 +136,8 @@ testbench run or flow run that covers it.
      - low
      - The clamp is removed and so is its exclusion.
      - coverage check, ``doc/verification.rst`` (Changes after the RTL freeze)
+   * - 25
+     - Hold was repaired with ``scan_en`` freed and 15 ps and 10 ps of margin, taken to mean that every scan path was repaired as if functional. The functional mode times every scan input anyway, because SDFH's SI hold arc has no condition. The cost came from the margin, on links whose two flops hang from different clock branches (about 24 ps of variation on the unshared branches), 4,315 buffers in ``route_3``.
+     - medium
+     - Both repairs read the functional SDC as sign-off does. The margin after the tree is 10 ps, from the worst loss of 8.6 ps between the flow's estimate and sign-off in ``route_3``, and stays 10 ps at global route. A chain order that keeps neighbours on one branch is left open.
+     - run ``hold_1`` (2,837 buffers after the tree), whole sign-off ``slack``
