@@ -166,7 +166,9 @@ floorplan          ``check_floorplan.py`` ``det_valid`` moved to the west edge  
 The figures come from ``signoff run --only faults`` on the databases of run
 ``route_3``, in which all seven faults were caught. ``--release`` refuses
 ``--only``, so for that run the release marks were taken off in a working copy
-of the configuration. The faults have not yet run inside a whole release run.
+of the configuration. A whole ``signoff run --release`` on the same databases
+then caught all seven again (faults, 7 of 7 items passed), while the run as a
+whole failed on other checks.
 
 The first fault tried for the reset run left ``hreadyout`` out of the
 ``hclk`` reset, and the run passed. The reset bench releases ``hresetn`` first
