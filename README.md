@@ -101,9 +101,10 @@ seven-layer platform into `build/platform/` from it.
     make pin-order       # pin order of the final database, for views/alewife_rdc_pins.csv
     make scan-chains     # scan description (STIL) of the final database
     make ci              # the test command that CI runs: model checks, the
-                         # four-state reset run, signoff's lock, design, bench
-                         # and mutants, the flow through placement with its
-                         # floorplan check, and signoff's early run
+                         # four-state reset run, signoff's lock, design, bench,
+                         # coverage and mutants, the flow through placement
+                         # (placed without timing) with its floorplan check,
+                         # and signoff's early run
 
 `build/` may be a link to a folder outside the checkout. Every result is rebuilt
 from committed files.
