@@ -86,7 +86,11 @@ set pins_before [net_pins $block]
 global_route -start_incremental
 if {$setup_miss} {
     restrict_cells open
-    repair_timing -setup -setup_margin $setup_margin -max_passes 50 -repair_tns 100 -verbose
+    # Sizing and Vt swaps only. Rebuffering builds its trees from global
+    # routes, which a routed database read from file does not hold whole
+    # (RSZ-0074 on the first run that needed an ECO).
+    repair_timing -setup -setup_margin $setup_margin -max_passes 50 -repair_tns 100 -verbose \
+        -skip_buffering -skip_gate_cloning -skip_buffer_removal
 }
 if {$hold_miss} {
     restrict_cells
