@@ -20,9 +20,11 @@ and cleared on a grid-only stream (`runs/drc_1.rst`), the outline has been
 frozen, the unreachable phase clamp removed, the hold repair margins set from
 the measured spread (`runs/hold_1.rst`), an ECO stage added after routing
 (`runs/eco_1.rst`), and the views, pin order, scan description and planted
-faults made part of `make signoff`. Run `route_4` of these changes was under way
-when this was written, and the list in `signoff/pending` is empty in
-expectation of it.
+faults made part of `make signoff`. Run `route_4` of these changes
+(`runs/route_4.rst`) placed at -1.2 ps and routed at -17.7 ps of setup at SS,
+on three paths from the slicer to the timing loop, and its ECO stage had not
+finished routing when this was written. `signoff/pending` lists what is
+therefore open: slack, `record` and the committed views (`rebuilt`).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -54,6 +56,30 @@ RTL freeze: the RTL was frozen at commit 4999072, on which every run in the
 table was made. One change has been made since, with the coverage report as
 its reason (the unreachable phase clamp of `rdc_timing_loop`, listed in
 `doc/verification.rst` under Changes after the RTL freeze).
+
+Known weaknesses, besides the open items above:
+
+- The ECO's router redoes pin access for the whole block and can stop on a
+  pin that the ECO did not touch (DRT-1231). The stage then routes that net
+  again, at about half an hour a try at 12 threads.
+- The hold repair still adds about 3,000 buffers, on scan links whose two flops
+  hang from different clock branches. A chain order that keeps neighbours on
+  one branch was not tried (`runs/hold_1.rst`).
+- The balancing of the gated clock groups after the tree can delay a group's
+  launch by 60 ps or more on a path that crosses the block (`route_4`).
+- CI takes 26.6 minutes against an aim of 20, and places without timing
+  (`runs/ci_1.rst`).
+- The drop check loads each macro with its Liberty power plus 2 mW (7.5 mW),
+  where the specification names 2 mW, and its solver leaves out a feed point
+  that lands between its mesh nodes without a message.
+- The shift-mode models of `views_1` lack arcs on the scan ports; the platform
+  now times flops behind clock gates in shift mode, but the views have not been
+  written again from a routed database with it.
+- Carried from earlier runs: the timing loop's pull-in range, the FIR and
+  timing-loop trade, the partial-response target that did not lock, gain-step
+  rounding, the RVT FF Liberty warnings (STA-1111), the flow's own 65%
+  utilization ceiling, and three mutant survivors that no port can show
+  (`doc/testplan.rst`, Mutant survivors).
 
 `signoff` can't judge three things, so the project's own scripts in `scripts/`
 check them: the four-state reset run, the scan shift through every chain, and
