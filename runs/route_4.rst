@@ -45,10 +45,20 @@ routed, extracted, hold at FF           +8.1 ps        +5.6 ps
 detailed route                          43.8 min       51.0 min
 ======================================= ============== ==============
 
-Not finished
-------------
+ECO result
+----------
 
-After that retry the router started again from 4,220 violations, and its
-iterations were still running when this record was written. Fill, the final
-database, the views, the own checks and the sign-off run of ``route_4`` had
-not run, so this run has no sign-off figures yet.
+After the retry the router started again from 4,220 violations and ended its
+64 iterations with 2,066 (21 minutes at 12 threads). The stage then stopped on
+its own check, so no ``5_3_eco.odb`` was written. The markers are 2,062 metal
+spacing, 3 end-of-line keep-out and one short, 1,289 on M1 and 777 on M2.
+Nearly all lie on the nets of the BUFx2 clock delay stages and other clock
+nets, against the rails. The 25 nets that the repair touched do not explain
+377,692 um of rerouted wire, so the incremental global route in the ECO session
+must have released the clock nets as well. The cause was not traced in this
+run. The ECO's repair path therefore still has no clean route, and the stage
+stays as it is, failing loudly.
+
+To see the routed database through the rest of the flow and sign-off, the run
+went on from the ECO stage with ``ECO_SETUP_MARGIN=-18``, so that the stage
+passed ``5_2_route`` on unchanged, and without ``--record``.
