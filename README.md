@@ -10,7 +10,15 @@ the loops and preloads the 16 correction tables. The block is one flat level,
 `alewife_rdc`, built in ASAP7 on a seven-layer metal stack (M1 to M7) for a
 1.0 GHz core clock.
 
-![routed layout](runs/route_3_layout.png)
+![floorplan of run route_3, cells coloured by unit](runs/route_3_units.png)
+
+Run `route_3`, routed. The 16 table macros sit in two rows of eight, with the
+M7 straps (white, vertical) and M6 straps (grey, horizontal). Standard cells
+are coloured by unit: green AFE registers and interpolators, yellow FIR, cyan
+FIR LMS, magenta slicer, red table engines, dark green output adders, purple
+timing and gain loops, blue AHB slave and registers. Samples enter at the west
+edge and detector outputs leave at the east. A cell that is not a flop is
+shown in the unit of the nearest flop it feeds (`scripts/unit_cells.py`).
 
 The block is **not signed off**. The table below still comes from the last
 whole sign-off run, `signoff_3` of commit 3547e38, in which 23 checks passed
