@@ -62,3 +62,39 @@ stays as it is, failing loudly.
 To see the routed database through the rest of the flow and sign-off, the run
 went on from the ECO stage with ``ECO_SETUP_MARGIN=-18``, so that the stage
 passed ``5_2_route`` on unchanged, and without ``--record``.
+
+Sign-off
+--------
+
+``signoff run signoff/alewife_rdc.toml`` ran on the final database of this
+build (the views stage was stopped to save time, and ``rebuilt`` therefore
+compares the committed views of ``route_3``). The project's own checks ran
+beside it (``make own-checks``), and all passed: four-state reset (3,440
+cycles), scan shift (16 chains in the described order), SLVT 8.1%, straps
+14.1% on M6 and 15.8% on M7, nothing above M7, 16 chains holding all 5,515
+flops, longest 361.
+
+DRC passes on the routed layout, so the V6 class of ``signoff_3`` is gone with
+no new class (``drc_violations`` 0). Setup misses by 17.7 ps at SS on three
+endpoints, as the flow's extraction said, and nothing else among the finished
+checks failed.
+
+=============== ========= ============================================================ =============================================
+check           result    worst path                                                   where the time goes
+=============== ========= ============================================================ =============================================
+setup func SS   -17.7 ps  ``u_regs.access_addr[10]`` to ``u_regs.ack_rdata[6]``        launch clock 423 ps, data 947 ps through the
+                                                                                       16-to-1 table read mux, capture clock 378 ps
+hold func FF    +5.6 ps   ``g_lane[2].u_out.det_sample[3]`` to ``decision8``           launch 212 ps, data 54 ps, capture 253 ps
+setup shift SS  +699 ps   ``u_regs.ack_rdata[4]`` to ``u_ahb_slave.hrdata[4]``         the crossing's bound, not a clock period
+hold shift FF   +5.6 ps   as in func                                                   as in func
+=============== ========= ============================================================ =============================================
+
+=========================== ================= =================
+check                       signoff_3         route_4
+=========================== ================= =================
+drc (judged markers)        11,130 V6.S       0
+setup at SS                 +4.2 ps           -17.7 ps
+hold at FF                  +8.1 ps           +5.6 ps
+SLVT share                  7.5%              8.1%
+hold buffers                4,323             3,230
+=========================== ================= =================

@@ -29,10 +29,15 @@ frozen, the unreachable phase clamp removed, the hold repair margins set from
 the measured spread (`runs/hold_1.rst`), an ECO stage added after routing
 (`runs/eco_1.rst`), and the views, pin order, scan description and planted
 faults made part of `make signoff`. Run `route_4` of these changes
-(`runs/route_4.rst`) placed at -1.2 ps and routed at -17.7 ps of setup at SS,
-on three paths from the slicer to the timing loop, and its ECO stage had not
-finished routing when this was written. `signoff/pending` lists what is
-therefore open: slack, `record` and the committed views (`rebuilt`).
+(`runs/route_4.rst`) placed at -1.2 ps and routed at -17.7 ps of setup at SS
+on three endpoints (the table read mux of `u_regs` and the timing loop's `z`).
+Its ECO repaired them in estimate, but the ECO's detailed route ended with
+2,066 violations on the clock nets, so the run went on with the routed
+database unchanged. Its sign-off run passes DRC on the routed layout (the V6
+class is gone, no new class), LVS, routing, the comparison with the RTL,
+equivalence, gate simulation, electrical, clocks and hold, and fails setup by
+17.7 ps. `signoff/pending` lists what is open: slack, `record` and the
+committed views (`rebuilt`).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
