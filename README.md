@@ -20,9 +20,10 @@ timing and gain loops, blue AHB slave and registers. Samples enter at the west
 edge and detector outputs leave at the east. A cell that is not a flop is
 shown in the unit of the nearest flop it feeds (`scripts/unit_cells.py`).
 
-The block is **not signed off**. The table below still comes from the last
-whole sign-off run, `signoff_3` of commit 3547e38, in which 23 checks passed
-and DRC (11,130 V6 spacing markers) and `record` failed. Since then the V6
+The block is **not signed off**. The table gives the specification's targets
+against the latest measurement, each with its run: `route_4` (a clean clone of
+commit fce8162, resumed from its ECO stage at 02c0b71 on branch `route-4`) where
+it measured the figure, otherwise `signoff_3` of commit 3547e38. Since then the V6
 markers have been traced to pdngen's default via arrays in the M2 to M7 stacks
 and cleared on a grid-only stream (`runs/drc_1.rst`), the outline has been
 frozen, the unreachable phase clamp removed, the hold repair margins set from
@@ -41,20 +42,20 @@ committed views (`rebuilt`).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | setup +4.2 ps at SS, hold +8.1 ps at FF, both modes | `signoff_3`, 3547e38 |
-| placement timing | WNS >= -50 ps at SS | -10.4 ps | `route_3`, 3547e38 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | **setup -17.7 ps at SS** (3 endpoints), hold +5.6 ps at FF, both modes | `route_4` sign-off, fce8162 + 02c0b71 |
+| placement timing | WNS >= -50 ps at SS | -1.2 ps | `route_4`, fce8162 |
 | throughput | at least 4 samples per cycle | 4.0 | `signoff_3` bench `workload` |
 | timing loop latency | at most 14 cycles | 9 | `signoff_3` bench `latency` |
-| cells | about 50,000 (locked limit 100,000) | 70,900 after synthesis, 86,761 placed with buffers and hold cells | `signoff_3` |
-| SLVT share | at most 25% of cells | 7.5% (`check_slvt`) | `route_3` |
+| cells | about 50,000 (locked limit 100,000) | 70,618 after synthesis, 84,961 routed with buffers and hold cells | `route_4`, fce8162 |
+| SLVT share | at most 25% of cells | 8.1% (`check_slvt`) | `route_4` |
 | utilization | 50% at the start | 56.3% routed | `signoff_3` |
-| outline | 1.6:1, long side east-west | 198.2 x 123.9 um core (1.60:1) | `route_3` |
-| scan chains | at most 600 flops | 16 chains (15 on clk, 1 on hclk), all 5,515 flops, longest 361; every chain shifts a pattern through the final netlist | `route_3` |
-| strap share on M6 and M7 | at most 20% of tracks | 14.1% and 15.8% | `route_3` |
+| outline | 1.6:1, long side east-west, die at most 26,430 um2 | 200.016 x 125.010 um core (1.60:1), 204.336 x 129.330 um die (26,427 um2), 50.0% at the start | `route_4` |
+| scan chains | at most 600 flops | 16 chains (15 on clk, 1 on hclk), all 5,515 flops, longest 361; every chain shifts a pattern in the order of the scan description through the final netlist | `route_4` |
+| strap share on M6 and M7 | at most 20% of tracks | 14.1% and 15.8% | `route_4` |
 | static IR drop | 3% per rail, 2 mW per macro | 2.26% (15.8 mV), each macro at its Liberty power plus 2 mW | `signoff_3` |
-| DRC | no error beyond a stock block's | **11,130** V6.S.1-2-3 | `signoff_3` |
-| no shape on M8 or M9 | none in the GDS | none (`check_gds_layers`) | `route_3` |
-| coverage | 90% of lines and branches | passes (6 of 6 items) | `signoff_3` |
+| DRC | no error beyond a stock block's | 0 judged markers | `route_4` sign-off |
+| no shape on M8 or M9 | none in the GDS | none (`check_gds_layers`) | `route_4` |
+| coverage | 90% of lines and branches | passes (4 of 4 items) | `route_4` sign-off |
 | power | no limit | 134.9 mW, of which 120.2 mW in the 16 macros | `signoff_3` |
 
 `runs/signoff.csv` holds the figures of `signoff_2`, written by `signoff run
