@@ -128,8 +128,8 @@ handshake (Alewife-RDC specification, section Clocks and resets).
 ======== ====== =========== =========== ================================ ================================
 clock    edge   func        shift       insertion delay at SS            insertion delay at FF
 ======== ====== =========== =========== ================================ ================================
-``clk``  west   1.0 ns      10 ns       392 ps (run ``signoff_2``)       226 ps (run ``signoff_2``)
-``hclk`` north  4.0 ns      10 ns       152 ps (run ``signoff_2``)       86 ps (run ``signoff_2``)
+``clk``  west   1.0 ns      10 ns       407 ps (run ``route_4``)         235 ps (run ``route_4``)
+``hclk`` north  4.0 ns      10 ns       155 ps (run ``route_4``)         87 ps (run ``route_4``)
 ======== ====== =========== =========== ================================ ================================
 
 The insertion delay is the mean latency from the clock pin to the registers of

@@ -52,14 +52,15 @@ committed views (`rebuilt`).
 | outline | 1.6:1, long side east-west, die at most 26,430 um2 | 200.016 x 125.010 um core (1.60:1), 204.336 x 129.330 um die (26,427 um2), 50.0% at the start | `route_4` |
 | scan chains | at most 600 flops | 16 chains (15 on clk, 1 on hclk), all 5,515 flops, longest 361; every chain shifts a pattern in the order of the scan description through the final netlist | `route_4` |
 | strap share on M6 and M7 | at most 20% of tracks | 14.1% and 15.8% | `route_4` |
-| static IR drop | 3% per rail, 2 mW per macro | 2.26% (15.8 mV), each macro at its Liberty power plus 2 mW | `signoff_3` |
+| static IR drop | 3% per rail, 2 mW per macro | 2.26% (15.8 mV), each macro at its Liberty power plus 2 mW | `route_4` sign-off |
 | DRC | no error beyond a stock block's | 0 judged markers | `route_4` sign-off |
 | no shape on M8 or M9 | none in the GDS | none (`check_gds_layers`) | `route_4` |
 | coverage | 90% of lines and branches | passes (4 of 4 items) | `route_4` sign-off |
-| power | no limit | 134.9 mW, of which 120.2 mW in the 16 macros | `signoff_3` |
+| power | no limit | 135.0 mW (default activity at TT) | `route_4` sign-off |
 
 `runs/signoff.csv` holds the figures of `signoff_2`, written by `signoff run
---record`. The earlier routed runs (`route_1`, `route_2`) are kept in `runs/`
+--record`. The verdict lines of the `route_4` sign-off are in
+`runs/signoff_4.txt` (27 passed; failed: slack, rebuilt, record). The earlier routed runs (`route_1`, `route_2`) are kept in `runs/`
 for comparison.
 
 Known weakness of the drop check: its solver joins a feed point only to a node
