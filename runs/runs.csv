@@ -13,3 +13,4 @@ route_2,route_2.rst,6,routed (signoff_2),84671,10012,56.5,6.8,1.6,0,-2.5,0,118 D
 grid_1,grid_1.rst,6,drop analyses on route_2,84671,10012,56.5,6.8,,,,,,grid and feed points against the table current; 1.70% VDD and 1.76% VSS with the grid of 499b46b
 route_3,route_3.rst,6,routed (signoff_3),86761,10211,56.3,7.5,4.2,0,8.1,0,11130 DRC (V6.S.1-2-3); router 0,make signoff from a clean checkout of 3547e38; IR 2.26%
 views_1,views_1.rst,6,views of route_3,86777,,,,4.2,0,8.1,,,abstract and models read back at a one-instance top; shift models lack arcs on the scan and detector ports behind clock gates
+route_4,route_4.rst,6,routed (sign-off without ECO),84961,10114,,8.1,-17.7,-24,5.6,0,0,clean clone of fce8162 resumed at 02c0b71; ECO route left 2066 violations on clock nets; 2967+263 hold buffers; IR 2.26%
