@@ -76,8 +76,12 @@ flops, longest 361.
 
 DRC passes on the routed layout, so the V6 class of ``signoff_3`` is gone with
 no new class (``drc_violations`` 0). Setup misses by 17.7 ps at SS on three
-endpoints, as the flow's extraction said, and nothing else among the finished
-checks failed.
+endpoints, as the flow's extraction said. The verdict was SIGNOFF FAIL with 27
+checks passed and three failed: slack, ``rebuilt`` (the committed views are
+those of ``route_3``) and ``record`` (``runs/signoff.csv`` still holds
+``signoff_2``, and this run was not recorded because it misses setup). IR drop
+is 2.26% (15.8 mV), as in ``signoff_3``. The verdict lines are in
+``runs/signoff_4.txt``.
 
 =============== ========= ============================================================ =============================================
 check           result    worst path                                                   where the time goes
