@@ -8,11 +8,140 @@ proc setting {name default} {
     return $default
 }
 
+# Faster Vt of the same footprint
+# R, L and SL flavours of one ASAP7 cell share their outline and pin shapes,
+# so a swap leaves every wire where it is. The footprint is compared anyway.
+proc master_shapes {master} {
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    foreach box [$master getObstructions] {
+        # The implant layer of the flavour is an obstruction in the LEF.
+        if {[[$box getTechLayer] getType] ni {ROUTING CUT}} {
+            continue
+        }
+        lappend shapes [list OBS [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $shapes
+}
+
+proc faster_master {master} {
+    set name [$master getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem vt]} {
+        return ""
+    }
+    set faster [expr {$vt eq "R" ? "L" : "SL"}]
+    set other [[ord::get_db] findMaster $stem$faster]
+    if {$other eq "NULL"} {
+        return ""
+    }
+    if {[master_shapes $other] ne [master_shapes $master]} {
+        puts "eco: $name and $stem$faster differ in outline or pins, not swapped"
+        return ""
+    }
+    return $other
+}
+
+# Instances on the data path of a timing path, endpoint first. The walk stops
+# at the launching register's clock pin, so the clock tree is never changed.
+proc path_instances {path_end} {
+    set cells {}
+    set launch ""
+    foreach pin [[$path_end path] pins] {
+        set inst [get_cells -quiet -of_objects $pin]
+        if {$inst eq ""} {
+            break
+        }
+        set db_inst [sta::sta_to_db_inst $inst]
+        if {[regexp {/CLK$} [get_full_name $pin]]} {
+            set launch $db_inst
+            break
+        }
+        if {$db_inst ni $cells} {
+            lappend cells $db_inst
+        }
+    }
+    return [list $cells $launch]
+}
+
+proc is_register {inst} {
+    regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]
+}
+
+# find_timing_paths takes its slack in the user unit (ps), while
+# sta::worst_slack_cmd returns seconds.
+# Each round takes the failing endpoints at SS, worst first, and moves every
+# combinational cell of each path one flavour faster. A path whose logic is
+# all SLVT gets its registers swapped instead. Rounds end when no endpoint
+# fails or nothing on the failing paths can be swapped.
+proc swap_setup {margin_ps max_rounds} {
+    set block [ord::get_db_block]
+    set swaps {}
+    for {set round 1} {$round <= $max_rounds} {incr round} {
+        set ends [find_timing_paths -path_delay max -sort_by_slack -group_path_count 100 \
+            -endpoint_path_count 1 -slack_max $margin_ps]
+        if {[llength $ends] == 0} {
+            break
+        }
+        set done {}
+        foreach path_end $ends {
+            lassign [path_instances $path_end] cells launch
+            set logic {}
+            set registers {}
+            foreach inst $cells {
+                if {[is_register $inst]} {
+                    lappend registers $inst
+                } else {
+                    lappend logic $inst
+                }
+            }
+            if {$launch ne ""} {
+                lappend registers $launch
+            }
+            set moved 0
+            foreach group [list $logic $registers] {
+                foreach inst $group {
+                    if {[$inst getName] in $done} {
+                        continue
+                    }
+                    set master [$inst getMaster]
+                    set faster [faster_master $master]
+                    if {$faster eq ""} {
+                        continue
+                    }
+                    replace_cell [$inst getName] [$faster getName]
+                    lappend swaps [list [$inst getName] [$master getName] [$faster getName]]
+                    lappend done [$inst getName]
+                    incr moved
+                }
+                if {$moved} {
+                    break
+                }
+            }
+        }
+        puts [format "eco: round %d, %d failing endpoints, %d cells swapped, worst setup now %.1f ps" \
+            $round [llength $ends] [llength $done] [expr {1e12 * [sta::worst_slack_cmd max]}]]
+        if {[llength $done] == 0} {
+            break
+        }
+    }
+    return $swaps
+}
+
 # Margins in ps
 # Both are judged at zero, since the extracted slack of this flow equals
-# sign-off's. The repair stages before routing already keep hold margins, and
-# an ECO for a margin alone would reroute a block that passes.
+# sign-off's (-17.7 ps in both on run route_4). The repair stages before
+# routing already keep hold margins, and an ECO for a margin alone would
+# change a block that passes. Once the stage swaps cells for setup, it aims
+# at ECO_SETUP_TARGET, since a swap costs no routing.
 set setup_margin [setting ECO_SETUP_MARGIN 0]
+set setup_target [setting ECO_SETUP_TARGET 5]
 set hold_margin [setting ECO_HOLD_MARGIN 0]
 
 # Extracted slack of the routed database
@@ -82,16 +211,73 @@ foreach inst [$block getInsts] {
 }
 set pins_before [net_pins $block]
 
-# Repair
-global_route -start_incremental
+# Setup by Vt swaps
+# A swap keeps outline and pins, so no wire moves and no routing is needed.
+# Sizing with legalization and a detailed route on the changed nets (this
+# stage's first form) ended with 2,066 spacing violations on run route_4,
+# after the router rerouted clock nets it had not been asked to touch.
+set swaps {}
 if {$setup_miss} {
-    restrict_cells open
-    # Sizing and Vt swaps only. Rebuffering builds its trees from global
-    # routes, which a routed database read from file does not hold whole
-    # (RSZ-0074 on the first run that needed an ECO).
-    repair_timing -setup -setup_margin $setup_margin -max_passes 50 -repair_tns 100 -verbose \
-        -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    set swaps [swap_setup $setup_target 20]
+    report_worst_slack -max
+    report_worst_slack -min
 }
+
+# Hold after the swaps
+# A faster register or gate also shortens the hold paths through it. Every
+# swap on a path that now misses hold at FF is undone.
+set undone {}
+if {[llength $swaps] > 0 && [sta::worst_slack_cmd min] < $hold_margin * 1e-12} {
+    set swapped [dict create]
+    foreach swap $swaps {
+        lassign $swap name from to
+        dict set swapped $name $from
+    }
+    foreach path_end [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1000 \
+                          -endpoint_path_count 1 -slack_max $hold_margin] {
+        foreach pin [[$path_end path] pins] {
+            set inst [get_cells -quiet -of_objects $pin]
+            if {$inst eq ""} {
+                continue
+            }
+            set db_inst [sta::sta_to_db_inst $inst]
+            set name [$db_inst getName]
+            if {[dict exists $swapped $name] && $name ni $undone} {
+                replace_cell $name [dict get $swapped $name]
+                lappend undone $name
+            }
+        }
+    }
+    puts "eco: [llength $undone] swaps undone for hold"
+    report_worst_slack -max
+    report_worst_slack -min
+}
+
+if {!$hold_miss} {
+    puts $changes "cells swapped to a faster Vt: [expr {[llength $swaps] - [llength $undone]}]"
+    foreach swap $swaps {
+        lassign $swap name from to
+        if {$name ni $undone} {
+            puts $changes "  $name $from -> $to"
+        }
+    }
+    puts $changes "swaps undone for hold: [llength $undone]"
+    foreach name $undone {
+        puts $changes "  $name"
+    }
+    puts $changes "nets routed again: 0"
+    puts $changes [format "after: func setup %.1f ps at SS, hold %.1f ps at FF (scan_en free)" \
+        [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
+    close $changes
+    report_design_area
+    write_stage 5_3_eco
+    exit
+}
+
+# Hold repair by buffers
+# New cells need placement and routing. This part has not yet run on a
+# routed block of this design without leaving routing violations.
+global_route -start_incremental
 if {$hold_miss} {
     restrict_cells
     repair_timing -hold -hold_margin $hold_margin -verbose
