@@ -141,3 +141,8 @@ testbench run or flow run that covers it.
      - medium
      - Both repairs read the functional SDC as sign-off does. The margin after the tree is 10 ps, from the worst loss of 8.6 ps between the flow's estimate and sign-off in ``route_3``, and stays 10 ps at global route. A chain order that keeps neighbours on one branch is left open.
      - run ``hold_1`` (2,837 buffers after the tree), whole sign-off ``slack``
+   * - 26
+     - The ECO stage repaired setup by sizing, legalized the changed cells and routed the changed nets again. On ``route_4`` its detailed route rerouted 377,692 um of wire and ended with 2,066 spacing violations on clock nets, so the routed database went to sign-off unchanged at -17.7 ps.
+     - high
+     - The stage repairs setup by Vt swaps only. R, L and SL flavours share outline and pin shapes, so no wire moves and nothing is routed again; each swap is checked for that, and a swap that breaks hold is undone.
+     - run ``eco_2`` (-17.7 to +11.5 ps at SS, re-extracted), whole sign-off ``slack``
