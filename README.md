@@ -12,7 +12,7 @@ the loops and preloads the 16 correction tables. The block is one flat level,
 
 ![floorplan of run route_3, cells coloured by unit](runs/route_3_units.png)
 
-Run `route_3`, routed. The 16 table macros sit in two rows of eight, with the
+Run `route_3`, routed (the floorplan of `route_5` is the same; its picture was not made). The 16 table macros sit in two rows of eight, with the
 M7 straps (white, vertical) and M6 straps (grey, horizontal). Standard cells
 are coloured by unit: green AFE registers and interpolators, yellow FIR, cyan
 FIR LMS, magenta slicer, red table engines, dark green output adders, purple
@@ -20,76 +20,83 @@ timing and gain loops, blue AHB slave and registers. Samples enter at the west
 edge and detector outputs leave at the east. A cell that is not a flop is
 shown in the unit of the nearest flop it feeds (`scripts/unit_cells.py`).
 
-The block is **not signed off**. The table gives the specification's targets
-against the latest measurement, each with its run: `route_4` (a clean clone of
-commit fce8162, resumed from its ECO stage at 02c0b71 on branch `route-4`) where
-it measured the figure, otherwise `signoff_3` of commit 3547e38. Since then the V6
-markers have been traced to pdngen's default via arrays in the M2 to M7 stacks
-and cleared on a grid-only stream (`runs/drc_1.rst`), the outline has been
-frozen, the unreachable phase clamp removed, the hold repair margins set from
-the measured spread (`runs/hold_1.rst`), an ECO stage added after routing
-(`runs/eco_1.rst`), and the views, pin order, scan description and planted
-faults made part of `make signoff`. Run `route_4` of these changes
-(`runs/route_4.rst`) placed at -1.2 ps and routed at -17.7 ps of setup at SS
-on three endpoints (the table read mux of `u_regs` and the timing loop's `z`).
-Its ECO repaired them in estimate, but the ECO's detailed route ended with
-2,066 violations on the clock nets, so the run went on with the routed
-database unchanged. Its sign-off run passes DRC on the routed layout (the V6
-class is gone, no new class), LVS, routing, the comparison with the RTL,
-equivalence, gate simulation, electrical, clocks and hold, and fails setup by
-17.7 ps. `signoff/pending` lists what is open: slack, `record` and the
-committed views (`rebuilt`).
+**Release 1.0** is commit b7c5b1a (tag `v1.0`), made by run `route_5`
+(`runs/route_5.rst`) from a clean clone at 12 threads. `make signoff` at commit bca06b0 built the flow from synthesis to
+the final database and the views. That build's timing models were then
+committed (d356cbb, `views/` only, since its global route had not repeated the
+earlier run's), and `make signoff SIGNOFF_FLAGS=--record` at d356cbb found
+every stage up to date, ran the own checks again and ended in **SIGNOFF PASS**
+(29 passed; not applicable: frozen, antenna, levels, faults, record;
+`runs/signoff_5.txt`). `runs/signoff.csv` holds that run's figures (commit
+b7c5b1a), and `signoff run signoff/alewife_rdc.toml --release` on the same
+build at b7c5b1a ended in **SIGNOFF PASS** as well (31 passed, the seven
+planted faults of the own checks caught, the record equal; not applicable:
+frozen, antenna, levels; `runs/release_1_0.txt`). The block is signed off. The figures below come from `route_5` unless
+the row names another run.
+
+Setup closed after routing: the routed database missed by 6.6 ps at SS, and
+the ECO stage swapped 28 cells to a faster flavour of the same footprint,
+which moves no wire (`runs/eco_2.rst`), to +6.1 ps. The earlier ECO, which
+resized and rerouted, had left 2,066 violations on clock nets in `route_4`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | **setup -17.7 ps at SS** (3 endpoints), hold +5.6 ps at FF, both modes | `route_4` sign-off, fce8162 + 02c0b71 |
-| placement timing | WNS >= -50 ps at SS | -1.2 ps | `route_4`, fce8162 |
-| throughput | at least 4 samples per cycle | 4.0 | `signoff_3` bench `workload` |
-| timing loop latency | at most 14 cycles | 9 | `signoff_3` bench `latency` |
-| cells | about 50,000 (locked limit 100,000) | 70,618 after synthesis, 84,961 routed with buffers and hold cells | `route_4`, fce8162 |
-| SLVT share | at most 25% of cells | 8.1% (`check_slvt`) | `route_4` |
-| utilization | 50% at the start | 56.3% routed | `signoff_3` |
-| outline | 1.6:1, long side east-west, die at most 26,430 um2 | 200.016 x 125.010 um core (1.60:1), 204.336 x 129.330 um die (26,427 um2), 50.0% at the start | `route_4` |
-| scan chains | at most 600 flops | 16 chains (15 on clk, 1 on hclk), all 5,515 flops, longest 361; every chain shifts a pattern in the order of the scan description through the final netlist | `route_4` |
-| strap share on M6 and M7 | at most 20% of tracks | 14.1% and 15.8% | `route_4` |
-| static IR drop | 3% per rail, 2 mW per macro | 2.26% (15.8 mV), each macro at its Liberty power plus 2 mW | `route_4` sign-off |
-| DRC | no error beyond a stock block's | 0 judged markers | `route_4` sign-off |
-| no shape on M8 or M9 | none in the GDS | none (`check_gds_layers`) | `route_4` |
-| coverage | 90% of lines and branches | passes (4 of 4 items) | `route_4` sign-off |
-| power | no limit | 135.0 mW (default activity at TT) | `route_4` sign-off |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | setup +6.1 ps at SS, hold +5.9 ps at FF, both modes | `route_5` sign-off, d356cbb |
+| placement timing | WNS >= -50 ps at SS | -1.2 ps | `route_5`, bca06b0 |
+| throughput | at least 4 samples per cycle | 4.0 | `route_5` sign-off bench `workload` |
+| timing loop latency | at most 14 cycles | 9 | `route_5` sign-off bench `latency` |
+| cells | about 50,000 (locked limit 100,000) | 70,618 after synthesis (70,602 counted by sign-off), 84,990 routed with buffers and hold cells | `route_5` |
+| SLVT share | at most 25% of cells | 8.1% (`check_slvt`) | `route_5` |
+| utilization | 50% at the start | 50.0% at the start, 55.9% routed | `route_5` |
+| outline | 1.6:1, long side east-west, die at most 26,430 um2 | 200.016 x 125.010 um core (1.60:1), 204.336 x 129.330 um die (26,427 um2) | `route_5` |
+| scan chains | at most 600 flops | 16 chains (15 on clk, 1 on hclk), all 5,515 flops, longest 361; every chain shifts a pattern in the order of the scan description through the final netlist | `route_5` |
+| strap share on M6 and M7 | at most 20% of tracks | 14.1% and 15.8% | `route_5` |
+| static IR drop | 3% per rail, 2 mW per macro | 2.26% (15.8 mV) on VSS, 2.26% on VDD, each macro at its Liberty power plus 2 mW | `route_5` release run |
+| DRC | no error beyond a stock block's | 0 judged markers | `route_5` sign-off |
+| no shape on M8 or M9 | none in the GDS | none (`check_gds_layers`) | `route_5` |
+| coverage | 90% of lines and branches | passes (4 of 4 items) | `route_5` sign-off |
+| power | no limit | 135.0 mW (bench `workload` at TT) | `route_5` sign-off |
 
-`runs/signoff.csv` holds the figures of `signoff_2`, written by `signoff run
---record`. The verdict lines of the `route_4` sign-off are in
-`runs/signoff_4.txt` (27 passed; failed: slack, rebuilt, record). The earlier routed runs (`route_1`, `route_2`) are kept in `runs/`
-for comparison.
+The earlier routed runs (`route_1` to `route_4`) are kept in `runs/` for
+comparison.
 
 Known weakness of the drop check: its solver joins a feed point only to a node
 of its own mesh and leaves out the others without a message, so each feed is
 given as three points along the strap (`runs/grid_1.rst`).
 
-RTL freeze: the RTL was frozen at commit 4999072, on which every run in the
-table was made. One change has been made since, with the coverage report as
-its reason (the unreachable phase clamp of `rdc_timing_loop`, listed in
+RTL freeze: the RTL was frozen at commit 4999072. One change has been made
+since, and `route_5` was built with it, with the coverage report as its
+reason (the unreachable phase clamp of `rdc_timing_loop`, listed in
 `doc/verification.rst` under Changes after the RTL freeze).
 
-Known weaknesses, besides the open items above:
+Known weaknesses:
 
-- The ECO's router redoes pin access for the whole block and can stop on a
-  pin that the ECO did not touch (DRT-1231). The stage then routes that net
-  again, at about half an hour a try at 12 threads.
+- The ECO stage repairs setup by same-footprint Vt swaps only
+  (`runs/eco_2.rst`). A miss on a path that is already SLVT throughout, after
+  its registers are swapped too, stays a miss. A hold miss after routing goes
+  to the older repair by buffers, whose detailed route left 2,066 spacing
+  violations on clock nets in `route_4` (cause not traced) and which can stop
+  on a pin that it did not touch (DRT-1231); that path has not run since.
+- The flow does not repeat bit for bit at a fixed thread count: `route_5`
+  matched `route_4` through the placement and the clock tree build, but its
+  repair after the tree wrote a different database, and its global route
+  ended at -51.6 ps in estimate with 269 hold buffers, against -58.7 ps and
+  263. The cause was not traced.
 - The hold repair still adds about 3,000 buffers, on scan links whose two flops
   hang from different clock branches. A chain order that keeps neighbours on
   one branch was not tried (`runs/hold_1.rst`).
 - The balancing of the gated clock groups after the tree can delay a group's
   launch by 60 ps or more on a path that crosses the block (`route_4`).
-- CI takes 26.6 minutes against an aim of 20, and places without timing
-  (`runs/ci_1.rst`).
+- CI misses its 20 minute aim: 26.6 minutes on four cores (`runs/ci_1.rst`),
+  32.1 on three beside a flow run (`runs/ci_2.rst`), and it places without
+  timing.
 - The drop check loads each macro with its Liberty power plus 2 mW (7.5 mW),
   where the specification names 2 mW, and its solver leaves out a feed point
   that lands between its mesh nodes without a message.
-- The shift-mode models of `views_1` lack arcs on the scan ports; the platform
-  now times flops behind clock gates in shift mode, but the views have not been
-  written again from a routed database with it.
+- The block has about 70,600 cells after synthesis against the requirement's
+  "about 50,000"; no allowed tap count reaches it, and the slicer and table
+  engines compute every candidate before selecting (about 6,000 cells), kept
+  for timing (`doc/plan.rst`, Size).
 - Carried from earlier runs: the timing loop's pull-in range, the FIR and
   timing-loop trade, the partial-response target that did not lock, gain-step
   rounding, the RVT FF Liberty warnings (STA-1111), the flow's own 65%
