@@ -146,3 +146,8 @@ testbench run or flow run that covers it.
      - high
      - The stage repairs setup by Vt swaps only. R, L and SL flavours share outline and pin shapes, so no wire moves and nothing is routed again; each swap is checked for that, and a swap that breaks hold is undone.
      - run ``eco_2`` (-17.7 to +11.5 ps at SS, re-extracted), whole sign-off ``slack``
+   * - 27
+     - The timing models were committed from a copy of ``route_4``'s build, expecting the clean run to repeat that build. The clean run ``route_5`` repeated placement and the clock tree but not the repair after the tree or the global route, so its models differed and ``rebuilt`` would have failed.
+     - medium
+     - The committed models are taken from the build that sign-off judges; ``signoff run --only rebuilt`` is run on that build before the whole sign-off. The flow's lack of repeatability is listed as a weakness.
+     - run ``route_5`` (steps 1 and 2), whole sign-off ``rebuilt``
