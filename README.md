@@ -31,7 +31,8 @@ every stage up to date, ran the own checks again and ended in **SIGNOFF PASS**
 b7c5b1a), and `signoff run signoff/alewife_rdc.toml --release` on the same
 build at b7c5b1a ended in **SIGNOFF PASS** as well (31 passed, the seven
 planted faults of the own checks caught, the record equal; not applicable:
-frozen, antenna, levels; `runs/release_1_0.txt`). The block is signed off. The figures below come from `route_5` unless
+frozen, antenna, levels; `runs/release_1_0.txt`). The block is signed off. Nothing is
+pending (`signoff/pending` is empty). The figures below come from `route_5` unless
 the row names another run.
 
 Setup closed after routing: the routed database missed by 6.6 ps at SS, and
@@ -144,6 +145,10 @@ seven-layer platform into `build/platform/` from it.
     make final           # fill, final database, DEF, netlist, SPEF and GDS
     make signoff         # everything from a clean checkout, the whole sign-off
                          # run and the project's own checks
+    signoff run signoff/alewife_rdc.toml --release
+                         # the release bars and planted faults, after a
+                         # make signoff SIGNOFF_FLAGS=--record on the same
+                         # build (signoff refuses --record with --release)
     make views           # the hand-off views (GDS, LEF, Liberty, netlist, SPEF,
                          # SDC) in build/flow/views
     python3 tests/views/read_back.py
