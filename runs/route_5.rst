@@ -126,7 +126,8 @@ IR drop                     2.26%             2.26%
 verdict                     FAIL (27 passed)  PASS (29; release 31)
 =========================== ================= =================
 
-Not run: the floorplan picture of this run was not made (the README shows
-``route_3``'s, whose floorplan is the same). The models of ``route_5`` were
+``route_5_units.png`` is the floorplan of the final database with the cells
+coloured by unit (``scripts/unit_cells.py`` and ``flow/unit_picture.tcl``,
+82,998 cells coloured). The models of ``route_5`` were
 read back at a one-instance top (``python3 tests/views/read_back.py`` on 1
 thread beside the release run): ``read_back: PASS every view``.

@@ -10,9 +10,9 @@ the loops and preloads the 16 correction tables. The block is one flat level,
 `alewife_rdc`, built in ASAP7 on a seven-layer metal stack (M1 to M7) for a
 1.0 GHz core clock.
 
-![floorplan of run route_3, cells coloured by unit](runs/route_3_units.png)
+![floorplan of run route_5, cells coloured by unit](runs/route_5_units.png)
 
-Run `route_3`, routed (the floorplan of `route_5` is the same; its picture was not made). The 16 table macros sit in two rows of eight, with the
+Run `route_5` (release 1.0), routed. The 16 table macros sit in two rows of eight, with the
 M7 straps (white, vertical) and M6 straps (grey, horizontal). Standard cells
 are coloured by unit: green AFE registers and interpolators, yellow FIR, cyan
 FIR LMS, magenta slicer, red table engines, dark green output adders, purple
