@@ -315,6 +315,42 @@ timing loop, so its main tap and pre-cursor are held by the adapt mask from rese
 Tables that fed the timing detector would cancel most of its error. Every loop
 has a freeze bit and a host override.
 
+Limitations of the loops
+------------------------
+
+These are known behaviours of the algorithm, seen on the reference model with
+the bench's channel model. The figures come from ``python3
+model/probe_loops.py``, which starts each run from reset.
+
+*Pull-in.* From a phase of 0 the timing loop locked at every channel phase
+tried, -0.5 to +0.8 samples, with the default loop gains, and no decision was
+wrong after 2,000 cycles. The narrower range noted before the RTL freeze
+(about 1/8 sample) is not seen with the current model. Pull-in at other loop
+gains, or from a host-written phase, is not tested.
+
+*FIR against the timing loop.* The adapt mask keeps the main tap and the
+pre-cursor fixed, but the other taps can still shape a small delay. With the
+FIR adapting and every other loop on, the phase moved from -10 to -17 (in
+1/32 sample) between 3,000 and 30,000 cycles and had not settled. This is why
+``workload`` and ``longrun`` freeze the FIR after training. A constraint on
+the FIR's group delay, or firmware that trains the FIR with the timing loop
+frozen, would remove it.
+
+*Targets.* The default target ``[1 2 1]`` and its inverse lock. ``[1 3 2]``
+did not lock on these channels: the phase ran to -96 within 800 cycles,
+``slow_clock`` was set, and 16% of the decisions were wrong. Case 5 of the
+design review is therefore tested with ``[-1 -2 -1]`` (``target_inverted``).
+A detector for an asymmetric target needs a start-up phase estimate, for
+example from a preamble, which this block does not have.
+
+*Gain-step rounding.* The step ``(ge * vga_mu) >>> 8`` rounds towards minus
+infinity, so the accumulator is pushed up by half an LSB a step on average.
+At equilibrium the mean ``ge`` was +4.9 at ``vga_mu`` 4 and +3.4 at 16, which
+means that the amplitude settles high by about 1/16 of an ADC LSB in each
+lane. The probe does not separate the rounding's share from that of the
+channel's non-linearity. Rounding to nearest (adding 128 before the shift)
+would remove the rounding's share.
+
 Clocks and resets
 -----------------
 
