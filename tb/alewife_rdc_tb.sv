@@ -318,6 +318,8 @@ module alewife_rdc_tb;
   int          record_count = 0;
   bit          record_on = 1'b0;
   int          record_base = 0;
+  logic [13:0] record_codes [0:RECORD_MAX-1];
+  int          record_cycles = 0;
 
   function automatic logic [63:0] port_word();
     return {6'b0, det_bit, det_sample, afe_vga_code, afe_offset_code};
@@ -345,7 +347,6 @@ module alewife_rdc_tb;
     if (checks_on) begin
       logic in_reset;
       logic quiet;
-      logic codes_held;
 
       assert (!$isunknown({det_valid, det_sample, det_bit, afe_vga_code, afe_offset_code}))
       else fail("unknown value on det_valid, det_sample, det_bit or the AFE codes");
@@ -353,14 +354,13 @@ module alewife_rdc_tb;
       // Reset values on the outputs
       in_reset = (!rst_n && core_since_fall >= CORE_RESET_ACTS) || (rst_n && core_since_rise <= 2);
       quiet = in_reset || (rst_n && core_since_rise <= 2 + FORWARD_LATENCY);
-      codes_held = in_reset || (rst_n && core_since_rise <= 1 + FORWARD_LATENCY);
       if (quiet && det_valid)
         fail($sformatf("det_valid high %0d clk edges after rst_n %s", rst_n ? core_since_rise : core_since_fall,
                        rst_n ? "rose" : "fell"));
       if (in_reset && (det_sample !== '0 || det_bit !== '0))
         fail($sformatf("det_sample %h det_bit %b in reset, %0d clk edges after rst_n %s", det_sample, det_bit,
                        rst_n ? core_since_rise : core_since_fall, rst_n ? "rose" : "fell"));
-      if (codes_held && (afe_vga_code !== 8'd128 || afe_offset_code !== 6'd0))
+      if (quiet && (afe_vga_code !== 8'd128 || afe_offset_code !== 6'd0))
         fail($sformatf("codes %0d and %0d, expected 128 and 0, %0d clk edges after rst_n %s", afe_vga_code,
                        $signed(afe_offset_code), rst_n ? core_since_rise : core_since_fall, rst_n ? "rose" : "fell"));
 
@@ -376,6 +376,12 @@ module alewife_rdc_tb;
           record_edge[record_count] = clk_edge - record_base;
           record_count++;
         end
+      end
+
+      // Codes in every cycle of a recording
+      if (record_on && clk_edge >= record_base && clk_edge - record_base < RECORD_MAX) begin
+        record_codes[clk_edge - record_base] = {afe_vga_code, afe_offset_code};
+        record_cycles = clk_edge - record_base + 1;
       end
     end
   end
@@ -868,6 +874,8 @@ module alewife_rdc_tb;
   logic [63:0] reference_word [0:RECORD_MAX-1];
   int          reference_edge [0:RECORD_MAX-1];
   int          reference_count = 0;
+  logic [13:0] reference_codes [0:RECORD_MAX-1];
+  int          reference_cycles = 0;
 
   function automatic void make_s();
     logic [31:0] state = 32'h5EED_0001;
@@ -879,6 +887,7 @@ module alewife_rdc_tb;
 
   function automatic void record_start(int base);
     record_count = 0;
+    record_cycles = 0;
     record_base = base;
     record_on = 1'b1;
   endfunction
@@ -903,6 +912,9 @@ module alewife_rdc_tb;
       reference_word[i] = record_word[i];
       reference_edge[i] = record_edge[i];
     end
+    reference_cycles = record_cycles;
+    for (int i = 0; i < record_cycles; i++)
+      reference_codes[i] = record_codes[i];
     if (reference_count < S_LENGTH / 2)
       fail($sformatf("only %0d outputs for the %0d blocks of the reference stimulus", reference_count, S_LENGTH));
   endtask
@@ -917,6 +929,20 @@ module alewife_rdc_tb;
         if (shown++ < 4)
           fail($sformatf("%s: output %0d at stream cycle %0d, reference at cycle %0d:%s", what, i, record_edge[i],
                          reference_edge[i], word_difference(reference_word[i], record_word[i])));
+      end
+    end
+
+    // The codes cycle by cycle, including those before the first step
+    if (record_cycles != reference_cycles)
+      fail($sformatf("%s: codes recorded for %0d cycles, the reference for %0d", what, record_cycles,
+                     reference_cycles));
+    shown = 0;
+    for (int i = 0; i < record_cycles && i < reference_cycles; i++) begin
+      if (record_codes[i] !== reference_codes[i]) begin
+        if (shown++ < 4)
+          fail($sformatf("%s: codes %0d and %0d at stream cycle %0d, the reference has %0d and %0d", what,
+                         record_codes[i][13:6], $signed(record_codes[i][5:0]), i, reference_codes[i][13:6],
+                         $signed(reference_codes[i][5:0])));
       end
     end
   endtask
@@ -1699,13 +1725,22 @@ module alewife_rdc_tb;
   // rst_n while blocks stream in; junk blocks go on through the reset and S starts at the third edge
   task automatic core_reset_in_traffic(input logic [31:0] seed);
     logic [31:0] state = seed;
+    logic [13:0] codes_before;
+    int code_steps = 0;
     clk_align();
     repeat (60) begin
       state = shuffle(state);
       afe_valid = 1'b1;
       afe_sample = state[23:0];
+      codes_before = {afe_vga_code, afe_offset_code};
       clk_tick();
+      if ({afe_vga_code, afe_offset_code} != codes_before)
+        code_steps++;
     end
+
+    // The gain and offset loops must be stepping when the reset comes
+    if (code_steps < 10)
+      fail($sformatf("bench: the codes changed in only %0d of the 60 cycles before rst_n", code_steps));
     #(0.1 * clk_period);
     rst_n = 1'b0;
     repeat (CORE_RESET_MIN) begin
@@ -1920,7 +1955,8 @@ module alewife_rdc_tb;
           table_write(table_index / 4, table_index % 4, entry, half, table_pattern(table_index / 4, table_index % 4, entry, half, 3));
     write_shadowed(TARGET, 32'h0007_3050);
     write_shadowed(BIN_TH0, 32'h0000_0123);
-    write_shadowed(CTRL, FIR_FREEZE | VGA_FREEZE);
+    write_shadowed(GAIN_MU, 32'h0000_6060);
+    write_shadowed(CTRL, FIR_FREEZE | TIMING_FREEZE);
 
     core_reset_in_traffic(32'hC0DE_0001);
     check_registers("after rst_n in traffic: ", 1'b0);
