@@ -104,12 +104,15 @@ code lower limits 511      64    gain, offset   990     256     511, bits 1111  
 
 The ``resets`` run records the outputs of a fixed 200-block stimulus after the
 power-up reset and replays it after the resets below. It must give the same
-outputs in the same cycles.
+outputs in the same cycles, and both codes must match the reference in every
+``clk`` cycle of the stimulus, from the reset values before the first step on.
 
 - ``rst_n`` alone for 32 cycles in mid-traffic, with blocks offered through the
-  reset. The stimulus starts at the third ``clk`` edge after the release, and an
-  extra block at the second edge must not be accepted. Registers read their
-  reset values and preloaded table entries are kept.
+  reset and the gain and offset loops stepping (``GAIN_MU`` at ``0x6060``, the
+  codes must change in at least 10 of the 60 cycles before the reset). The
+  stimulus starts at the third ``clk`` edge after the release, and an extra
+  block at the second edge must not be accepted. Registers read their reset
+  values and preloaded table entries are kept.
 - ``rst_n`` with ``afe_valid`` low throughout, after traffic and host writes have
   moved the phase and both codes (design review, case 8). Transfers during the
   reset end with ERROR.
@@ -133,6 +136,11 @@ outputs in the same cycles.
   synchronizers are bypassed. Test mode ends while the synchronizers hold the
   reset, and S after the release must match the reference.
 
+The cycle-by-cycle check of the codes was run once on a copy of the RTL whose
+gain loop sets ``step_valid`` at reset instead of clearing it. The ``resets`` run
+failed from the fourth edge after the mid-traffic release (``afe_vga_code`` 129
+instead of 128), and so did three other runs.
+
 Checks in every run
 -------------------
 
@@ -140,7 +148,8 @@ Once the power-up reset has acted, every run checks:
 
 - from the third ``clk`` edge after ``rst_n`` falls until a block accepted after
   the release can reach the outputs, ``det_valid`` is low, ``det_sample`` and
-  ``det_bit`` are 0 and the codes are 128 and 0,
+  ``det_bit`` are 0 and the codes are 128 and 0 (to the eleventh edge after
+  the release, since the first block accepted reaches both at the twelfth),
 - ``det_valid`` is high only nine edges after a cycle with ``afe_valid`` high,
 - ``det_sample`` and ``det_bit`` hold while ``det_valid`` is low (assertion),
 - the ERROR response has both of its cycles, and the slave is idle after an
@@ -219,6 +228,71 @@ datapath read cannot meet on one table either. A table transfer with
 while ``table_en`` is 1, and ``table_en`` changes only in the ``DECODE`` state
 of a register write, which never overlaps a table access because ``rdc_regs``
 serves one access at a time.
+
+The same check with ``--seed 2`` left four survivors in control logic. The
+sign-off bench was built by hand against a copy of the RTL with each of them
+applied (one copy, the mutant chosen by a plusarg), and every run passed on
+each of them, as on the unmodified RTL. Two of them only add table reads, for
+the reasons above. One needs a reset shorter than the minimum, and the last
+changes the length of ``ack`` in one case only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - why no output can show it
+   * - ``rdc_vtable`` of lane 3, lag 2: ``host_read_here`` stuck at 1 in
+       ``datapath_read | host_read_here``, so the macro's ``ren`` is stuck at 1
+     - The same change as in lane 2, lag 1. The argument above uses nothing of
+       a lane or lag. This table's read data reaches only its own ``field7``
+       register, clocked for ``own6``, and ``host_rdata``, selected by
+       ``host_table`` (14 here). Both tables also take the same window,
+       decision bits 9 to 4.
+   * - ``rdc_regs``: the value ``~access_write`` of ``host_read`` in
+       ``TABLE_WAIT`` stuck at 1
+     - A host table write also sends a read pulse to the addressed table, at
+       the edge of its write. The macro returns the old word, the write goes to
+       ``RESPOND`` without ``TABLE_DATA``, and the datapath does not read while
+       ``table_en`` is 0, so the data is replaced by the next read of its own.
+   * - ``rdc_gain_loop``: the reset of ``step_valid`` lost, so it takes
+       ``error_valid`` through a reset
+     - ``error_valid`` is 0 from the first reset edge, ``step_valid`` from the
+       second, and both accumulators give the reset priority at both edges.
+       ``rst_n`` must stay low for 32 cycles, and the bypass of test mode
+       passes it straight through, so the synchronized reset lasts far more
+       than two edges. Only a reset of one ``clk`` edge in mid-traffic would
+       show the mutant. The ``resets`` run compares the codes in every cycle
+       after a mid-traffic reset with both loops stepping, and it passes on
+       this mutant, as expected.
+   * - ``rdc_regs``: bit 1 of ``ack_hold - 1`` inverted, so the hold counts
+       7, 4, 1, 2, 3, 0 and ``ack`` is high for at least 6 cycles, not 8
+     - See below.
+
+*The acknowledge hold.* In an access that is not cut, ``ack`` falls only when
+``req`` has fallen in ``clk``. The slave drops ``req`` after ``ack`` has passed
+both ``hclk`` flops, more than 8 ns after it rose, and the core sees the fall
+through its own two flops, so ``ack`` falls 11 ``clk`` edges after it rose at
+the earliest. The hold alone would let it fall after 8 (6 with the mutant), so
+it never decides the fall. It matters only when a fabric reset has dropped
+``req`` before the core answered. ``ack`` then lasts 8 cycles (6 with the
+mutant), and the slave must see it to clear ``pending``, or it would never
+start another core access. The counter stretches ``ack`` over two ``hclk``
+periods for this case. At the specification's clocks (1.0 and 4.0 ns), the 6 ns
+of the mutant still span an ``hclk`` edge with 2 ns to spare, so the slave sees
+it as well. Only the fall of ``ack`` comes two cycles earlier, and with it the
+next core access, by one ``hclk`` cycle at most. That is a change in the number
+of wait states, which the interface leaves free. By the same count, an ``hclk``
+period above 6 ns could miss the mutant's ``ack`` and leave the slave waiting.
+That is outside the specification, and the bench runs ``hclk`` at 4.0 ns only,
+so no run tries it.
+
+*Table wait.* The coverage exclusion of the waiting arm of ``TABLE_WAIT`` does
+not rest on the length of the hold either. The next access after the write that
+clears ``table_en`` needs ``ack`` to rise, pass into ``hclk``, and fall and pass
+into ``hclk`` again, then a new ``req`` to pass into ``clk``. That takes more
+than 20 ``clk`` cycles with or without a fabric reset (counted with the
+mutant's 6-cycle ``ack``), and the updates in flight drain within five.
 
 Open items
 ----------
