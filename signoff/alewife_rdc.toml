@@ -177,7 +177,7 @@ reason = "the response is registered before ack rises and is sampled in hclk onl
 [[coverage.exclude]]
 module = "rdc_regs"
 text = ["if (!table_busy) begin"]
-reason = "A table access enters TABLE_WAIT only with table_en at 0. table_en last changed in the DECODE state of an earlier access at least ten clk cycles before, because RESPOND, the seven-cycle ack hold and the return to IDLE come in between. Updates in flight drain within five cycles of table_en falling, so table_busy is always low in TABLE_WAIT. A core reset clears table_en and the update flags together. The assertion table_wait_idle in rdc_regs checks this in every bench run on the RTL."
+reason = "A table access enters TABLE_WAIT only with table_en at 0. table_en last changed in the DECODE state of an earlier access more than 20 clk cycles before, because ack of that access must pass into hclk and fall again, and the next req must pass back into clk, also when hresetn has cut the access. Updates in flight drain within five cycles of table_en falling, so table_busy is always low in TABLE_WAIT. A core reset clears table_en and the update flags together. The assertion table_wait_idle in rdc_regs checks this in every bench run on the RTL."
 
 # Inputs that the slave does not read
 
