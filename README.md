@@ -98,11 +98,18 @@ Known weaknesses:
   "about 50,000"; no allowed tap count reaches it, and the slicer and table
   engines compute every candidate before selecting (about 6,000 cells), kept
   for timing (`doc/plan.rst`, Size).
-- Carried from earlier runs: the timing loop's pull-in range, the FIR and
-  timing-loop trade, the partial-response target that did not lock, gain-step
-  rounding, the RVT FF Liberty warnings (STA-1111), the flow's own 65%
-  utilization ceiling, and three mutant survivors that no port can show
-  (`doc/testplan.rst`, Mutant survivors).
+- The loops have four known limitations, each described with its figure in
+  `doc/plan.rst` (Limitations of the loops): pull-in is tested only at the
+  default loop gains, the adapting FIR still moves the phase slowly, the
+  target [1 3 2] does not lock, and the gain step's rounding biases the
+  amplitude high by about 1/16 of an ADC LSB.
+- The kit's RVT SIMPLE library at FF is a later release than the other
+  corners, and OpenSTA finds no matching SS arc for its XOR, XNOR and
+  half-adder cells (STA-1111, 28 warnings), so hold at FF on those cells may
+  be off (`runs/place_2.rst`). The floorplan check's 65% ceiling on placed
+  utilization is the project's own figure, not the specification's.
+- Mutant survivors that no port can show are argued in `doc/testplan.rst`
+  (Mutant survivors).
 
 `signoff` can't judge three things, so the project's own scripts in `scripts/`
 check them: the four-state reset run, the scan shift through every chain, and
@@ -160,6 +167,8 @@ seven-layer platform into `build/platform/` from it.
                          # coverage and mutants, the flow through placement
                          # (placed without timing) with its floorplan check,
                          # and signoff's early run
+    python3 model/probe_loops.py
+                         # the figures of the loops' known limitations
 
 `build/` may be a link to a folder outside the checkout. Every result is rebuilt
 from committed files.
