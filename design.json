@@ -57,7 +57,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=registers,linear_reset",
+      "+test=registers,linear_reset,fir_adapt",
       "+test=table_preload,forwarding",
       "+test=target_inverted,loop_saturation,integrator_limit",
       "+test=slip,slow_clock",

@@ -497,6 +497,47 @@ def integrator_limit():
                  "lowest unclipped step %d" % (low, high, case.model.step_range[0]))
     return case
 
+
+def read_coefficients(case):
+    values = []
+    for tap in range(case.fir_taps):
+        _, data = case.read(FIR_COEF + 4 * tap)
+        values.append(data - 1024 if data & 512 else data)
+    return values
+
+
+def fir_adapt():
+    """Every tap adapting, the pre-cursor and the main tap included, then frozen.
+
+    The pre-cursor starts at 40 so that it has to move. The timing loop runs,
+    because with the phase held the free main tap and pre-cursor settle on wrong
+    decisions. Gaps give slots with no valid sum."""
+    case = Case("fir_adapt", 151)
+    case.channel = Channel(151, 3100, **MILD)
+    case.write(FIR_COEF + 4, 40)
+    case.write(FIR_MASK, (1 << case.fir_taps) - 1)
+    case.write(FIR_MU, 2)
+    case.stream(1500, gaps=random_gaps(case.rng, 0.05, 4))
+    adapted = read_coefficients(case)
+
+    case.write(CTRL, FIR_FREEZE)
+    case.stream(1000, gaps=random_gaps(case.rng, 0.05, 4))
+    if read_coefficients(case) != adapted:
+        raise AssertionError("fir_adapt: coefficients moved with fir_freeze set")
+
+    # adapt again from the held values, with a larger step
+    case.write(CTRL, 0)
+    case.write(FIR_MU, 5)
+    case.stream(500)
+    final = read_coefficients(case)
+    last = len(case.outputs)
+    case.note = ("w %s after adaptation from w[1] = 40 and while frozen, %s after 500 cycles "
+                 "at fir_mu 5, det_bit error rate %.4f in the last 400 outputs" % (
+                     " ".join(str(value) for value in adapted), " ".join(str(value) for value in final),
+                     error_rate(case, last - 400, last)))
+    return case
+
+
 def slip_ahead(model):
     """True when the next edge will slip the phase."""
     slot = model.pipe[8]
@@ -728,6 +769,7 @@ def taps(count):
 def all_cases():
     yield registers()
     yield linear_reset()
+    yield fir_adapt()
     yield table_preload()
     yield forwarding()
     yield target_inverted()
