@@ -59,7 +59,7 @@
       "+test=latency",
       "+test=registers,linear_reset,fir_adapt",
       "+test=table_preload,forwarding",
-      "+test=target_inverted,loop_saturation,integrator_limit",
+      "+test=target_inverted,target_scaled,loop_saturation,integrator_limit",
       "+test=slip,slow_clock",
       "+test=gain_offset",
       "+test=longrun",

@@ -498,6 +498,22 @@ def integrator_limit():
     return case
 
 
+def target_scaled():
+    """Target scale of 48, so that every slicer threshold (+-48, +-144) has bit 4 set.
+
+    The reset target puts the thresholds on multiples of 64, and the inverted
+    target takes the other compare of the slicer (g0 below 0)."""
+    case = Case("target_scaled", 141)
+    case.channel = Channel(141, 4100, **MILD)
+    case.write(TARGET, 48 | 1 << 8 | 2 << 12 | 1 << 16)
+    case.stream(4000)
+    case.read(VGA_CODE)
+    last = len(case.outputs)
+    case.note = "VGA %d, det_bit error rate %.4f in the last 2000 outputs" % (
+        case.model.vga_code, error_rate(case, last - 2000, last))
+    return case
+
+
 def read_coefficients(case):
     values = []
     for tap in range(case.fir_taps):
@@ -773,6 +789,7 @@ def all_cases():
     yield table_preload()
     yield forwarding()
     yield target_inverted()
+    yield target_scaled()
     yield loop_saturation()
     yield integrator_limit()
     yield slip()
