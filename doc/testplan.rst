@@ -25,15 +25,15 @@ Runs
    * - ``latency``
      - ``latency_loop`` and ``latency_ref`` against the model, then ``latency_ref`` once more with the perturbed sample moved by 24 LSB, which gives the first output that sample reaches. The figure is the first output that differs between the two cases, less that forward latency, printed as ``FIGURE loop_latency_cycles``.
      - specification, Timing loop (Latency), design review, case 4
-   * - ``registers,linear_reset``
-     - The register map as the model sees it, and streaming from reset with ``table_en`` at 0 and no preload.
-     - design review, case 9
+   * - ``registers,linear_reset,fir_adapt``
+     - The register map as the model sees it, streaming from reset with ``table_en`` at 0 and no preload, and every FIR tap adapting and then frozen, with the coefficients read back after each phase.
+     - design review, case 9, specification, Linear FIR and its LMS
    * - ``table_preload,forwarding``
      - Preload and read-back of all 16 tables, tables kept through a core reset, and one entry updated in almost every cycle.
      - design review, cases 3 and 9, specification, Table correction and its update
-   * - ``target_inverted,loop_saturation,integrator_limit``
-     - Timing loop with the target ``g = [-1 -2 -1]``, the loop's step held at its lower limit by the largest gains, and the integrator wound into its lower limit of -2^23 with the phase held at -96.
-     - design review, case 5, specification, Timing loop
+   * - ``target_inverted,target_scaled,loop_saturation,integrator_limit``
+     - Timing loop with the target ``g = [-1 -2 -1]``, the target ``A = 48``, the loop's step held at its lower limit by the largest gains, and the integrator wound into its lower limit of -2^23 with the phase held at -96.
+     - design review, case 5, specification, Timing loop, Slicer
    * - ``slip,slow_clock``
      - Slips at +300 ppm, three of them in ``afe_valid`` gaps, and the phase at -96 with ``slow_clock`` set, read and cleared at -300 ppm.
      - design review, cases 2, 14 and 15
@@ -61,6 +61,18 @@ The ``integrator_limit`` case was run once on a copy of the RTL whose
 integrator wraps instead of holding at -2^23. It failed with 202 mismatching
 outputs, the first on stream line 1373, while ``target_inverted`` and
 ``loop_saturation`` still passed on that copy.
+
+The ``fir_adapt`` case opens the adapt mask to every tap, so that the
+pre-cursor and the main tap adapt as well, with ``fir_mu = 2``. ``w[1]`` starts
+at 40 so that the pre-cursor has to move. It streams 1,500 cycles with
+``afe_valid`` gaps, freezes the LMS for 1,000 cycles and adapts again for 500
+cycles at ``fir_mu = 5``, and reads every ``FIR_COEF`` after each phase. The
+timing loop runs throughout, because with the phase held the free main tap and
+pre-cursor settle on wrong decisions. The ``target_scaled`` case sets
+``A = 48``, so that every threshold of the slicer's ``g0 >= 0`` compare has
+bit 4 set (the thresholds are +-48 and +-144). With the reset target the
+thresholds are multiples of 64, and the inverted target takes the other
+compare.
 
 The ``ahb`` run finds ``FIR_TAPS`` as the first ``FIR_COEF`` offset that answers
 ERROR, then checks the reset value of every register and the codes on the ports,
@@ -219,6 +231,43 @@ datapath read cannot meet on one table either. A table transfer with
 while ``table_en`` is 1, and ``table_en`` changes only in the ``DECODE`` state
 of a register write, which never overlaps a table access because ``rdc_regs``
 serves one access at a time.
+
+*Survivors of the seed-2 draw.* The mutant check drawn with ``--seed 2`` left
+three survivors in the FIR LMS and the slicer. Two of them are now caught by
+new cases. Each was also applied by hand to a copy of the RTL, built as the
+sign-off bench builds it, and run through every bench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - mutant
+     - outcome
+   * - 18, ``rdc_fir_lms``: ``sum_valid & ~fir_freeze`` inverted in the adapt
+       enable of tap 1
+     - Caught by ``fir_adapt``. The run ``registers,linear_reset,fir_adapt``
+       fails from stream line 16 of the case on (``det_sample[3]`` expected
+       -204, seen -205). The reset mask holds tap 1, so no earlier case let
+       the pre-cursor adapt.
+   * - 6, ``rdc_slicer``: bit 4 of ``threshold[i]`` stuck at 0 in the
+       ``g0 >= 0`` compare
+     - Caught by ``target_scaled``. The run
+       ``target_inverted,target_scaled,loop_saturation,integrator_limit``
+       fails from stream line 24 of the case on (``det_bit`` wrong in lanes 2
+       and 3).
+   * - 17, ``rdc_fir_lms``: bit 0 inverted in the constant -16 of the lower
+       limit of the 5-bit LMS error
+     - No output can show it, see below. Every run passes on the copy.
+
+*Lower limit of the LMS error.* Yosys reads the limit as the signed compare
+``rounded < -16`` with a 14-bit constant, which selects the value -16. With bit
+0 inverted the constant is -15, so the compare changes only for a rounded error
+of exactly -16. The mutant then takes the limit value -16, and the design takes
+the low five bits of -16, which are -16 as well. The check did not prove this
+within its time limit and kept the mutant. The limit itself is reached while the
+LMS adapts: a copy of the RTL whose limit value is -15 instead of -16 fails the
+runs ``workload``, ``registers,linear_reset,fir_adapt``, ``slip,slow_clock`` and
+``gain_offset``.
 
 Open items
 ----------

@@ -62,12 +62,17 @@ case                 contents
 ``registers``        reset value, write and read-back of every register, ERROR
                      responses
 ``linear_reset``     streaming from reset with ``table_en`` at 0 and no preload
+``fir_adapt``        every FIR tap adapting (``fir_mu = 2``, ``w[1]`` written to
+                     40), then frozen, then adapting again at ``fir_mu = 5``,
+                     with ``FIR_COEF`` read after each phase
 ``table_preload``    preload and read-back of all 16 tables, a short stream with
                      the tables on, a core reset, and the tables read back kept
 ``forwarding``       long runs of equal decisions, so one entry is updated in
                      almost every cycle (forwarding at ``c+8`` and ``c+10``, and
                      saturation of the entries and the output)
 ``target_inverted``  timing loop with the target ``g = [-1 -2 -1]``
+``target_scaled``    the target ``A = 48``, whose slicer thresholds (+-48,
+                     +-144) are not multiples of 32
 ``loop_saturation``  the largest loop gains, so that the step is clipped at
                      -4096 (the channels here never drive it to +4095)
 ``integrator_limit`` a clean channel near the top of the ADC range with
