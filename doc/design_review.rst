@@ -60,7 +60,7 @@ testbench run or flow run that covers it.
      - The macros come up with unknown contents and nothing disabled them, so the first reads drove the outputs to X or a rail.
      - high
      - ``table_en`` resets to 0: corrections zero, no updates, host owns the ports.
-     - bench run ``registers,linear_reset`` (case ``linear_reset``)
+     - bench run ``registers,linear_reset,fir_adapt`` (case ``linear_reset``)
    * - 10
      - Edge 9 held a 150 um wire, a five-operand sum, saturation and the error subtraction, about 888 ps against 845 at SS.
      - high
