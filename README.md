@@ -20,20 +20,22 @@ timing and gain loops, blue AHB slave and registers. Samples enter at the west
 edge and detector outputs leave at the east. A cell that is not a flop is
 shown in the unit of the nearest flop it feeds (`scripts/unit_cells.py`).
 
-**Release 1.0** is commit b7c5b1a (tag `v1.0`), made by run `route_5`
-(`runs/route_5.rst`) from a clean clone at 12 threads. `make signoff` at commit bca06b0 built the flow from synthesis to
-the final database and the views. That build's timing models were then
-committed (d356cbb, `views/` only, since its global route had not repeated the
-earlier run's), and `make signoff SIGNOFF_FLAGS=--record` at d356cbb found
-every stage up to date, ran the own checks again and ended in **SIGNOFF PASS**
-(29 passed; not applicable: frozen, antenna, levels, faults, record;
-`runs/signoff_5.txt`). `runs/signoff.csv` holds that run's figures (commit
-b7c5b1a), and `signoff run signoff/alewife_rdc.toml --release` on the same
-build at b7c5b1a ended in **SIGNOFF PASS** as well (31 passed, the seven
-planted faults of the own checks caught, the record equal; not applicable:
-frozen, antenna, levels; `runs/release_1_0.txt`). The block is signed off. Nothing is
-pending (`signoff/pending` is empty). The figures below come from `route_5` unless
-the row names another run.
+## Releases
+
+| release | commit | run | verdict | what changed |
+|---|---|---|---|---|
+| 1.0 | b7c5b1a | `route_5` | SIGNOFF PASS, 29 passed (record run at d356cbb, `runs/signoff_5.txt`); `--release` at b7c5b1a: SIGNOFF PASS, 31 passed, seven planted faults caught, record equal (`runs/release_1_0.txt`) | first signed-off release; the ECO repairs setup by same-footprint Vt swaps |
+
+Release 1.0 ran in three steps in one build from a clean clone at 12 threads
+(`runs/route_5.rst`). `make signoff` at commit bca06b0 built the flow from
+synthesis to the final database and the views. That build's timing models
+were then committed (d356cbb, `views/` only), and `make signoff
+SIGNOFF_FLAGS=--record` at d356cbb found every stage up to date, ran the own
+checks again and ended in SIGNOFF PASS. `runs/signoff.csv` holds that run's
+figures (commit b7c5b1a), and `signoff run signoff/alewife_rdc.toml --release`
+ran on the same build at b7c5b1a. The block is signed off. Nothing is pending
+(`signoff/pending` is empty). The figures below come from `route_5` unless the
+row names another run.
 
 Setup closed after routing: the routed database missed by 6.6 ps at SS, and
 the ECO stage swapped 28 cells to a faster flavour of the same footprint,
@@ -78,19 +80,18 @@ Known weaknesses:
   to the older repair by buffers, whose detailed route left 2,066 spacing
   violations on clock nets in `route_4` (cause not traced) and which can stop
   on a pin that it did not touch (DRT-1231); that path has not run since.
-- The flow does not repeat bit for bit at a fixed thread count: `route_5`
-  matched `route_4` through the placement and the clock tree build, but its
-  repair after the tree wrote a different database, and its global route
-  ended at -51.6 ps in estimate with 269 hold buffers, against -58.7 ps and
-  263. The cause was not traced.
+- `route_4` and `route_5` were built from different commits (fce8162,
+  resumed at 02c0b71, and bca06b0). Their difference after the clock tree
+  (263 against 269 hold buffers, -58.7 against -51.6 ps at global route)
+  therefore does not show that one commit builds two ways.
 - The hold repair still adds about 3,000 buffers, on scan links whose two flops
   hang from different clock branches. A chain order that keeps neighbours on
   one branch was not tried (`runs/hold_1.rst`).
 - The balancing of the gated clock groups after the tree can delay a group's
   launch by 60 ps or more on a path that crosses the block (`route_4`).
-- CI misses its 20 minute aim: 26.6 minutes on four cores (`runs/ci_1.rst`),
-  32.1 on three beside a flow run (`runs/ci_2.rst`), and it places without
-  timing.
+- CI misses its 20 minute aim: 21.7 minutes with the Makefile's 8 cores and
+  23.0 with all 15, neither on an idle machine (`runs/ci_3.rst`). The flow
+  lane sets the time, and it places without timing.
 - The drop check loads each macro with its Liberty power plus 2 mW (7.5 mW),
   where the specification names 2 mW, and its solver leaves out a feed point
   that lands between its mesh nodes without a message.
