@@ -61,7 +61,7 @@
       "+test=table_preload,forwarding",
       "+test=target_inverted,loop_saturation,integrator_limit",
       "+test=slip,slow_clock",
-      "+test=gain_offset",
+      "+test=gain_offset,main_tap_clamp",
       "+test=longrun",
       "+test=ahb",
       "+test=saturation",

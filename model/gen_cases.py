@@ -594,6 +594,65 @@ def signed6(value):
     return value - 64 if value & 32 else value
 
 
+def main_tap_clamp():
+    """Main tap and pre-cursor adapting, the main tap held at its upper limit and let go.
+
+    The source is a noise-free [1 2 1] channel at half the target scale, so the
+    main tap settles near 512, one above its limit. Each sample other than 0 is
+    moved one ADC step at random. In a weak round most steps are towards 0,
+    which holds the main tap at the limit, and in a strong round most are away
+    from 0, which takes it down to about 495. FIR_MU is 2 because the steps of
+    the accumulator must not all be multiples of 32. With phase 0 every u is a
+    multiple of 4, and the low bits that the limit leaves behind would then
+    never reach a coefficient.
+    """
+    case = Case("main_tap_clamp", 201)
+    rng = case.rng
+    model = case.model
+    bits = [-1, -1]
+    odds = {"inward": 0.0}
+    limit = (1 << 21) - 1
+    state = {"held": 0, "released": 0, "last": False}
+
+    def source():
+        held = model.acc[2] == limit
+        state["held"] += held
+        state["released"] += state["last"] and not held
+        state["last"] = held
+        samples = []
+        for _ in range(4):
+            bits.append(rng.choice((-1, 1)))
+            level = 2 * (bits[-1] + 2 * bits[-2] + bits[-3])
+            draw = rng.random()
+            if draw < odds["inward"]:
+                step = -1
+            elif draw >= (1.0 + odds["inward"]) / 2:
+                step = 1
+            else:
+                step = 0
+            samples.append(level + step if level > 0 else level - step if level < 0 else 0)
+        return samples
+
+    case.write(CTRL, TIMING_FREEZE | VGA_FREEZE | OFFSET_FREEZE)
+    case.write(FIR_MASK, 0b110)
+    case.write(FIR_MU, 2)
+    case.write(FIR_COEF + 8, 500)
+    for _ in range(12):
+        odds["inward"] = 0.85
+        case.stream(300, source)
+        case.read(FIR_COEF + 8)
+        odds["inward"] = 0.075
+        case.stream(300, source)
+        for tap in range(case.fir_taps):
+            case.read(FIR_COEF + 4 * tap)
+    if state["released"] < 12:
+        raise AssertionError("main_tap_clamp: the main tap left its limit only %d times"
+                             % state["released"])
+    case.note = "main tap accumulator at its limit in %d valid cycles, released %d times" % (
+        state["held"], state["released"])
+    return case
+
+
 def ideal_blocks(seed, blocks):
     """Samples of a noise-free [1 2 1] channel at the target scale."""
     rng = random.Random(seed)
@@ -736,6 +795,7 @@ def all_cases():
     yield slip()
     yield slow_clock()
     yield gain_offset()
+    yield main_tap_clamp()
     yield from latency_pair()
     yield workload()
     yield longrun()
