@@ -37,9 +37,9 @@ Runs
    * - ``slip,slow_clock``
      - Slips at +300 ppm, three of them in ``afe_valid`` gaps, and the phase at -96 with ``slow_clock`` set, read and cleared at -300 ppm.
      - design review, cases 2, 14 and 15
-   * - ``gain_offset``
-     - Gain and offset acquisition and a step in both.
-     - design review, case 1
+   * - ``gain_offset,main_tap_clamp``
+     - Gain and offset acquisition and a step in both. Then the main tap and its pre-cursor adapting at ``fir_mu = 2``, with the main tap held at its upper limit and released again 43 times, and every coefficient read back after each round.
+     - design review, case 1, specification, Linear FIR and its LMS
    * - ``longrun``
      - 66,000 cycles with every loop on, after which the pre-cursor and the main tap read back at their reset values.
      - design review, cases 1 and 13
@@ -219,6 +219,48 @@ datapath read cannot meet on one table either. A table transfer with
 while ``table_en`` is 1, and ``table_en`` changes only in the ``DECODE`` state
 of a register write, which never overlaps a table access because ``rdc_regs``
 serves one access at a time.
+
+*Draw of seed 3.* ``signoff run --only mutants --seed 3`` left three survivors
+in ``rdc_fir_lms``, and all of them sit in the two taps that the reset mask
+holds. No case let tap 1 or tap 2 adapt, so their accumulators never moved.
+The draw names only the expression for the two product mutants. The mutated
+netlist that the check writes shows which cell each one changes: the product of
+lane 1, tap 2 for mutant 20 and that of lane 0, tap 1 for mutant 22. The
+``main_tap_clamp`` case in the ``gain_offset,main_tap_clamp`` run answers all
+three. Each was applied by hand to a scratch copy of the RTL, and that run then
+failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - mutant
+     - why the other cases miss it
+     - ``main_tap_clamp`` on the copy
+   * - 18: upper limit of tap 2's accumulator at ``0x1FFFEF`` in place of
+       ``0x1FFFFF``
+     - The coefficient still reads 511. The 16 LSB lost at the limit stay in
+       the accumulator after it leaves, and the coefficient is one lower only
+       while the true accumulator lies within 16 above a multiple of 4096.
+     - 36 mismatching outputs, the first on stream line 455, the last on 7475
+   * - 20: bit 2 of ``u`` stuck at 0 in the LMS product of lane 1, tap 2
+     - The product only feeds tap 2's step.
+     - mismatches from stream line 48 on, until the run stops at 201 failures
+   * - 22: bit 7 of the LMS product of lane 0, tap 1 stuck at 0
+     - The product only feeds tap 1's step.
+     - mismatches from stream line 20 on, until the run stops at 201 failures
+
+Mutant 18 needs ``fir_mu`` of 2 or less. With phase 0 every ``u`` is a multiple
+of 4, so with ``fir_mu = 3`` every step is a multiple of 32 and the accumulator
+stays at 31 modulo 32 after the limit. It then never comes within 16 above a
+multiple of 4096, and the lost bits never reach a coefficient.
+
+With the case in place, the seed-3 draw catches 29 of its 30 general mutants
+(26 before) and 18 of the 20 in control logic, unchanged. Mutants 18, 20 and 22
+are caught in the ``gain_offset,main_tap_clamp`` run. The draw's other three
+survivors (13, 95 and 100, a clock-gate enable, a lost reset of ``valid7`` in
+``rdc_out`` and a ``host_select`` of lane 3, lag 0) are not answered by this
+case.
 
 Open items
 ----------

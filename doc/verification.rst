@@ -79,6 +79,9 @@ case                 contents
 ``slow_clock``       -300 ppm: the phase reaches -96 and ``slow_clock`` is set,
                      read, cleared and read again
 ``gain_offset``      gain and offset error, acquisition, and a step in both
+``main_tap_clamp``   taps 1 and 2 adapting at ``fir_mu = 2`` on a [1 2 1] channel
+                     at half the target scale, in rounds that hold the main tap
+                     at its upper limit and release it
 ``latency_loop``     the loop-latency stimulus with the timing loop's gain on
 ``latency_ref``      the same stimulus with ``tl_kp = tl_ki = 0``
 ``workload``         sustained workload at the nominal rate, tables preloaded and
