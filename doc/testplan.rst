@@ -172,6 +172,13 @@ a macro with the pin names of fakeram, OpenRAM or the IHP RAMs.
 and keeps the two table mutants. Its equivalence proof of the step mutant did
 not finish within its time limit.
 
+The draw with ``--seed 3`` left three more in the table engines and the output
+stage, which the table lists as well: the enable of ``u_gate10`` in lane 1, lag
+1, the reset of ``valid7`` in lane 0 and ``host_select`` in lane 3, lag 0. We
+applied each of them by hand to a copy of the RTL and built the bench on it, and
+every run passed, as on the unchanged RTL. They have no test of their own
+either.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -184,11 +191,20 @@ not finish within its time limit.
        clear, that is a value below -2^18 (-262,144). The step never gets
        there (see below). A positive ``step_wide`` is below 2^18 as well, so it
        stays positive with bit 18 set.
-   * - ``rdc_vtable`` of lane 2, lag 1: ``host_select`` stuck at 1 in
+   * - ``rdc_vtable`` of any lane and lag (lane 2, lag 1 in ``signoff_3``,
+       lane 3, lag 0 with ``--seed 3``): ``host_select`` stuck at 1 in
        ``host_select & host_read``
      - The table also reads ``host_entry`` when the host reads another table.
        Its read data then changes, but nothing takes it before the next read
-       of its own.
+       of its own. The argument below holds for every table alike.
+   * - ``rdc_vtable`` of lane 1, lag 1: the enable of ``u_gate10`` stuck at 1
+     - ``update10``, ``entry10`` and ``bin10`` load in every cycle, but every
+       user reads them only while ``written10`` is 1, and then they hold what
+       the original gate loaded.
+   * - ``rdc_out`` of lane 0: ``valid7`` without its reset
+     - A core reset of the specified length clears ``valid6`` at its first
+       edge, so ``valid7`` is 0 from the second edge on, and ``valid8`` and
+       ``det_valid`` are cleared at every edge.
    * - ``rdc_vtable`` of lane 2, lag 1: the macro's ``ren`` stuck at 1
      - The table reads in every cycle. Again only the read data changes, and
        both users take it in the cycle right after their own read.
@@ -219,6 +235,51 @@ datapath read cannot meet on one table either. A table transfer with
 while ``table_en`` is 1, and ``table_en`` changes only in the ``DECODE`` state
 of a register write, which never overlaps a table access because ``rdc_regs``
 serves one access at a time.
+
+*Update registers loaded in every cycle.* ``u_gate10`` opens for ``write_next``,
+and ``written10`` registers ``write_next`` at the same edge. In every cycle with
+``written10`` at 1, ``update10``, ``entry10`` and ``bin10`` therefore hold the
+same values with and without the extra loads. Their users all look at
+``written10`` first:
+
+- the forwarding at ``c+8`` and the match at ``c+10`` compare them only with
+  ``written10`` set,
+- ``update11``, ``entry11`` and ``bin11`` load from them only through
+  ``u_gate11``, which opens for ``written10``,
+- the macro's write port takes them only when no host write is in progress, and
+  then with ``wen = written10``.
+
+An extra load thus changes only the write address, data and mask pins of the
+macro while its write enable is low, and the macro ignores them. A host read
+returns the macro's contents, which only the unchanged writes can alter. In test
+mode every gate is forced on, so the mutant changes nothing there either.
+The check keeps the mutant because ``fakeregfile_64x64`` has pins of its own and
+its equivalence proof did not finish.
+
+*Lost reset of ``valid7``.* ``rst_n`` low for its minimum of 32 ``clk`` cycles
+holds the synchronized reset for at least 30 edges in a row, even when
+``test_mode`` changes during it, because the bypass can only add reset edges
+right after the fall or remove them right after the rise. The first reset edge
+clears ``valid6``, ``valid8`` and ``det_valid`` and lets ``valid7`` take the old
+``valid6``. The second clears ``valid8`` again and copies the cleared ``valid6``
+into ``valid7``, so the stale bit never reaches ``det_valid``. A single reset
+edge that the bypass adds right after the fall is followed by one edge out of
+reset and then the held reset, which clears ``valid8`` and ``det_valid`` before
+the stale bit gets through. The stale bit does open ``u_gate8`` once more, which
+loads ``y_lin8``, ``d8``, ``decision8`` and both pair sums. ``det_sample`` and
+``det_bit`` are cleared through ``u_gate9``, which the reset forces on, and load
+again only for a valid slot, whose own values have replaced those registers by
+then. ``d9`` takes the changed ``d8`` and reaches only ``error_sign``, which a
+table uses only for an owning slot at ``c+10``, after that slot's own ``d9`` has
+been loaded.
+
+A reset of one edge does show the mutant. We drove ``rst_n`` low across exactly
+one ``clk`` edge, in mid-traffic, once on the unchanged RTL and once on the
+mutated copy. ``det_valid`` in the 16 edges after the pulse read
+``1000000000011111`` on the unchanged RTL and ``1001000000011111`` on the copy,
+where the fourth edge gives an output for a block that the reset had dropped.
+The bench has no such run, because the interface specification sets no outcome
+for a reset shorter than its minimum.
 
 Open items
 ----------
