@@ -236,6 +236,10 @@ while ``table_en`` is 1, and ``table_en`` changes only in the ``DECODE`` state
 of a register write, which never overlaps a table access because ``rdc_regs``
 serves one access at a time.
 
+We also applied ``host_select`` stuck at 1 to every table at once on a copy of
+the RTL, so that every host read reads all 16 macros. Every run of the bench
+passed on it.
+
 *Update registers loaded in every cycle.* ``u_gate10`` opens for ``write_next``,
 and ``written10`` registers ``write_next`` at the same edge. In every cycle with
 ``written10`` at 1, ``update10``, ``entry10`` and ``bin10`` therefore hold the
@@ -255,6 +259,8 @@ returns the macro's contents, which only the unchanged writes can alter. In test
 mode every gate is forced on, so the mutant changes nothing there either.
 The check keeps the mutant because ``fakeregfile_64x64`` has pins of its own and
 its equivalence proof did not finish.
+On another copy of the RTL the enable of ``u_gate10`` was stuck at 1 in all 16
+tables, and every run of the bench passed on it as well.
 
 *Lost reset of ``valid7``.* ``rst_n`` low for its minimum of 32 ``clk`` cycles
 holds the synchronized reset for at least 30 edges in a row, even when
