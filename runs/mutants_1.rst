@@ -45,21 +45,21 @@ Survivors, argued in the test plan
 All of them are argued under Mutant survivors in the testbench plan. Each was
 applied by hand to a copy of the RTL, and every run passed on it.
 
-======= ======= ===================================================== ==================================================
-draw    mutant  change                                                why no port shows it
-======= ======= ===================================================== ==================================================
-default 23      ``step_wide[18]`` stuck at 1 in the step's lower limit the step never reaches -2^18
-default 28      ``host_select`` stuck at 1, lane 2, lag 1              only adds table reads that nothing takes
-default 103     the macro's ``ren`` stuck at 1, lane 2, lag 1          only adds table reads that nothing takes
-seed 2  17      the error limit's compare at -15 in place of -16      both select -16, so the mutant is equivalent
-seed 2  94      bit 1 of ``ack_hold - 1`` inverted                    changes only wait states at the specified clocks
-seed 2  95      ``host_read`` set for a host table write              only adds a table read that nothing takes
-seed 2  103     ``ren`` stuck at 1, lane 3, lag 2                     only adds table reads that nothing takes
-seed 2  106     the reset of the gain loop's ``step_valid`` lost      needs a reset of one edge, below the minimum of 32
-seed 3  13      the enable of ``u_gate10`` stuck at 1, lane 1, lag 1  extra loads are used only when ``written10`` is 1
-seed 3  95      the reset of lane 0's ``valid7`` lost                 needs a reset of one edge, below the minimum of 32
-seed 3  100     ``host_select`` stuck at 1, lane 3, lag 0              only adds table reads that nothing takes
-======= ======= ===================================================== ==================================================
+======= ====== ====================================================== ==================================================
+draw    mutant change                                                 why no port shows it
+======= ====== ====================================================== ==================================================
+default 23     ``step_wide[18]`` stuck at 1 in the step's lower limit the step never reaches -2^18
+default 28     ``host_select`` stuck at 1, lane 2, lag 1              only adds table reads that nothing takes
+default 103    the macro's ``ren`` stuck at 1, lane 2, lag 1          only adds table reads that nothing takes
+seed 2  17     the error limit's compare at -15 in place of -16       both select -16, so the mutant is equivalent
+seed 2  94     bit 1 of ``ack_hold - 1`` inverted                     changes only wait states at the specified clocks
+seed 2  95     ``host_read`` set for a host table write               only adds a table read that nothing takes
+seed 2  103    ``ren`` stuck at 1, lane 3, lag 2                      only adds table reads that nothing takes
+seed 2  106    the reset of the gain loop's ``step_valid`` lost       needs a reset of one edge, below the minimum of 32
+seed 3  13     the enable of ``u_gate10`` stuck at 1, lane 1, lag 1   extra loads are used only when ``written10`` is 1
+seed 3  95     the reset of lane 0's ``valid7`` lost                  needs a reset of one edge, below the minimum of 32
+seed 3  100    ``host_select`` stuck at 1, lane 3, lag 0              only adds table reads that nothing takes
+======= ====== ====================================================== ==================================================
 
 Two of these show at the ports outside the specification. A core reset of
 one ``clk`` edge in mid-traffic shows the lost reset of ``valid7``
@@ -69,6 +69,6 @@ the testbench that is not committed. By the same count an ``hclk`` period above
 because the interface specification sets no outcome for a reset below its
 minimum and names only the 4.0 ns ``hclk``.
 
-Not done: the check does not repeat itself, so the draws say nothing about
-mutants outside them. Mutant 17's equivalence is argued, not proved; the check's
-own proof did not finish.
+Not done: the three draws cover 150 mutants, and nothing is said here of
+mutants that no draw picked. Mutant 17's equivalence is argued, not proved,
+since the check's own proof did not finish.
