@@ -179,12 +179,18 @@ Mutants
 -------
 
 The sign-off mutant check (``signoff run signoff/alewife_rdc.toml --only
-lock,design,bench,coverage,mutants``, the same run as the coverage figures)
-catches 28 of the 30 mutants of its general draw and 19 of the 20 in control
-logic, against bars of 26 and 14, as in run ``signoff_3``. The same three
-survive. Two only add reads to the table of lane 2, lag 1, and one sets bit 18
-of ``step_wide`` in the lower limit of the loop step. None of them can change
-an output. The testbench plan gives the reasons, under Mutant survivors.
+mutants``) catches 28 of the 30 mutants of its default draw and 19 of the 20 in
+control logic, against bars of 26 and 14, as in run ``signoff_3``. The same
+three survive. Two only add reads to the table of lane 2, lag 1, and one sets
+bit 18 of ``step_wide`` in the lower limit of the loop step.
+
+The draws of ``--seed 2`` and ``--seed 3`` found that no case let the
+pre-cursor or the main tap adapt, and that no target needed bit 4 of a slicer
+threshold. The cases ``fir_adapt``, ``target_scaled`` and ``main_tap_clamp``
+were added for them, and at commit 064f02e the two draws catch 29 of 30 each,
+with 16 and 18 of 20 in control logic (run ``mutants_1``). None of the
+remaining survivors can change an output within the specification. The
+testbench plan gives the reasons, under Mutant survivors.
 
 Own checks and their faults
 ---------------------------
