@@ -6,11 +6,11 @@ alewife_rdc,core_area_um2,25004
 alewife_rdc,die_area_um2,26426.8
 alewife_rdc,excepted_endpoints,340
 alewife_rdc,exceptions,16
-alewife_rdc,hold_slack_ns,0.005877
+alewife_rdc,hold_slack_ns,0.004472
 alewife_rdc,max_delays_ns,1
 alewife_rdc,period_ns,1
-alewife_rdc,power_mw,134.962
-alewife_rdc,setup_slack_ns,0.006116
+alewife_rdc,power_mw,134.96
+alewife_rdc,setup_slack_ns,0.006391
 alewife_rdc,synth_cells,70602
 alewife_rdc,timed_endpoints,27111
-alewife_rdc,wire_length_um,377613
+alewife_rdc,wire_length_um,377542
