@@ -149,5 +149,5 @@ testbench run or flow run that covers it.
    * - 27
      - The timing models were committed from a copy of ``route_4``'s build, expecting the clean run to repeat that build. The clean run ``route_5`` repeated placement and the clock tree but not the repair after the tree or the global route, so its models differed and ``rebuilt`` would have failed.
      - medium
-     - The committed models are taken from the build that sign-off judges; ``signoff run --only rebuilt`` is run on that build before the whole sign-off. The flow's lack of repeatability is listed as a weakness.
-     - run ``route_5`` (steps 1 and 2), whole sign-off ``rebuilt``
+     - The committed models are taken from the build that sign-off judges; ``signoff run --only rebuilt`` is run on that build before the whole sign-off. A second clean build of the same flow inputs (``route_6``) traced the difference to the mirroring pass at the end of the repair after the tree, which flipped nine cells the other way. Making that pass repeatable changes the layout and is left to the next layout change; until then a release commits the models of its own build.
+     - runs ``route_5`` (steps 1 and 2) and ``route_6``, whole sign-off ``rebuilt``
