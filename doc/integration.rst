@@ -64,7 +64,7 @@ Outline and pins
 ----------------
 
 The outline is 204.336 x 129.330 um, a core of 200.016 x 125.010 um with a
-2.16 um margin on each side (run ``route_5``). Data flows from west to east.
+2.16 um margin on each side (run ``route_6``). Data flows from west to east.
 Signal pins are 0.024 um wide and reach 0.192 um into the block, on the routing
 tracks of their layer. VDD and VSS are pins on the M7 straps (see Power below).
 
@@ -78,7 +78,7 @@ the floorplan alone, so every run of one floorplan gives the same file (the
 databases of commits 40108fa, 499b46b and 3547e38 give identical files), and
 the sign-off run compares the copy with the one just built. After a change to
 the floorplan or to ``flow/pins.tcl`` we copy the new file into ``views/`` and
-commit it. The table below groups the file by interface (run ``route_5``).
+commit it. The table below groups the file by interface (run ``route_6``).
 Positions are the pin centres in um, along the edge from the south-west
 corner of the outline.
 
@@ -128,8 +128,8 @@ handshake (Alewife-RDC specification, section Clocks and resets).
 ======== ====== =========== =========== ================================ ================================
 clock    edge   func        shift       insertion delay at SS            insertion delay at FF
 ======== ====== =========== =========== ================================ ================================
-``clk``  west   1.0 ns      10 ns       408 ps (run ``route_5``)         236 ps (run ``route_5``)
-``hclk`` north  4.0 ns      10 ns       155 ps (run ``route_5``)         87 ps (run ``route_5``)
+``clk``  west   1.0 ns      10 ns       408 ps (run ``route_6``)         235 ps (run ``route_6``)
+``hclk`` north  4.0 ns      10 ns       155 ps (run ``route_6``)         87 ps (run ``route_6``)
 ======== ====== =========== =========== ================================ ================================
 
 The insertion delay is the mean latency from the clock pin to the registers of
@@ -187,16 +187,16 @@ writes it again. The top must deliver both rails at these points.
 The static drop limit of 3% per rail is taken by the block alone, with ideal
 sources at the feed points and each macro at 7.5 mW (its Liberty power plus
 2 mW). The drop in the grid of the top up to the feed points adds to it, so the
-top must budget for both. In run ``route_5`` the block's own drop was 2.26% on VSS and on VDD (15.8 mV, at a table macro of
+top must budget for both. In run ``route_6`` the block's own drop was 2.26% on VSS and on VDD (15.8 mV, at a table macro of
 the north row), which leaves the top 0.74% of the 3% before the cells of the block see more
 than the limit, if the top holds the block to the same 3% in all.
 
 The straps take 14.1% of the M6 tracks and 15.8% of the M7 tracks over the
-block (``check_straps.py``, run ``route_5``). The abstract blocks M1 to M7 over
+block (``check_straps.py``, run ``route_6``). The abstract blocks M1 to M7 over
 the whole block, so the top gets no routing track across it.
 
 The block has one supply pair, so all its power is on VDD and returns on VSS:
-135.0 mW at TT in run ``route_5``, from the sign-off bench's ``workload`` run
+135.0 mW at TT in run ``route_6``, from the sign-off bench's ``workload`` run
 (``clk`` at 1 ns, ``hclk`` at 4 ns, activity from a run without cell delays, so
 glitch power is left out). Sign-off gives 120.2 mW of it to the 16 table
 macros (their Liberty power, typical view only, so an estimate) and 2.2 mW to
@@ -219,7 +219,7 @@ mode        ``test_mode`` ``scan_en`` ``rst_n``        ``hresetn``       clocks
 synchronizers. There are 16 chains, each from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 14 shift on ``clk`` and chain 15 on ``hclk``, and
 no chain is longer than 600 flops (5,515 flops in all, the longest chain 361, run
-``route_5``). Each scan flop passes its inverted output (QN) to the next, so
+``route_6``). Each scan flop passes its inverted output (QN) to the next, so
 the data inverts at every stage of a chain. The scan ports are timed in the
 functional mode too, with 200 ps on ``clk`` and 800 ps on ``hclk``, because
 they toggle there. In shift mode they have 2 ns.
@@ -231,7 +231,7 @@ clock, length, overall inversion and its cells in shift order, starting from
 the cell next to ``scan_in[i]``. A ``!`` before a cell marks an inversion
 between that cell and the one before it (or ``scan_in[i]``), and a ``!`` after
 the last cell marks one on the way to ``scan_out[i]``. Timing, procedures and
-patterns are left to the test program. The chains of run ``route_5`` are:
+patterns are left to the test program. The chains of run ``route_6`` are:
 
 ========= ================= ================== ========== ====== ============================
 chain     input             output             clock      flops  ``scan_in`` to ``scan_out``
@@ -306,7 +306,7 @@ mode before the change (run ``signoff_3``).
 Not yet characterised
 ---------------------
 
-- The views of release 1.0 come from the final database of run ``route_5``,
+- The views of release 1.0.1 come from the final database of run ``route_6``,
   which passed sign-off. Its models and abstract were read back at a
   one-instance top in OpenROAD, OpenSTA and KLayout (``python3
   tests/views/read_back.py``), which printed ``read_back: PASS every view``,

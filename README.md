@@ -12,7 +12,8 @@ the loops and preloads the 16 correction tables. The block is one flat level,
 
 ![floorplan of run route_5, cells coloured by unit](runs/route_5_units.png)
 
-Run `route_5` (release 1.0), routed. The 16 table macros sit in two rows of eight, with the
+Run `route_5` (release 1.0), routed. Release 1.0.1 (`route_6`) has the same
+placement apart from nine cells mirrored the other way. The 16 table macros sit in two rows of eight, with the
 M7 straps (white, vertical) and M6 straps (grey, horizontal). Standard cells
 are coloured by unit: green AFE registers and interpolators, yellow FIR, cyan
 FIR LMS, magenta slicer, red table engines, dark green output adders, purple
@@ -25,42 +26,49 @@ shown in the unit of the nearest flop it feeds (`scripts/unit_cells.py`).
 | release | commit | run | verdict | what changed |
 |---|---|---|---|---|
 | 1.0 | b7c5b1a | `route_5` | SIGNOFF PASS, 29 passed (record run at d356cbb, `runs/signoff_5.txt`); `--release` at b7c5b1a: SIGNOFF PASS, 31 passed, seven planted faults caught, record equal (`runs/release_1_0.txt`) | first signed-off release; the ECO repairs setup by same-footprint Vt swaps |
+| 1.0.1 | 923f75f | `route_6` | SIGNOFF PASS, 28 passed (record run at 8a55173, `runs/signoff_6.txt`); `--release` at 923f75f: RELEASE_VERDICT (`runs/release_1_0_1.txt`) | RTL and flow as in 1.0; three new bench cases and a cycle-by-cycle check of the AFE codes after each reset, answering the mutant draws of seeds 2 and 3 (`runs/mutants_1.rst`); limitations of the loops described (`doc/plan.rst`); timing models of its own build |
 
-Release 1.0 ran in three steps in one build from a clean clone at 12 threads
-(`runs/route_5.rst`). `make signoff` at commit bca06b0 built the flow from
-synthesis to the final database and the views. That build's timing models
-were then committed (d356cbb, `views/` only), and `make signoff
-SIGNOFF_FLAGS=--record` at d356cbb found every stage up to date, ran the own
-checks again and ended in SIGNOFF PASS. `runs/signoff.csv` holds that run's
-figures (commit b7c5b1a), and `signoff run signoff/alewife_rdc.toml --release`
-ran on the same build at b7c5b1a. The block is signed off. Nothing is pending
-(`signoff/pending` is empty). The figures below come from `route_5` unless the
+Release 1.0.1 did not come from one `make signoff`. Run `route_6` built it from
+a clean clone of 064f02e at 12 threads, with flow inputs equal to route_5's.
+Its databases were byte for byte route_5's through the clock tree, but the
+mirroring pass at the end of the repair after the tree flipped nine cells the
+other way, so every later stage and the timing models differed, and the
+sign-off at the end of that `make signoff` failed `rebuilt` (`runs/route_6.rst`).
+As for release 1.0, the models of the build were committed (8a55173,
+`views/` only), `make signoff SIGNOFF_FLAGS=--record` at 8a55173 found every
+stage up to date and ended in SIGNOFF PASS, `runs/signoff.csv` holds its
+figures (commit 923f75f), and `signoff run signoff/alewife_rdc.toml --release`
+ran on the same build at 923f75f. The `lock` check read N/A in the record
+run, because that clone had no copy of the locked limits beside it; the release
+run compared them. The block is signed off. Nothing is pending
+(`signoff/pending` is empty). The figures below come from `route_6` unless the
 row names another run.
 
-Setup closed after routing: the routed database missed by 6.6 ps at SS, and
-the ECO stage swapped 28 cells to a faster flavour of the same footprint,
-which moves no wire (`runs/eco_2.rst`), to +6.1 ps. The earlier ECO, which
+Setup closed after routing: the routed database missed by 7.4 ps at SS, and
+the ECO stage swapped 44 cells to a faster flavour of the same footprint,
+which moves no wire (`runs/eco_2.rst`), to +6.4 ps. The earlier ECO, which
 resized and rerouted, had left 2,066 violations on clock nets in `route_4`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | setup +6.1 ps at SS, hold +5.9 ps at FF, both modes | `route_5` sign-off, d356cbb |
-| placement timing | WNS >= -50 ps at SS | -1.2 ps | `route_5`, bca06b0 |
-| throughput | at least 4 samples per cycle | 4.0 | `route_5` sign-off bench `workload` |
-| timing loop latency | at most 14 cycles | 9 | `route_5` sign-off bench `latency` |
-| cells | about 50,000 (locked limit 100,000) | 70,618 after synthesis (70,602 counted by sign-off), 84,990 routed with buffers and hold cells | `route_5` |
-| SLVT share | at most 25% of cells | 8.1% (`check_slvt`) | `route_5` |
-| utilization | 50% at the start | 50.0% at the start, 55.9% routed | `route_5` |
-| outline | 1.6:1, long side east-west, die at most 26,430 um2 | 200.016 x 125.010 um core (1.60:1), 204.336 x 129.330 um die (26,427 um2) | `route_5` |
-| scan chains | at most 600 flops | 16 chains (15 on clk, 1 on hclk), all 5,515 flops, longest 361; every chain shifts a pattern in the order of the scan description through the final netlist | `route_5` |
-| strap share on M6 and M7 | at most 20% of tracks | 14.1% and 15.8% | `route_5` |
-| static IR drop | 3% per rail, 2 mW per macro | 2.26% (15.8 mV) on VSS, 2.26% on VDD, each macro at its Liberty power plus 2 mW | `route_5` release run |
-| DRC | no error beyond a stock block's | 0 judged markers | `route_5` sign-off |
-| no shape on M8 or M9 | none in the GDS | none (`check_gds_layers`) | `route_5` |
-| coverage | 90% of lines and branches | passes (4 of 4 items) | `route_5` sign-off |
-| power | no limit | 135.0 mW (bench `workload` at TT) | `route_5` sign-off |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | setup +6.4 ps at SS, hold +4.5 ps at FF, both modes | `route_6` sign-off, 8a55173 |
+| placement timing | WNS >= -50 ps at SS | -1.2 ps | `route_6`, 064f02e |
+| throughput | at least 4 samples per cycle | 4.0 | `route_6` sign-off bench `workload` |
+| timing loop latency | at most 14 cycles | 9 | `route_6` sign-off bench `latency` |
+| cells | about 50,000 (locked limit 100,000) | 70,618 after synthesis (70,602 counted by sign-off), 84,990 routed with buffers and hold cells | `route_6` |
+| SLVT share | at most 25% of cells | 8.1% (`check_slvt`, 6,917 cells) | `route_6` |
+| utilization | 50% at the start | 50.0% at the start, 55.9% routed | `route_6` |
+| outline | 1.6:1, long side east-west, die at most 26,430 um2 | 200.016 x 125.010 um core (1.60:1), 204.336 x 129.330 um die (26,427 um2) | `route_6` |
+| scan chains | at most 600 flops | 16 chains (15 on clk, 1 on hclk), all 5,515 flops, longest 361; every chain shifts a pattern in the order of the scan description through the final netlist | `route_6` |
+| strap share on M6 and M7 | at most 20% of tracks | 14.1% and 15.8% | `route_6` |
+| static IR drop | 3% per rail, 2 mW per macro | 2.26% (15.8 mV) on VSS, 2.26% on VDD, each macro at its Liberty power plus 2 mW | `route_6` sign-off |
+| DRC | no error beyond a stock block's | 0 judged markers; four more draws of 55 windows each on route_5's database also 0 (`runs/drc_2.rst`) | `route_6` sign-off |
+| no shape on M8 or M9 | none in the GDS | none (`check_gds_layers`) | `route_6` |
+| coverage | 90% of lines and branches | passes (4 of 4 items) | `route_6` sign-off |
+| mutants | 26 of 30 and 14 of 20 | 28 and 19 of the default draw; 29 and 16 (seed 2), 29 and 18 (seed 3) | `route_6` sign-off, `mutants_1` |
+| power | no limit | 135.0 mW (bench `workload` at TT) | `route_6` sign-off |
 
-The earlier routed runs (`route_1` to `route_4`) are kept in `runs/` for
+The earlier routed runs (`route_1` to `route_5`) are kept in `runs/` for
 comparison.
 
 Known weakness of the drop check: its solver joins a feed point only to a node
@@ -68,7 +76,7 @@ of its own mesh and leaves out the others without a message, so each feed is
 given as three points along the strap (`runs/grid_1.rst`).
 
 RTL freeze: the RTL was frozen at commit 4999072. One change has been made
-since, and `route_5` was built with it, with the coverage report as its
+since, and `route_5` and `route_6` were built with it, with the coverage report as its
 reason (the unreachable phase clamp of `rdc_timing_loop`, listed in
 `doc/verification.rst` under Changes after the RTL freeze).
 
@@ -80,10 +88,15 @@ Known weaknesses:
   to the older repair by buffers, whose detailed route left 2,066 spacing
   violations on clock nets in `route_4` (cause not traced) and which can stop
   on a pin that it did not touch (DRT-1231); that path has not run since.
-- `route_4` and `route_5` were built from different commits (fce8162,
-  resumed at 02c0b71, and bca06b0). Their difference after the clock tree
-  (263 against 269 hold buffers, -58.7 against -51.6 ps at global route)
-  therefore does not show that one commit builds two ways.
+- The flow does not repeat bit for bit. `route_4` and `route_5` were built
+  from different commits (fce8162, resumed at 02c0b71, and bca06b0), so they
+  did not show it. `route_6`, a second clean build of route_5's flow inputs at
+  the same 12 threads, did: its first database to differ is the repair after
+  the clock tree, where `optimize_mirroring` flipped nine cells the other way,
+  and from there the route (-7.4 against -6.6 ps), the ECO (44 against 28
+  swaps) and the timing models differed (`runs/route_6.rst`). A release
+  therefore commits the models of its own build. Making the pass repeatable,
+  or leaving it out, changes the layout and waits for the next layout change.
 - The hold repair still adds about 3,000 buffers, on scan links whose two flops
   hang from different clock branches. A chain order that keeps neighbours on
   one branch was not tried (`runs/hold_1.rst`).
