@@ -1,5 +1,5 @@
-Run drc_2: four more DRC draws on the release database
-======================================================
+Run drc_2: four more DRC draws on the release databases
+=======================================================
 
 The deck of the sign-off DRC check runs on 55 of the die's 273 windows in a
 draw. On the final database and GDS of ``route_5`` (release 1.0, built at
@@ -43,3 +43,24 @@ The other draws hit the same rules in about the same proportions, and seeds
 via and pin of the database in the GDS, no cell that differs) passed in each
 draw. With the default draw of the release run, five draws of 55 windows
 have now passed; how far their windows overlap was not counted.
+
+Release 1.0.1's database
+------------------------
+
+The build of release 1.0.1 (``route_6``) is not byte for byte route_5's (nine
+cells mirrored the other way, and the route and the ECO after them), so the
+same four draws ran again on its final database and GDS, from its clone at
+commit 064f02e, beside its sign-off runs. Every draw passed again with no
+judged marker, and the GDS items passed.
+
+===================== ========= ========= ========= =========
+figure                seed 2    seed 3    seed 4    seed 5
+===================== ========= ========= ========= =========
+judged markers        0         0         0         0
+stock-rule markers    38,879    40,173    40,116    39,284
+stock rules hit       13        13        14        14
+time                  33.7 min  33.3 min  35.4 min  34.5 min
+===================== ========= ========= ========= =========
+
+These draws took longer because they shared the machine with the sign-off
+runs of the release.
