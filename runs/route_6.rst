@@ -98,3 +98,14 @@ stock blocks break too, in 55 of 273 windows), 0 routing violations,
 377,542 um of wire. The models were read back at a one-instance top
 (``python3 tests/views/read_back.py`` beside the sign-off run):
 ``read_back: PASS every view``.
+
+Release
+-------
+
+``signoff run signoff/alewife_rdc.toml --release`` at commit 923f75f (which
+adds only ``runs/signoff.csv`` to 8a55173) on the same build ended in
+**SIGNOFF PASS**: 31 passed, not applicable frozen, antenna and levels. Lock
+passed, the seven planted faults of the own checks were all caught (faults, 7
+of 7 items), and the record equalled ``runs/signoff.csv`` (17 of 17 items). The
+run took 42 minutes beside the last DRC draws. Its verdict lines are in
+``runs/release_1_0_1.txt``.

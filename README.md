@@ -26,7 +26,7 @@ shown in the unit of the nearest flop it feeds (`scripts/unit_cells.py`).
 | release | commit | run | verdict | what changed |
 |---|---|---|---|---|
 | 1.0 | b7c5b1a | `route_5` | SIGNOFF PASS, 29 passed (record run at d356cbb, `runs/signoff_5.txt`); `--release` at b7c5b1a: SIGNOFF PASS, 31 passed, seven planted faults caught, record equal (`runs/release_1_0.txt`) | first signed-off release; the ECO repairs setup by same-footprint Vt swaps |
-| 1.0.1 | 923f75f | `route_6` | SIGNOFF PASS, 28 passed (record run at 8a55173, `runs/signoff_6.txt`); `--release` at 923f75f: RELEASE_VERDICT (`runs/release_1_0_1.txt`) | RTL and flow as in 1.0; three new bench cases and a cycle-by-cycle check of the AFE codes after each reset, answering the mutant draws of seeds 2 and 3 (`runs/mutants_1.rst`); limitations of the loops described (`doc/plan.rst`); timing models of its own build |
+| 1.0.1 | 923f75f | `route_6` | SIGNOFF PASS, 28 passed (record run at 8a55173, `runs/signoff_6.txt`); `--release` at 923f75f: SIGNOFF PASS, 31 passed, seven planted faults caught, record equal (`runs/release_1_0_1.txt`) | RTL and flow as in 1.0; three new bench cases and a cycle-by-cycle check of the AFE codes after each reset, answering the mutant draws of seeds 2 and 3 (`runs/mutants_1.rst`); limitations of the loops described (`doc/plan.rst`); timing models of its own build |
 
 Release 1.0.1 did not come from one `make signoff`. Run `route_6` built it from
 a clean clone of 064f02e at 12 threads, with flow inputs equal to route_5's.
@@ -62,7 +62,7 @@ resized and rerouted, had left 2,066 violations on clock nets in `route_4`.
 | scan chains | at most 600 flops | 16 chains (15 on clk, 1 on hclk), all 5,515 flops, longest 361; every chain shifts a pattern in the order of the scan description through the final netlist | `route_6` |
 | strap share on M6 and M7 | at most 20% of tracks | 14.1% and 15.8% | `route_6` |
 | static IR drop | 3% per rail, 2 mW per macro | 2.26% (15.8 mV) on VSS, 2.26% on VDD, each macro at its Liberty power plus 2 mW | `route_6` sign-off |
-| DRC | no error beyond a stock block's | 0 judged markers; four more draws of 55 windows each on route_5's database also 0 (`runs/drc_2.rst`) | `route_6` sign-off |
+| DRC | no error beyond a stock block's | 0 judged markers; four more draws of 55 windows each (seeds 2 to 5) also 0, on route_6's and on route_5's database (`runs/drc_2.rst`) | `route_6` sign-off |
 | no shape on M8 or M9 | none in the GDS | none (`check_gds_layers`) | `route_6` |
 | coverage | 90% of lines and branches | passes (4 of 4 items) | `route_6` sign-off |
 | mutants | 26 of 30 and 14 of 20 | 28 and 19 of the default draw; 29 and 16 (seed 2), 29 and 18 (seed 3) | `route_6` sign-off, `mutants_1` |
