@@ -1,5 +1,6 @@
 # Alewife-RDC setup and hold repair on the built clock trees
 source flow/common.tcl
+source flow/mirror.tcl
 read_stage 4_1_cts
 
 # Port budgets follow the tree, so the SDC is read again with it built.
@@ -24,7 +25,7 @@ restrict_cells
 repair_timing -hold -hold_margin 10 -verbose
 
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max

@@ -1,10 +1,11 @@
 # Alewife-RDC detailed placement
 source flow/common.tcl
+source flow/mirror.tcl
 read_stage 3_3_resize
 read_sdc constraints/func.sdc
 
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 
 # Every cell and macro must reach both supplies.

@@ -150,7 +150,7 @@ STAGES = [
      "commands": [openroad("flow/scan_chains.tcl")], "outputs": [str(BUILD / "3_2_scan_chains.odb")]},
     {"name": "3_3_resize", "inputs": ["flow/resize.tcl"] + TCL_COMMON + FUNC_SDC,
      "commands": [openroad("flow/resize.tcl")], "outputs": [str(BUILD / "3_3_resize.odb")]},
-    {"name": "3_4_detail_place", "inputs": ["flow/detail_place.tcl"] + TCL_COMMON + FUNC_SDC,
+    {"name": "3_4_detail_place", "inputs": ["flow/detail_place.tcl", "flow/mirror.tcl"] + TCL_COMMON + FUNC_SDC,
      "commands": [openroad("flow/detail_place.tcl")], "outputs": [str(BUILD / "3_4_detail_place.odb")]},
     {"name": "3_5_place_report", "inputs": ["flow/report_place.tcl", "flow/images.tcl"] + TCL_COMMON + FUNC_SDC,
      "commands": [openroad("flow/report_place.tcl")], "env": {"QT_QPA_PLATFORM": "offscreen"},
@@ -158,7 +158,7 @@ STAGES = [
 
     {"name": "4_1_cts", "inputs": ["flow/cts.tcl"] + TCL_COMMON + FUNC_SDC,
      "commands": [openroad("flow/cts.tcl")], "outputs": [str(BUILD / "4_1_cts.odb")]},
-    {"name": "4_2_cts_repair", "inputs": ["flow/cts_repair.tcl"] + TCL_COMMON + FUNC_SDC,
+    {"name": "4_2_cts_repair", "inputs": ["flow/cts_repair.tcl", "flow/mirror.tcl"] + TCL_COMMON + FUNC_SDC,
      "commands": [openroad("flow/cts_repair.tcl")], "outputs": [str(BUILD / "4_2_cts_repair.odb")]},
     {"name": "5_1_global_route", "inputs": ["flow/global_route.tcl", "flow/images.tcl"] + TCL_COMMON + FUNC_SDC,
      "commands": [openroad("flow/global_route.tcl")], "env": {"QT_QPA_PLATFORM": "offscreen"},
