@@ -306,8 +306,11 @@ mode before the change (run ``signoff_3``).
 Not yet characterised
 ---------------------
 
-- The views of release 1.0.1 come from the final database of run ``route_6``,
-  which passed sign-off. Its models and abstract were read back at a
+- The views of releases 1.0.1 and 1.0.2 come from the final database of run
+  ``route_6``, which passed sign-off. The clean build of release 1.0.2
+  (``route_8``) wrote the same models, abstract and pin order byte for byte,
+  and its final DEF equals route_6's, so the figures of ``route_6`` in this
+  document hold for release 1.0.2. Route_6's models and abstract were read back at a
   one-instance top in OpenROAD, OpenSTA and KLayout (``python3
   tests/views/read_back.py``), which printed ``read_back: PASS every view``,
   shift mode included.

@@ -16,3 +16,5 @@ views_1,views_1.rst,6,views of route_3,86777,,,,4.2,0,8.1,,,abstract and models 
 route_4,route_4.rst,6,routed (sign-off without ECO),84961,10114,,8.1,-17.7,-24,5.6,0,0,clean clone of fce8162 resumed at 02c0b71; ECO route left 2066 violations on clock nets; 2967+263 hold buffers; IR 2.26%
 route_5,route_5.rst,6,routed (release 1.0),84990,10118,55.9,8.1,6.1,0,5.9,0,0,clean clone of bca06b0; views committed at d356cbb; SIGNOFF PASS (29) and --release PASS (31) at b7c5b1a; 28 Vt swaps in the ECO; IR 2.26%
 route_6,route_6.rst,6,routed (release 1.0.1),84990,10118,55.9,8.1,6.4,0,4.5,0,0,clean clone of 064f02e with route_5's flow inputs; first differing database 4_2_cts_repair (9 cells mirrored); views committed at 8a55173; SIGNOFF PASS (28) at 8a55173; 44 Vt swaps in the ECO; IR 2.26%
+route_7,route_7.rst,6,routed (first build of 0991f36),84990,10118,55.9,8.1,6.4,0,4.5,0,,clone of 0991f36 with route_6's stages up to 3_3_resize; own mirroring pass; final DEF and netlist equal route_6's; models equal the committed ones; slacks from the ECO stage; 44 Vt swaps in the ECO; sign-off not run on this build
+route_8,route_7.rst,6,routed (release 1.0.2),84990,10118,55.9,8.1,6.4,0,4.5,0,0,clean clone of 0991f36 built beside route_7; databases equal route_7's through 4_2_cts_repair; final DEF and netlist equal route_6's; models equal the committed ones; SIGNOFF PASS (29) at 0991f36 with rebuilt equal; 44 Vt swaps in the ECO; IR 2.26%
