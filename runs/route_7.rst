@@ -141,3 +141,20 @@ hold func FF    ``u_timing_loop.integ[8]`` to ``z_ki[8]``              +4.5 ps
 IR drop 2.26% on each rail, power 134.96 mW at TT, 3.7754e5 um of wire, 84,990
 cells. This was not one ``make signoff`` invocation: the flow steps and the
 sign-off ran as two, in one clean clone and build at one commit.
+
+Release
+-------
+
+``signoff run signoff/alewife_rdc.toml --release`` at commit 590514a (which
+adds only records and documents to 0991f36, and no stage input) on route_8's
+build ended in **SIGNOFF PASS**: 31 passed, not applicable frozen, antenna and
+levels. Lock passed, the seven planted faults of the own checks were all
+caught (faults, 7 of 7 items), and the record equalled ``runs/signoff.csv``
+(17 of 17 items). It took 31 minutes with nothing else running. The verdict
+lines are in ``runs/release_1_0_2.txt``. This is release 1.0.2: its layout
+and models are release 1.0.1's, now from a flow that repeats them.
+
+DRC draws beyond the default were not run on route_8's database. Its DEF is
+route_6's byte for byte and its GDS differs only in date fields, so the four
+draws of seeds 2 to 5 on route_6's database (``runs/drc_2.rst``) read the
+same shapes.
