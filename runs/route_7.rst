@@ -1,5 +1,5 @@
 Runs route_7 and route_8: a repeatable mirroring pass, and two builds of one commit
-=================================================================================
+===================================================================================
 
 Run ``route_6`` showed that one commit built two ways: its first database to
 differ from route_5's was the repair after the clock tree, where the placer's
@@ -36,33 +36,36 @@ decides the test of the other, so the order matters, and among nets of equal
 half-perimeter it follows the addresses. The database just before the pass in
 route_6's repair stage was written out by running that stage again from
 route_6's ``4_1_cts.odb`` at 12 threads, stopped ahead of the pass. Its log
-equals route_6's (2,967 hold buffers, legalized half-perimeter 339,901.2 um).
-On that database:
+equals route_6's up to the pass, apart from run times (2,967 hold buffers,
+legalized half-perimeter 339,901.2 um). On that database:
 
-================================================ ========= =====================
-pass                                             mirrored  cells oriented
-                                                           otherwise than
-                                                           route_5 / route_6
-================================================ ========= =====================
-``optimize_mirroring`` in route_5's repair stage 32,401    0 / 9
-``optimize_mirroring`` in route_6's repair stage 32,404    9 / 0
-``optimize_mirroring`` in a fresh session that   32,400    5 / 6
-only reads the database: three times at 1
-thread, once at 12, all alike
-own pass (``flow/mirror.tcl``)                   32,402    7 / 4
-================================================ ========= =====================
+=========================================== ========= =================
+pass                                        mirrored  cells oriented
+                                                      otherwise than
+                                                      route_5 / route_6
+=========================================== ========= =================
+``optimize_mirroring``, route_5's stage     32,401    0 / 9
+``optimize_mirroring``, route_6's stage     32,404    9 / 0
+``optimize_mirroring``, fresh session (*)   32,400    5 / 6
+own pass (``flow/mirror.tcl``)              32,402    7 / 4
+=========================================== ========= =================
 
-The pass repeated in sessions that only read the database, but gave three
-results in three sessions that had run the repair first: which address a net
-gets depends on what the session allocated before. After detailed placement,
-where the session has only read and legalized the database, the pass gave one
-result in route_5, route_6 and four fresh sessions.
+(*) a session that only reads the database and runs the pass: three times at
+one thread and once at 12, all four alike.
+
+The pass repeated in sessions that only read the database, but route_5 and
+route_6, whose sessions ran the repair first, got two other results. That is
+what an
+order that follows addresses gives, since the addresses that a session hands
+out depend on what it allocated before. After detailed placement, where the
+session has only read and legalized the database, the pass gave one result in
+route_5, route_6 and four fresh sessions.
 
 The own pass is the same greedy test, with the nets ordered by falling
 half-perimeter and then by net id, both stored in the database, so that the
 order does not depend on memory. On route_6's resized placement it mirrored
 29,335 cells (``optimize_mirroring``: 29,337) and shortened the half-perimeter
-by 5,963 um (5,962 um), in 30 s against 3 s, and two sessions gave the same
+by 5,963 um (5,962 um, each as its own total counts it), in 30 s against 3 s, and two sessions gave the same
 orientations.
 
 Two builds of one commit
@@ -100,13 +103,14 @@ orientation of every instance, equal).
 From the global route on, the ``.odb`` files differ in bytes between the two
 builds, although their logs are equal line for line apart from run times, and
 a dump of ``5_1_global_route.odb`` of each (every instance with its master,
-place and orientation; every net with its pins in order, its routing guides in
-order and its tracks; every pin's preferred access points; the ports' access
+place and orientation; every net with its pins in order and its routing guides
+in order; every pin's preferred access points; the ports' access
 points) is equal. Which part of the file differs was not found. The results
 that leave the flow are alike: the final DEF and netlist of both builds equal
 route_6's byte for byte, the SPEF differs only in its ``*DATE`` line, and the
 GDS in 1,086 bytes, all in the date fields of the library and of its 180
-structures: with those fields zeroed, the three GDS files are equal. The ECO swapped the same 44 cells in all three builds
+structures: with those fields zeroed, the three GDS files are equal. The
+ECO swapped the same 44 cells in all three builds
 (``5_3_eco_changes.txt`` alike), the routed wire was 377,542 um with 760,905
 vias in each, and the timing models that route_7 and route_8 wrote equal the
 committed ones (route_6's, commit 8a55173) byte for byte, as do the abstract
