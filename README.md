@@ -118,9 +118,10 @@ Known weaknesses:
   one branch was not tried (`runs/hold_1.rst`).
 - The balancing of the gated clock groups after the tree can delay a group's
   launch by 60 ps or more on a path that crosses the block (`route_4`).
-- CI misses its 20 minute aim: 21.7 minutes with the Makefile's 8 cores and
-  23.0 with all 15, neither on an idle machine (`runs/ci_3.rst`). The flow
-  lane sets the time, and it places without timing.
+- CI meets its 20 minute aim only on an idle machine: 19.2 minutes with the
+  Makefile's 8 cores and nothing else running (`runs/ci_4.rst`), 21.7 with
+  other work beside it (`runs/ci_3.rst`). The flow lane sets the time, and it
+  places without timing.
 - The drop check loads each macro with its Liberty power plus 2 mW (7.5 mW),
   where the specification names 2 mW, and its solver leaves out a feed point
   that lands between its mesh nodes without a message.
