@@ -149,5 +149,5 @@ testbench run or flow run that covers it.
    * - 27
      - The timing models were committed from a copy of ``route_4``'s build, expecting the clean run to repeat that build. The clean run ``route_5`` repeated placement and the clock tree but not the repair after the tree or the global route, so its models differed and ``rebuilt`` would have failed.
      - medium
-     - The committed models are taken from the build that sign-off judges; ``signoff run --only rebuilt`` is run on that build before the whole sign-off. A second clean build of the same flow inputs (``route_6``) traced the difference to the mirroring pass at the end of the repair after the tree, which flipped nine cells the other way, because the placer's pass takes its nets in an order that follows memory addresses. An own pass with an order that the database fixes replaced it (0991f36); two builds of that commit gave the same databases through the repair after the tree and the same DEF, netlist and models, equal to release 1.0.1's, so the clean build ``route_8`` passed ``rebuilt`` against models that it did not write.
+     - Up to release 1.0.1 the committed models were taken from the build that sign-off judged, and ``signoff run --only rebuilt`` ran on that build before the whole sign-off. A second clean build of the same flow inputs (``route_6``) traced the difference to the mirroring pass at the end of the repair after the tree, which flipped nine cells the other way, because the placer's pass takes its nets in an order that follows memory addresses. An own pass with an order that the database fixes replaced it (0991f36); two builds of that commit gave the same databases through the repair after the tree and the same DEF, netlist and models, equal to release 1.0.1's, so the clean build ``route_8`` passed ``rebuilt`` against models that it did not write.
      - runs ``route_5`` (steps 1 and 2), ``route_6``, ``route_7`` and ``route_8``, whole sign-off ``rebuilt``

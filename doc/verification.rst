@@ -225,9 +225,9 @@ The figures come from ``signoff run --only faults`` on the databases of run
 of the configuration. A whole ``signoff run --release`` on the same databases
 then caught all seven again (faults, 7 of 7 items passed), while the run as a
 whole failed on other checks.
-The release runs of release 1.0 and release 1.0.1 (``signoff run --release``
-on the builds of runs ``route_5`` and ``route_6``) caught all seven again, and
-passed as a whole.
+The release runs of releases 1.0, 1.0.1 and 1.0.2 (``signoff run --release``
+on the builds of runs ``route_5``, ``route_6`` and ``route_8``) caught all
+seven again, and passed as a whole.
 
 The first fault tried for the reset run left ``hreadyout`` out of the
 ``hclk`` reset, and the run passed. The reset bench releases ``hresetn`` first
