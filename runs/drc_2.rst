@@ -64,3 +64,22 @@ time                  33.7 min  33.3 min  35.4 min  34.5 min
 
 These draws took longer because they shared the machine with the sign-off
 runs of the release.
+
+Release 1.0.2's database
+------------------------
+
+Release 1.0.2 (``route_8``, the clean build of 0991f36) has route_6's final
+DEF byte for byte, and its GDS differs only in date fields. The four draws ran
+once more on its final database and GDS, from its clone at 590514a, each on
+its own ``--out`` with three threads, side by side after its release run.
+Every draw passed with no judged marker, the GDS items passed, and the
+stock-rule markers equal route_6's in each draw.
+
+===================== ========= ========= ========= =========
+figure                seed 2    seed 3    seed 4    seed 5
+===================== ========= ========= ========= =========
+judged markers        0         0         0         0
+stock-rule markers    38,879    40,173    40,116    39,284
+stock rules hit       13        13        14        14
+time                  21.2 min  20.1 min  21.1 min  21.2 min
+===================== ========= ========= ========= =========

@@ -158,7 +158,6 @@ caught (faults, 7 of 7 items), and the record equalled ``runs/signoff.csv``
 lines are in ``runs/release_1_0_2.txt``. This is release 1.0.2: its layout
 and models are release 1.0.1's, now from a flow that repeats them.
 
-DRC draws beyond the default were not run on route_8's database. Its DEF is
-route_6's byte for byte and its GDS differs only in date fields, so the four
-draws of seeds 2 to 5 on route_6's database (``runs/drc_2.rst``) read the
-same shapes.
+The four DRC draws of seeds 2 to 5 ran on route_8's database and GDS too:
+0 judged markers in each, and the same stock-rule markers as on route_6's
+(``runs/drc_2.rst``).

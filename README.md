@@ -78,7 +78,7 @@ resized and rerouted, had left 2,066 violations on clock nets in `route_4`.
 | scan chains | at most 600 flops | 16 chains (15 on clk, 1 on hclk), all 5,515 flops, longest 361; every chain shifts a pattern in the order of the scan description through the final netlist | `route_8` |
 | strap share on M6 and M7 | at most 20% of tracks | 14.1% and 15.8% | `route_8` |
 | static IR drop | 3% per rail, 2 mW per macro | 2.26% (15.8 mV) on VSS, 2.26% on VDD, each macro at its Liberty power plus 2 mW | `route_8` sign-off |
-| DRC | no error beyond a stock block's | 0 judged markers; four more draws of 55 windows each (seeds 2 to 5) also 0, on route_6's database, whose DEF route_8's equals, and on route_5's (`runs/drc_2.rst`) | `route_8` sign-off |
+| DRC | no error beyond a stock block's | 0 judged markers; four more draws of 55 windows each (seeds 2 to 5) also 0, on route_8's, route_6's and route_5's databases (`runs/drc_2.rst`) | `route_8` sign-off |
 | no shape on M8 or M9 | none in the GDS | none (`check_gds_layers`) | `route_8` |
 | coverage | 90% of lines and branches | passes (4 of 4 items) | `route_8` sign-off |
 | mutants | 26 of 30 and 14 of 20 | 28 and 19 of the default draw; 29 and 16 (seed 2), 29 and 18 (seed 3) | `route_8` sign-off, `mutants_1` |
