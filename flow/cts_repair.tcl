@@ -1,7 +1,7 @@
 # Alewife-RDC setup and hold repair on the built clock trees
 source flow/common.tcl
 source flow/mirror.tcl
-read_stage 4_1_cts
+read_stage 4_2_scan_order
 
 # Port budgets follow the tree, so the SDC is read again with it built.
 # Hold is repaired in the functional mode as sign-off reads it, and that
@@ -50,4 +50,4 @@ foreach pin $macro_inputs {
 puts [format "macro inputs: %d, worst hold slack %.1f ps" [llength $macro_inputs] $worst]
 check {$worst >= 0.0} "hold missed on a macro input"
 
-write_stage 4_2_cts_repair
+write_stage 4_3_cts_repair

@@ -1,6 +1,6 @@
 # Alewife-RDC global routing, with repair on its parasitics
 source flow/common.tcl
-read_stage 4_2_cts_repair
+read_stage 4_3_cts_repair
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 tighten_input_hold

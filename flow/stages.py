@@ -158,8 +158,10 @@ STAGES = [
 
     {"name": "4_1_cts", "inputs": ["flow/cts.tcl"] + TCL_COMMON + FUNC_SDC,
      "commands": [openroad("flow/cts.tcl")], "outputs": [str(BUILD / "4_1_cts.odb")]},
-    {"name": "4_2_cts_repair", "inputs": ["flow/cts_repair.tcl", "flow/mirror.tcl"] + TCL_COMMON + FUNC_SDC,
-     "commands": [openroad("flow/cts_repair.tcl")], "outputs": [str(BUILD / "4_2_cts_repair.odb")]},
+    {"name": "4_2_scan_order", "inputs": ["flow/scan_order.tcl"] + TCL_COMMON,
+     "commands": [openroad("flow/scan_order.tcl")], "outputs": [str(BUILD / "4_2_scan_order.odb")]},
+    {"name": "4_3_cts_repair", "inputs": ["flow/cts_repair.tcl", "flow/mirror.tcl"] + TCL_COMMON + FUNC_SDC,
+     "commands": [openroad("flow/cts_repair.tcl")], "outputs": [str(BUILD / "4_3_cts_repair.odb")]},
     {"name": "5_1_global_route", "inputs": ["flow/global_route.tcl", "flow/images.tcl"] + TCL_COMMON + FUNC_SDC,
      "commands": [openroad("flow/global_route.tcl")], "env": {"QT_QPA_PLATFORM": "offscreen"},
      "outputs": [str(BUILD / "5_1_global_route.odb"), str(BUILD / "reports/5_1_congestion.png")]},
@@ -182,7 +184,7 @@ STAGES = [
 ]
 
 TARGETS = {"platform": "platform", "synth": "synth", "floorplan": "2_5_pdn",
-           "place": "3_5_place_report", "cts": "4_2_cts_repair", "route": "5_3_eco",
+           "place": "3_5_place_report", "cts": "4_3_cts_repair", "route": "5_3_eco",
            "final": "6_3_gds", "views": "7_views"}
 
 

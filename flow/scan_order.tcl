@@ -1,0 +1,211 @@
+# Alewife-RDC scan chains, stitched again in clock tree order
+source flow/common.tcl
+read_stage 4_1_cts
+
+# The chains of 3_2_scan_chains follow the placement only, so neighbours often
+# hang from different branches of the tree, and hold repair then pays for the
+# variation on the branches that they don't share. We walk each tree from its
+# port and visit the flops leaf by leaf, so that most links join two flops of
+# one leaf net and the rest join leaves that share a near parent.
+set block [ord::get_db_block]
+
+proc location {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Loads of a clock net: scan flops by their CLK pin, and subtrees behind the
+# buffers, inverters and clock gates that the net drives. Macro clock pins are
+# left out.
+proc clock_loads {net} {
+    set flops {}
+    set subtrees {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match SDFH* $master] && $pin eq "CLK"} {
+            lappend flops $inst
+        } elseif {[string match ICG* $master] && $pin eq "CLK"} {
+            lappend subtrees [[$inst findITerm GCLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master] && $pin eq "A"} {
+            lappend subtrees [[$inst findITerm Y] getNet]
+        }
+    }
+    list $flops $subtrees
+}
+
+# Flops below a clock net, and their centre
+proc subtree_flops {net} {
+    lassign [clock_loads $net] flops subtrees
+    foreach child $subtrees {
+        if {$child ne "NULL"} {
+            lappend flops {*}[subtree_flops $child]
+        }
+    }
+    return $flops
+}
+
+proc centre {flops} {
+    set x 0
+    set y 0
+    foreach flop $flops {
+        lassign [location $flop] fx fy
+        incr x $fx
+        incr y $fy
+    }
+    set count [llength $flops]
+    list [expr {$x / $count}] [expr {$y / $count}]
+}
+
+# Flops of a net in tree order. At each net the flops and subtrees are taken
+# nearest first from where the order stands, and a subtree is finished before
+# the next one starts.
+proc tree_order {net cursor_name} {
+    upvar 1 $cursor_name cursor
+    lassign [clock_loads $net] flops subtrees
+    set items {}
+    foreach flop $flops {
+        lappend items [list flop $flop [location $flop]]
+    }
+    foreach child $subtrees {
+        if {$child eq "NULL"} {
+            continue
+        }
+        set below [subtree_flops $child]
+        if {[llength $below] > 0} {
+            lappend items [list tree $child [centre $below]]
+        }
+    }
+
+    set ordered {}
+    while {[llength $items] > 0} {
+        set best 0
+        set best_distance [distance $cursor [lindex $items 0 2]]
+        for {set index 1} {$index < [llength $items]} {incr index} {
+            set candidate [distance $cursor [lindex $items $index 2]]
+            if {$candidate < $best_distance} {
+                set best $index
+                set best_distance $candidate
+            }
+        }
+        lassign [lindex $items $best] kind object point
+        set items [lreplace $items $best $best]
+        if {$kind eq "flop"} {
+            lappend ordered $object
+            set cursor $point
+        } else {
+            lappend ordered {*}[tree_order $object cursor]
+        }
+    }
+    return $ordered
+}
+
+proc clock_order {port} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    check {$bterm ne "NULL"} "no $port port"
+    set cursor [list [[$bterm getBBox] xMin] [[$bterm getBBox] yMin]]
+    tree_order [$bterm getNet] cursor
+}
+
+set clk_flops [clock_order clk]
+set hclk_flops [clock_order hclk]
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+check {[llength $clk_flops] + [llength $hclk_flops] == $scan_flops} \
+    "the trees reach [llength $clk_flops] + [llength $hclk_flops] of $scan_flops scan flops"
+
+# A chain must not end on a synchronizer's first stage, whose output the
+# tester would then sample straight from an asynchronous input.
+proc safe_end {chain} {
+    set last [lindex $chain end]
+    if {[string match *sync_first* [$last getName]]} {
+        set chain [lreplace $chain end-1 end $last [lindex $chain end-1]]
+    }
+    return $chain
+}
+
+# Chains 0 to 14 take the clk flops in tree order, chain 15 the hclk flops.
+set chains {}
+set per_chain [expr {int(ceil([llength $clk_flops] / 15.0))}]
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend chains [safe_end [lrange $clk_flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]]
+}
+lappend chains [safe_end $hclk_flops]
+
+# Each scan input reaches its first flop through a port buffer, and each scan
+# output is driven by one. Both buffers stay, and only their inner nets change.
+proc port_buffer {port pin} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq $pin && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend buffers [$iterm getInst]
+        }
+    }
+    check {[llength $buffers] == 1} "$port has [llength $buffers] port buffers"
+    lindex $buffers 0
+}
+
+set longest 0
+set index 0
+set same_leaf 0
+set links 0
+foreach chain $chains {
+    check {[llength $chain] > 0 && [llength $chain] <= 540} "chain $index has [llength $chain] flops (plan: at most 540)"
+    set longest [expr {max($longest, [llength $chain])}]
+
+    set previous [[[port_buffer "scan_in\[$index\]" A] findITerm Y] getNet]
+    set previous_clock ""
+    foreach flop $chain {
+        set scan_input [$flop findITerm SI]
+        if {[$scan_input getNet] ne "NULL"} {
+            $scan_input disconnect
+        }
+        $scan_input connect $previous
+        set output_pin [$flop findITerm QN]
+        if {[$output_pin getNet] eq "NULL"} {
+            $output_pin connect [odb::dbNet_create $block "[$flop getName]_scan"]
+        }
+        set previous [$output_pin getNet]
+        set clock [[$flop findITerm CLK] getNet]
+        if {$clock eq $previous_clock} {
+            incr same_leaf
+        }
+        if {$previous_clock ne ""} {
+            incr links
+        }
+        set previous_clock $clock
+    }
+
+    set output_buffer [[port_buffer "scan_out\[$index\]" Y] findITerm A]
+    $output_buffer disconnect
+    $output_buffer connect $previous
+    incr index
+}
+
+# A flop's own scan net, made by the first stitching, is left without loads
+# when its flop is no longer followed by a chain.
+set removed 0
+foreach net [$block getNets] {
+    if {[string match *_scan [$net getName]] && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+        incr removed
+    }
+}
+
+puts "scan order: [llength $chains] chains, clk flops [llength $clk_flops], hclk flops [llength $hclk_flops], longest $longest"
+puts "scan order: $same_leaf of $links links within one leaf clock net, $removed unloaded scan nets removed"
+
+write_stage 4_2_scan_order
