@@ -130,7 +130,7 @@ def group_of(inst, clock):
     return "combinational", ""
 
 
-def trace_back(net, block_names):
+def trace_back(net):
     """Launch of a chain link and the buffers in front of SI, nearest first."""
     buffers = []
     while True:
@@ -303,7 +303,7 @@ def main():
     links = []
     for capture in sorted(flops):
         si = input_iterm(block.findInst(capture), "SI")
-        launch, buffers = trace_back(si.getNet(), flops)
+        launch, buffers = trace_back(si.getNet())
         held = [name for name in buffers if name.startswith("hold")]
         kind, shared = link_class(launch, capture, flops, clock)
         links.append({"capture": capture, "launch": launch, "hold": held, "other": len(buffers) - len(held),
@@ -340,7 +340,7 @@ def main():
     for kind in classes:
         members = [link for link in links if link["class"] == kind]
         held = [link for link in members if link["hold"]]
-        shared = statistics.median([link["shared"] for link in members]) if members else "-"
+        shared = f"{statistics.median([link['shared'] for link in members]):g}" if members else "-"
         rows.append([kind, len(members), len(held), sum(len(link["hold"]) for link in members), shared])
         summary["links"][kind] = {"links": len(members), "with_hold": len(held),
                                   "hold_buffers": sum(len(link["hold"]) for link in members)}
