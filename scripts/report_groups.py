@@ -85,6 +85,8 @@ class ClockTree:
                         pending.append(out)
                         continue
                     raise CheckError(f"clock {port} reaches {inst.getName()}/{pin} ({master.getName()})")
+        self.gated = {output_net(inst).getName() for inst in self.cells.values()
+                      if CLOCK_GATE.match(inst.getMaster().getName())}
 
     def path(self, leaf):
         """Nets from a leaf up to the port."""
@@ -249,10 +251,6 @@ def main():
     _db, block = read_odb(flow / "6_final.odb")
     dbu = block.getDbUnitsPerMicron()
     clock = ClockTree(block)
-    clock.gated = set()
-    for inst in clock.cells.values():
-        if CLOCK_GATE.match(inst.getMaster().getName()):
-            clock.gated.add(output_net(inst).getName())
 
     cells = Counter()
     area = Counter()
