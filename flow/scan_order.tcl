@@ -42,7 +42,7 @@ proc clock_loads {net} {
     list $flops $subtrees
 }
 
-# Flops below a clock net, and their centre
+# Flops below a clock net
 proc subtree_flops {net} {
     lassign [clock_loads $net] flops subtrees
     foreach child $subtrees {
@@ -53,57 +53,86 @@ proc subtree_flops {net} {
     return $flops
 }
 
-proc centre {flops} {
-    set x 0
-    set y 0
-    foreach flop $flops {
-        lassign [location $flop] fx fy
-        incr x $fx
-        incr y $fy
+# Shorter run through the flops of one leaf, by 2-opt from a fixed start: a
+# stretch of the run is reversed wherever that shortens the two links at its
+# ends.
+proc untangle {start flops} {
+    set points [concat [list $start] [lmap flop $flops {location $flop}]]
+    set count [llength $points]
+    set improved 1
+    while {$improved} {
+        set improved 0
+        for {set first 1} {$first < $count - 1} {incr first} {
+            for {set last [expr {$first + 1}]} {$last < $count} {incr last} {
+                set before [lindex $points [expr {$first - 1}]]
+                set old [distance $before [lindex $points $first]]
+                set new [distance $before [lindex $points $last]]
+                if {$last + 1 < $count} {
+                    set after [lindex $points [expr {$last + 1}]]
+                    set old [expr {$old + [distance [lindex $points $last] $after]}]
+                    set new [expr {$new + [distance [lindex $points $first] $after]}]
+                }
+                if {$new < $old} {
+                    set points [concat [lrange $points 0 [expr {$first - 1}]] \
+                        [lreverse [lrange $points $first $last]] [lrange $points [expr {$last + 1}] end]]
+                    set flops [concat [lrange $flops 0 [expr {$first - 2}]] \
+                        [lreverse [lrange $flops [expr {$first - 1}] [expr {$last - 1}]]] [lrange $flops $last end]]
+                    set improved 1
+                }
+            }
+        }
     }
-    set count [llength $flops]
-    list [expr {$x / $count}] [expr {$y / $count}]
+    return $flops
 }
 
 # Flops of a net in tree order. At each net the flops and subtrees are taken
-# nearest first from where the order stands, and a subtree is finished before
-# the next one starts.
+# nearest first from where the order stands, a subtree by its nearest flop,
+# and a subtree is finished before the next one starts.
 proc tree_order {net cursor_name} {
     upvar 1 $cursor_name cursor
+    set start $cursor
     lassign [clock_loads $net] flops subtrees
     set items {}
     foreach flop $flops {
-        lappend items [list flop $flop [location $flop]]
+        lappend items [list flop $flop [list [location $flop]]]
     }
     foreach child $subtrees {
         if {$child eq "NULL"} {
             continue
         }
-        set below [subtree_flops $child]
-        if {[llength $below] > 0} {
-            lappend items [list tree $child [centre $below]]
+        set points [lmap flop [subtree_flops $child] {location $flop}]
+        if {[llength $points] > 0} {
+            lappend items [list tree $child $points]
         }
     }
 
     set ordered {}
     while {[llength $items] > 0} {
-        set best 0
-        set best_distance [distance $cursor [lindex $items 0 2]]
-        for {set index 1} {$index < [llength $items]} {incr index} {
-            set candidate [distance $cursor [lindex $items $index 2]]
-            if {$candidate < $best_distance} {
-                set best $index
-                set best_distance $candidate
+        set best -1
+        set best_distance 0
+        set index 0
+        foreach item $items {
+            foreach point [lindex $item 2] {
+                set candidate [distance $cursor $point]
+                if {$best < 0 || $candidate < $best_distance} {
+                    set best $index
+                    set best_distance $candidate
+                }
             }
+            incr index
         }
-        lassign [lindex $items $best] kind object point
+        lassign [lindex $items $best] kind object points
         set items [lreplace $items $best $best]
         if {$kind eq "flop"} {
             lappend ordered $object
-            set cursor $point
+            set cursor [lindex $points 0]
         } else {
             lappend ordered {*}[tree_order $object cursor]
         }
+    }
+    if {[llength $subtrees] == 0 && [llength $ordered] > 2} {
+        set ordered [untangle $start $ordered]
+        set cursor [location [lindex $ordered end]]
     }
     return $ordered
 }
@@ -162,6 +191,7 @@ set longest 0
 set index 0
 set same_leaf 0
 set links 0
+set link_length 0
 foreach chain $chains {
     check {[llength $chain] > 0 && [llength $chain] <= 540} "chain $index has [llength $chain] flops (plan: at most 540)"
     set longest [expr {max($longest, [llength $chain])}]
@@ -185,8 +215,10 @@ foreach chain $chains {
         }
         if {$previous_clock ne ""} {
             incr links
+            set link_length [expr {$link_length + [distance [location $previous_flop] [location $flop]]}]
         }
         set previous_clock $clock
+        set previous_flop $flop
     }
 
     set output_buffer [[port_buffer "scan_out\[$index\]" Y] findITerm A]
@@ -207,5 +239,6 @@ foreach net [$block getNets] {
 
 puts "scan order: [llength $chains] chains, clk flops [llength $clk_flops], hclk flops [llength $hclk_flops], longest $longest"
 puts "scan order: $same_leaf of $links links within one leaf clock net, $removed unloaded scan nets removed"
+puts [format "scan order: links %.2f mm between flop centres" [expr {[ord::dbu_to_microns $link_length] / 1000.0}]]
 
 write_stage 4_2_scan_order

@@ -13,7 +13,10 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from database import CheckError, have_odb, leave, read_odb, rerun_under_openroad  # noqa: E402
 
 NAME = "report_groups"
-STAGES = ["4_1_cts", "4_2_cts_repair", "5_1_global_route", "6_final"]
+# The repair after the tree was stage 4_2 until the chains were stitched again
+# after the tree (4_2_scan_order), and is 4_3 since.
+STAGES = ["4_1_cts", "4_3_cts_repair", "5_1_global_route", "6_final"]
+OLD_REPAIR = "4_2_cts_repair"
 CLOCK_PORTS = ["clk", "hclk"]
 
 GROUPS = ["clock network", "registers", "combinational", "hold buffers", "repair buffers", "macros", "fill and tap"]
@@ -227,6 +230,8 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     summary = {}
+    if not (flow / f"{STAGES[1]}.odb").is_file() and (flow / f"{OLD_REPAIR}.odb").is_file():
+        STAGES[1] = OLD_REPAIR
 
     # Hold buffers by the stage that added them
     hold_names = {}
