@@ -1,6 +1,7 @@
 # Alewife-RDC setup and hold repair on the built clock trees
 source flow/common.tcl
 source flow/mirror.tcl
+source flow/hold_endpoints.tcl
 read_stage 4_2_scan_order
 
 # Port budgets follow the tree, so the SDC is read again with it built.
@@ -32,6 +33,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
+write_hold_endpoints 4_3_cts_repair
 
 # Every macro input must hold at FF.
 set macro_inputs {}

@@ -1,5 +1,6 @@
 # Alewife-RDC global routing, with repair on its parasitics
 source flow/common.tcl
+source flow/hold_endpoints.tcl
 read_stage 4_3_cts_repair
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -37,6 +38,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
+write_hold_endpoints 5_1_global_route
 
 write_stage 5_1_global_route
 
