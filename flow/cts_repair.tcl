@@ -1,7 +1,7 @@
 # Alewife-RDC setup and hold repair on the built clock trees
 source flow/common.tcl
 source flow/mirror.tcl
-source flow/hold_endpoints.tcl
+source flow/hold.tcl
 read_stage 4_2_scan_order
 
 # Port budgets follow the tree, so the SDC is read again with it built.
@@ -23,7 +23,7 @@ repair_timing -setup -max_passes 100 -repair_tns 100 -verbose
 restrict_cells
 # The margin covers the worst loss of a near-critical endpoint between this
 # estimate and sign-off, 8.6 ps in run route_3.
-repair_timing -hold -hold_margin 10 -verbose
+repair_hold 10
 
 detailed_placement
 mirror_cells

@@ -1,6 +1,6 @@
 # Alewife-RDC global routing, with repair on its parasitics
 source flow/common.tcl
-source flow/hold_endpoints.tcl
+source flow/hold.tcl
 read_stage 4_3_cts_repair
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -26,7 +26,7 @@ restrict_cells
 # The margin covers the worst loss of a near-critical endpoint between this
 # estimate and sign-off (6.5 ps in run route_3), and the loss in the
 # incremental routing after the repair (1.6 ps in run hold_1).
-repair_timing -hold -hold_margin 10 -verbose
+repair_hold 10
 
 global_route -start_incremental
 detailed_placement
