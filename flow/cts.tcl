@@ -20,9 +20,54 @@ foreach inst [macros] {
     }
 }
 
+# Clock gates at their groups
+# Each gate is moved to the centre of the registers that it clocks, so that
+# the tree below it starts where its load is. Only the enable wire grows, and
+# the gating check has most of a cycle.
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            incr count
+        }
+    }
+    set master [$inst getMaster]
+    $inst setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] [expr {$sum_y / $count - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+detailed_placement
+check_placement
+
 # Trees for clk and hclk, through the clock gates, LVT only
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets
+
+# Root buffer at the clk pin
+# The builder puts each root buffer in the middle of its sinks, so the port's
+# driver (BUFx2 in the SDC) had to drive the wire across half the block. A
+# strong buffer beside the pin takes that wire over.
+set port_box [[$block findBTerm clk] getBBox]
+set root_x [expr {max([$port_box xMin], [[$block getCoreArea] xMin])}]
+set root_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set root_loads {}
+foreach iterm [$clock_net getITerms] {
+    lappend root_loads [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $root_loads \
+    -location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]] \
+    -buffer_name clock_root -net_name clock_root_net
+foreach iterm [$clock_net getITerms] {
+    [[[$iterm getInst] findITerm Y] getNet] setSigType CLOCK
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max
@@ -110,14 +155,15 @@ proc leaf_latencies {} {
 }
 
 # The builder balances the clock gates' inputs, not what lies below them, so
-# the gated groups spread by about 75 ps. Each early group gets BUFx2 delay
-# stages in front of its leaf driver until it is within 12 ps of the 80th
-# percentile.
+# the gated groups spread by about 80 ps. Each early group gets BUFx2 delay
+# stages in front of its leaf driver until it is within 12 ps of the median
+# group. Balancing to the 80th percentile cost about 25 ps more of mean
+# latency and three times the stages.
 set inserted 0
 for {set round 0} {$round < 4} {incr round} {
     set means [leaf_latencies]
     set sorted [lsort -real [dict values $means]]
-    set target [lindex $sorted [expr {int(0.8 * [llength $sorted])}]]
+    set target [lindex $sorted [expr {int(0.5 * [llength $sorted])}]]
     puts [format "balance round %d: %d groups from %.1f to %.1f ps, target %.1f ps" \
         $round [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $target]
     set late 0
