@@ -402,6 +402,62 @@ Scan has one chain set per clock domain, each chain at most 600 flops. We plan
 ``scan_en`` selects shift. No chain ends on a synchronizer's first stage. The
 scan ports stand in the RTL, outputs tied low, and are inserted by the flow.
 
+Clock trees
+-----------
+
+The ``clk`` pin is on the west edge and the tree spreads over the whole
+204 x 129 um die. It clocks 5,444 registers: 4,882 behind 144 kit clock gates
+(``ICGx2``, LVT, one per enable) and 562 on ``clk`` directly. The 16 macros
+are hung on the tree apart from the registers. ``hclk`` has a small tree of
+its own.
+
+The tree stage builds ``clk`` in this order:
+
+1. The macros' clock pins are taken off the net. Each clock gate is placed
+   at the centre of the registers that it clocks, and the placement is
+   legalized. The tree below a gate then starts where its load is, and only
+   the enable wire grows.
+2. The tree builder makes an H-tree from the pin to the clock gates and one
+   to the ungated registers, in LVT ``BUFx12``, ``BUFx8`` and ``BUFx4``, with
+   a tree of its own below each gate. It clusters up to 4 gates within 56 um,
+   and up to 20 registers within 50 um.
+3. A ``BUFx16f`` beside the ``clk`` pin takes over the wire to the builder's
+   roots. Without it the port's driver (``BUFx2`` in the SDC) drives about
+   27 fF, which took 91 ps with a 173 ps edge at SS in run route_8.
+4. Every leaf group (the registers of one leaf driver) that arrives more than
+   12 ps before the median group gets ``BUFx2`` stages of about 22 ps in
+   front of its driver.
+5. Each macro gets a ``BUFx12`` beside its clock pins, fed from an ungated
+   tree net, and ``BUFx2`` stages that bring its lead on the registers down
+   towards 95 ps at SS. The stage fails unless every macro leads by at least
+   40 ps at FF.
+
+Most registers sit 10 or 11 tree cells from the pin. The latency adds up
+from the stages below, as the flow estimates it after the tree with placement
+parasitics (run cts_1, variant 2):
+
+============================= ======== ===================================
+stage                         ps at SS how it arises
+============================= ======== ===================================
+port driver and wire          22       ``BUFx2`` into the root buffer
+trunk up to the gates         246      5 to 6 stages of 30 to 48 ps
+clock gate                    21       ``ICGx2`` into one buffer
+below the gate                61       1 to 3 levels
+balancing stages              81       up to the median group
+leaf wires                    2
+mean at the registers         433      5,444 registers
+============================= ======== ===================================
+
+A ``BUFx12`` stage costs 28 ps at SS into 6 fF and 48 ps into 46 fF with a
+20 ps input edge (kit Liberty). ``BUFx16f`` and ``BUFx24`` are no faster below
+50 fF, so the trunk is made of ``BUFx12``, and the ``BUFx16f`` at the pin gains
+nothing over one. The placement estimate runs above sign-off. For route_8 it
+read 479.5 ps against sign-off's 407.7 ps, so we expect about 360 to 370 ps
+from sign-off for this tree. The ungated registers reach their pins in about
+258 ps and take 148 ps of balancing stages, and the macro taps add about 33 ps
+to the registers by loading register tree nets. Both are where the next
+reduction lies (run cts_1).
+
 Size
 ----
 
