@@ -406,9 +406,10 @@ Clock trees
 -----------
 
 The ``clk`` pin is on the west edge and the tree spreads over the whole
-204 x 129 um die. It clocks 5,444 registers: 4,882 behind 144 kit clock gates
-(``ICGx2``, LVT, one per enable) and 562 on ``clk`` directly. The 16 macros
-are hung on the tree apart from the registers. ``hclk`` has a small tree of
+204 x 129 um die. It clocks 5,412 flops, 4,882 of them behind 144 kit clock
+gates (``ICGx2``, LVT, one per enable) and 530 on ``clk`` directly, and the
+two clock pins of each of the 16 macros. The macros are hung on the tree apart
+from the flops. ``hclk`` has a small tree of
 its own.
 
 The tree stage builds ``clk`` in this order:
@@ -445,7 +446,7 @@ clock gate                    21       ``ICGx2`` into one buffer
 below the gate                61       1 to 3 levels
 balancing stages              81       up to the median group
 leaf wires                    2
-mean at the registers         433      5,444 registers
+mean at the registers         433      5,412 flops, 32 macro pins
 ============================= ======== ===================================
 
 A ``BUFx12`` stage costs 28 ps at SS into 6 fF and 48 ps into 46 fF with a
@@ -453,8 +454,9 @@ A ``BUFx12`` stage costs 28 ps at SS into 6 fF and 48 ps into 46 fF with a
 50 fF, so the trunk is made of ``BUFx12``, and the ``BUFx16f`` at the pin gains
 nothing over one. The placement estimate runs above sign-off. For route_8 it
 read 479.5 ps against sign-off's 407.7 ps, so we expect about 360 to 370 ps
-from sign-off for this tree. The ungated registers reach their pins in about
-258 ps and take 148 ps of balancing stages, and the macro taps add about 33 ps
+from sign-off for this tree. The ungated flops (with the macro pins, as the
+flow counts them) reach their pins in about 258 ps and take 148 ps of
+balancing stages, and the macro taps add about 33 ps
 to the registers by loading register tree nets. Both are where the next
 reduction lies (run cts_1).
 

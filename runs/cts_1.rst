@@ -18,7 +18,12 @@ Measurement of route_8
 ----------------------
 
 The script follows every ``clk`` register's clock pin back to the port and
-charges each tree cell with the wire into it and its own delay.
+charges each tree cell with the wire into it and its own delay. Like the
+stage's own figure, its registers are the 5,412 flops and the 32 clock pins of
+the macros (OpenSTA counts the macros as registers), so the 562 registers on
+``clk`` directly named below are 530 flops and the 32 macro pins. On the placed database
+before the tree (``3_4_detail_place``) the script stops with "has no clock
+tree above it", as it should.
 
 =========================== ============== ============
 stage (mean over registers) route_8, ps    variant 2, ps
@@ -52,7 +57,7 @@ delay buffers (``delaybuf_*``) into the tree above the clock gates, two of them
 (62 ps) on the path above. The flow's own step then adds ``BUFx2`` stages in
 front of early leaf drivers up to the 80th percentile. The 562 registers on
 ``clk`` directly reach their pins in 282 ps and get 184 ps of stages on
-average, most of the 760 balancing cells. The gated groups come in at 353 to
+average (the macro pins included), most of the 760 balancing cells. The gated groups come in at 353 to
 424 ps before balancing, the latest being the widest groups
 (``u_fir_lms.gclk_q`` 424 ps, ``u_slicer.gclk`` 421 ps, ``u_fir.gclk_product``
 418 ps). The leaf step also delays a driver that feeds other tree cells as
@@ -153,7 +158,7 @@ What limits the latency
 - The trunk from the pin to the gates takes 246 ps in 5 to 6 LVT stages of
   30 to 48 ps each, and it still carries the builder's delay buffers (up to
   60 ps on a gated path).
-- The balancing raises the 562 ungated registers by 148 ps at their leaves.
+- The balancing raises the 530 ungated flops by about 157 ps at their leaves.
   Delaying that tree once at its root (variants 3 to 6) takes its early nets
   away from the macro taps.
 - The macro taps load register tree nets and cost the registers 31 to 43 ps.

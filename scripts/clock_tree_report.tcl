@@ -92,6 +92,7 @@ proc clock_path {iterm} {
         set net [$input getNet]
     }
     check {[[lindex [$net getBTerms] 0] getName] eq "clk"} "path does not start at clk"
+    check {[llength $cells] > 0} "[[$iterm getInst] getName] has no clock tree above it"
     return $cells
 }
 
