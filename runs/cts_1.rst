@@ -21,9 +21,9 @@ The script follows every ``clk`` register's clock pin back to the port and
 charges each tree cell with the wire into it and its own delay. Like the
 stage's own figure, its registers are the 5,412 flops and the 32 clock pins of
 the macros (OpenSTA counts the macros as registers), so the 562 registers on
-``clk`` directly named below are 530 flops and the 32 macro pins. On the placed database
-before the tree (``3_4_detail_place``) the script stops with "has no clock
-tree above it", as it should.
+``clk`` directly named below are 530 flops and the 32 macro pins. On the
+placed database before the tree (``3_4_detail_place``) the script stops with
+"has no clock tree above it", as it should.
 
 =========================== ============== ============
 stage (mean over registers) route_8, ps    variant 2, ps
@@ -53,16 +53,21 @@ middle of the block, and the root buffer then saw a slow edge:
      1    1.4   12.9   22.1  364.2 ^ u_fir.u_gate_window.icg/GCLK (ICGx2_ASAP7_75t_L)
 
 Balancing makes up a fifth of the latency, in two places. The builder puts
-delay buffers (``delaybuf_*``) into the tree above the clock gates, two of them
-(62 ps) on the path above. The flow's own step then adds ``BUFx2`` stages in
-front of early leaf drivers up to the 80th percentile. The 562 registers on
-``clk`` directly reach their pins in 282 ps and get 184 ps of stages on
-average (the macro pins included), most of the 760 balancing cells. The gated groups come in at 353 to
-424 ps before balancing, the latest being the widest groups
-(``u_fir_lms.gclk_q`` 424 ps, ``u_slicer.gclk`` 421 ps, ``u_fir.gclk_product``
-418 ps). The leaf step also delays a driver that feeds other tree cells as
-well as registers, so the latest group grew by one stage a round (455 to
-502 ps in route_8's log).
+delay buffers (``delaybuf_*``) into the tree above the clock gates, two of
+them (62 ps) on the path above. The flow's own step then adds ``BUFx2``
+stages in front of early leaf drivers up to the 80th percentile. The 562
+registers on ``clk`` directly reach their pins in 282 ps and get 184 ps of
+stages on average (the macro pins included), most of the 760 balancing cells.
+The gated groups come in at 348 to 424 ps before balancing, the latest being
+the widest groups (``u_fir_lms.gclk_q`` 424 ps, ``u_slicer.gclk`` 421 ps,
+``u_fir.gclk_product`` 418 ps). In route_8's log the latest group grew by
+about one stage a round (455 to 502 ps). We think the leaf step delays drivers
+that feed other tree cells as well as registers, which delays the groups
+below them too, but this was not traced to a single driver.
+
+The path lines above come from ``report_checks -format full_clock_expanded``
+in a session of its own on the same database, which is not kept in the
+repository.
 
 The tree has 1,733 cells (276.4 um2): 617 BUFx12, 213 BUFx8, 759 BUFx2 and
 144 ICGx2, all LVT. The macros lead the registers by at least 138 ps at SS and
@@ -78,10 +83,10 @@ Variants
 --------
 
 ============ ================================================================== ============ ============= ========
-variant      change                                                             mean SS/FF   mean SS/FF    stages
-                                                                                before taps  measured
+variant      change                                                             mean SS/FF   mean SS/FF    added
+                                                                                before taps  measured      stages
 ============ ================================================================== ============ ============= ========
-route_8      as released                                                        448.5/225.3  479.5/240.6   760
+route_8      as released                                                        448.5/225.3  479.5/240.6   728
 1            each clock gate at the centre of its registers, then legalized;    415.7/218.8  458.8/240.7   739
              a BUFx16f beside the clk pin drives the builder's roots
 2            1, with leaf balancing to the median group                         399.2/210.8  432.6/226.1   232
@@ -95,7 +100,8 @@ route_8      as released                                                        
 ============ ================================================================== ============ ============= ========
 
 The "before taps" column is the stage's own figure, taken before the macros
-are hung on the tree and legalized. Hanging the macros put 31 to 43 ps on the
+are hung on the tree and legalized. "Added stages" counts the flow's own
+balancing cells from the stage's log, without the builder's. Hanging the macros put 31 to 43 ps on the
 registers in every measured variant, because each macro buffer and its wire
 load a tree net that registers hang on.
 
@@ -115,14 +121,14 @@ the root net and the trunk above the gates were early enough. Macros that led
 by less than 50 ps at FF were moved to earlier, more distant nets, whose new
 loads slowed them further. In variant 5 the least lead at FF went from
 3.4 ps in the first round to -54.6 ps in the third and stayed there. We
-stopped variants 3 to 6 by hand in that loop (rounds 7, 6, 5 and 5), so their
+stopped variants 3 to 6 by hand in that loop (rounds 7, 7, 5 and 5), so their
 final check did not run, but no lead at FF was near the 40 ps it requires.
 
 SLVT tree buffers (variant 4 against 3) took 51 ps off the mean before taps.
 By the kit's Liberty a BUFx12 is about 15% faster at SS in SLVT (26.4 against
 31.2 ps at 11.5 fF and 20 ps input slew) and leaks about 72 nW against 7 nW
-at TT,
-so about 1,000 tree buffers would cost about 0.07 mW of the block's 135 mW.
+at TT, so about 1,000 tree buffers would cost about 0.07 mW of the block's
+135 mW.
 BUFx16f and BUFx24 are no faster than BUFx12 below 50 fF at SS, so the
 root buffer of variant 1 gains nothing over a BUFx12.
 
@@ -177,7 +183,7 @@ Not run or not met
 - No variant went through the repair after the tree, routing or sign-off, so
   hold buffers, power and sign-off's latency and skew are not known. The hold
   figures above are endpoint counts before repair.
-- The clock gates' enable paths grew with the move. Setup at placement
+- The clock gates' enable paths grew with the move. Setup WNS before repair
   improved, but the gating checks were not listed one by one.
 - ``report_clock_skew`` counts clock gate and macro pins as well as
   registers, so its figures (218.7 ps in variant 2, 243.2 ps in route_8) are
