@@ -1,5 +1,5 @@
 Clock tree of clk: where the latency goes, and six variants
-==========================================================
+===========================================================
 
 Run ``cts_1`` measures route_8's ``clk`` tree and tries six variants of the
 tree stage (``flow/cts.tcl``) on route_8's ``3_4_detail_place.odb``. Sign-off
