@@ -460,6 +460,50 @@ balancing stages, and the macro taps add about 33 ps
 to the registers by loading register tree nets. Both are where the next
 reduction lies (run cts_1).
 
+Scan order
+----------
+
+The chains are stitched twice. After global placement they follow the
+placement in bands, so that timing repair and legalization see a scan load on
+every flop. Once the clock tree is built, ``flow/scan_order.tcl`` stitches them
+again in the order of the tree. It walks each tree from its clock port and, at
+every clock net, takes the flops and the subtrees that the net drives nearest
+first from where the order stands, finishing one subtree before starting the
+next. The flops of one leaf net are then put in a short run by 2-opt. The
+order is cut into 15 chains of equal length for ``clk``, and chain 15 takes
+the ``hclk`` flops. The scan input and output keep their port buffers, and
+only the nets behind them change.
+
+The point of the order is hold. A link between two flops of one leaf net shares
+the whole clock path up to the leaf buffer, so OCV on the tree cancels
+(clock reconvergence pessimism removal) and the link meets hold at FF with the
+flop's own clock-to-output delay. A link between flops of different gated
+groups sees the variation on both branches below the root, about 24 ps at FF,
+and needs a hold buffer or two. Links between leaves of one parent cost little.
+
+No lock-up latch is used. No chain mixes ``clk`` and ``hclk``, and within
+``clk`` the gates are forced open by ``test_mode`` in shift, so every flop of a
+chain takes the same edge through the tree. The skew between any two registers
+(73 ps at most in sign-off) is far below the 10 ns shift period, so a link
+across groups never fails setup, and its hold is repaired with hold buffers
+like any other path, in the functional mode, where the SI arc and the open
+gates give the same check as in shift. A lock-up latch would replace about one
+buffer on each such link, and it would need its own clock phase in the chain.
+
+Hold repair
+-----------
+
+Hold is repaired twice before routing, after the tree and at global route,
+each time in the functional mode at SS and FF with a margin of 10 ps. The
+margin covers the loss between the flow's estimate and sign-off, which was
+8.6 ps at worst after the tree and 6.5 ps at global route on run route_3
+(runs/hold_1.rst). Each repair first opens the kit's delay cells
+(``HB1xp67`` to ``HB4xp67``), which the platform bars with every weak cell. An
+``HB4xp67`` gives about 34 ps at FF in the area of 1.4 ``BUFx2``, which gives
+13 ps. A delay cell is slow at SS too, so an endpoint whose setup can't take
+one (the AFE inputs, with 290 ps from pin to flop) is left to a second pass
+with ``BUFx2`` only.
+
 Size
 ----
 
