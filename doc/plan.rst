@@ -408,9 +408,7 @@ Clock trees
 The ``clk`` pin is on the west edge and the tree spreads over the whole
 204 x 129 um die. It clocks 5,412 flops, 4,882 of them behind 144 kit clock
 gates (``ICGx2``, LVT, one per enable) and 530 on ``clk`` directly, and the
-two clock pins of each of the 16 macros. The macros are hung on the tree apart
-from the flops. ``hclk`` has a small tree of
-its own.
+two clock pins of each of the 16 macros. ``hclk`` has a small tree of its own.
 
 The tree stage builds ``clk`` in this order:
 
@@ -419,46 +417,71 @@ The tree stage builds ``clk`` in this order:
    legalized. The tree below a gate then starts where its load is, and only
    the enable wire grows.
 2. The tree builder makes an H-tree from the pin to the clock gates and one
-   to the ungated registers, in LVT ``BUFx12``, ``BUFx8`` and ``BUFx4``, with
+   to the ungated registers, in SLVT ``BUFx12``, ``BUFx8`` and ``BUFx4``, with
    a tree of its own below each gate. It clusters up to 4 gates within 56 um,
    and up to 20 registers within 50 um.
-3. A ``BUFx16f`` beside the ``clk`` pin takes over the wire to the builder's
+3. A ``BUFx12`` beside the ``clk`` pin takes over the wire to the builder's
    roots. Without it the port's driver (``BUFx2`` in the SDC) drives about
    27 fF, which took 91 ps with a 173 ps edge at SS in run route_8.
-4. Every leaf group (the registers of one leaf driver) that arrives more than
-   12 ps before the median group gets ``BUFx2`` stages of about 22 ps in
-   front of its driver.
-5. Each macro gets a ``BUFx12`` beside its clock pins, fed from an ungated
-   tree net, and ``BUFx2`` stages that bring its lead on the registers down
-   towards 95 ps at SS. The stage fails unless every macro leads by at least
-   40 ps at FF.
+4. The builder's own delay buffers are taken out. It had put them above the
+   gates from its estimate of the trees below, and the latest groups came out
+   50 to 70 ps later than they needed to.
+5. The ungated registers reach their pins about 75 ps before the gated
+   groups. They get one chain of ``BUFx2`` stages (about 22 ps each) at the
+   root of their tree instead of a chain at every leaf.
+6. Every leaf group (the registers of one leaf driver) that arrives more than
+   12 ps before the 70th percentile of the gated groups gets ``BUFx2`` stages
+   in front of its driver. A driver that also feeds other tree cells first
+   gets a ``BUFx8`` of its own for its registers, so that the stages delay no
+   other group.
+7. The macros get a branch of their own, described below, and the stage
+   fails unless every macro leads the registers by at least 40 ps at FF.
 
-Most registers sit 10 or 11 tree cells from the pin. The latency adds up
-from the stages below, as the flow estimates it after the tree with placement
-parasitics (run cts_1, variant 2):
+Most registers sit 8 to 10 tree cells from the pin. The latency adds up from
+the stages below, as the flow estimates it after the tree with placement
+parasitics (run route_10, stage 4_1_cts):
 
 ============================= ======== ===================================
 stage                         ps at SS how it arises
 ============================= ======== ===================================
-port driver and wire          22       ``BUFx2`` into the root buffer
-trunk up to the gates         246      5 to 6 stages of 30 to 48 ps
-clock gate                    21       ``ICGx2`` into one buffer
-below the gate                61       1 to 3 levels
-balancing stages              81       up to the median group
-leaf wires                    2
-mean at the registers         433      5,412 flops, 32 macro pins
+port driver and wire          26       ``BUFx2`` into the root buffer
+trunk up to the gates         211      5 to 6 stages of 25 to 40 ps
+clock gate                    22       ``ICGx2`` into one buffer
+below the gate                60       1 to 3 levels
+balancing stages              17       up to the 70th percentile
+leaf wires                    3
+mean at the registers         339      5,412 flops, 32 macro pins
 ============================= ======== ===================================
 
 A ``BUFx12`` stage costs 28 ps at SS into 6 fF and 48 ps into 46 fF with a
-20 ps input edge (kit Liberty). ``BUFx16f`` and ``BUFx24`` are no faster below
-50 fF, so the trunk is made of ``BUFx12``, and the ``BUFx16f`` at the pin gains
-nothing over one. The placement estimate runs above sign-off. For route_8 it
-read 479.5 ps against sign-off's 407.7 ps, so we expect about 360 to 370 ps
-from sign-off for this tree. The ungated flops (with the macro pins, as the
-flow counts them) reach their pins in about 258 ps and take 148 ps of
-balancing stages, and the macro taps add about 33 ps
-to the registers by loading register tree nets. Both are where the next
-reduction lies (run cts_1).
+20 ps input edge in LVT (kit Liberty). In SLVT it is about 15% faster (26.4
+against 31.2 ps at 11.5 fF) and leaks about 72 nW against 7 nW at TT, so the
+1,000 or so tree buffers cost about 0.07 mW of leakage, against a block of
+135 mW. ``BUFx16f`` and ``BUFx24`` are no faster below 50 fF, so the trunk is
+made of ``BUFx12``. Clock gates and delay stages stay LVT.
+
+The placement estimate runs above sign-off. For route_8 the same measurement
+read 479.5 ps after the tree against sign-off's 407.7 ps, a ratio of 0.85, so
+we expect about 290 ps from sign-off for this tree, against the 300 ps that
+we plan for. The widest gated groups (``u_fir.gclk_product``, 432 registers,
+and ``u_fir_lms.gclk_q``, 312) set the latest arrivals, about 370 ps in the
+estimate, since one gate drives the whole group. Cloning such a gate per
+region is the next step if the skew must come down.
+
+The macros lead the registers, so that their 50 ps of input hold is met with
+few cells and the read path gets the time back. Hung on the register tree,
+each macro buffer slowed the tree net that it loaded, and the registers on
+it, by 31 to 43 ps in all (run cts_1). Each macro row therefore has a
+branch of its own: a ``BUFx12`` beside the ``clk`` pin drives a ``BUFx12``
+beside the macro pin nearest the middle of the row, which drives a ``BUFx12``
+beside each macro's clock pins. A wire costs about 0.45 ps/um at SS on a
+``BUFx12``, and on these lengths (under 200 um) a repeater saves no more than
+its own delay, so each leg is one wire. ``BUFx2`` stages then bring the least
+lead in each row, and then each macro's lead, down towards 95 ps at SS. In
+route_10 the macros lead by 96 to 116 ps at SS and 51 to 64 ps at FF after
+the tree. With the median as the balancing target the north row led by only
+34.5 ps at FF, and the 70th percentile gives the registers about 11 ps more
+latency at SS for about 6 ps more lead at FF.
 
 Scan order
 ----------
