@@ -190,3 +190,62 @@ Not run or not met
   not sign-off's skew and are left out of the table.
 - The run table (``runs/runs.csv``) keeps figures of finished stages after
   repair, which no variant has, so it has no row for this run.
+
+Variants 7 to 9: a macro branch of its own
+------------------------------------------
+
+Variant 5 was taken up again with the macros on a branch of their own from
+the ``clk`` pin instead of taps on the register tree. Each variant ran the
+tree stage by hand on 3 threads on route_8's ``3_4_detail_place.odb``. The
+registers' mean (the stage's own figure, macros not yet hung) is the same in
+7 and 8, since only the branch changed.
+
+========= ===================================================== ============= ================ ===============
+variant   macro branch                                          registers     macro lead SS    macro lead FF
+                                                                SS / FF (ps)  (ps)             (ps)
+========= ===================================================== ============= ================ ===============
+7         LVT ``BUFx12``: one at the pin, a spine between the   319.3 / 180.3 42.3 to 54.9     28.3 to 39.2
+          rows, one at the middle of each row, one per macro
+8         SLVT, one buffer at the pin per row, then one at the  319.3 / 180.3 82.3 to 108.7    34.5 to 56.4
+          middle of the row (legalized into a channel), one
+          per macro
+9         8, with the row buffer at the macro pin nearest the   330.5 / 186.0 95.8 to 115.6    50.5 to 63.9
+          middle of its row and balancing to the 70th
+          percentile
+========= ===================================================== ============= ================ ===============
+
+In variant 7 the branch reached the macros at 260 to 273 ps at SS: 65 ps at
+the root beside the pin (the port's ``BUFx2`` and the root), 77 ps for the
+118 um leg to the spine, 59 ps to the rows and 60 to 70 ps from the row
+buffers across the row. A ``BUFx12`` costs about 0.45 ps/um of wire at SS
+here. Cutting a leg in two saves as much wire delay as the repeater adds, so
+variant 8 took the spine stage out and gave each row its own root. The north
+row was still late: its root leg is 21 um longer than the south row's, and
+the legalizer put its row buffer 10 um east of the middle of the row, so the
+west macros hung 65 um from it. Variant 9 puts the row buffer beside a macro
+pin, which is a legal spot in a channel, and balances to the 70th percentile,
+which makes the registers 11 ps later at SS and 6 ps later at FF. Every macro
+then leads by 50.5 ps or more at FF, and the stage's check passes. Variant 9
+is ``flow/cts.tcl`` from commit eb2d7cb.
+
+Variant 9 against route_8, with ``scripts/clock_tree_report.tcl`` on the
+stage's database (placement parasitics):
+
+====================================== ============== ==============
+figure at 4_1_cts (placement)          route_8        variant 9
+====================================== ============== ==============
+mean latency at SS                     479.5 ps       339.2 ps
+mean latency at FF                     240.6 ps       189.3 ps
+leaf groups, 10% to 90%                468.0-494.5    324.2-368.3
+port registers from the mean, SS       -19.0/+41.9    -15.7/+31.4
+macro lead, least, SS and FF           138.0, 68.9    104.4, 53.8
+hold endpoints under 0 / 10 ps at FF   827 / 2,201    540 / 1,926
+tree cells                             1,733          1,280
+tree cell area                         276.4 um2      257.8 um2
+====================================== ============== ==============
+
+With route_8's ratio of sign-off to this estimate (0.85), variant 9 should
+read about 290 ps at sign-off. The spread of the leaf groups from 10% to 90%
+grew from 26 to 44 ps, because the widest gated groups stay about 30 ps later
+than the target. The 338 balancing stages are fewer than route_8's 760 but
+more than variant 2's 232.
