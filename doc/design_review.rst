@@ -4,7 +4,7 @@ Alewife-RDC design review
 The plan was reviewed against the requirements by working concrete cases through
 it: ordinary operation, limits, errors and mode changes, and the budgets. Only
 faults shown with a failing case are listed. A second review of the plan added
-cases 13 to 18, and a review of the revised power grid cases 19 to 21. Every fix is in the specification, and the last column names the
+cases 13 to 18, a review of the revised power grid cases 19 to 21, and a review of the scan order, hold repair and clock trees of release 1.1 cases 28 to 36. Every fix is in the specification, and the last column names the
 testbench run or flow run that covers it.
 
 .. list-table::
@@ -151,3 +151,48 @@ testbench run or flow run that covers it.
      - medium
      - Up to release 1.0.1 the committed models were taken from the build that sign-off judged, and ``signoff run --only rebuilt`` ran on that build before the whole sign-off. A second clean build of the same flow inputs (``route_6``) traced the difference to the mirroring pass at the end of the repair after the tree, which flipped nine cells the other way, because the placer's pass takes its nets in an order that follows memory addresses. An own pass with an order that the database fixes replaced it (0991f36); two builds of that commit gave the same databases through the repair after the tree and the same DEF, netlist and models, equal to release 1.0.1's, so the clean build ``route_8`` passed ``rebuilt`` against models that it did not write.
      - runs ``route_5`` (steps 1 and 2), ``route_6``, ``route_7`` and ``route_8``, whole sign-off ``rebuilt``
+   * - 28
+     - The macros must lead the registers by 40 ps at FF, but that floor is checked on the flow's estimate after the tree. If sign-off reads the registers about 49 ps earlier at SS (339 to 290 ps) and the macro branch does not move with them, the least lead falls from 51 to about 25 ps at FF, below the break-even of about 46 ps for the macros' 50 ps input hold, and up to one cell per macro input would follow. The timing budget also said about 70 ps at SS where the clock trees aim at 95 ps.
+     - high
+     - The repair after the tree fails unless every macro input meets hold at FF (43.1 ps at worst in ``route_10``), and its hold cells count in the 600. Sign-off times the macro inputs on the extracted layout. The timing budget now names the 95 ps aim.
+     - run ``route_10`` (repair after the tree), whole sign-off ``slack``
+   * - 29
+     - A flat 10 ps hold margin would put a cell on links within one leaf if SDFH's scan-input hold were above about 7 ps, about 5,100 cells.
+     - medium
+     - None needed. No link within a leaf took a hold cell (0 of 4,939 in trial ``order_1``, 0 of 4,941 in ``route_9``).
+     - runs ``order_1`` and ``route_9`` (``runs/route_9.rst``)
+   * - 30
+     - Repair in the functional mode covers shift only if the scan inputs are timed there. With scan_en held at 0 about 145 links across gate groups would go unrepaired and fail shift hold at sign-off.
+     - medium
+     - None needed. SDFH's SI hold arc has no condition, so the functional mode times every scan input with scan_en at 0, as sign-off's shift mode does. The plan now says so.
+     - run ``hold_1``, whole sign-off ``slack`` (shift at FF)
+   * - 31
+     - The lock-up latch argument said that a latch needs a clock phase of its own and would replace about one buffer. A latch on the launching flop's leaf clock needs none, and a link across groups takes one or two hold cells.
+     - low
+     - The text is corrected. No latch is used: no chain mixes clocks, and the hold cells on links across groups cost no more than the latches would.
+     - ``check_chains.py``, ``make scan-shift``
+   * - 32
+     - The forecast of about 290 ps at sign-off rests on one ratio of sign-off to the flow's estimate (0.85, route_8), from a tree that differs in every changed part.
+     - medium
+     - The forecast is only a forecast. The latency is read from sign-off's clock report of the new build.
+     - whole sign-off ``clocks`` on ``route_10``
+   * - 33
+     - The delay-cell pass was said to leave the AFE inputs because their setup can't take a delay cell, which their 290 ps from pin to flop does not show.
+     - low
+     - The plan now gives only what the run shows: the first pass left 24 endpoints in ``route_10``, the AFE sample registers among them, and the buffer pass finished them.
+     - run ``route_10`` (repair after the tree)
+   * - 34
+     - The chains are cut into 15 equal parts of the tree order, and a cut could land on a synchronizer's first stage.
+     - low
+     - The stage swaps the last two flops of such a chain, as the first stitching does. The plan now says so.
+     - whole sign-off ``crossings``, ``check_chains.py``
+   * - 35
+     - A restitched chain can start or end up to about 300 um from its scan port, and the flops' outputs carry new loads after the setup repair of the placement.
+     - low
+     - The repair after the tree repairs setup after the restitch, and the global route stage repairs slew and capacitance on every net.
+     - whole sign-off ``electrical`` and ``slack``
+   * - 36
+     - If the delay stages of the ungated register tree drove its trunk wire, a ``BUFx2`` would repeat route_8's slow port stage (91 ps with a 173 ps edge).
+     - low
+     - None needed. The stages sit beside the tree's root buffer and drive only its input. The plan now says so.
+     - ``scripts/clock_tree_report.tcl`` on ``route_10``

@@ -241,12 +241,17 @@ chain     input             output             clock      flops  ``scan_in`` to 
 15        ``scan_in[15]``   ``scan_out[15]``   ``hclk``   103    inverting
 ========= ================= ================== ========== ====== ============================
 
-The chains are stitched by location after global placement, so their order
-follows the placement and changes with it even for one netlist. The netlist of
-``route_3``, placed under the power grids of commits 40108fa and 499b46b, kept
-only 205 and 390 of its 5,515 cells at the same place in the chains. The
-description is therefore built with each run and not kept in the repository,
-and the tester must take it from the same run as the GDS.
+The chains are stitched again after the clock tree, in the order of the tree
+(Alewife-RDC specification, section Scan order), so that neighbours in a
+chain share a leaf clock net wherever they can. Their order therefore follows
+the placement and the tree and changes with either, even for one netlist. The
+description is built with each run and not kept in the repository, and the
+tester must take it from the same run as the GDS.
+
+There are no lock-up latches. No chain mixes ``clk`` and ``hclk``, and within
+a chain every flop takes the same ``clk`` edge through the open clock gates,
+so the links between gated groups are closed by hold repair like any other
+path.
 
 ``make scan-shift`` shifts a random pattern through every chain of the final
 netlist and takes the chains from this description. It compares each

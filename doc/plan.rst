@@ -428,7 +428,9 @@ The tree stage builds ``clk`` in this order:
    50 to 70 ps later than they needed to.
 5. The ungated registers reach their pins about 75 ps before the gated
    groups. They get one chain of ``BUFx2`` stages (about 22 ps each) at the
-   root of their tree instead of a chain at every leaf.
+   root of their tree instead of a chain at every leaf. The chain sits beside
+   the tree's root buffer and drives only its input, so the root buffer still
+   drives the trunk wire.
 6. Every leaf group (the registers of one leaf driver) that arrives more than
    12 ps before the 70th percentile of the gated groups gets ``BUFx2`` stages
    in front of its driver. A driver that also feeds other tree cells first
@@ -494,24 +496,30 @@ every clock net, takes the flops and the subtrees that the net drives nearest
 first from where the order stands, finishing one subtree before starting the
 next. The flops of one leaf net are then put in a short run by 2-opt. The
 order is cut into 15 chains of equal length for ``clk``, and chain 15 takes
-the ``hclk`` flops. The scan input and output keep their port buffers, and
-only the nets behind them change.
+the ``hclk`` flops. Where a chain would end on a synchronizer's first stage,
+its last two flops swap places. The scan input and output keep their port
+buffers, and only the nets behind them change. A chain can now start or end
+anywhere in the die, up to about 300 um from its port, and the flops' outputs
+carry new loads, so setup is repaired after the restitch and the global route
+stage repairs slew and capacitance on every net.
 
 The point of the order is hold. A link between two flops of one leaf net shares
 the whole clock path up to the leaf buffer, so OCV on the tree cancels
 (clock reconvergence pessimism removal) and the link meets hold at FF with the
 flop's own clock-to-output delay. A link between flops of different gated
-groups sees the variation on both branches below the root, about 24 ps at FF,
-and needs a hold buffer or two. Links between leaves of one parent cost little.
+groups sees the variation on both branches below the root (a median of 24 ps
+at FF over route_3's worst links, run hold_1), and needs a hold cell or two. Links between leaves of one parent cost little.
 
 No lock-up latch is used. No chain mixes ``clk`` and ``hclk``, and within
 ``clk`` the gates are forced open by ``test_mode`` in shift, so every flop of a
 chain takes the same edge through the tree. The skew between any two registers
 (73 ps at most in sign-off) is far below the 10 ns shift period, so a link
-across groups never fails setup, and its hold is repaired with hold buffers
-like any other path, in the functional mode, where the SI arc and the open
-gates give the same check as in shift. A lock-up latch would replace about one
-buffer on each such link, and it would need its own clock phase in the chain.
+across groups never fails setup, and its hold is repaired with hold cells
+like any other path, in the functional mode. SDFH's SI hold arc has no
+condition, so the functional mode times every scan input with scan_en held
+at 0, and it gives the same check as shift does (run hold_1). A lock-up latch
+(a latch on the launching flop's leaf clock, open while it is low) would take
+the place of the one or two hold cells on each such link, so it saves no area.
 
 Hold repair
 -----------
@@ -523,9 +531,9 @@ margin covers the loss between the flow's estimate and sign-off, which was
 (runs/hold_1.rst). Each repair first opens the kit's delay cells
 (``HB1xp67`` to ``HB4xp67``), which the platform bars with every weak cell. An
 ``HB4xp67`` gives about 34 ps at FF in the area of 1.4 ``BUFx2``, which gives
-13 ps. A delay cell is slow at SS too, so an endpoint whose setup can't take
-one (the AFE inputs, with 290 ps from pin to flop) is left to a second pass
-with ``BUFx2`` only.
+13 ps. The first pass leaves some endpoints short of the margin (24 in run
+route_10, the AFE sample registers among them), and a second pass with
+``BUFx2`` only finishes them.
 
 Size
 ----
@@ -655,5 +663,8 @@ stages have about 290 ps from pin to flop and from flop to pin, and the detector
 outputs about 490 ps.
 
 The macro clock pins hang earlier in the ``clk`` tree than the flops, at least
-40 ps early at FF (about 70 ps at SS). The 50 ps hold on 142 inputs of 16 macros
-is then met with few delay cells, and the read path gets the time back.
+40 ps early at FF in the flow's estimate, with about 95 ps aimed at at SS
+(section Clock trees). The 50 ps hold on 142 inputs of 16 macros is then met
+with few delay cells, and the read path gets the time back. The repair after
+the tree fails unless every macro input meets hold at FF, and sign-off times
+the same inputs on the extracted layout.
