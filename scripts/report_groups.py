@@ -20,7 +20,7 @@ OLD_REPAIR = "4_2_cts_repair"
 CLOCK_PORTS = ["clk", "hclk"]
 
 GROUPS = ["clock network", "registers", "combinational", "hold buffers", "repair buffers", "macros", "fill and tap"]
-CLOCK_PREFIXES = ["clkbuf", "clkload", "delaybuf", "clock_delay", "macro_clock_buffer", "macro_clock_delay"]
+CLOCK_PREFIXES = ["clkbuf", "clkload", "delaybuf", "clock_delay", "clock_leaf", "clock_root", "macro_clock_buffer", "macro_clock_delay"]
 REPAIR_PREFIXES = ["place", "rebuffer", "clone", "wire", "load_slew", "input", "output"]
 
 REGISTER = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
