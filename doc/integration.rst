@@ -128,8 +128,8 @@ handshake (Alewife-RDC specification, section Clocks and resets).
 ======== ====== =========== =========== ================================ ================================
 clock    edge   func        shift       insertion delay at SS            insertion delay at FF
 ======== ====== =========== =========== ================================ ================================
-``clk``  west   1.0 ns      10 ns       408 ps (run ``route_6``)         235 ps (run ``route_6``)
-``hclk`` north  4.0 ns      10 ns       155 ps (run ``route_6``)         87 ps (run ``route_6``)
+``clk``  west   1.0 ns      10 ns       298 ps (run ``route_10``)        191 ps (run ``route_10``)
+``hclk`` north  4.0 ns      10 ns       138 ps (run ``route_10``)        82 ps (run ``route_10``)
 ======== ====== =========== =========== ================================ ================================
 
 The insertion delay is the mean latency from the clock pin to the registers of
@@ -137,8 +137,10 @@ the block, as the sign-off run measures it. The clock tree of the top must reach
 its own registers by that amount, so that both sets of registers line up. Each model carries the
 delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on both clock
 pins, and the latency reports in the views give the spread over the registers.
-Note that the clock pins of the table macros are tapped earlier than the flops
-on purpose (Alewife-RDC specification, section Timing budget).
+Note that the clock pins of the table macros are clocked earlier than the
+flops on purpose, from a branch of their own (Alewife-RDC specification,
+sections Clock trees and Timing budget). Release 1.0.2 had 408 ps at SS and
+235 ps at FF for ``clk``, so a top balanced to it must be balanced again.
 
 Timing models
 -------------
@@ -164,9 +166,9 @@ the delay that its own clock slew causes in the block's first clock buffer (run
 
 The top must time the block with propagated clocks. With an ideal clock,
 OpenSTA moves the block's clock pin earlier by the ``min_clock_tree_path``
-arc, which is set by the early taps of the table macros (183 ps at SS) and not
-by the flops, so every port arc would be off by the difference to the mean
-(about 160 ps at SS). ``tests/views/read_back.tcl`` shows the propagated set-up
+arc, which is set by the early branch of the table macros (157 ps at SS in run
+``route_10``) and not by the flops, so every port arc would be off by the
+difference to the mean (about 140 ps at SS). ``tests/views/read_back.tcl`` shows the propagated set-up
 at a one-instance top. It moves every external delay by the mean register
 latency, which stands for a clock tree of the top that reaches the block's
 clock pins that much earlier than its own registers.
@@ -196,7 +198,7 @@ block (``check_straps.py``, run ``route_6``). The abstract blocks M1 to M7 over
 the whole block, so the top gets no routing track across it.
 
 The block has one supply pair, so all its power is on VDD and returns on VSS:
-135.0 mW at TT in run ``route_6``, from the sign-off bench's ``workload`` run
+135.4 mW at TT in run ``route_10``, from the sign-off bench's ``workload`` run
 (``clk`` at 1 ns, ``hclk`` at 4 ns, activity from a run without cell delays, so
 glitch power is left out). Sign-off gives 120.2 mW of it to the 16 table
 macros (their Liberty power, typical view only, so an estimate) and 2.2 mW to
@@ -219,7 +221,7 @@ mode        ``test_mode`` ``scan_en`` ``rst_n``        ``hresetn``       clocks
 synchronizers. There are 16 chains, each from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 14 shift on ``clk`` and chain 15 on ``hclk``, and
 no chain is longer than 600 flops (5,515 flops in all, the longest chain 361, run
-``route_6``). Each scan flop passes its inverted output (QN) to the next, so
+``route_10``). Each scan flop passes its inverted output (QN) to the next, so
 the data inverts at every stage of a chain. The scan ports are timed in the
 functional mode too, with 200 ps on ``clk`` and 800 ps on ``hclk``, because
 they toggle there. In shift mode they have 2 ns.
@@ -231,7 +233,7 @@ clock, length, overall inversion and its cells in shift order, starting from
 the cell next to ``scan_in[i]``. A ``!`` before a cell marks an inversion
 between that cell and the one before it (or ``scan_in[i]``), and a ``!`` after
 the last cell marks one on the way to ``scan_out[i]``. Timing, procedures and
-patterns are left to the test program. The chains of run ``route_6`` are:
+patterns are left to the test program. The chains of run ``route_10`` are:
 
 ========= ================= ================== ========== ====== ============================
 chain     input             output             clock      flops  ``scan_in`` to ``scan_out``
@@ -311,14 +313,14 @@ mode before the change (run ``signoff_3``).
 Not yet characterised
 ---------------------
 
-- The views of releases 1.0.1 and 1.0.2 come from the final database of run
-  ``route_6``, which passed sign-off. The clean build of release 1.0.2
-  (``route_8``) wrote the same models, abstract and pin order byte for byte,
-  and its final DEF equals route_6's, so the figures of ``route_6`` in this
-  document hold for release 1.0.2. Route_6's models and abstract were read back at a
-  one-instance top in OpenROAD, OpenSTA and KLayout (``python3
-  tests/views/read_back.py``), which printed ``read_back: PASS every view``,
-  shift mode included.
+- The timing models in ``views/`` come from the final database of run
+  ``route_10``, which passed sign-off with them, and are not yet part of a
+  release. Its abstract and pin order equal those of releases 1.0.1 and 1.0.2
+  (run ``route_6``) byte for byte, so the outline, pin and grid figures of
+  ``route_6`` in this document still hold. Route_6's models and abstract were
+  read back at a one-instance top in OpenROAD, OpenSTA and KLayout
+  (``python3 tests/views/read_back.py``), which printed ``read_back: PASS
+  every view``, shift mode included. READBACK10
 - The table macro has a typical Liberty view only. Every model, SS and FF
   included, times the table macros with it. The port arcs begin or end at
   flops, but the clock arcs (``min_clock_tree_path`` is a macro clock pin) and

@@ -464,8 +464,9 @@ made of ``BUFx12``. Clock gates and delay stages stay LVT.
 
 The placement estimate runs above sign-off. For route_8 the same measurement
 read 479.5 ps after the tree against sign-off's 407.7 ps, a ratio of 0.85, so
-we expect about 290 ps from sign-off for this tree, against the 300 ps that
-we plan for. The widest gated groups (``u_fir.gclk_product``, 432 registers,
+we expected about 290 ps from sign-off for this tree, against the 300 ps that
+we plan for. Sign-off read 298.0 ps at SS and 190.6 ps at FF, with 55.4 ps
+between the earliest and the latest register (run route_10). The widest gated groups (``u_fir.gclk_product``, 432 registers,
 and ``u_fir_lms.gclk_q``, 312) set the latest arrivals, about 370 ps in the
 estimate, since one gate drives the whole group. Cloning such a gate per
 region is the next step if the skew must come down.
@@ -528,12 +529,15 @@ Hold is repaired twice before routing, after the tree and at global route,
 each time in the functional mode at SS and FF with a margin of 10 ps. The
 margin covers the loss between the flow's estimate and sign-off, which was
 8.6 ps at worst after the tree and 6.5 ps at global route on run route_3
-(runs/hold_1.rst). Each repair first opens the kit's delay cells
+(runs/hold_1.rst), and 7.2 and 7.6 ps on run route_10
+(``scripts/hold_margins.py``), with about 1.6 ps more lost in the routing
+after the repair at global route. Each repair first opens the kit's delay cells
 (``HB1xp67`` to ``HB4xp67``), which the platform bars with every weak cell. An
 ``HB4xp67`` gives about 34 ps at FF in the area of 1.4 ``BUFx2``, which gives
 13 ps. The first pass leaves some endpoints short of the margin (24 in run
 route_10, the AFE sample registers among them), and a second pass with
-``BUFx2`` only finishes them.
+``BUFx2`` only finishes them. Route_10 took 427 hold cells in all, 401 of
+them delay cells, against 3,236 buffers in route_8.
 
 Size
 ----

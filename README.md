@@ -10,114 +10,108 @@ the loops and preloads the 16 correction tables. The block is one flat level,
 `alewife_rdc`, built in ASAP7 on a seven-layer metal stack (M1 to M7) for a
 1.0 GHz core clock.
 
-![floorplan of run route_5, cells coloured by unit](runs/route_5_units.png)
 
-Run `route_5` (release 1.0), routed. Release 1.0.1 (`route_6`) has the same
-placement apart from nine cells mirrored the other way, and release 1.0.2
-(`route_8`) has route_6's layout, with a final DEF equal byte for byte. The 16 table macros sit in two rows of eight, with the
+![floorplan of run route_10, cells coloured by unit](runs/route_10_units.png)
+
+Run `route_10`, routed. The 16 table macros sit in two rows of eight, with the
 M7 straps (white, vertical) and M6 straps (grey, horizontal). Standard cells
 are coloured by unit: green AFE registers and interpolators, yellow FIR, cyan
 FIR LMS, magenta slicer, red table engines, dark green output adders, purple
 timing and gain loops, blue AHB slave and registers. Samples enter at the west
 edge and detector outputs leave at the east. A cell that is not a flop is
 shown in the unit of the nearest flop it feeds (`scripts/unit_cells.py`).
+Route_10 has the placement of releases 1.0.1 and 1.0.2 up to the clock tree.
 
 ## Releases
 
 | release | commit | run | verdict | what changed |
 |---|---|---|---|---|
 | 1.0 | b7c5b1a | `route_5` | SIGNOFF PASS, 29 passed (record run at d356cbb, `runs/signoff_5.txt`); `--release` at b7c5b1a: SIGNOFF PASS, 31 passed, seven planted faults caught, record equal (`runs/release_1_0.txt`) | first signed-off release; the ECO repairs setup by same-footprint Vt swaps |
-| 1.0.1 | 923f75f | `route_6` | SIGNOFF PASS, 28 passed (record run at 8a55173, `runs/signoff_6.txt`); `--release` at 923f75f: SIGNOFF PASS, 31 passed, seven planted faults caught, record equal (`runs/release_1_0_1.txt`) | RTL and flow as in 1.0; three new bench cases and a cycle-by-cycle check of the AFE codes after each reset, answering the mutant draws of seeds 2 and 3 (`runs/mutants_1.rst`); limitations of the loops described (`doc/plan.rst`); timing models of its own build |
-| 1.0.2 | 590514a | `route_8` | SIGNOFF PASS, 29 passed (record run at 0991f36 from a clean build, `runs/signoff_8.txt`); `--release` at 590514a: SIGNOFF PASS, 31 passed, seven planted faults caught, record equal (`runs/release_1_0_2.txt`) | cells are mirrored by an own pass in a fixed order (`flow/mirror.tcl`), so a clean build repeats: two builds of 0991f36 gave the same DEF, netlist and models, equal to release 1.0.1's (`runs/route_7.rst`) |
+| 1.0.1 | 923f75f | `route_6` | SIGNOFF PASS, 28 passed (record run at 8a55173, `runs/signoff_6.txt`); `--release` at 923f75f: SIGNOFF PASS, 31 passed, seven planted faults caught, record equal (`runs/release_1_0_1.txt`) | RTL and flow as in 1.0; three new bench cases and a cycle-by-cycle check of the AFE codes after each reset (`runs/mutants_1.rst`); limitations of the loops described (`doc/plan.rst`); timing models of its own build |
+| 1.0.2 | 590514a | `route_8` | SIGNOFF PASS, 29 passed (record run at 0991f36 from a clean build, `runs/signoff_8.txt`); `--release` at 590514a: SIGNOFF PASS, 31 passed, seven planted faults caught, record equal (`runs/release_1_0_2.txt`) | cells are mirrored by an own pass in a fixed order (`flow/mirror.tcl`), so a clean build repeats (`runs/route_7.rst`) |
 
-Release 1.0.1 did not come from one `make signoff`. Run `route_6` built it from
-a clean clone, but the mirroring pass at the end of the repair after the tree
-flipped nine cells otherwise than in route_5, so its timing models differed
-from the committed ones and the sign-off at the end of that `make signoff`
-failed `rebuilt` (`runs/route_6.rst`); its own models were then committed
-(8a55173) and signed off on the same build.
+Release 1.0.2 is the last release. Its layout and models are those of
+release 1.0.1, and it came from a clean build whose sign-off passed `rebuilt`
+against models that it did not write (`runs/route_7.rst`).
 
-Release 1.0.2 comes from a clean build. Commit 0991f36 replaces the placer's
-mirroring pass, whose order follows memory addresses, by an own pass in an
-order that the database fixes (`flow/mirror.tcl`). Two builds of 0991f36 ran
-side by side at 12 threads (`runs/route_7.rst`): `route_7` from route_6's
-stages up to the resize, `route_8` from a clean clone with an empty build
-folder. Every database through the repair after the tree was byte for byte
-alike in the two; the final DEF and netlist of both equal route_6's byte for
-byte, the GDS differs only in its date fields and the SPEF in its date line,
-and the timing models, abstract and pin order equal the committed ones.
-In route_8's clone, `make final views own-checks pin-order NUM_CORES=12`
-(the steps of `make signoff` before the sign-off run) built everything, and
-`make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` at 0991f36 then found
-every stage up to date and ended in SIGNOFF PASS (29 passed), `rebuilt` and `lock` included, with
-no model committed from that build. The figures that it recorded equal those
-in `runs/signoff.csv` line for line, so that file did not change, and
-`signoff run signoff/alewife_rdc.toml --release` ran on the same build at
-590514a, which adds only records and documents to 0991f36: SIGNOFF PASS, 31
-passed, seven planted faults caught, record equal. The flow steps and the
-record run were two make invocations in one clean clone and build at
-0991f36, not one. The block is signed off. Nothing is pending
-(`signoff/pending` is empty). The figures below come from `route_8` unless the
-row names another run; they equal route_6's.
+The flow has changed since, for release 1.1, and the RTL has not. The chains
+are stitched again after the clock tree in its order (`flow/scan_order.tcl`),
+hold is repaired with the kit's delay cells first (`flow/hold.tcl`), and the
+`clk` tree is rebuilt with SLVT buffers and a branch of its own for the
+macros (`flow/cts.tcl`). Run `route_10` built these changes from route_8's
+placement and signed off with the timing models that it wrote: `make signoff
+NUM_CORES=12 SIGNOFF_FLAGS=--record` at 2bbdd9f gave SIGNOFF PASS, 28 passed
+(`runs/signoff_10.txt`, `runs/route_10.rst`). That clone had no lock folder
+beside it, so lock was not compared there; `signoff lock` in this checkout
+passes. Release 1.1 is not made yet: it needs a clean `make signoff` that
+repeats route_10 with `rebuilt` equal, then `--release` and the DRC draws of
+seeds 2 to 5. The views in `views/` are route_10's. Nothing is pending
+(`signoff/pending` is empty).
 
-Setup closed after routing: the routed database missed by 7.4 ps at SS, and
-the ECO stage swapped 44 cells to a faster flavour of the same footprint,
-which moves no wire (`runs/eco_2.rst`), to +6.4 ps. The earlier ECO, which
-resized and rerouted, had left 2,066 violations on clock nets in `route_4`.
+The figures below come from `route_10` at 2bbdd9f, with route_8's (release
+1.0.2) beside them where they changed.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | setup +6.4 ps at SS, hold +4.5 ps at FF, both modes | `route_8` sign-off, 0991f36 |
-| placement timing | WNS >= -50 ps at SS | -1.2 ps | `route_8`, 0991f36 |
-| throughput | at least 4 samples per cycle | 4.0 | `route_8` sign-off bench `workload` |
-| timing loop latency | at most 14 cycles | 9 | `route_8` sign-off bench `latency` |
-| cells | about 50,000 (locked limit 100,000) | 70,618 after synthesis (70,602 counted by sign-off), 84,990 routed with buffers and hold cells | `route_8` |
-| SLVT share | at most 25% of cells | 8.1% (`check_slvt`, 6,917 cells) | `route_8` |
-| utilization | 50% at the start | 50.0% at the start, 55.9% routed | `route_8` |
-| outline | 1.6:1, long side east-west, die at most 26,430 um2 | 200.016 x 125.010 um core (1.60:1), 204.336 x 129.330 um die (26,427 um2) | `route_8` |
-| scan chains | at most 600 flops | 16 chains (15 on clk, 1 on hclk), all 5,515 flops, longest 361; every chain shifts a pattern in the order of the scan description through the final netlist | `route_8` |
-| strap share on M6 and M7 | at most 20% of tracks | 14.1% and 15.8% | `route_8` |
-| static IR drop | 3% per rail, 2 mW per macro | 2.26% (15.8 mV) on VSS, 2.26% on VDD, each macro at its Liberty power plus 2 mW | `route_8` sign-off |
-| DRC | no error beyond a stock block's | 0 judged markers; four more draws of 55 windows each (seeds 2 to 5) also 0, on route_8's, route_6's and route_5's databases (`runs/drc_2.rst`) | `route_8` sign-off |
-| no shape on M8 or M9 | none in the GDS | none (`check_gds_layers`) | `route_8` |
-| coverage | 90% of lines and branches | passes (4 of 4 items) | `route_8` sign-off |
-| mutants | 26 of 30 and 14 of 20 | 28 and 19 of the default draw; 29 and 16 (seed 2), 29 and 18 (seed 3) | `route_8` sign-off, `mutants_1` |
-| power | no limit | 135.0 mW (bench `workload` at TT) | `route_8` sign-off |
-
-The earlier routed runs (`route_1` to `route_5`) are kept in `runs/` for
-comparison.
+| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | setup +8.6 ps at SS, hold +6.8 ps at FF, both modes (route_8: +6.4 and +4.5) | `route_10` sign-off, 2bbdd9f |
+| `clk` insertion delay | project aim 300 ps at SS | 298.0 ps at SS, 190.6 ps at FF (route_8: 407.7 and 235.3) | `route_10` sign-off |
+| skew between registers | project aim: no worse than release 1.0.2 | 55.4 ps (route_8: 73.1) | `route_10` sign-off |
+| hold cells | project aim 600 | 427, of them 401 delay cells (route_8: 3,236 buffers) | `route_10` |
+| throughput | at least 4 samples per cycle | 4.0 | `route_10` sign-off bench `workload` |
+| timing loop latency | at most 14 cycles | 9 | `route_10` sign-off bench `latency` |
+| cells | about 50,000 (locked limit 100,000) | 70,602 after synthesis, 81,659 routed (route_8: 84,990) | `route_10` |
+| cell area | project aim: no rise | 9,900 um2 (route_8: 10,118) | `route_10` sign-off |
+| SLVT share | at most 25% of cells | 8.9% (`check_slvt`, 7,259 cells) | `route_10` |
+| utilization | 50% at the start | 50.0% at the start, 55.1% routed | `route_10` |
+| outline | 1.6:1, long side east-west, die at most 26,430 um2 | 200.016 x 125.010 um core (1.60:1), 204.336 x 129.330 um die (26,427 um2) | `route_10` |
+| scan chains | at most 600 flops | 16 chains (15 on clk, 1 on hclk), all 5,515 flops, longest 361, 4,941 of 5,499 links within one leaf clock net; every chain shifts a pattern in the order of the scan description through the final netlist | `route_10` |
+| strap share on M6 and M7 | at most 20% of tracks | 14.1% and 15.8% | `route_10` |
+| static IR drop | 3% per rail, 2 mW per macro | 2.26% (15.8 mV) on VSS, 2.26% on VDD, each macro at its Liberty power plus 2 mW | `route_10` sign-off |
+| DRC | no error beyond a stock block's | 0 judged markers | `route_10` sign-off |
+| no shape on M8 or M9 | none in the GDS | none (`check_gds_layers`) | `route_10` |
+| coverage | 90% of lines and branches | passes (4 of 4 items) | `route_10` sign-off |
+| mutants | 26 of 30 and 14 of 20 | 28 and 19 of the default draw | `route_10` sign-off |
+| power | no limit; project aim: no rise | 135.35 mW at TT, bench `workload` (route_8: 134.96), not met | `route_10` sign-off |
 
 Known weakness of the drop check: its solver joins a feed point only to a node
 of its own mesh and leaves out the others without a message, so each feed is
 given as three points along the strap (`runs/grid_1.rst`).
 
 RTL freeze: the RTL was frozen at commit 4999072. One change has been made
-since, and `route_5` to `route_8` were built with it, with the coverage report as its
-reason (the unreachable phase clamp of `rdc_timing_loop`, listed in
-`doc/verification.rst` under Changes after the RTL freeze).
+since, with the coverage report as its reason (the unreachable phase clamp of
+`rdc_timing_loop`, listed in `doc/verification.rst` under Changes after the
+RTL freeze).
 
 Known weaknesses:
 
+- Release 1.1 is not made. Route_10 is not a clean build, and its models
+  were committed from the build that sign-off judged, as for release 1.0.1.
+- Power rose by 0.39 mW (0.29%) against release 1.0.2, although cell area
+  fell by 217 um2. The SLVT tree buffers draw 0.46 mW more than the LVT ones
+  did, and the 193 buffers that give a leaf group its own driver before its
+  delay stages draw 0.63 mW, against 0.64 mW saved in balancing stages and
+  hold cells (`runs/route_10.rst`). Smaller separation buffers were not tried.
+- The `clk` insertion delay meets the 300 ps aim by 2.0 ps at SS. The flow's
+  own estimate after the tree reads about 40 ps high, and any change of the
+  tree moves the figure.
+- The scan order adds 5.6 mm of scan wire (17.24 mm between flop centres
+  against 11.63), because a leaf cluster is looser than a placement band
+  (`runs/route_9.rst`).
+- The widest gated groups (`u_fir.gclk_product`, 432 registers, and
+  `u_fir_lms.gclk_q`, 312) set the latest arrivals, since one gate drives each
+  of them. Cloning a gate per region was not tried (`runs/cts_1.rst`).
 - The ECO stage repairs setup by same-footprint Vt swaps only
   (`runs/eco_2.rst`). A miss on a path that is already SLVT throughout, after
   its registers are swapped too, stays a miss. A hold miss after routing goes
   to the older repair by buffers, whose detailed route left 2,066 spacing
   violations on clock nets in `route_4` (cause not traced) and which can stop
-  on a pin that it did not touch (DRT-1231); that path has not run since.
+  on a pin that it did not touch (DRT-1231); that path has not run since,
+  and route_10 did not need it.
 - The flow repeats in what it hands off, not in every byte of its
-  databases. Two builds of 0991f36 (`route_7`, `route_8`) gave the same
-  databases through the repair after the tree and the same final DEF,
-  netlist and models, but from the global route on their `.odb` files differ
-  in bytes although their logs and a dump of instances, nets, pins, guides and
-  access points agree; which part of the file differs was not found
-  (`runs/route_7.rst`). The GDS carries the date of its writing and the SPEF
-  a date line, so those two files never repeat byte for byte. Repeatability
-  was shown at 12 threads only.
-- The hold repair still adds about 3,000 buffers, on scan links whose two flops
-  hang from different clock branches. A chain order that keeps neighbours on
-  one branch was not tried (`runs/hold_1.rst`).
-- The balancing of the gated clock groups after the tree can delay a group's
-  launch by 60 ps or more on a path that crosses the block (`route_4`).
+  databases: from the global route on, two builds of one commit gave `.odb`
+  files that differ in bytes while their content agrees (`runs/route_7.rst`).
+  The GDS and SPEF carry a date. Repeatability was shown at 12 threads only,
+  and not yet for the flow of route_10.
 - CI meets its 20 minute aim only on an idle machine: 19.2 minutes with the
   Makefile's 8 cores and nothing else running (`runs/ci_4.rst`), 21.7 with
   other work beside it (`runs/ci_3.rst`). The flow lane sets the time, and it
@@ -200,6 +194,16 @@ seven-layer platform into `build/platform/` from it.
                          # and signoff's early run
     python3 model/probe_loops.py
                          # the figures of the loops' known limitations
+    python3 scripts/report_groups.py build/flow OUT
+                         # cells, area, hold cells and scan links by group
+    python3 scripts/report_power.py OUT/groups.tsv build/signoff/alewife_rdc
+                         # sign-off's power by the same groups
+    python3 scripts/hold_margins.py build/flow/reports build/signoff/alewife_rdc
+                         # the flow's hold estimates against sign-off's
+    openroad -no_init -no_splash -exit scripts/clock_tree_report.tcl
+                         # where the clk latency accrues (CLOCK_REPORT_DATABASE)
+    openroad -python -exit scripts/chain_picture.py --odb DB --out PNG
+                         # picture of the scan chains
 
 `build/` may be a link to a folder outside the checkout. Every result is rebuilt
 from committed files.
