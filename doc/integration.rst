@@ -320,7 +320,8 @@ Not yet characterised
   ``route_6`` in this document still hold. Route_6's models and abstract were
   read back at a one-instance top in OpenROAD, OpenSTA and KLayout
   (``python3 tests/views/read_back.py``), which printed ``read_back: PASS
-  every view``, shift mode included. READBACK10
+  every view``, shift mode included. Route_10's views were read back the same way and gave
+  the same line.
 - The table macro has a typical Liberty view only. Every model, SS and FF
   included, times the table macros with it. The port arcs begin or end at
   flops, but the clock arcs (``min_clock_tree_path`` is a macro clock pin) and

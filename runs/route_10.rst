@@ -116,6 +116,10 @@ Pictures
 
 ``route_10_units.png`` is the final database with the cells coloured by unit
 (``scripts/unit_cells.py``, ``flow/unit_picture.tcl``).
+``python3 tests/views/read_back.py`` on this build (on 8 threads, beside
+nothing else) read the views back at a one-instance top and printed
+``read_back: PASS every view``.
+
 ``scan_order_after.png`` and ``scan_order_after_leaf.png`` are this run's
 chains (``scripts/chain_picture.py`` on its ``6_final.odb``), against
 route_8's in ``scan_order_before.png`` and ``scan_order_before_leaf.png``.
@@ -133,5 +137,3 @@ Not run or not met
   sign-off's 407.7).
 - This is not the release build: the clean ``make signoff`` and the
   ``--release`` run of release 1.1 have not run.
-- The views were not read back at a one-instance top
-  (``tests/views/read_back.py``) for this build.
