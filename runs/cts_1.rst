@@ -249,3 +249,34 @@ read about 290 ps at sign-off. The spread of the leaf groups from 10% to 90%
 grew from 26 to 44 ps, because the widest gated groups stay about 30 ps later
 than the target. The 338 balancing stages are fewer than route_8's 760 but
 more than variant 2's 232.
+
+Variant 10: the tree's power
+----------------------------
+
+Run route_10 built variant 9 and drew 0.39 mW more than route_8, all of it in
+the clock network (``runs/route_10.rst``). Two of its parts were chosen for
+balance rather than speed. The builder's dummy loads (378 cells, 0.25 mW)
+even out the loads of its leaf buffers, which the balancing after the tree
+does again on measured arrivals. The ``BUFx8`` that gives an early leaf
+group its own driver before its delay stages (193 cells, 0.63 mW) drives a
+group that is early by construction. Variant 10 builds the tree with
+``-dont_use_dummy_load`` and uses a ``BUFx4`` there (commit 41b2351). It ran
+by hand on 4 threads on route_8's ``3_4_detail_place.odb``, and
+``report_power`` at SS with placement parasitics gave the clock network of
+each database:
+
+====================================== ============== ==============
+figure at 4_1_cts (placement)          variant 9      variant 10
+====================================== ============== ==============
+registers' mean, stage's own, SS/FF    330.5 / 186.0  328.3 / 184.6
+mean latency at SS / FF (report)       339.2 / 189.3  337.0 / 188.0
+leaf groups, 10% to 90% (SS)           324.7-367.5    324.9-364.8
+port registers from the mean, SS       -15.7/+31.4    -14.0/+31.6
+macro lead, least, SS and FF           104.4, 53.8    106.0, 53.3
+clock network power at SS (estimate)   6.61 mW        5.77 mW
+tree cells                             1,280          1,309
+====================================== ============== ==============
+
+If the clock network's share of the change holds at TT, the block would draw
+about 134.7 mW, under route_8's 134.96 mW. Run route_11 builds variant 10
+from route_8's placement.

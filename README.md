@@ -48,6 +48,13 @@ repeats route_10 with `rebuilt` equal, then `--release` and the DRC draws of
 seeds 2 to 5. The views in `views/` are route_10's. Nothing is pending
 (`signoff/pending` is empty).
 
+Commit 41b2351 then changed two settings of the tree to take the power back:
+the tree builder adds no dummy loads, and an early leaf group gets a `BUFx4`
+of its own instead of a `BUFx8`. After the tree this cut the clock network's
+estimate at SS from 6.61 to 5.77 mW with the same latency (`runs/cts_1.rst`,
+variant 10). Run `route_11` builds it; until it signs off, the flow at the
+head of the repository is ahead of the signed-off route_10.
+
 The figures below come from `route_10` at 2bbdd9f, with route_8's (release
 1.0.2) beside them where they changed.
 
