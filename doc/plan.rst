@@ -419,9 +419,7 @@ The tree stage builds ``clk`` in this order:
 2. The tree builder makes an H-tree from the pin to the clock gates and one
    to the ungated registers, in SLVT ``BUFx12``, ``BUFx8`` and ``BUFx4``, with
    a tree of its own below each gate. It clusters up to 4 gates within 56 um,
-   and up to 20 registers within 50 um. It adds no dummy loads to even out its
-   leaf buffers, since the balancing below does that work (they drew
-   0.25 mW in run route_10).
+   and up to 20 registers within 50 um.
 3. A ``BUFx12`` beside the ``clk`` pin takes over the wire to the builder's
    roots. Without it the port's driver (``BUFx2`` in the SDC) drives about
    27 fF, which took 91 ps with a 173 ps edge at SS in run route_8.
@@ -436,7 +434,7 @@ The tree stage builds ``clk`` in this order:
 6. Every leaf group (the registers of one leaf driver) that arrives more than
    12 ps before the 70th percentile of the gated groups gets ``BUFx2`` stages
    in front of its driver. A driver that also feeds other tree cells first
-   gets a ``BUFx4`` of its own for its registers, so that the stages delay no
+   gets a ``BUFx8`` of its own for its registers, so that the stages delay no
    other group.
 7. The macros get a branch of their own, described below, and the stage
    fails unless every macro leads the registers by at least 40 ps at FF.

@@ -50,10 +50,8 @@ check_placement
 # The tree buffers are SLVT, which takes about 15% off every stage at SS for
 # about 0.07 mW of leakage at TT. Delay stages and clock gates stay LVT.
 unset_dont_use [get_lib_cells {*/BUFx4_ASAP7_75t_SL */BUFx8_ASAP7_75t_SL */BUFx12_ASAP7_75t_SL}]
-# The builder's dummy loads, which even out the loads of its leaf buffers,
-# drew 0.25 mW in run route_10, and the balancing below does their work.
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
-    -root_buf BUFx12_ASAP7_75t_SL -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+    -root_buf BUFx12_ASAP7_75t_SL -sink_clustering_enable -repair_clock_nets
 
 # Root buffer at the clk pin
 # The builder puts each root buffer in the middle of its sinks, so the port's
@@ -237,9 +235,8 @@ report_worst_slack -max
 
 # Leaf groups
 # Each group more than 12 ps ahead of the target gets BUFx2 stages. A driver
-# that also feeds other tree cells first gets a BUFx4 of its own for its
-# registers, so that the stages delay no other group. A BUFx8 there drew
-# 0.63 mW for 193 groups in run route_10, and the group is early anyway.
+# that also feeds other tree cells first gets a BUFx8 of its own for its
+# registers, so that the stages delay no other group.
 for {set round 0} {$round < 4} {incr round} {
     set groups [leaf_groups]
     set means [lsort -real [lmap {name group} $groups {lindex $group 0}]]
@@ -257,7 +254,7 @@ for {set round 0} {$round < 4} {incr round} {
         set output [[$driver getFirstOutput] getNet]
         if {[llength [$output getITerms]] - 1 > [llength $pins]} {
             lassign [$driver getLocation] x y
-            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+            insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins \
                 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
                 -buffer_name clock_leaf -net_name clock_leaf_net
             set driver [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
