@@ -49,11 +49,13 @@ seeds 2 to 5. The views in `views/` are route_10's. Nothing is pending
 (`signoff/pending` is empty).
 
 Commit 41b2351 then changed two settings of the tree to take the power back:
-the tree builder adds no dummy loads, and an early leaf group gets a `BUFx4`
-of its own instead of a `BUFx8`. After the tree this cut the clock network's
-estimate at SS from 6.61 to 5.77 mW with the same latency (`runs/cts_1.rst`,
-variant 10). Run `route_11` builds it; until it signs off, the flow at the
-head of the repository is ahead of the signed-off route_10.
+no dummy loads from the tree builder, and a `BUFx4` instead of a `BUFx8` in
+front of an early leaf group (`runs/cts_1.rst`, variant 10). Its build,
+`route_11`, drew 134.62 mW with `clk` at 297.2 ps and 343 hold cells, but
+failed sign-off's `electrical` check on one scan input at the start of a
+chain, 197 um from its port (349 ps of slew against 320 ps at SS,
+`runs/route_11.rst`). The flow and the views at the head are therefore
+route_10's again.
 
 The figures below come from `route_10` at 2bbdd9f, with route_8's (release
 1.0.2) beside them where they changed.
@@ -97,7 +99,12 @@ Known weaknesses:
   fell by 217 um2. The SLVT tree buffers draw 0.46 mW more than the LVT ones
   did, and the 193 buffers that give a leaf group its own driver before its
   delay stages draw 0.63 mW, against 0.64 mW saved in balancing stages and
-  hold cells (`runs/route_10.rst`). Smaller separation buffers were not tried.
+  hold cells (`runs/route_10.rst`). Run `route_11` took the power back
+  (134.62 mW) but failed the slew limit on one scan input (below).
+- A chain of the tree order can start or end anywhere in the die, and its
+  port net can be 200 um or more long. In route_11 one such net broke the
+  slew limit at SS (349 ps against 320 ps). The chain ends are not yet
+  matched to the nearest ports (`runs/route_11.rst`).
 - The `clk` insertion delay meets the 300 ps aim by 2.0 ps at SS. The flow's
   own estimate after the tree reads about 40 ps high, and any change of the
   tree moves the figure.
