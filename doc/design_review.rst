@@ -188,9 +188,9 @@ testbench run or flow run that covers it.
      - whole sign-off ``crossings``, ``check_chains.py``
    * - 35
      - A restitched chain can start or end up to about 300 um from its scan port, and the flops' outputs carry new loads after the setup repair of the placement.
-     - low
-     - The repair after the tree repairs setup after the restitch, and the global route stage repairs slew and capacitance on every net.
-     - whole sign-off ``electrical`` and ``slack``
+     - medium
+     - The repair after the tree repairs setup after the restitch, and the global route stage repairs slew and capacitance on every net. Route_10 passed, but in ``route_11`` one chain start 197 um from its port still had 349 ps of slew at SS against 320 ps. Matching each chain's ends to the nearest port buffers is open.
+     - whole sign-off ``electrical`` (``route_10`` passed, ``route_11`` failed)
    * - 36
      - If the delay stages of the ungated register tree drove its trunk wire, a ``BUFx2`` would repeat route_8's slow port stage (91 ps with a 173 ps edge).
      - low

@@ -278,5 +278,6 @@ tree cells                             1,280          1,309
 ====================================== ============== ==============
 
 If the clock network's share of the change holds at TT, the block would draw
-about 134.7 mW, under route_8's 134.96 mW. Run route_11 builds variant 10
-from route_8's placement.
+about 134.7 mW, under route_8's 134.96 mW. Run route_11 built variant 10
+from route_8's placement and drew 134.62 mW, but failed sign-off's slew limit
+on one scan input, for a cause outside the tree (``runs/route_11.rst``).
