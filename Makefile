@@ -53,7 +53,7 @@ SIGNOFF = signoff run signoff/alewife_rdc.toml
 # The run that the README quotes records its figures: make signoff SIGNOFF_FLAGS=--record
 SIGNOFF_FLAGS ?=
 
-.PHONY: bench signoff-function reset-x scan-shift own-checks signoff ci
+.PHONY: bench signoff-function reset-x scan-shift own-checks flow-checks signoff ci
 bench: platform
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
@@ -66,6 +66,10 @@ reset-x:
 
 scan-shift: scan-chains
 	python3 scripts/check_scan_shift.py build/flow/6_final.v --chains build/flow/alewife_rdc_scan.stil
+
+# The placement report's endpoint gate, shown to stop on one free output
+flow-checks:
+	sta -no_init -exit tests/flow/unconstrained_gate.tcl
 
 own-checks: reset-x scan-shift
 	python3 scripts/check_slvt.py build/flow/6_final.odb
@@ -88,6 +92,6 @@ ci: export PLACE_TIMING_DRIVEN = 0
 ci:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory -j 2 --output-sync=target \
-	    ci-flow model-test reset-x signoff-function \
+	    ci-flow model-test reset-x flow-checks signoff-function \
 	    NUM_CORES=$(CI_FLOW_CORES) FUNCTION_CORES=$(CI_FUNCTION_CORES)
 	$(SIGNOFF) --early build/flow/3_4_detail_place.odb -j $(NUM_CORES) --out build/signoff/early

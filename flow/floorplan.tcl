@@ -24,20 +24,21 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 check {[llength [macros]] == 16} "16 table macros expected, found [llength [macros]]"
 
-# Core frozen with the RTL. Run signoff_3 set it at 50% starting utilization
-# of that synthesis, scan growth and macros included, 1.6:1 with the long side
-# east-west. Later netlists report their own utilization in this outline.
+# The outline is 1.6:1 with the long side east-west and keeps the die area
+# that run signoff_3 set at 50% starting utilization. The 2.16 um margin is a
+# whole number of rows, M2 and M4 tracks, so the core is sized to the rows and
+# sites and the die follows it.
 set row_height 0.27
 set site_width 0.054
-set core_width 200.016
-set core_height 125.010
+set core_width 201.312
+set core_height 124.200
 check {abs($core_width / $site_width - round($core_width / $site_width)) < 1e-6} "core width off the site grid"
 check {abs($core_height / $row_height - round($core_height / $row_height)) < 1e-6} "core height off the row grid"
 
-# The margin leaves room for pin access around the core.
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+check {abs($die_width / $die_height - 1.6) < 1e-3} "die aspect [expr {$die_width / $die_height}] is not 1.6"
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

@@ -45,9 +45,8 @@ close $summary
 puts [exec cat ${prefix}_summary.txt]
 
 # An endpoint that no constraint reaches stops the flow.
-set text [read [set handle [open ${prefix}_unconstrained.txt]]]
-close $handle
-check {![regexp {There are (\d+) unconstrained endpoints} $text]} "unconstrained endpoints, see ${prefix}_unconstrained.txt"
+source flow/endpoints.tcl
+check_unconstrained ${prefix}_unconstrained.txt
 
 # Pictures need the GUI, which runs offscreen here.
 set image_prefix $prefix

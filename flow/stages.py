@@ -152,7 +152,7 @@ STAGES = [
      "commands": [openroad("flow/resize.tcl")], "outputs": [str(BUILD / "3_3_resize.odb")]},
     {"name": "3_4_detail_place", "inputs": ["flow/detail_place.tcl", "flow/mirror.tcl"] + TCL_COMMON + FUNC_SDC,
      "commands": [openroad("flow/detail_place.tcl")], "outputs": [str(BUILD / "3_4_detail_place.odb")]},
-    {"name": "3_5_place_report", "inputs": ["flow/report_place.tcl", "flow/images.tcl"] + TCL_COMMON + FUNC_SDC,
+    {"name": "3_5_place_report", "inputs": ["flow/report_place.tcl", "flow/endpoints.tcl", "flow/images.tcl"] + TCL_COMMON + FUNC_SDC,
      "commands": [openroad("flow/report_place.tcl")], "env": {"QT_QPA_PLATFORM": "offscreen"},
      "outputs": [str(BUILD / "reports/3_place_timing.txt"), str(BUILD / "reports/3_place_layout.png")]},
 

@@ -29,21 +29,24 @@ set parasitics [setting VIEWS_SPEF build/flow/6_final.spef]
 set out [setting VIEWS_OUT build/flow/views]
 file mkdir $out
 
-# Liberty of this corner only
+# Kit Liberty of this corner only
 # With a second corner loaded, every model takes the slow clock-to-output,
 # which would hide hold misses at the top.
-set platform build/platform/asap7_7m
-source $platform/liberty_suppressions.tcl
+if {![info exists ::env(FLOW_HOME)]} {
+    error "views: FLOW_HOME is not set, so the kit's Liberty cannot be found"
+}
+set kit $::env(FLOW_HOME)/platforms/asap7
+source $kit/liberty_suppressions.tcl
 define_corners $corner
 set tag [string toupper $corner]
 foreach vt {LVT RVT SLVT} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty $kit/lib/NLDM/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty $kit/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    read_liberty $kit/lib/NLDM/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    read_liberty $kit/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
 }
-read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+read_liberty $kit/lib/NLDM/fakeregfile_64x64.lib
 
 # Database and parasitics
 read_db $database
@@ -74,6 +77,13 @@ close $model_file
 set ::clock_tree_built 1
 read_sdc $model_sdc
 file delete $model_sdc
+
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
+# would leave every flop behind a gate out of the shift model. test_mode is
+# freed for the model and the latencies, and held again for the hand-off SDC.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports test_mode]
+}
 
 # Timing model
 set name alewife_rdc_${mode}_${corner}
@@ -137,6 +147,9 @@ if {$corner ne "ss"} {
 }
 
 # Hand-off SDC
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports test_mode]
+}
 write_sdc -no_timestamp $out/alewife_rdc_${mode}.sdc
 
 if {$mode ne "func"} {

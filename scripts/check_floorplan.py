@@ -118,11 +118,10 @@ def check_settings(report):
 
 
 def check_outline(report, block):
-    core = box(block, block.getCoreArea())
-    width, height = core[2] - core[0], core[3] - core[1]
-    report.check(width > height and abs(width / height - ASPECT) / ASPECT < 0.01,
-                 f"core {width:.2f} x {height:.2f} um, aspect {width / height:.3f} (target {ASPECT}, long side east-west)")
     die = box(block, block.getDieArea())
+    width, height = die[2] - die[0], die[3] - die[1]
+    report.check(width > height and abs(width / height - ASPECT) / ASPECT < 0.001,
+                 f"outline {width:.3f} x {height:.3f} um, aspect {width / height:.4f} (target {ASPECT}, long side east-west)")
     area = (die[2] - die[0]) * (die[3] - die[1])
     limits = (PROJECT / "signoff/alewife_rdc.limits.toml").read_text()
     match = re.search(r'figure = "die_area_um2"\s*\nmax = ([\d.]+)', limits)

@@ -23,7 +23,6 @@ TRACKS = "openRoad/make_tracks.tcl"
 SET_RC = "setRC.tcl"
 RCX_RULES = "rcx_patterns.rules"
 CONFIG = "config.mk"
-SEQ_LIBS = "lib/NLDM/asap7sc7p5t_SEQ_*_nldm_220123.lib"
 
 
 class PlatformError(Exception):
@@ -196,25 +195,6 @@ def set_top_layer(text):
     return re.sub(pattern, f"export MAX_ROUTING_LAYER       = {TOP_LAYER}", text, flags=re.M)
 
 
-# The clock gates' GCLK arcs hold only when "(ENA) + (!ENA * SE)". OpenSTA
-# drops such an arc once SE is held at 1 by case analysis, which left every
-# flop behind a gate untimed in shift mode. The condition is true whenever the
-# gate passes an edge, so it goes.
-def strip_gate_conditions(text, relative):
-    lines = text.splitlines(keepends=True)
-    kept = []
-    count = 0
-    for line in lines:
-        if (re.match(r'^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\s*$', line)
-                and kept and re.match(r"^\s*timing_type : combinational", kept[-1])):
-            count += 1
-            continue
-        kept.append(line)
-    if count == 0:
-        fail(f"{relative}: no clock gate arc conditions found")
-    return "".join(kept)
-
-
 def derive(source, target):
     for relative in [TECH_LEF, TRACKS, SET_RC, RCX_RULES, CONFIG]:
         if not (source / relative).is_file():
@@ -237,9 +217,6 @@ def derive(source, target):
             ["V7", "V8"])
     rewrite(RCX_RULES, strip_rcx_rules)
     rewrite(CONFIG, set_top_layer)
-    for path in sorted(staging.glob(SEQ_LIBS)):
-        relative = path.relative_to(staging)
-        rewrite(relative, strip_gate_conditions, relative)
 
     if target.exists():
         shutil.rmtree(target)
