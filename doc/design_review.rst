@@ -129,8 +129,8 @@ testbench run or flow run that covers it.
    * - 23
      - The clock gates' GCLK arcs hold only when ``(ENA) + (!ENA * SE)``, and OpenSTA drops them once ``SE`` is held at 1. The flow therefore left every flop behind a gate untimed in shift mode (392 of 5,515 scan inputs timed at ``4_1_cts`` of ``route_3``), while sign-off timed them.
      - high
-     - The derived platform's Liberty drops that condition from the GCLK arcs, so the flow times all 5,515 scan inputs in shift mode.
-     - shift-mode timing of the flow and whole sign-off ``slack``
+     - The flow's shift-mode timing and the shift models leave ``test_mode`` free, so the flops behind the gates are timed there. The kit's Liberty is used as installed.
+     - shift-mode timing of the flow, the shift models and whole sign-off ``slack``
    * - 24
      - The second phase clamp in ``rdc_timing_loop`` could never act, because ``rdc_regs`` already clamps a ``PHASE`` write to -96 .. +63. Coverage had to exclude it.
      - low

@@ -291,24 +291,20 @@ flow target) as
     python3 scripts/make_platform.py [--source $FLOW_HOME/platforms/asap7] [--out build/platform/asap7_7m]
 
 and prints the layers and vias it removed and a digest of the result. It
-copies the kit's platform and then:
+copies the kit's platform, removes M8, M9 and the kit's ``Pad`` layer above
+them, with the cut layers V7, V8 and V9 and every via and via rule that uses
+them, from the technology LEF, the routing tracks, the RC settings
+(``setRC.tcl``) and the extraction rules, so that M7 has nothing above it, and
+sets the flow's top routing layer to M7. It changes nothing else.
 
-- removes M8, M9 and the kit's ``Pad`` layer above them, with the cut layers
-  V7, V8 and V9 and every via and via rule that uses them, from the technology
-  LEF, from the routing tracks and from the RC settings (``setRC.tcl``);
-- removes the layers above M7 from the extraction rules, so that M7 has
-  nothing above it, and sets the flow's top routing layer to M7;
-- drops the ``when`` condition ``(ENA) + (!ENA * SE)`` from the GCLK arcs of
-  the clock gates in the sequential Liberty files. The condition is true
-  whenever the gate passes an edge, and OpenSTA drops an arc with it once
-  ``SE`` is held at 1, which would leave the flops behind the gates untimed in
-  shift mode.
-
-The cell libraries, the cell LEFs and GDS, and the kit's DRC and LVS decks are
-used as installed, so the decks apply to the block unchanged. The Liberty
-change touches the flow's timing only. Sign-off times the block with its own
-view of the kit's libraries, and it timed the flops behind the gates in shift
-mode before the change (run ``signoff_3``).
+The cell libraries (Liberty, LEF and GDS) and the kit's DRC and LVS decks are
+used as installed, and the hand-off timing models are written from the kit's
+Liberty. The kit's clock gates carry the condition ``(ENA) + (!ENA * SE)`` on
+their GCLK arcs, and OpenSTA passes no edge through a gate whose ``SE`` is held
+at 1. The flow's shift-mode timing (the routed database's timing before and
+after the ECO, and the shift models) therefore leaves ``test_mode`` free, so
+that the flops behind the gates are timed there as sign-off times them. The
+hand-off shift SDC holds ``test_mode`` at 1 as the tester does.
 
 Not yet characterised
 ---------------------

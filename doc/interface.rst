@@ -131,7 +131,9 @@ offset   name             bits   field                                          
 ======== ================ ====== ======================================================== ===============
 
 ``T`` is ``FIR_TAPS``. ``FIR_COEF`` offsets from ``T`` up are unlisted. A write to
-``PHASE`` clamps the value to -96 .. +63.
+``PHASE`` clamps the value to -96 .. +63 and never sets ``slow_clock``.
+``table_busy`` is 1 after edges ``c+6`` to ``c+9`` of every valid slot that owns
+the tables, and after ``c+10`` too when its update is written.
 
 Tables and ownership
 --------------------
@@ -164,7 +166,7 @@ two updates in a row to one entry and bin                       both count
 slip                                                            the next valid block is discarded, so one
                                                                 ``det_valid`` is missing
 slip in an ``afe_valid`` gap                                    the skip waits for the next valid block
-phase below -96                                                 held at -96, ``slow_clock`` set
+phase below -96 after a loop step                               held at -96, ``slow_clock`` set
 =============================================================== =====================================================
 
 Saturations are part of the arithmetic: the interpolator output to 8 bits,

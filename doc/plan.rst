@@ -65,8 +65,9 @@ edge  work                                                                  unit
 are fully defined: the sample history and the FIR delay line hold 0, the decision
 history holds -1 (bit 0), and the timing detector's previous ``y_lin`` and ``S``
 are 0. The valid bits, loops, accumulators, codes and detector registers take the
-reset values of the interface specification. Pure pipeline data that a valid bit
-qualifies needs no reset.
+reset values of the interface specification. Each accumulator resets to its
+register's reset value with zero low bits, and the integrator ``I`` to 0. Pure
+pipeline data that a valid bit qualifies needs no reset.
 
 Interpolator
 ------------
@@ -269,9 +270,8 @@ a pending skip as it is.
 
 *Skips.* The AFE samples at or above the data rate (0 to +500 ppm). When the
 offset passes +1 it drops by 4, and the interpolator must then discard one block.
-A pending skip is taken by the first valid block that the interpolator works on
-at or after the edge that set it (edge ``e+1`` for the block captured at edge
-``e``). That block enters the sample history but leaves the pipeline as a
+A pending skip is taken by the first valid block captured at or after the edge
+that set it. That block enters the sample history but leaves the pipeline as a
 bubble, exactly like ``afe_valid`` low. A skip that meets an ``afe_valid`` gap
 stays pending until the next valid block, so no block is repeated.
 
@@ -382,7 +382,8 @@ starts the next access. The SDC bounds the crossing by
 changes only after an edge of its own clock. The synchronized reset is asserted
 from the second ``clk`` edge after ``rst_n`` falls, so the core's flops take their
 reset values at the third edge, and it is released at the second ``clk`` edge
-after ``rst_n`` rises, so the third edge is the first one out of reset. The ``hclk`` copy tells the slave that the core is in reset, and is
+after ``rst_n`` rises, so the third edge is the first one out of reset. The ``hclk`` copy tells the slave that the core is in reset. It is asserted
+from the second ``hclk`` edge after ``rst_n`` falls, as in ``clk``, and is
 released two ``hclk`` edges after ``rst_n`` rises, after the core has left reset.
 ``hresetn`` is synchronous to ``hclk``: the fabric asserts and releases it just
 after a rising ``hclk`` edge, and the slave uses it directly as its synchronous
