@@ -180,8 +180,8 @@ VDD and VSS are pins on the M7 straps of the block, which run north to south. Ea
 rail has a strap every 8.192 um, 0.416 um wide, and the rails alternate. Over each
 table macro every strap is doubled by a short strap joined to it below. M6
 carries the horizontal straps and M5 carries none. Supplies enter at M7 feed
-points on every full-length strap of both rails, in rows 19.2 um apart, each
-feed a 0.73 um stretch of the strap.
+points on every full-length strap of both rails, in rows 19.24 um apart (y =
+6.55 to 121.97 um at the feeds' centres), each feed a 0.73 um stretch of the strap.
 ``scripts/power_sources.py`` writes the list in
 ``signoff/alewife_rdc.power.toml`` from the final database, and ``make final``
 writes it again. The top must deliver both rails at these points.

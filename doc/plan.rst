@@ -641,10 +641,11 @@ M7. The M5 landings of the stacks must stay within 0.48 um and must not be an
 even multiple of 24 nm (M5.W.2, M5.W.3), which bounds the strap width at
 0.416 um and sets the cut pitch of the macro stacks to 80 nm.
 
-Supplies enter at M7 feed points on every full-length strap of both rails, in
-rows 19.2 um apart, so the feeds form a regular array of 4.096 by 19.2 um. The
-second straps over the macros take no feed. The rows are placed so that two of them cross each macro row, 9.6 um
-either side of its centre. Each feed is a 0.73 um stretch of strap. The static
+Supplies enter at M7 feed points on every full-length strap of both rails. The
+rows of feeds divide the distance between the macro rows' centres into equal
+steps nearest 20 um, 19.24 um in this outline, so the feeds form a regular array
+of 4.096 by 19.24 um, and two rows cross each macro row, 9.62 um either side of
+its centre. The second straps over the macros take no feed. Each feed is a 0.73 um stretch of strap. The static
 drop limit is 3% of the supply per rail (21 mV at the 0.70 V typical corner).
 Sign-off takes each macro at its Liberty power (5.5 mW at 1 GHz) plus 2 mW, so
 7.5 mW, and the 16 macros draw 120 of the block's 135 mW. We budget 12 mV in the
