@@ -19,7 +19,7 @@ testbench run or flow run that covers it.
    * - 1
      - FIR, gain, offset and tables all adapted from ``y_n - d_n``. A one-step phase error is undone by the FIR learning a fractional delay, so the phase walks to its limit, and the VGA code trades against the FIR scale.
      - high
-     - FIR, gain and offset adapt from ``y_lin - d_n``. An adapt mask holds the FIR main tap and pre-cursor from reset.
+     - FIR, gain and offset adapt from ``y_lin - d_n``. An adapt mask holds the FIR main tap and pre-cursor from reset, and the taps after the main tap leak towards zero.
      - bench run ``longrun``
    * - 2
      - At 100 ppm the phase offset reaches its limit in about 5,000 cycles and saturates.

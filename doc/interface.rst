@@ -131,9 +131,10 @@ offset   name             bits   field                                          
 ======== ================ ====== ======================================================== ===============
 
 ``T`` is ``FIR_TAPS``. ``FIR_COEF`` offsets from ``T`` up are unlisted. A write to
-``PHASE`` clamps the value to -96 .. +63 and never sets ``slow_clock``.
-``table_busy`` is 1 after edges ``c+6`` to ``c+9`` of every valid slot that owns
-the tables, and after ``c+10`` too when its update is written.
+``PHASE`` clamps the value to -96 .. +63, clears the timing loop's integrator
+and never sets ``slow_clock``. ``table_busy`` is 1 after edges ``c+6`` to ``c+9``
+of every valid slot that owns the tables, and after ``c+10`` too when its update
+is written.
 
 Tables and ownership
 --------------------
@@ -151,7 +152,8 @@ case                                                            outcome
 host write to ``FIR_COEF[t]`` and an LMS step of tap ``t``      the host value is taken, the step is lost
 on one edge
 host write to ``PHASE``, ``VGA_CODE`` or ``OFFSET_CODE``        the host value is taken, the loop's step is lost
-and a loop step on one edge
+and a loop step on one edge                                     (for ``PHASE``, the integrator update too, and the
+                                                                integrator is cleared)
 host write of 1 to ``slow_clock`` and a new underflow on one    the bit stays set
 edge
 host table transfer with ``table_en`` at 1                      ERROR, nothing changes

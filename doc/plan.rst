@@ -136,13 +136,30 @@ rounded to 5 bits: ``e5 = sat5((e_lin + 8) >>> 4)``.
 - Edge ``c+7``: the lane sums ``q[t] = q[0][t] + q[1][t] + q[2][t] + q[3][t]`` are
   registered.
 - Edge ``c+8``: for a valid slot, with ``fir_freeze`` low and ``fir_mask`` bit
-  ``t`` set, ``acc[t] = sat22(acc[t] - (q[t] << fir_mu))``.
+  ``t`` set, ``acc[t] = sat22(acc[t] - (q[t] << fir_mu) - leak[t])``. The
+  leakage ``leak[t]`` is ``acc[t] >>> 10`` for the taps after the main tap
+  (``t`` from 3 up) and 0 for taps 0 to 2.
 
 The new coefficients are used by the products at edge ``c+9`` and later. A host
 write to ``FIR_COEF[t]`` sets ``acc[t]`` to the written value shifted left by 12.
 It wins over the LMS step of the same edge, which is lost. At reset ``w[2]`` is
-256 (1.0), the other taps are 0, and the adapt mask holds taps 1 and 2, so that
-the FIR cannot learn a fractional delay and walk against the timing loop.
+256 (1.0), the other taps are 0, and the adapt mask holds taps 1 and 2. Held
+main and pre-cursor taps cannot move the FIR's delay, and the leakage keeps the
+taps after the main tap from building one.
+
+The leakage is needed because the LMS has almost no restoring force near
+Nyquist. The ``[1 2 1]`` target has a double zero there, and ``e5`` is rounded
+to one ADC LSB. Without it, the taps after the main tap drift with alternating
+signs until they move the zero crossing of the timing detector, and the timing
+loop follows them to its lower limit. With it, each adapting tap after the main
+tap loses 1/1024 of its value per update. For ``w[3] = -18``, a typical settled
+value, that is a pull of 72 accumulator LSB per update.
+
+Taps 0 to 2 do not leak. The main tap must keep its gain when the host opens it
+to the LMS, and a leaking tap could not be held at a limit by a small constant
+error, because the leakage there (2048 per update) is larger than the LMS step
+of an error of a few LSB. Tap 0 stayed within -8 .. -4 in the FIR probe under
+Limitations of the loops.
 
 Slicer
 ------
@@ -248,7 +265,13 @@ with ``timing_freeze`` low, edge ``c+8`` registers
 
 ``I = sat24(I + ((z * tl_ki) >>> 6))``
 
-and marks the step valid. Otherwise ``I`` holds and no step is made.
+and marks the step valid. Otherwise ``I`` holds and no step is made. ``I`` also
+holds, while the step is made as usual, when the phase accumulator is held at a
+limit before this edge and the increment ``(z * tl_ki) >>> 6`` points further
+into it: ``pacc`` at -24576 with a negative increment, or ``pacc`` at 16383 with
+a skip pending and a positive increment. This keeps the integrator from winding
+up while the phase cannot move, which would pin the step at its limit after
+the error has changed sign.
 
 The phase accumulator ``pacc`` is 16 bits signed in units of 1/8192 sample, so
 ``P = pacc >>> 8``. Its legal range is -24576 to +16383. At edge ``c+9`` a valid
@@ -265,8 +288,9 @@ The four phase register copies, one per lane, are loaded at the same edge. Each
 holds the decoded sample offset and the four coefficients of the new ``P``
 rather than ``P`` itself, so that the interpolator's first stage has only the
 window select and the products. A host write to ``PHASE`` clamps the written 8-bit value to -96 .. +63, sets
-``pacc`` to it shifted left by 8, and wins over the step of that edge. It leaves
-a pending skip as it is.
+``pacc`` to it shifted left by 8, and clears ``I``. It wins over the step and
+the integrator update of that edge, so the loop restarts from the written phase.
+It leaves a pending skip as it is.
 
 *Skips.* The AFE samples at or above the data rate (0 to +500 ppm). When the
 offset passes +1 it drops by 4, and the interpolator must then discard one block.
@@ -277,8 +301,15 @@ stays pending until the next valid block, so no block is repeated.
 
 The range of -3 to +1 for the offset, with a slip from +2 to -2, keeps one
 sample of room below the slip point. Jitter just after a slip can then move the
-phase back without meeting the lower limit, which is reached only when the AFE
-really samples below the data rate.
+phase back without meeting the lower limit.
+
+The lower limit, and with it ``slow_clock``, is reached when the AFE samples
+below the data rate, when the loop runs without a signal in range (an AFE with
+no readback), and during pull-in from reset with gain and offset errors. On the
+partial-response channel at +300 ppm with AFE gain 0.85 and offset +0.9 LSB, the phase
+touched -96 and set ``slow_clock`` in 8 of 24 start-ups, and all 24 locked
+(``python3 model/probe_loops.py startup``). Firmware should therefore clear
+``slow_clock`` once the loop has locked and read it after that.
 
 *Latency.* A sample captured at edge 0 changes ``y_lin`` at edge 4, ``z`` at edge
 6, ``step`` at 8 and the phase at 9, and the new phase is used for the block
@@ -311,43 +342,78 @@ Why the loops use different errors
 The FIR, the gain loop and the offset loop adapt from ``e_lin = y_lin - d_n``.
 The tables adapt from ``sgn(y_n - d_n)``. The timing detector reads ``y_lin``.
 An FIR that adapts freely can learn a fractional delay and walk against the
-timing loop, so its main tap and pre-cursor are held by the adapt mask from reset.
+timing loop, so its main tap and pre-cursor are held by the adapt mask from reset,
+and the taps after the main tap leak towards zero.
 Tables that fed the timing detector would cancel most of its error. Every loop
-has a freeze bit and a host override.
+has a freeze bit and a host override. The override of the timing loop, a write
+of ``PHASE``, also clears its integrator.
 
 Limitations of the loops
 ------------------------
 
-These are known behaviours of the algorithm, seen on the reference model with
-the bench's channel model. The figures come from ``python3
-model/probe_loops.py``, which starts each run from reset.
+These are known behaviours of the algorithm, seen on the reference model in
+runs that start from reset. Two channels are used. The partial-response channel
+(``PR121`` in ``model/gen_cases.py``) passes a random NRZ pattern through a
+``[1 2 1]`` pulse built from sinc pulses, 4 ADC LSB per level, adds 0.3 LSB rms
+noise, and scales by ``afe_vga_code / 128``. The bench channel (``MILD``) has
+tanh transitions with a transition shift, asymmetry and a quadratic term, and
+most test cases use it. The figures come from ``python3 model/probe_loops.py``
+with the probe named beside each.
 
-*Pull-in.* From a phase of 0 the timing loop locked at every channel phase
-tried, -0.5 to +0.8 samples, with the default loop gains, and no decision was
-wrong after 2,000 cycles. The narrower range noted before the RTL freeze
-(about 1/8 sample) is not seen with the current model. Pull-in at other loop
-gains, or from a host-written phase, is not tested.
+*Pull-in.* On the partial-response channel at 0 ppm, with AFE gain 0.95 and offset
++0.5 LSB, the loop locked at every channel phase tried (-0.5 to +0.8 bit) with
+the default loop gains, and no decision was wrong after 2,000 cycles
+(``pull_in``). At +300 ppm with AFE gain 0.85 and offset +0.9 LSB, all 24
+start-ups locked, at channel phases -0.5, -0.45, 0 and +0.8 bit, three seeds
+each, with 6 and with 10 taps. The FIR was frozen after 3,000 cycles, and no
+decision was wrong in the last 2,000 of 8,000 cycles. 8 of them touched -96 on
+the way (``startup``). After 415 to 1,924 cycles of random samples with the
+timing loop on and the FIR, gain and offset loops frozen, the phase stood at -96
+in all 8 runs. The host then wrote ``PHASE = 0`` and released the gain and
+offset loops, and all 8 locked on the partial-response channel (gain 0.88 to 1.13,
+offset within 0.84 LSB, channel phase -0.26 to +0.43 bit, +115 to +437 ppm)
+with no wrong decision after 4,000 cycles (``restart``). Pull-in at other loop
+gains is not tested.
 
-*FIR against the timing loop.* The adapt mask keeps the main tap and the
-pre-cursor fixed, but the other taps can still shape a small delay. With the
-FIR adapting and every other loop on, the phase moved from -10 to -17 (in
-1/32 sample) between 3,000 and 30,000 cycles and had not settled. This is why
-``workload`` and ``longrun`` freeze the FIR after training. A constraint on
-the FIR's group delay, or firmware that trains the FIR with the timing loop
-frozen, would remove it.
+*FIR against the timing loop.* With the FIR adapting under its reset mask and
+every loop on, 100,000 cycles on the partial-response channel at 0, +300 and +500 ppm
+and channel phases -0.3 and +0.5 bit stayed locked in all 12 runs, 6 with 6 taps
+and 6 with 10 (``--full adapting``). 12 to 17 decisions were wrong during
+acquisition in the first 20,000 cycles and none after that. P stayed within
+-27 .. -17, and the taps settled near ``-5 0 256 -18 -1 2``, with the four further
+taps of the 10-tap FIR within -1 .. 0. At +500 ppm P still moved, by 3 steps
+between 20,000 and 100,000 cycles, so longer runs are not covered by these
+figures.
+
+*The bench channel.* On the bench channel the timing loop does not hold lock
+at a positive ppm, even with the FIR frozen at its reset coefficients. In all
+4 runs at +300 and +500 ppm (channel phases -0.3 and +0.5 bit) the phase reached
+-96 within 8,800 cycles, ``slow_clock`` was set and about half of the decisions
+were wrong from then on. At 0 ppm the run at phase +0.5 bit stayed locked near
+P = -16 with 3 to 26 wrong decisions per 20,000 cycles, and the run at -0.3 bit
+ran to -96 and decided correctly there (``--full mild_frozen``, the same with 6
+and 10 taps). The cause is where the Mueller-Muller detector puts its zero on
+this channel. With the timing loop frozen and P held by ``PHASE`` writes, the
+mean ``z`` was negative at every P from -96 to +59, including every phase at
+which no decision was wrong (``mild_detector``). The error-free phases form a
+window of about 15 steps in every sample, and inside it the mean ``z`` runs
+from -184 to -839, so the loop pushes the phase to the window's lower edge,
+where decisions start to fail. This is a property of this channel with the
+``[1 2 1]`` target and is not mended in the design. The ``slip`` case, which
+streams 24,000 cycles at +300 ppm, therefore uses the partial-response channel.
 
 *Targets.* The default target ``[1 2 1]`` and its inverse lock. ``[1 3 2]``
-did not lock on these channels: the phase ran to -96 within 800 cycles,
-``slow_clock`` was set, and 16% of the decisions were wrong. Case 5 of the
+did not lock on the bench channel. The phase ran to -96 within 800 cycles,
+``slow_clock`` was set, and 11% of the decisions were wrong (``target_132``). Case 5 of the
 design review is therefore tested with ``[-1 -2 -1]`` (``target_inverted``).
 A detector for an asymmetric target needs a start-up phase estimate, for
 example from a preamble, which this block does not have.
 
 *Gain-step rounding.* The step ``(ge * vga_mu) >>> 8`` rounds towards minus
 infinity, so the accumulator is pushed up by half an LSB a step on average.
-At equilibrium the mean ``ge`` was +4.9 at ``vga_mu`` 4 and +3.4 at 16, which
-means that the amplitude settles high by about 1/16 of an ADC LSB in each
-lane. The probe does not separate the rounding's share from that of the
+At equilibrium on the bench channel the mean ``ge`` was +6.5 at ``vga_mu`` 4
+and +6.3 at 16 (``gain_bias``), which means that the amplitude settles high by
+about 1/10 of an ADC LSB in each lane. The probe does not separate the rounding's share from that of the
 channel's non-linearity. Rounding to nearest (adding 128 before the shift)
 would remove the rounding's share.
 

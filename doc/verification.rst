@@ -73,14 +73,18 @@ case                 contents
 ``target_inverted``  timing loop with the target ``g = [-1 -2 -1]``
 ``target_scaled``    the target ``A = 48``, whose slicer thresholds (+-48,
                      +-144) are not multiples of 32
-``loop_saturation``  the largest loop gains, so that the step is clipped at
-                     -4096 (the channels here never drive it to +4095)
-``integrator_limit`` a clean channel near the top of the ADC range with
-                     ``tl_ki = 255``, which holds the phase at -96 and the
-                     integrator at -2^23, then a write of ``PHASE = +63`` from
-                     which the clipped step brings the phase back
-``slip``             +300 ppm with ``afe_valid`` gaps, seven slips, three of them
-                     inside a gap
+``loop_saturation``  ``tl_kp = 255`` on a channel near the top of the ADC range
+                     at -100 ppm, so that ``z * tl_kp`` alone clips the step at
+                     -4096
+``integrator_limit`` the target ``[1 -2 1]``, which turns the detector's sign, at
+                     +500 ppm, so that the phase runs upwards through slip
+                     after slip and the integrator reaches 2^23 - 1 with the
+                     step clipped at +4095. Then a ``PHASE`` write that clears
+                     the integrator, the reset target, which holds the phase at
+                     -96, and a write of ``PHASE = +63`` from which the loop
+                     brings the phase back
+``slip``             +300 ppm on the partial-response channel with ``afe_valid`` gaps,
+                     seven slips, three of them inside a gap
 ``slow_clock``       -300 ppm: the phase reaches -96 and ``slow_clock`` is set,
                      read, cleared and read again
 ``gain_offset``      gain and offset error, acquisition, and a step in both
@@ -128,8 +132,8 @@ module              code                                  why it cannot be reach
                                                           together.
 =================== ===================================== ==========================================
 
-The three branches left are all in ``rdc_timing_loop`` and can be reached. They
-are listed in the testbench plan, under Open items.
+The branches left are all in ``rdc_timing_loop`` and are listed under Changes
+after the RTL freeze below.
 
 The testbench runs its side activities (a reset during a transfer, blocks beside
 bus traffic) in always blocks started by flags rather than in fork blocks. We did
@@ -174,6 +178,45 @@ mutants caught, control logic     19 of 20                  19 of 20
 The extra branch point comes from the ``if`` that guards the new assertion, and
 it is covered. The flow has not been rerun on the changed RTL, so the layout
 figures elsewhere still come from the frozen RTL.
+
+Two later changes keep the timing loop in lock. ``rdc_timing_loop`` holds the
+integrator while the phase accumulator is held at a limit and the increment
+points further into it, and a ``PHASE`` write clears it. ``rdc_fir_lms``
+subtracts ``acc[t] >>> 10`` in every update of an adapting tap after the main
+tap. The specification gives both rules and their reasons (Timing loop, Linear
+FIR and its LMS). The model's own tests check both, and each of those tests
+fails on the model without the change.
+
+Every case was generated again from the changed model. Two needed new stimuli.
+The integrator no longer winds while the phase is held at -96, so
+``integrator_limit`` now winds it into its upper limit, with the target
+``[1 -2 1]`` running the phase upwards through slips, and ``loop_saturation``
+clips the step with ``tl_kp = 255`` and the reset ``tl_ki``. ``slip`` moved to
+the partial-response channel, because with the leakage the bench channel lost lock in
+it at +300 ppm (see Limitations of the loops in the specification). No case now
+reaches the integrator's lower limit of -2^23. To get there the integrator must
+fall by 2^23 while the phase descends from at most +63 to -96, and we have not
+found a stimulus that does this. The saturation stays in the RTL as the
+specification asks.
+
+The figures below come from ``signoff run signoff/alewife_rdc.toml --only
+lock,design,bench`` and ``--only coverage,mutants`` on the working tree with
+both changes (on top of commit ffc9e10). Every bench run passed.
+
+================================= ========================= =========================
+result                            ``function`` (06f4216)    both changes
+================================= ========================= =========================
+lines                             643 of 651                650 of 654
+branches                          233 of 237                236 of 238
+mutants caught, general draw      28 of 30                  28 of 30
+mutants caught, control logic     19 of 20                  19 of 20
+================================= ========================= =========================
+
+The two branches left are the integrator's lower limit and the hold of the phase
+accumulator at 16383 while a skip is pending. The upper limits of the integrator
+and of the step are now reached, in ``integrator_limit``. The default draw put
+no mutant into the changed logic, and the three survivors are the same as
+before.
 
 Mutants
 -------

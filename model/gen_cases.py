@@ -322,6 +322,10 @@ MILD = dict(t50=1.0, gain=0.95, offset=0.5, phase=0.3, nlts=0.05, asymmetry=0.05
 NONLINEAR = dict(MILD, nlts=0.1, asymmetry=0.1, quadratic=0.05)
 CLEAN = dict(nlts=0.0, asymmetry=0.0, quadratic=0.0, jitter=0.0, noise=0.0, offset=0.0)
 
+# [1 2 1] pulse built from sinc pulses, 4 ADC LSB per level, linear VGA, 0.3 LSB rms noise
+PR121 = dict(pulse="pr121", vga_law="linear", quadratic=0.0, noise=0.0, noise_lsb=0.3,
+             gain=0.95, offset=0.5, phase=0.3)
+
 
 def random_gaps(rng, share, longest):
     """Return gaps(cycle) with bursts of afe_valid low covering about `share`."""
@@ -450,14 +454,15 @@ def target_inverted():
 
 
 def loop_saturation():
-    """Loop step driven into its lower limit by the largest gains.
+    """Loop step driven into its lower limit by the largest proportional gain.
 
-    With these channels the integrator always winds up negative, so the upper
-    limit is not reached here."""
+    A channel near the top of the ADC range at -100 ppm gives timing errors large
+    enough that z * tl_kp alone passes the step's limit, while tl_ki stays at its
+    reset value."""
     case = Case("loop_saturation", 71)
-    case.channel = Channel(71, 3100, **MILD)
+    case.channel = Channel(71, 3100, **dict(MILD, gain=1.9, ppm=-100.0))
     case.write(CTRL, FIR_FREEZE | VGA_FREEZE | OFFSET_FREEZE)
-    case.write(TL_GAIN, 255 | 255 << 8)
+    case.write(TL_GAIN, 255 | 4 << 8)
     case.write(PHASE, 0x40)
     case.stream(1500)
     case.write(PHASE, 0xB0)
@@ -471,30 +476,42 @@ def loop_saturation():
     return case
 
 
-
 def integrator_limit():
-    """Timing loop wound into the lower limit of its integrator.
+    """Timing integrator wound into its upper limit, then the phase held at -96.
 
-    A clean channel near the top of the ADC range pulls the phase down to -96.
-    The loop error keeps its sign there, so the integrator reaches -2^23 and
-    stays at it while the step is clipped at -4096."""
+    The target [1 -2 1] turns the detector's sign, so the loop runs the phase
+    upwards through slip after slip, and the integrator reaches 2^23 - 1 while
+    the clipped step stays at +4095. A PHASE write then clears the integrator.
+    With the reset target the same clean channel near the top of the ADC range
+    pulls the phase down to -96, where the integrator holds, and after a write
+    of +63 the loop brings the phase back to -96."""
     case = Case("integrator_limit", 131)
-    case.channel = Channel(131, 1700, **dict(CLEAN, gain=1.9, ppm=-100.0))
+    case.channel = Channel(131, 5200, **dict(CLEAN, gain=1.9, ppm=500.0))
     case.write(CTRL, FIR_FREEZE | VGA_FREEZE | OFFSET_FREEZE)
+    case.write(TARGET, 64 | 1 << 8 | 6 << 12 | 1 << 16)
     case.write(TL_GAIN, 16 | 255 << 8)
+    case.stream(3500)
+    low, high = case.model.integrator_saturations
+    if not high or case.model.integrator != (1 << 23) - 1:
+        raise AssertionError("integrator_limit: the integrator is at %d and reached its upper "
+                             "limit %d times" % (case.model.integrator, high))
+    wound = case.model.step_saturations[1]
+    case.write(TARGET, 64 | 1 << 8 | 2 << 12 | 1 << 16)
+    case.write(PHASE, 0)
+    if case.model.integrator:
+        raise AssertionError("integrator_limit: a PHASE write left the integrator at %d"
+                             % case.model.integrator)
     case.stream(1500)
     case.expect(PHASE, 0xA0)
     case.expect(STATUS, 1)
 
-    # From +63 the clipped step brings the phase back to -96
+    # From +63 the loop brings the phase back to -96
     case.write(PHASE, 0x3F)
     case.stream(100)
     case.expect(PHASE, 0xA0)
-    low, high = case.model.integrator_saturations
-    if not low:
-        raise AssertionError("integrator_limit: the integrator never reached its lower limit")
-    case.note = ("integrator clipped %d times at -2^23 and %d times at 2^23 - 1, "
-                 "lowest unclipped step %d" % (low, high, case.model.step_range[0]))
+    case.note = ("integrator clipped %d times at 2^23 - 1 and %d times at -2^23, step clipped "
+                 "%d times at +4095 on the way up, %d slips, integrator %d at the end"
+                 % (high, low, wound, slips(case), case.model.integrator))
     return case
 
 
@@ -564,7 +581,7 @@ def slip_ahead(model):
 def slip():
     case = Case("slip", 61)
     rng = case.rng
-    case.channel = Channel(61, 24200, **dict(MILD, ppm=300.0))
+    case.channel = Channel(61, 24200, **dict(PR121, ppm=300.0))
     case.write(TL_GAIN, 48 | 8 << 8)
     case.stream(4000)
     case.write(CTRL, FIR_FREEZE)

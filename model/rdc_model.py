@@ -42,6 +42,8 @@ PACC_MIN = -24576
 LANES = 4
 TABLES = 16
 PIPE_DEPTH = 14
+MAIN_TAP = 2
+FIR_LEAK_SHIFT = 10
 
 
 def signed(value, bits):
@@ -149,7 +151,7 @@ class RdcModel:
         self.off_mu = 4
 
         self.acc = [0] * taps
-        self.acc[2] = 256 << 12
+        self.acc[MAIN_TAP] = 256 << 12
         self.pacc = 0
         self.phase = 0
         self.integrator = 0
@@ -180,6 +182,7 @@ class RdcModel:
         # so that it sees the value from before this edge.
         pipe = [None] + self.pipe[:PIPE_DEPTH - 1]
         pending_before = self.skip_pending
+        pacc_before = self.pacc
 
         # AFE code registers
         self.vga_code = self.vga_acc >> 8
@@ -345,6 +348,8 @@ class RdcModel:
                 for tap in range(self.fir_taps):
                     if mask >> tap & 1:
                         value = acc[tap] - (slot.q_sum[tap] << shift)
+                        if tap > MAIN_TAP:
+                            value -= acc[tap] >> FIR_LEAK_SHIFT
                         acc[tap] = sat(value, 22)
             if not self.vga_freeze:
                 value = self.vga_acc - slot.ge_step
@@ -360,12 +365,17 @@ class RdcModel:
                     self.step_saturations[1] += 1
                 self.step_range = [min(self.step_range[0], step), max(self.step_range[1], step)]
                 slot.step = sat(step, 13)
-                integrator = self.integrator + slot.z_int
-                if integrator < -(1 << 23):
-                    self.integrator_saturations[0] += 1
-                elif integrator >= 1 << 23:
-                    self.integrator_saturations[1] += 1
-                self.integrator = sat(integrator, 24)
+
+                # No integration towards a limit that holds the phase
+                held = ((pacc_before == PACC_MIN and slot.z_int < 0)
+                        or (pacc_before == PACC_MAX and pending_before and slot.z_int > 0))
+                if not held:
+                    integrator = self.integrator + slot.z_int
+                    if integrator < -(1 << 23):
+                        self.integrator_saturations[0] += 1
+                    elif integrator >= 1 << 23:
+                        self.integrator_saturations[1] += 1
+                    self.integrator = sat(integrator, 24)
 
         # edge c+8: forwarding from slots c-5 to c-3, then pair sums
         slot = pipe[8]
@@ -542,6 +552,7 @@ class RdcModel:
             value = min(max(signed(data, 8), -96), 63)
             self.pacc = value << 8
             self.phase = value
+            self.integrator = 0
         elif addr == VGA_CODE:
             self.vga_acc = (data & 0xFF) << 8
         elif addr == OFFSET_CODE:

@@ -12,8 +12,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from rdc_model import (  # noqa: E402
-    CTRL, FIR_COEF, INTERP_TAPS, PHASE, STATUS, TABLE_MU, TL_GAIN, BIN_TH0,
-    BIN_TH1, BIN_TH2, RdcModel, pack_samples, table_address, unpack_samples,
+    CTRL, FIR_COEF, FIR_MASK, INTERP_TAPS, PACC_MAX, PACC_MIN, PHASE, STATUS, TABLE_MU, TL_GAIN,
+    BIN_TH0, BIN_TH1, BIN_TH2, RdcModel, pack_samples, table_address, unpack_samples,
 )
 
 TABLE_EN = 1
@@ -224,6 +224,101 @@ def test_slow_clock_stays_set_on_clear_and_underflow():
     model.write(STATUS, 1)
     model.step(0, 0)
     assert model.slow_clock == 0
+
+
+# timing integrator at the phase limits
+
+def step_watching_integrator(model, valid, word, events):
+    """Step once and note (pacc, skip_pending, I, increment, new I) of a loop update."""
+    slot = model.pipe[7]
+    before = (model.pacc, model.skip_pending, model.integrator)
+    model.step(valid, word)
+    if slot is not None and slot.step is not None:
+        events.append(before + (slot.z_int, model.integrator))
+
+
+def test_integrator_holds_at_lower_limit():
+    model = RdcModel()
+    write(model, CTRL, FIR_FREEZE | VGA_FREEZE | OFFSET_FREEZE)
+    write(model, TL_GAIN, 255 << 8)
+    write(model, PHASE, 0xA0)
+    model.integrator = -(1 << 20)
+    rng = random.Random(7)
+    events = []
+    for _ in range(400):
+        step_watching_integrator(model, 1, rng.getrandbits(24), events)
+    held = [event for event in events if event[0] == PACC_MIN and event[3] < 0]
+    assert held and all(event[4] == event[2] for event in held), held[:4]
+    assert any(event[3] > 0 and event[4] > event[2] for event in events)
+
+
+def test_integrator_holds_at_upper_limit_with_skip_pending():
+    model = RdcModel()
+    write(model, CTRL, FIR_FREEZE | VGA_FREEZE | OFFSET_FREEZE)
+    write(model, TL_GAIN, 255 << 8)
+    rng = random.Random(9)
+    events = []
+    for _ in range(20):
+        # slots in flight and no valid block behind them, so the skip stays pending
+        for _ in range(8):
+            model.step(1, rng.getrandbits(24))
+        model.step(0, 0)
+        model.pacc = PACC_MAX
+        model.skip_pending = 1
+        model.integrator = 1 << 20
+        for _ in range(12):
+            step_watching_integrator(model, 0, 0, events)
+    held = [event for event in events if event[0] == PACC_MAX and event[1] and event[3] > 0]
+    assert held and all(event[4] == event[2] for event in held), held[:4]
+    assert any(event[3] < 0 and event[4] < event[2] for event in events)
+
+
+def test_phase_write_clears_integrator():
+    model = RdcModel()
+    rng = random.Random(4)
+    while True:
+        twin = copy.deepcopy(model)
+        twin.step(1, 0)
+        if twin.integrator != model.integrator and model.integrator != 0:
+            break
+        model.step(1, rng.getrandbits(24))
+    model.write(PHASE, 0x10)
+    model.step(1, 0)
+    assert model.integrator == 0 and model.pacc == 0x10 << 8
+
+
+# FIR leakage
+
+def test_leakage_decays_taps_after_main_tap():
+    for taps in (6, 10):
+        model = RdcModel(taps)
+        write(model, FIR_MASK, (1 << taps) - 1)
+        start = {0: 100, 1: 30, 2: 200, 3: -60, taps - 1: 7}
+        for tap, value in start.items():
+            write(model, FIR_COEF + 4 * tap, value & 0x3FF)
+
+        # Zero samples make every LMS term zero, so only the leakage acts,
+        # once per valid slot, and only after the main tap.
+        blocks = 1000
+        for _ in range(blocks):
+            model.step(1, 0)
+        settle(model, 20)
+        for tap in range(taps):
+            expected = start.get(tap, 0) << 12
+            if tap > 2:
+                for _ in range(blocks):
+                    expected -= expected >> 10
+            assert model.acc[tap] == expected, (taps, tap, model.acc[tap], expected)
+
+
+def test_leakage_holds_with_fir_freeze():
+    model = RdcModel()
+    write(model, CTRL, FIR_FREEZE)
+    write(model, FIR_COEF, 100)
+    for _ in range(200):
+        model.step(1, 0)
+    settle(model, 20)
+    assert model.acc[0] == 100 << 12
 
 
 def test_pack_round_trip():

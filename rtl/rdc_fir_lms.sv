@@ -1,4 +1,10 @@
-// LMS update of the shared FIR coefficients from the four lanes
+// LMS update of the shared FIR coefficients from the four lanes.
+//
+// Every step of an adapting tap after the main tap also takes 1/1024 of its
+// accumulator away (leakage). The [1 2 1] target gives the LMS almost no pull
+// near Nyquist, and without the leakage these taps drift until they move the
+// timing detector's zero crossing. The main tap and the taps before it do not
+// leak, so that a main tap opened to the LMS keeps its gain.
 module rdc_fir_lms
   import rdc_pkg::*;
 (
@@ -18,6 +24,7 @@ module rdc_fir_lms
 );
 
   localparam int QSUM_W = Q_W + 2;
+  localparam int LEAK_SHIFT = 10;
 
   logic signed [U_W-1:0]       window5 [WINDOW];
   logic signed [ELIN_W-1:0]    rounded [LANES];
@@ -99,12 +106,19 @@ module rdc_fir_lms
 
   // Edge c+8, accumulators
   for (genvar t = 0; t < FIR_TAPS; t++) begin : g_tap
+    logic signed [FIR_ACC_W:0]   leak;
     logic signed [FIR_ACC_W:0]   acc_next;
     logic signed [FIR_ACC_W-1:0] acc;
     logic                        adapt;
     logic                        gclk_acc;
 
-    assign acc_next = (FIR_ACC_W + 1)'(acc) - ((FIR_ACC_W + 1)'(q_sum[t]) <<< fir_mu);
+    if (t > MAIN_TAP) begin : g_leak
+      assign leak = (FIR_ACC_W + 1)'(acc) >>> LEAK_SHIFT;
+    end else begin : g_hold
+      assign leak = '0;
+    end
+
+    assign acc_next = (FIR_ACC_W + 1)'(acc) - ((FIR_ACC_W + 1)'(q_sum[t]) <<< fir_mu) - leak;
     assign adapt = sum_valid & ~fir_freeze & fir_mask[t];
 
     rdc_clock_gate u_gate_acc (

@@ -7,6 +7,8 @@
 // copies that the interpolators hold are loaded from phase_next on phase_load.
 // When the sample offset would pass +1 we drop the accumulator by four samples
 // and leave a skip pending, which the next valid block at the interpolator takes.
+// The integrator stops while the accumulator is held at a limit and the error
+// pushes further into it, and a host write of PHASE clears it.
 module rdc_timing_loop
   import rdc_pkg::*;
 (
@@ -52,6 +54,9 @@ module rdc_timing_loop
   logic signed [STEP_W-1:0]       step;
   logic                           step_valid;
   logic                           advance;
+  logic                           at_low_limit;
+  logic                           at_high_limit;
+  logic                           integrate;
   logic signed [PACC_W:0]         pacc_sum;
   logic signed [PACC_W-1:0]       pacc_next;
   logic signed [PACC_W-1:0]       pacc;
@@ -62,6 +67,7 @@ module rdc_timing_loop
   logic                           gclk_z;
   logic                           gclk_product;
   logic                           gclk_filter;
+  logic                           gclk_integ;
   logic                           gclk_phase;
 
   // Edge c+5, y_lin of lane 3 of the previous valid slot
@@ -148,6 +154,32 @@ module rdc_timing_loop
   assign step_wide = (STEP_SUM_W - 8)'(step_sum >>> 8);
   assign integ_next = (INTEG_W + 1)'(integ) + (INTEG_W + 1)'(z_ki);
 
+  // Anti-windup at the accumulator's limits
+  assign at_low_limit = (pacc == PACC_W'(PACC_MIN)) & z_ki[INTEG_STEP_W-1];
+  assign at_high_limit = (pacc == PACC_W'(PACC_MAX)) & skip_pending & ~z_ki[INTEG_STEP_W-1];
+  assign integrate = advance & ~at_low_limit & ~at_high_limit;
+
+  rdc_clock_gate u_gate_integ (
+    .clk         (clk),
+    .enable      (integrate | phase_write | rst),
+    .test_enable (test_mode),
+    .gated_clk   (gclk_integ)
+  );
+
+  // A host write of PHASE restarts the loop from the written phase
+  always_ff @(posedge gclk_integ) begin
+    if (rst)
+      integ <= '0;
+    else if (phase_write)
+      integ <= '0;
+    else if (integ_next > (INTEG_W + 1)'(2 ** (INTEG_W - 1) - 1))
+      integ <= {1'b0, {(INTEG_W - 1){1'b1}}};
+    else if (integ_next < -(INTEG_W + 1)'(2 ** (INTEG_W - 1)))
+      integ <= {1'b1, {(INTEG_W - 1){1'b0}}};
+    else
+      integ <= integ_next[INTEG_W-1:0];
+  end
+
   rdc_clock_gate u_gate_filter (
     .clk         (clk),
     .enable      (advance | rst),
@@ -156,14 +188,6 @@ module rdc_timing_loop
   );
 
   always_ff @(posedge gclk_filter) begin
-    if (rst)
-      integ <= '0;
-    else if (integ_next > (INTEG_W + 1)'(2 ** (INTEG_W - 1) - 1))
-      integ <= {1'b0, {(INTEG_W - 1){1'b1}}};
-    else if (integ_next < -(INTEG_W + 1)'(2 ** (INTEG_W - 1)))
-      integ <= {1'b1, {(INTEG_W - 1){1'b0}}};
-    else
-      integ <= integ_next[INTEG_W-1:0];
     if (step_wide > (STEP_SUM_W - 8)'(2 ** (STEP_W - 1) - 1))
       step <= {1'b0, {(STEP_W - 1){1'b1}}};
     else if (step_wide < -(STEP_SUM_W - 8)'(2 ** (STEP_W - 1)))
