@@ -63,6 +63,7 @@
       "+test=slip,slow_clock",
       "+test=gain_offset,main_tap_clamp",
       "+test=longrun",
+      "+test=signal_free,startup_errors,fir_drift",
       "+test=ahb",
       "+test=saturation",
       "+test=resets"

@@ -32,7 +32,7 @@ Runs
      - Preload and read-back of all 16 tables, tables kept through a core reset, and one entry updated in almost every cycle.
      - design review, cases 3 and 9, specification, Table correction and its update
    * - ``target_inverted,target_scaled,loop_saturation,integrator_limit``
-     - Timing loop with the target ``g = [-1 -2 -1]``, the target ``A = 48``, the loop's step held at its lower limit by the largest gains, and the integrator wound into its lower limit of -2^23 with the phase held at -96.
+     - Timing loop with the target ``g = [-1 -2 -1]``, the target ``A = 48``, the step clipped at -4096 by ``tl_kp = 255`` alone, and the integrator wound into its upper limit of 2^23 - 1 through slips with the step at +4095. Then a ``PHASE`` write clears the integrator, the phase is held at -96 and the loop brings it back there from +63.
      - design review, case 5, specification, Timing loop, Slicer
    * - ``slip,slow_clock``
      - Slips at +300 ppm, three of them in ``afe_valid`` gaps, and the phase at -96 with ``slow_clock`` set, read and cleared at -300 ppm.
@@ -43,6 +43,9 @@ Runs
    * - ``longrun``
      - 66,000 cycles with every loop on, after which the pre-cursor and the main tap read back at their reset values.
      - design review, cases 1 and 13
+   * - ``signal_free,startup_errors,fir_drift``
+     - Lock on the partial-response channel. Pull-in after random ADC samples and a ``PHASE`` write, 16 start-ups from reset with AFE gain and offset errors at +300 ppm, and 80,000 cycles with the FIR adapting under its reset mask and every loop on. The generator writes these cases only from a model that stays in lock on them (verification, Cases).
+     - specification, Timing loop, Linear FIR and its LMS, Why the loops use different errors, Limitations of the loops
    * - ``ahb``
      - AHB map, protocol and table ownership, described below.
      - interface, AHB-Lite slave, Address map, Registers, Tables and ownership, design review, case 3
@@ -57,10 +60,11 @@ The ``latency`` run takes the stream line of the perturbed sample from the
 comment that the case generator writes at the top of ``latency_loop``
 (``perturbed sample on stream line N``).
 
-The ``integrator_limit`` case was run once on a copy of the RTL whose
-integrator wraps instead of holding at -2^23. It failed with 202 mismatching
-outputs, the first on stream line 1373, while ``target_inverted`` and
-``loop_saturation`` still passed on that copy.
+The ``integrator_limit`` case was run on a copy of the RTL whose integrator
+wraps instead of holding at 2^23 - 1 (``signoff run --only design,bench`` on that
+copy). It failed from stream line 2957 on (``det_sample[2]`` expected -8, seen
+8) until the run stopped at 201 failures, while ``target_inverted``,
+``target_scaled`` and ``loop_saturation`` still passed on that copy.
 
 The ``fir_adapt`` case opens the adapt mask to every tap, so that the
 pre-cursor and the main tap adapt as well, with ``fir_mu = 2``. ``w[1]`` starts
@@ -236,9 +240,10 @@ either.
 products that make up ``z`` is therefore at most 24,576 in size, and
 ``|z| <= 196,608``. With ``tl_kp`` at most 255 and ``I`` at -2^23 or above,
 the unclipped step is at least (-196,608 * 255 - 2^23) / 256 = -228,608, which
-is 33,536 above -2^18. For comparison, the ``integrator_limit`` case holds the
-integrator at -2^23 for 236 slots, and its lowest unclipped step is -33,092
-(from the header of the generated case).
+is 33,536 above -2^18. With ``I`` at 2^23 - 1 or below, the unclipped step is
+at most +228,607 by the same sum, so a positive ``step_wide`` stays below 2^18.
+The ``integrator_limit`` case clips the integrator at 2^23 - 1 in 306 updates
+(from the header of the generated case), and no case brings it to -2^23.
 
 *Added table reads.* A read changes nothing but the macro's registered read
 data, whether the macro keeps that data between reads or not. It has two users:
@@ -458,12 +463,17 @@ default draw above.
 Open items
 ----------
 
-Three branches of ``rdc_timing_loop`` are not reached by any run. Each needs a
-test of its own:
+Two branches of ``rdc_timing_loop`` are not reached by any run (``signoff run
+--only coverage`` on the working tree with the ``signal_free,startup_errors,fir_drift``
+run). Each needs a test of its own:
 
-- the upper limit of the integrator, which needs the loop error to keep one
-  sign over many slots (the ``integrator_limit`` case does this for the lower
-  limit only, with the phase held at -96),
-- the upper limit of the step (+4095), which the channels here never drive,
+- the lower limit of the integrator (-2^23), for which no stimulus has been
+  found (verification, Changes after the RTL freeze),
 - the hold of the phase accumulator at 16383 while a skip is pending, which needs
   a host write to ``PHASE`` in one of the eight cycles after a slip.
+
+No case brings the phase accumulator to 16383 with a skip pending (counted on
+the model over every case that ``make cases`` writes), so no run reaches the
+integrator's hold at that limit either, and a fault in it would go unseen. The
+model's own test ``test_integrator_holds_at_upper_limit_with_skip_pending``
+checks the hold on the model alone.

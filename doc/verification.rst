@@ -53,8 +53,9 @@ bits      field
 Cases
 -----
 
-All testbench runs together must finish in 40 seconds, so the longest case
-streams 66,000 cycles.
+All testbench runs together must finish in 40 seconds, and the testbench reads
+at most 131,072 stream lines of a case. The longest case, ``startup_errors``,
+has 128,512 (``make cases``).
 
 ==================== ==============================================================
 case                 contents
@@ -96,13 +97,54 @@ case                 contents
 ``workload``         sustained workload at the nominal rate, tables preloaded and
                      on, all loops on (the FIR is frozen after training)
 ``longrun``          66,000 cycles with noise and all loops on
+``signal_free``      three rounds of random ADC samples with the timing loop on
+                     (``CTRL = 0x32``), each followed by ``PHASE = 0``, a clear
+                     of ``slow_clock`` and 10,000 cycles of the channel at +100
+                     to +500 ppm, with a core reset before the third round only
+``startup_errors``   16 start-ups from reset at +300 ppm, channel phase -0.5,
+                     -0.45, 0 and +0.8 bit, AFE gain 0.85 with +0.9 LSB of
+                     offset (12) or 1.15 with -0.9 LSB (4), the FIR frozen after
+                     3,000 of 8,000 cycles
+``fir_drift``        80,000 cycles from reset with no register written, the FIR
+                     adapting under its reset mask, ``PHASE`` and ``FIR_COEF``
+                     read every 20,000 cycles
 ==================== ==============================================================
+
+The last three cases use the partial-response channel (``PR121``, see
+Limitations of the loops in the specification), with channel gains of 0.85 to
+1.15 and offsets within 1 LSB. The generator compares the model's decisions
+with the channel's bits at one alignment, so a lost or doubled block counts as
+wrong, and it stops with an error unless
+
+- in each round of ``signal_free``, no decision is wrong from the 3,000th
+  output on, and at the end ``PHASE`` is not -96 and ``slow_clock`` reads 0,
+- in each start-up of ``startup_errors``, no decision is wrong in the last
+  2,000 outputs and ``PHASE`` is not -96 at the end,
+- in ``fir_drift``, no decision is wrong from the 4,000th output on and the
+  phase is never -96 after 4,000 cycles.
+
+The testbench then holds the RTL to the model in every cycle, and compares the
+register reads that end each round and start-up as well.
+``model/test_model.py`` runs ``startup_errors`` and ``fir_drift`` at 10 taps
+with the same checks, because the RTL is built with 6 and the testbench cannot
+run them there.
+
+On the RTL of commit b97daa7, which has neither the integrator hold nor the
+leakage, the run ``signal_free,startup_errors,fir_drift`` fails, and each case
+run alone fails from its first mismatch on: ``signal_free`` on stream line 169
+(``det_sample[3]`` expected 176, seen 192), ``startup_errors`` on line 139
+(``det_sample[3]`` expected -151, seen -152) and ``fir_drift`` on line 85
+(``det_sample[0]`` expected 133, seen 134). The last two differ first by the
+leakage. The loss of lock itself shows when the generator runs with
+``model/rdc_model.py`` of that commit: every round of ``signal_free`` ends at -96, 3 of the 16 start-ups end at
+-96 (3 of 16 at 10 taps as well), and in ``fir_drift`` the phase reaches -96 in
+cycle 46,486 (56,575 at 10 taps).
 
 Coverage
 --------
 
 Coverage is measured by the sign-off coverage check. It builds the testbench with
-Verilator's line and branch coverage, runs all eleven testbench runs and merges
+Verilator's line and branch coverage, runs every testbench run and merges
 them. The figures below come from ``signoff run signoff/alewife_rdc.toml --only
 lock,design,bench,coverage,mutants`` on commit a744839, with the
 ``integrator_limit`` case in the loop run and the phase clamp of
@@ -211,6 +253,11 @@ branches                          233 of 237                236 of 238
 mutants caught, general draw      28 of 30                  28 of 30
 mutants caught, control logic     19 of 20                  19 of 20
 ================================= ========================= =========================
+
+``signoff run signoff/alewife_rdc.toml --only lock,design,bench`` and ``--only
+coverage,mutants`` on the working tree with the ``signal_free,startup_errors,fir_drift``
+run added (on top of commit e12d956) gave the same four figures, with the
+same survivors, and every bench run passed.
 
 The two branches left are the integrator's lower limit and the hold of the phase
 accumulator at 16383 while a skip is pending. The upper limits of the integrator

@@ -841,6 +841,155 @@ def longrun():
     return case
 
 
+def random_samples(rng):
+    return [rng.randint(-32, 31) for _ in range(4)]
+
+
+def wrong_decisions(case, first, last, origin):
+    """Share of wrong det_bit in outputs first..last, empty windows counting as all wrong."""
+    if last - first < 100:
+        return 1.0
+    return error_rate(case, first, last, origin)
+
+
+# Noise cycles, channel, and whether a core reset starts the round. Round 2
+# keeps the codes that round 1 trained, so its gain and offset are chosen to
+# leave the ADC within 0.85 to 1.15 of the target and 1 LSB of offset.
+SIGNAL_FREE_ROUNDS = (
+    (1700, dict(gain=0.9, offset=0.6, phase=-0.3, ppm=300.0), False),
+    (400, dict(gain=0.95, offset=0.6, phase=0.5, ppm=100.0), False),
+    (1100, dict(gain=1.1, offset=-0.6, phase=0.0, ppm=500.0), True),
+)
+SIGNAL_FREE_CHANNEL = 10000
+SIGNAL_FREE_SETTLE = 3000
+
+
+def signal_free(fir_taps=None, name="signal_free"):
+    """Random ADC samples with the timing loop on, then a channel after a PHASE write.
+
+    The phase runs to -96 on the noise. The host then restarts the loop the
+    way firmware does when a signal appears, and the loop must lock as it does
+    from reset. The second round follows the first without a reset, so it
+    starts from a locked loop and trained codes.
+    """
+    case = Case(name, 161, fir_taps)
+    rng = case.rng
+    failures = []
+    marks = []
+    for index, (noise, channel, reset) in enumerate(SIGNAL_FREE_ROUNDS):
+        if reset:
+            case.reset()
+        case.write(CTRL, FIR_FREEZE | VGA_FREEZE | OFFSET_FREEZE)
+        case.stream(noise, lambda: random_samples(rng))
+        noise_phase = case.model.phase
+        noise_integrator = case.model.integrator
+
+        # The drain of the stream keeps afe_valid low for 16 cycles
+        case.write(CTRL, FIR_FREEZE | TIMING_FREEZE)
+        case.write(TL_GAIN, 64 | 4 << 8)
+        case.write(PHASE, 0)
+        case.write(STATUS, 1)
+        case.write(CTRL, FIR_FREEZE)
+        case.channel = Channel(161 + index, SIGNAL_FREE_CHANNEL + 100,
+                               **dict(PR121, **channel))
+        origin = len(case.outputs)
+        case.stream(SIGNAL_FREE_CHANNEL)
+        _, status = case.read(STATUS)
+        _, phase = case.read(PHASE)
+        _, vga = case.read(VGA_CODE)
+        _, offset = case.read(OFFSET_CODE)
+
+        last = len(case.outputs)
+        wrong = wrong_decisions(case, origin + SIGNAL_FREE_SETTLE, last, origin)
+        phase = phase - 256 if phase & 128 else phase
+        marks.append("P %d, I %d after the noise, P %d, I %d, codes %d/%d at the end"
+                     % (noise_phase, noise_integrator, phase, case.model.integrator, vga, signed6(offset)))
+        if wrong or phase == -96 or status & 1:
+            failures.append("round %d: det_bit error rate %.4f from output %d, P %d, slow_clock %d, "
+                            "integrator %d" % (index + 1, wrong, SIGNAL_FREE_SETTLE, phase,
+                                               status & 1, case.model.integrator))
+    if failures:
+        raise AssertionError("%s: %s" % (name, "; ".join(failures)))
+    case.note = "; ".join(marks)
+    return case
+
+
+STARTUP_CHANNELS = ([(0.85, 0.9, phase) for _ in range(3) for phase in (-0.5, -0.45, 0.0, 0.8)]
+                    + [(1.15, -0.9, phase) for phase in (-0.5, -0.45, 0.0, 0.8)])
+
+
+def startup_errors(fir_taps=None, name="startup_errors"):
+    """Start-ups from reset with AFE gain and offset errors at +300 ppm.
+
+    Every loop runs from reset and the FIR is frozen after 3,000 cycles. The
+    timing loop pulls in while the gain and offset loops are still far off.
+    """
+    case = Case(name, 171, fir_taps)
+    failures = []
+    slow = 0
+    for index, (gain, offset, phase) in enumerate(STARTUP_CHANNELS):
+        if index:
+            case.reset()
+        case.channel = Channel(171 + index, 8100, **dict(PR121, gain=gain, offset=offset,
+                                                         phase=phase, ppm=300.0))
+        origin = len(case.outputs)
+        case.stream(3000)
+        case.write(CTRL, FIR_FREEZE)
+        case.stream(5000)
+        _, status = case.read(STATUS)
+        _, final = case.read(PHASE)
+        final = final - 256 if final & 128 else final
+        slow += status & 1
+
+        last = len(case.outputs)
+        wrong = wrong_decisions(case, last - 2000, last, origin)
+        if wrong or final == -96:
+            failures.append("start-up %d (gain %.2f, offset %+.1f, phase %+.2f): det_bit error rate "
+                            "%.4f in the last 2000 outputs, P %d, integrator %d"
+                            % (index + 1, gain, offset, phase, wrong, final, case.model.integrator))
+    if failures:
+        raise AssertionError("%s: %d of %d start-ups lost: %s"
+                             % (name, len(failures), len(STARTUP_CHANNELS), "; ".join(failures)))
+    case.note = "%d start-ups locked, slow_clock set at the end of %d" % (len(STARTUP_CHANNELS), slow)
+    return case
+
+
+FIR_DRIFT_ROUNDS = 4
+FIR_DRIFT_ROUND = 20000
+FIR_DRIFT_SETTLE = 4000
+
+
+def fir_drift(fir_taps=None, name="fir_drift"):
+    """The FIR adapting under its reset mask with every other loop on.
+
+    No register is written. The free taps grow for tens of thousands of cycles,
+    so the coefficients and the phase are read after every round.
+    """
+    case = Case(name, 191, fir_taps)
+    case.channel = Channel(191, FIR_DRIFT_ROUNDS * FIR_DRIFT_ROUND + 100,
+                           **dict(PR121, gain=0.95, offset=0.5, phase=0.3, ppm=300.0))
+    marks = []
+    for _ in range(FIR_DRIFT_ROUNDS):
+        case.stream(FIR_DRIFT_ROUND)
+        _, phase = case.read(PHASE)
+        coefficients = read_coefficients(case)
+        marks.append("P %d, w %s" % (phase - 256 if phase & 128 else phase,
+                                     " ".join(str(value) for value in coefficients)))
+    _, status = case.read(STATUS)
+
+    last = len(case.outputs)
+    wrong = wrong_decisions(case, FIR_DRIFT_SETTLE, last, 0)
+    lowest = min(case.phases[FIR_DRIFT_SETTLE:])
+    if wrong or lowest == -96:
+        first = next((cycle for cycle, phase in enumerate(case.phases) if phase == -96), None)
+        raise AssertionError("%s: det_bit error rate %.4f from output %d, P first at -96 in cycle %s, "
+                             "slow_clock %d; after each %d cycles: %s"
+                             % (name, wrong, FIR_DRIFT_SETTLE, first, status & 1, FIR_DRIFT_ROUND,
+                                "; ".join(marks)))
+    case.note = "after each %d cycles: %s" % (FIR_DRIFT_ROUND, "; ".join(marks))
+    return case
+
+
 def taps(count):
     """Register map and an adapting stream at another FIR_TAPS."""
     case = registers(count, "taps%d" % count)
@@ -875,6 +1024,9 @@ def all_cases():
     yield from latency_pair()
     yield workload()
     yield longrun()
+    yield signal_free()
+    yield startup_errors()
+    yield fir_drift()
 
 
 def main():

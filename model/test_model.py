@@ -11,6 +11,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
+from gen_cases import fir_drift, startup_errors  # noqa: E402
 from rdc_model import (  # noqa: E402
     CTRL, FIR_COEF, FIR_MASK, INTERP_TAPS, PACC_MAX, PACC_MIN, PHASE, STATUS, TABLE_MU, TL_GAIN,
     BIN_TH0, BIN_TH1, BIN_TH2, RdcModel, pack_samples, table_address, unpack_samples,
@@ -324,6 +325,17 @@ def test_leakage_holds_with_fir_freeze():
 def test_pack_round_trip():
     values = [-32, 31, 0, -1]
     assert unpack_samples(pack_samples(values, 6), 6) == values
+
+
+# Adapting-FIR cases at the largest FIR_TAPS. The testbench cannot run them
+# because the RTL is built with 6.
+
+def test_startup_errors_at_ten_taps():
+    startup_errors(10, "startup_errors_10")
+
+
+def test_fir_drift_at_ten_taps():
+    fir_drift(10, "fir_drift_10")
 
 
 # committed cases
