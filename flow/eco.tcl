@@ -134,6 +134,65 @@ proc swap_setup {margin_ps max_rounds} {
     return $swaps
 }
 
+# Pins over their slew limit, from report_check_types
+proc slew_violators {path} {
+    report_check_types -max_slew -violators > $path
+    set handle [open $path]
+    set lines [split [read $handle] \n]
+    close $handle
+    set pins {}
+    foreach line $lines {
+        if {[regexp {^\s*$|^max slew$|^Pin\s+Limit\s+Slew\s+Slack$|^-+$} $line]} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+            error "eco: unexpected line in $path: $line"
+        }
+        if {$pin ni $pins} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# Each round moves the driver of every pin over its slew limit one flavour
+# faster, which sharpens its edge without a new cell or wire. A pin driven
+# by a port, or by a driver that is already SLVT, stays as it is.
+proc swap_slew {report max_rounds} {
+    set swaps {}
+    for {set round 1} {$round <= $max_rounds} {incr round} {
+        set pins [slew_violators $report]
+        if {[llength $pins] == 0} {
+            break
+        }
+        set moved 0
+        set done {}
+        foreach pin $pins {
+            set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal] || [[$iterm getInst] getName] in $done} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                lappend done [$inst getName]
+                set master [$inst getMaster]
+                set faster [faster_master $master]
+                if {$faster eq ""} {
+                    continue
+                }
+                replace_cell [$inst getName] [$faster getName]
+                lappend swaps [list [$inst getName] [$master getName] [$faster getName]]
+                incr moved
+            }
+        }
+        puts "eco: slew round $round, [llength $pins] pins over the limit, $moved drivers swapped"
+        if {$moved == 0} {
+            break
+        }
+    }
+    return $swaps
+}
+
 # Margins in ps
 # Both are judged at zero, since the extracted slack of this flow equals
 # sign-off's (-17.7 ps in both on run route_4). The repair stages before
@@ -147,12 +206,13 @@ set hold_margin [setting ECO_HOLD_MARGIN 0]
 # Extracted slack of the routed database
 set setup_miss 0
 set hold_miss 0
+set slew_miss 0
 set before {}
 foreach mode {func shift} {
     set file $build/reports/5_2_route_${mode}_summary.txt
     check {[file exists $file]} "$file is missing, so the routed database was not timed in $mode"
     set summary [dict create {*}[exec cat $file]]
-    foreach key {setup_wns_ps hold_wns_ps} {
+    foreach key {setup_wns_ps hold_wns_ps slew_violations} {
         check {[dict exists $summary $key]} "$file has no $key"
     }
     set setup [dict get $summary setup_wns_ps]
@@ -165,12 +225,15 @@ foreach mode {func shift} {
     if {$hold < $hold_margin} {
         set hold_miss 1
     }
+    if {[dict get $summary slew_violations] > 0} {
+        set slew_miss 1
+    }
 }
 
 set changes [open $build/reports/5_3_eco_changes.txt w]
 puts $changes "before: [join $before {; }]"
-if {!$setup_miss && !$hold_miss} {
-    puts $changes "unchanged: setup at least $setup_margin ps at SS and hold at least $hold_margin ps at FF in func and shift"
+if {!$setup_miss && !$hold_miss && !$slew_miss} {
+    puts $changes "unchanged: setup at least $setup_margin ps at SS, hold at least $hold_margin ps at FF and no slew violation in func and shift"
     close $changes
     file copy -force $build/5_2_route.odb $build/5_3_eco.odb
     puts "eco: nothing below the margins, 5_2_route is passed on unchanged"
@@ -223,6 +286,13 @@ if {$setup_miss} {
     report_worst_slack -min
 }
 
+# Slew by Vt swaps of the drivers
+if {$slew_miss} {
+    lappend swaps {*}[swap_slew $build/reports/5_3_eco_slew_rounds.txt 3]
+    set left [llength [slew_violators $build/reports/5_3_eco_slew_rounds.txt]]
+    puts "eco: $left pins over their slew limit after the swaps"
+}
+
 # Hold after the swaps
 # A faster register or gate also shortens the hold paths through it. Every
 # swap on a path that now misses hold at FF is undone.
@@ -266,6 +336,7 @@ if {!$hold_miss} {
         puts $changes "  $name"
     }
     puts $changes "nets routed again: 0"
+    puts $changes "pins over their slew limit: [llength [slew_violators $build/reports/5_3_eco_slew_rounds.txt]]"
     puts $changes [format "after: func setup %.1f ps at SS, hold %.1f ps at FF (scan_en free)" \
         [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
     close $changes

@@ -34,6 +34,7 @@ read_spef -corner ff $parasitics
 set prefix $build/reports/${database}_${mode}
 report_checks -path_delay max -scenes ss -group_path_count 10 -format full_clock_expanded -digits 1 > ${prefix}_setup.txt
 report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded -digits 1 > ${prefix}_hold.txt
+report_check_types -max_slew -violators > ${prefix}_slew.txt
 
 set ss [sta::find_scene ss]
 set ff [sta::find_scene ff]
@@ -42,5 +43,6 @@ puts $summary [format "setup_wns_ps %.1f" [expr {1e12 * [sta::worst_slack_scene 
 puts $summary [format "setup_tns_ps %.1f" [expr {1e12 * [sta::total_negative_slack_scene_cmd $ss max]}]]
 puts $summary [format "hold_wns_ps %.1f" [expr {1e12 * [sta::worst_slack_scene $ff min]}]]
 puts $summary [format "hold_tns_ps %.1f" [expr {1e12 * [sta::total_negative_slack_scene_cmd $ff min]}]]
+puts $summary "slew_violations [sta::max_slew_violation_count]"
 close $summary
 puts "$database $mode: [join [split [string trim [exec cat ${prefix}_summary.txt]] \n] {, }]"
