@@ -218,8 +218,8 @@ mutants caught, control logic     19 of 20                  19 of 20
 ================================= ========================= =========================
 
 The extra branch point comes from the ``if`` that guards the new assertion, and
-it is covered. The flow has not been rerun on the changed RTL, so the layout
-figures elsewhere still come from the frozen RTL.
+it is covered. The layout figures elsewhere come from run ``route_12``, which
+was built on the RTL with every change in this section.
 
 Two later changes keep the timing loop in lock. ``rdc_timing_loop`` holds the
 integrator while the phase accumulator is held at a limit and the increment

@@ -11,16 +11,16 @@ the loops and preloads the 16 correction tables. The block is one flat level,
 1.0 GHz core clock.
 
 
-![floorplan of run route_10, cells coloured by unit](runs/route_10_units.png)
+![floorplan of run route_12, cells coloured by unit](runs/route_12_units.png)
 
-Run `route_10`, routed. The 16 table macros sit in two rows of eight, with the
+Run `route_12`, routed. The 16 table macros sit in two rows of eight, with the
 M7 straps (white, vertical) and M6 straps (grey, horizontal). Standard cells
 are coloured by unit: green AFE registers and interpolators, yellow FIR, cyan
 FIR LMS, magenta slicer, red table engines, dark green output adders, purple
 timing and gain loops, blue AHB slave and registers. Samples enter at the west
 edge and detector outputs leave at the east. A cell that is not a flop is
 shown in the unit of the nearest flop it feeds (`scripts/unit_cells.py`).
-Route_10 has the placement of releases 1.0.1 and 1.0.2 up to the clock tree.
+The outline is 205.632 x 128.520 um (1.6:1).
 
 ## Releases
 
@@ -30,57 +30,49 @@ Route_10 has the placement of releases 1.0.1 and 1.0.2 up to the clock tree.
 | 1.0.1 | 923f75f | `route_6` | SIGNOFF PASS, 28 passed (record run at 8a55173, `runs/signoff_6.txt`); `--release` at 923f75f: SIGNOFF PASS, 31 passed, seven planted faults caught, record equal (`runs/release_1_0_1.txt`) | RTL and flow as in 1.0; three new bench cases and a cycle-by-cycle check of the AFE codes after each reset (`runs/mutants_1.rst`); limitations of the loops described (`doc/plan.rst`); timing models of its own build |
 | 1.0.2 | 590514a | `route_8` | SIGNOFF PASS, 29 passed (record run at 0991f36 from a clean build, `runs/signoff_8.txt`); `--release` at 590514a: SIGNOFF PASS, 31 passed, seven planted faults caught, record equal (`runs/release_1_0_2.txt`) | cells are mirrored by an own pass in a fixed order (`flow/mirror.tcl`), so a clean build repeats (`runs/route_7.rst`) |
 
-Release 1.0.2 is the last release. Its layout and models are those of
-release 1.0.1, and it came from a clean build whose sign-off passed `rebuilt`
-against models that it did not write (`runs/route_7.rst`).
+Release 1.0.2 is the last release. Since then the timing loop's integrator
+holds while the phase is held at a limit and a `PHASE` write clears it, the
+FIR's taps after the main tap leak towards zero, and the outline is 1.6:1
+(`doc/plan.rst`; the model's figures under Limitations of the loops). The flow
+stitches the chains again in the order of the clock tree, repairs hold with the
+kit's delay cells first, builds the `clk` tree with SLVT buffers and a branch
+of its own for the macros (`runs/route_10.rst`), and swaps the driver of a pin
+over its slew limit after routing. The placement report's endpoint gate stops
+on one unconstrained endpoint as on several, the stack script changes nothing
+but the layers, and the hand-off models come from the kit's Liberty as
+installed.
 
-The flow has changed since, for release 1.1, and the RTL has not. The chains
-are stitched again after the clock tree in its order (`flow/scan_order.tcl`),
-hold is repaired with the kit's delay cells first (`flow/hold.tcl`), and the
-`clk` tree is rebuilt with SLVT buffers and a branch of its own for the
-macros (`flow/cts.tcl`). Run `route_10` built these changes from route_8's
-placement and signed off with the timing models that it wrote: `make signoff
-NUM_CORES=12 SIGNOFF_FLAGS=--record` at 2bbdd9f gave SIGNOFF PASS, 28 passed
-(`runs/signoff_10.txt`, `runs/route_10.rst`). That clone had no lock folder
-beside it, so lock was not compared there; `signoff lock` in this checkout
-passes. Release 1.1 is not made yet: it needs a clean `make signoff` that
-repeats route_10 with `rebuilt` equal, then `--release` and the DRC draws of
-seeds 2 to 5. The views in `views/` are route_10's. Nothing is pending
+Run `route_12` built all of this from an empty build folder on 12 threads, and
+`make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` at d8cf2a3 gave SIGNOFF
+PASS (`runs/signoff_12.txt`, `runs/route_12.rst`). The views in `views/` are
+route_12's. Release 1.1 is not made yet: it needs a clean `make signoff` that
+repeats route_12 with `rebuilt` equal, then `--release`. Nothing is pending
 (`signoff/pending` is empty).
 
-Commit 41b2351 then changed two settings of the tree to take the power back:
-no dummy loads from the tree builder, and a `BUFx4` instead of a `BUFx8` in
-front of an early leaf group (`runs/cts_1.rst`, variant 10). Its build,
-`route_11`, drew 134.62 mW with `clk` at 297.2 ps and 343 hold cells, but
-failed sign-off's `electrical` check on one scan input at the start of a
-chain, 197 um from its port (349 ps of slew against 320 ps at SS,
-`runs/route_11.rst`). The flow and the views at the head are therefore
-route_10's again.
-
-The figures below come from `route_10` at 2bbdd9f, with route_8's (release
-1.0.2) beside them where they changed.
+The figures below come from `route_12` at d8cf2a3, with route_10's beside
+them where they changed.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | setup +8.6 ps at SS, hold +6.8 ps at FF, both modes (route_8: +6.4 and +4.5) | `route_10` sign-off, 2bbdd9f |
-| `clk` insertion delay | project aim 300 ps at SS | 298.0 ps at SS, 190.6 ps at FF (route_8: 407.7 and 235.3) | `route_10` sign-off |
-| skew between registers | project aim: no worse than release 1.0.2 | 55.4 ps (route_8: 73.1) | `route_10` sign-off |
-| hold cells | project aim 600 | 427, of them 401 delay cells (route_8: 3,236 buffers) | `route_10` |
-| throughput | at least 4 samples per cycle | 4.0 | `route_10` sign-off bench `workload` |
-| timing loop latency | at most 14 cycles | 9 | `route_10` sign-off bench `latency` |
-| cells | about 50,000 (locked limit 100,000) | 70,602 after synthesis, 81,659 routed (route_8: 84,990) | `route_10` |
-| cell area | project aim: no rise | 9,900 um2 (route_8: 10,118) | `route_10` sign-off |
-| SLVT share | at most 25% of cells | 8.9% (`check_slvt`, 7,259 cells) | `route_10` |
-| utilization | 50% at the start | 50.0% at the start, 55.1% routed | `route_10` |
-| outline | 1.6:1, long side east-west, die at most 26,430 um2 | 200.016 x 125.010 um core (1.60:1), 204.336 x 129.330 um die (26,427 um2) | `route_10` |
-| scan chains | at most 600 flops | 16 chains (15 on clk, 1 on hclk), all 5,515 flops, longest 361, 4,941 of 5,499 links within one leaf clock net; every chain shifts a pattern in the order of the scan description through the final netlist | `route_10` |
-| strap share on M6 and M7 | at most 20% of tracks | 14.1% and 15.8% | `route_10` |
-| static IR drop | 3% per rail, 2 mW per macro | 2.26% (15.8 mV) on VSS, 2.26% on VDD, each macro at its Liberty power plus 2 mW | `route_10` sign-off |
-| DRC | no error beyond a stock block's | 0 judged markers | `route_10` sign-off |
-| no shape on M8 or M9 | none in the GDS | none (`check_gds_layers`) | `route_10` |
-| coverage | 90% of lines and branches | passes (4 of 4 items) | `route_10` sign-off |
-| mutants | 26 of 30 and 14 of 20 | 28 and 19 of the default draw | `route_10` sign-off |
-| power | no limit; project aim: no rise | 135.35 mW at TT, bench `workload` (route_8: 134.96), not met | `route_10` sign-off |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | setup +4.6 ps at SS, hold +8.0 ps at FF, both modes (route_10: +8.6 and +6.8) | `route_12` sign-off, d8cf2a3 |
+| `clk` insertion delay | project aim 300 ps at SS | 302.4 ps at SS, 194.0 ps at FF (route_10: 298.0 and 190.6), not met | `route_12` sign-off |
+| skew between registers | project aim: no worse than release 1.0.2 (73.1 ps) | 45.4 ps (route_10: 55.4) | `route_12` sign-off |
+| hold cells | project aim 600 | 422, of them 398 delay cells (route_10: 427) | `route_12` |
+| throughput | at least 4 samples per cycle | 4.0 | `route_12` sign-off bench `workload` |
+| timing loop latency | at most 14 cycles | 9 | `route_12` sign-off bench `latency` |
+| cells | about 50,000 (locked limit 100,000) | 69,531 after synthesis, 81,563 routed (route_10: 70,602 and 81,659) | `route_12` |
+| cell area | project aim: no rise over release 1.0.2 (10,118 um2) | 9,885 um2 (route_10: 9,900) | `route_12` sign-off |
+| SLVT share | at most 25% of cells | 8.6% (`check_slvt`, 7,008 cells) | `route_12` |
+| utilization | 50% at the start | 50.0% at the start, 55.0% routed | `route_12` |
+| outline | 1.6:1, long side east-west, die at most 26,430 um2 | 205.632 x 128.520 um die (1.600:1, 26,428 um2), 201.312 x 124.200 um core (`check_floorplan`) | `route_12` |
+| scan chains | at most 600 flops | 16 chains (15 on clk, 1 on hclk), all 5,515 flops, longest 361, 4,950 of the 5,499 links between flops within one leaf clock net; every chain shifts a pattern in the order of the scan description through the final netlist | `route_12` |
+| strap share on M6 and M7 | at most 20% of tracks | 13.9% and 15.8% | `route_12` |
+| static IR drop | 3% per rail, 2 mW per macro | 2.27% (15.9 mV), each macro at its Liberty power plus 2 mW | `route_12` sign-off |
+| DRC | no error beyond a stock block's | 0 judged markers | `route_12` sign-off |
+| no shape on M8 or M9 | none in the GDS | none (`check_gds_layers`) | `route_12` |
+| coverage | 90% of lines and branches | 650 of 654 lines, 236 of 238 branches | `route_12` sign-off |
+| mutants | 26 of 30 and 14 of 20 | 28 and 19 of the default draw | `route_12` sign-off |
+| power | no limit; project aim: no rise over release 1.0.2 (134.96 mW) | 135.20 mW at TT, bench `workload` (route_10: 135.35), not met | `route_12` sign-off |
 
 Known weakness of the drop check: its solver joins a feed point only to a node
 of its own mesh and leaves out the others without a message, so each feed is
@@ -93,39 +85,39 @@ RTL freeze).
 
 Known weaknesses:
 
-- Release 1.1 is not made. Route_10 is not a clean build, and its models
-  were committed from the build that sign-off judged, as for release 1.0.1.
-- Power rose by 0.39 mW (0.29%) against release 1.0.2, although cell area
-  fell by 217 um2. The SLVT tree buffers draw 0.46 mW more than the LVT ones
-  did, and the 193 buffers that give a leaf group its own driver before its
-  delay stages draw 0.63 mW, against 0.64 mW saved in balancing stages and
-  hold cells (`runs/route_10.rst`). Run `route_11` took the power back
-  (134.62 mW) but failed the slew limit on one scan input (below).
+- Power is 135.20 mW against release 1.0.2's 134.96 (+0.24 mW), against the
+  aim of no rise. The SLVT tree buffers and the buffers that give a leaf group
+  its own driver cost more than the balancing stages and hold cells they
+  replaced (`runs/route_10.rst`). Run `route_11` took the power back with
+  smaller leaf drivers and no dummy loads (134.62 mW) but failed the slew
+  limit on one scan input, and that tree is not in the flow.
 - A chain of the tree order can start or end anywhere in the die, and its
-  port net can be 200 um or more long. In route_11 one such net broke the
-  slew limit at SS (349 ps against 320 ps). The chain ends are not yet
-  matched to the nearest ports (`runs/route_11.rst`).
-- The `clk` insertion delay meets the 300 ps aim by 2.0 ps at SS. The flow's
-  own estimate after the tree reads about 40 ps high, and any change of the
-  tree moves the figure.
+  port net can be 200 um or more long. The chain ends are not matched to the
+  nearest ports. The ECO stage now swaps the driver of a pin over its slew
+  limit one flavour faster, which cleared the one pin of route_12 (338 ps
+  against 320), but a port net as long as route_11's (349 ps) may need a
+  repeater, which the ECO does not insert.
+- The `clk` insertion delay is 302.4 ps at SS against the project's aim of
+  300 ps (route_10: 298.0). The aim is the project's own, not the
+  specification's.
 - The scan order adds 5.6 mm of scan wire (17.24 mm between flop centres
   against 11.63), because a leaf cluster is looser than a placement band
   (`runs/route_9.rst`).
 - The widest gated groups (`u_fir.gclk_product`, 432 registers, and
   `u_fir_lms.gclk_q`, 312) set the latest arrivals, since one gate drives each
   of them. Cloning a gate per region was not tried (`runs/cts_1.rst`).
-- The ECO stage repairs setup by same-footprint Vt swaps only
+- The ECO stage repairs setup and slew by same-footprint Vt swaps only
   (`runs/eco_2.rst`). A miss on a path that is already SLVT throughout, after
   its registers are swapped too, stays a miss. A hold miss after routing goes
   to the older repair by buffers, whose detailed route left 2,066 spacing
   violations on clock nets in `route_4` (cause not traced) and which can stop
   on a pin that it did not touch (DRT-1231); that path has not run since,
-  and route_10 did not need it.
+  and neither route_10 nor route_12 needed it.
 - The flow repeats in what it hands off, not in every byte of its
   databases: from the global route on, two builds of one commit gave `.odb`
   files that differ in bytes while their content agrees (`runs/route_7.rst`).
   The GDS and SPEF carry a date. Repeatability was shown at 12 threads only,
-  and not yet for the flow of route_10.
+  and not yet for the flow of route_12.
 - CI meets its 20 minute aim only on an idle machine: 19.2 minutes with the
   Makefile's 8 cores and nothing else running (`runs/ci_4.rst`), 21.7 with
   other work beside it (`runs/ci_3.rst`). The flow lane sets the time, and it
@@ -137,11 +129,20 @@ Known weaknesses:
   "about 50,000"; no allowed tap count reaches it, and the slicer and table
   engines compute every candidate before selecting (about 6,000 cells), kept
   for timing (`doc/plan.rst`, Size).
-- The loops have four known limitations, each described with its figure in
-  `doc/plan.rst` (Limitations of the loops): pull-in is tested only at the
-  default loop gains, the adapting FIR still moves the phase slowly, the
-  target [1 3 2] does not lock, and the gain step's rounding biases the
-  amplitude high by about 1/16 of an ADC LSB.
+- The loops' known limitations are described with their figures in
+  `doc/plan.rst` (Limitations of the loops). On the bench channel of the model
+  (tanh transitions with their non-linearity) the timing loop loses lock at
+  +300 and +500 ppm even with the FIR frozen, because the detector's zero lies
+  at the edge of the error-free window; the lock cases therefore use the
+  partial-response channel. During pull-in from reset with AFE gain and offset
+  errors the phase can touch -96 and set `slow_clock` although the loop then
+  locks (8 of 24 start-ups). Pull-in is tested only at the default loop gains,
+  the target [1 3 2] does not lock, and the gain step's rounding biases the
+  amplitude high by about 1/10 of an ADC LSB.
+- No bench case reaches the integrator's lower limit of -2^23, and none puts
+  the phase accumulator at 16383 with a skip pending, so the integrator's hold
+  at the upper limit is checked by the model's own test only
+  (`doc/testplan.rst`, Open items).
 - The kit's RVT SIMPLE library at FF is a later release than the other
   corners, and OpenSTA finds no matching SS arc for its XOR, XNOR and
   half-adder cells (STA-1111, 28 warnings), so hold at FF on those cells may
