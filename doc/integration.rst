@@ -57,14 +57,14 @@ The abstract blocks every layer that holds a shape over the whole outline,
 except around the pins. A signal pin is left free with 0.072 um around it,
 because the router treats the blockage as wide metal, which must keep that
 distance from a minimum-width wire. Each supply strap is left free over its
-own outline only. The read-back of run ``views_1`` finds no metal of the
+own outline only. The read-back of run ``route_12`` finds no metal of the
 block in the free area other than the pins' own.
 
 Outline and pins
 ----------------
 
-The outline is 204.336 x 129.330 um, a core of 200.016 x 125.010 um with a
-2.16 um margin on each side (run ``route_6``). Data flows from west to east.
+The outline is 205.632 x 128.520 um (1.6:1), a core of 201.312 x 124.200 um
+with a 2.16 um margin on each side (run ``route_12``). Data flows from west to east.
 Signal pins are 0.024 um wide and reach 0.192 um into the block, on the routing
 tracks of their layer. VDD and VSS are pins on the M7 straps (see Power below).
 
@@ -78,35 +78,35 @@ the floorplan alone, so every run of one floorplan gives the same file (the
 databases of commits 40108fa, 499b46b and 3547e38 give identical files), and
 the sign-off run compares the copy with the one just built. After a change to
 the floorplan or to ``flow/pins.tcl`` we copy the new file into ``views/`` and
-commit it. The table below groups the file by interface (run ``route_6``).
+commit it. The table below groups the file by interface (run ``route_12``).
 Positions are the pin centres in um, along the edge from the south-west
 corner of the outline.
 
 ====== ===== ======== ================================================== =================
 edge   layer order    ports                                              position (um)
 ====== ===== ======== ================================================== =================
-west   M4    1-8      ``afe_vga_code[0]`` to ``[7]``                     20.892-36.204
-west   M4    9-14     ``afe_offset_code[0]`` to ``[5]``                  38.412-49.356
-west   M4    15-17    ``rst_n``, ``clk``, ``afe_valid``                  51.516-55.932
-west   M4    18-41    ``afe_sample[0]`` to ``[23]``                      58.092-108.396
+west   M4    1-8      ``afe_vga_code[0]`` to ``[7]``                     20.796-36.012
+west   M4    9-14     ``afe_offset_code[0]`` to ``[5]``                  38.172-49.068
+west   M4    15-17    ``rst_n``, ``clk``, ``afe_valid``                  51.228-55.548
+west   M4    18-41    ``afe_sample[0]`` to ``[23]``                      57.756-107.724
 north  M5    1-4      ``hclk``, ``hresetn``, ``hsel``, ``hready``        3.180-4.716
-north  M5    5-17     ``htrans[0..1]``, ``hwrite``, ``hsize[0..2]``,     5.196-11.340
+north  M5    5-17     ``htrans[0..1]``, ``hwrite``, ``hsize[0..2]``,     5.244-11.580
                       ``hburst[0..2]``, ``hprot[0..3]``
-north  M5    18-33    ``haddr[0]`` to ``[15]``                           11.868-19.548
-north  M5    34-65    ``hwdata[0]`` to ``[31]``                          20.028-35.916
-north  M5    66-97    ``hrdata[0]`` to ``[31]``                          36.396-52.284
-north  M5    98-99    ``hreadyout``, ``hresp``                           52.764-53.292
-east   M4    1-11     lane 0: ``det_sample[0..9]``, ``det_bit[0]``       14.652-37.404
-east   M4    12-22    lane 1: ``det_sample[10..19]``, ``det_bit[1]``     39.660-62.412
-east   M4    23       ``det_valid``                                      64.668
-east   M4    24-34    lane 2: ``det_sample[20..29]``, ``det_bit[2]``     66.924-89.676
-east   M4    35-45    lane 3: ``det_sample[30..39]``, ``det_bit[3]``     91.932-114.684
-south  M5    1-2      ``test_mode``, ``scan_en``                         3.180-4.668
-south  M5    3-34     ``scan_in[i]`` then ``scan_out[i]``, chain 0 to 15 6.204-53.292
+north  M5    18-33    ``haddr[0]`` to ``[15]``                           12.060-19.932
+north  M5    34-65    ``hwdata[0]`` to ``[31]``                          20.460-36.732
+north  M5    66-97    ``hrdata[0]`` to ``[31]``                          37.260-53.532
+north  M5    98-99    ``hreadyout``, ``hresp``                           54.060-54.588
+east   M4    1-11     lane 0: ``det_sample[0..9]``, ``det_bit[0]``       14.556-37.164
+east   M4    12-22    lane 1: ``det_sample[10..19]``, ``det_bit[1]``     39.420-61.980
+east   M4    23       ``det_valid``                                      64.236
+east   M4    24-34    lane 2: ``det_sample[20..29]``, ``det_bit[2]``     66.540-89.100
+east   M4    35-45    lane 3: ``det_sample[30..39]``, ``det_bit[3]``     91.356-113.964
+south  M5    1-2      ``test_mode``, ``scan_en``                         3.180-4.716
+south  M5    3-34     ``scan_in[i]`` then ``scan_out[i]``, chain 0 to 15 6.300-54.588
 ====== ===== ======== ================================================== =================
 
 Buses run from bit 0 upwards within each group. The north and south pins stay
-west of the macro rows, which both begin at x = 55.296 um.
+west of the macro rows, which both begin at x = 56.592 um.
 
 Nothing above M7
 ----------------
@@ -128,8 +128,8 @@ handshake (Alewife-RDC specification, section Clocks and resets).
 ======== ====== =========== =========== ================================ ================================
 clock    edge   func        shift       insertion delay at SS            insertion delay at FF
 ======== ====== =========== =========== ================================ ================================
-``clk``  west   1.0 ns      10 ns       298 ps (run ``route_10``)        191 ps (run ``route_10``)
-``hclk`` north  4.0 ns      10 ns       138 ps (run ``route_10``)        82 ps (run ``route_10``)
+``clk``  west   1.0 ns      10 ns       302 ps (run ``route_12``)        194 ps (run ``route_12``)
+``hclk`` north  4.0 ns      10 ns       139 ps (run ``route_12``)        83 ps (run ``route_12``)
 ======== ====== =========== =========== ================================ ================================
 
 The insertion delay is the mean latency from the clock pin to the registers of
@@ -159,16 +159,16 @@ carry no on-chip variation and the top must derate the block as it derates its
 own cells (the block is closed with 5%). Setup and hold checks are single
 values that do not depend on the slew at the pin, and clock-to-output arcs are
 tables of the output load only. The clock arcs assume a sharp edge at the
-clock pins. At SS the mean register latency of ``clk`` is 342.2 ps with a sharp
-edge and 393.5 ps behind the SDC's port driver (``BUFx2``), so the top must add
-the delay that its own clock slew causes in the block's first clock buffer (run
-``views_1``).
+clock pins. At SS the mean register latency of ``clk`` is 268.2 ps with a sharp
+edge and 301.3 ps behind the SDC's port driver (``BUFx2``), so the top must add
+the delay that its own clock slew causes in the block's first clock buffer (the
+views' latency reports of run ``route_12``).
 
 The top must time the block with propagated clocks. With an ideal clock,
 OpenSTA moves the block's clock pin earlier by the ``min_clock_tree_path``
-arc, which is set by the early branch of the table macros (157 ps at SS in run
-``route_10``) and not by the flops, so every port arc would be off by the
-difference to the mean (about 140 ps at SS). ``tests/views/read_back.tcl`` shows the propagated set-up
+arc, which is set by the early branch of the table macros (153 ps at SS in run
+``route_12``) and not by the flops, so every port arc would be off by the
+difference to the mean (about 150 ps at SS). ``tests/views/read_back.tcl`` shows the propagated set-up
 at a one-instance top. It moves every external delay by the mean register
 latency, which stands for a clock tree of the top that reaches the block's
 clock pins that much earlier than its own registers.
@@ -189,16 +189,16 @@ writes it again. The top must deliver both rails at these points.
 The static drop limit of 3% per rail is taken by the block alone, with ideal
 sources at the feed points and each macro at 7.5 mW (its Liberty power plus
 2 mW). The drop in the grid of the top up to the feed points adds to it, so the
-top must budget for both. In run ``route_6`` the block's own drop was 2.26% on VSS and on VDD (15.8 mV, at a table macro of
-the north row), which leaves the top 0.74% of the 3% before the cells of the block see more
+top must budget for both. In run ``route_12`` the block's own drop was 2.27% on VDD (15.9 mV) and 2.26% on VSS, each at a table macro of
+the north row, which leaves the top 0.73% of the 3% before the cells of the block see more
 than the limit, if the top holds the block to the same 3% in all.
 
-The straps take 14.1% of the M6 tracks and 15.8% of the M7 tracks over the
-block (``check_straps.py``, run ``route_6``). The abstract blocks M1 to M7 over
+The straps take 13.9% of the M6 tracks and 15.8% of the M7 tracks over the
+block (``check_straps.py``, run ``route_12``). The abstract blocks M1 to M7 over
 the whole block, so the top gets no routing track across it.
 
 The block has one supply pair, so all its power is on VDD and returns on VSS:
-135.4 mW at TT in run ``route_10``, from the sign-off bench's ``workload`` run
+135.2 mW at TT in run ``route_12``, from the sign-off bench's ``workload`` run
 (``clk`` at 1 ns, ``hclk`` at 4 ns, activity from a run without cell delays, so
 glitch power is left out). Sign-off gives 120.2 mW of it to the 16 table
 macros (their Liberty power, typical view only, so an estimate) and 2.2 mW to
@@ -221,7 +221,7 @@ mode        ``test_mode`` ``scan_en`` ``rst_n``        ``hresetn``       clocks
 synchronizers. There are 16 chains, each from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 14 shift on ``clk`` and chain 15 on ``hclk``, and
 no chain is longer than 600 flops (5,515 flops in all, the longest chain 361, run
-``route_10``). Each scan flop passes its inverted output (QN) to the next, so
+``route_12``). Each scan flop passes its inverted output (QN) to the next, so
 the data inverts at every stage of a chain. The scan ports are timed in the
 functional mode too, with 200 ps on ``clk`` and 800 ps on ``hclk``, because
 they toggle there. In shift mode they have 2 ns.
@@ -233,7 +233,7 @@ clock, length, overall inversion and its cells in shift order, starting from
 the cell next to ``scan_in[i]``. A ``!`` before a cell marks an inversion
 between that cell and the one before it (or ``scan_in[i]``), and a ``!`` after
 the last cell marks one on the way to ``scan_out[i]``. Timing, procedures and
-patterns are left to the test program. The chains of run ``route_10`` are:
+patterns are left to the test program. The chains of run ``route_12`` are:
 
 ========= ================= ================== ========== ====== ============================
 chain     input             output             clock      flops  ``scan_in`` to ``scan_out``
@@ -309,15 +309,13 @@ hand-off shift SDC holds ``test_mode`` at 1 as the tester does.
 Not yet characterised
 ---------------------
 
-- The timing models in ``views/`` come from the final database of run
-  ``route_10``, which passed sign-off with them, and are not yet part of a
-  release. Its abstract and pin order equal those of releases 1.0.1 and 1.0.2
-  (run ``route_6``) byte for byte, so the outline, pin and grid figures of
-  ``route_6`` in this document still hold. Route_6's models and abstract were
-  read back at a one-instance top in OpenROAD, OpenSTA and KLayout
-  (``python3 tests/views/read_back.py``), which printed ``read_back: PASS
-  every view``, shift mode included. Route_10's views were read back the same way and gave
-  the same line.
+- The timing models, abstract and pin order in ``views/`` come from the final
+  database of run ``route_12``, which passed sign-off with them, and are not
+  yet part of a release. The outline, pins and grid moved with the 1.6:1
+  outline, so a top built on release 1.0.2's abstract must be placed again.
+  Route_12's views were read back at a one-instance top in OpenROAD, OpenSTA
+  and KLayout (``NUM_CORES=2 python3 tests/views/read_back.py``), which
+  printed ``read_back: PASS every view``, shift mode included.
 - The table macro has a typical Liberty view only. Every model, SS and FF
   included, times the table macros with it. The port arcs begin or end at
   flops, but the clock arcs (``min_clock_tree_path`` is a macro clock pin) and

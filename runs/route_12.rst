@@ -17,8 +17,10 @@ the views of this build committed, f531278) failed one check:
       slew/func/SS   1 pins over; worst place22188/A 0.3379 ns (at most 0.32)
       slew/shift/SS  1 pins over; worst place22188/A 0.3379 ns (at most 0.32)
 
-``place22189`` (``BUFx2``, RVT) drives four ``AO21`` gates and the buffer
-``place22188`` over about 35 um of wire in the south-west corner. The flow's
+``place22189`` (``BUFx2``, RVT) drives three ``AO21`` gates and the buffer
+``place22188`` over 168 um of wire in the southern part of the core, from x =
+62 um to 167 um. The commit message of d8cf2a3 gives 35 um, which was read
+with the wrong database unit. The flow's
 own extraction of the routed database gave the same 337.89 ps, but the ECO
 stage looked at setup and hold only. It now also counts the pins over their
 slew limit in each mode and swaps their drivers one flavour faster, which
@@ -35,6 +37,8 @@ the pin:
 
 The ECO stage, fill, final database, GDS and views then ran again at d8cf2a3.
 The timing models, LEF and pin order came out equal to the committed ones.
+``NUM_CORES=2 python3 tests/views/read_back.py`` on the final build printed
+``read_back: PASS every view``.
 ``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`` at d8cf2a3 ended in
 SIGNOFF PASS, 29 passed (``runs/signoff_12.txt``).
 
@@ -126,4 +130,3 @@ Not run or not met
 - The lowest setup slack is +4.6 ps at SS (route_10: +8.6).
 - The ECO's slew repair swaps Vt only. A pin that stays over its limit with an
   SLVT driver is left for sign-off to report.
-- ``tests/views/read_back.py`` was not run on this build.
