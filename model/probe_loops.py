@@ -242,8 +242,12 @@ if __name__ == "__main__":
         option = names.pop(0)
         if option == "--full":
             FULL = True
-        else:
+        elif option == "--jobs" and names:
             JOBS = int(names.pop(0))
+        else:
+            sys.exit("usage: probe_loops.py [--full] [--jobs N] [%s ...]" % " | ".join(PROBES))
     for name in names or PROBES:
+        if name not in PROBES:
+            sys.exit("probe_loops: no probe %s (%s)" % (name, ", ".join(PROBES)))
         PROBES[name]()
         sys.stdout.flush()

@@ -202,13 +202,16 @@ seven-layer platform into `build/platform/` from it.
                          # reads the views back in OpenROAD, OpenSTA and KLayout
     make pin-order       # pin order of the final database, for views/alewife_rdc_pins.csv
     make scan-chains     # scan description (STIL) of the final database
+    make flow-checks     # the placement report's endpoint gate, shown to stop
+                         # on a two-buffer netlist with one free output
     make ci              # the test command that CI runs: model checks, the
-                         # four-state reset run, signoff's lock, design, bench,
-                         # coverage and mutants, the flow through placement
-                         # (placed without timing) with its floorplan check,
-                         # and signoff's early run
-    python3 model/probe_loops.py
+                         # four-state reset run, the endpoint gate, signoff's
+                         # lock, design, bench, coverage and mutants, the flow
+                         # through placement (placed without timing) with its
+                         # floorplan check, and signoff's early run
+    python3 model/probe_loops.py [--full] [--jobs N] [PROBE ...]
                          # the figures of the loops' known limitations
+                         # (specification, Limitations of the loops)
     python3 scripts/report_groups.py build/flow OUT
                          # cells, area, hold cells and scan links by group
     python3 scripts/report_power.py OUT/groups.tsv build/signoff/alewife_rdc
