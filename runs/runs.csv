@@ -23,3 +23,4 @@ route_9,route_9.rst,6,global route (stopped in detailed routing),,,55,,-53.7,-13
 route_10,route_10.rst,6,routed (sign-off at 2bbdd9f),81659,9900,55.1,8.9,8.6,0,6.8,0,0,SLVT clk tree with its own macro branch; scan order by clock leaf; delay-cell hold repair; 427 hold cells (route_8 3236); clk insertion 298.0 ps at SS and skew 55.4 ps; 135.35 mW; SIGNOFF PASS (28) with its own models; 14 Vt swaps in the ECO; IR 2.26%
 route_11,route_11.rst,6,routed (sign-off FAIL: electrical),81188,9829,,8.8,8.7,0,7.1,0,,tree without dummy loads and with BUFx4 leaf drivers (41b2351); 343 hold cells; clk 297.2 ps and skew 54.8 ps at SS; 134.62 mW; one scan input 349 ps of slew against 320 at SS; flow and views taken back to route_10
 route_12,route_12.rst,6,routed (sign-off at d8cf2a3),81563,9885,55.0,8.6,4.6,0,8.0,0,0,loop mends (integrator hold at the phase limits and PHASE clear; leakage on the taps after the main tap); 1.6:1 outline 205.632 x 128.520 um; kit Liberty in the views; ECO slew swap (1 driver); 422 hold cells; clk 302.4 ps and skew 45.4 ps at SS; 135.20 mW; SIGNOFF PASS (29) with its own models; IR 2.27%
+route_13,route_13.rst,6,routed (clean build; sign-off at 707fb1f),81563,9885,55.0,8.6,4.6,0,8.0,0,0,fresh clone and empty build folder of route_12 at 12 threads; placement database byte-equal; final DEF and netlist equal route_12; views equal the committed ones; SIGNOFF PASS (29) with rebuilt equal; runs/signoff.csv unchanged
