@@ -309,9 +309,9 @@ hand-off shift SDC holds ``test_mode`` at 1 as the tester does.
 Not yet characterised
 ---------------------
 
-- The timing models, abstract and pin order in ``views/`` come from the final
-  database of run ``route_12``, which passed sign-off with them, and are not
-  yet part of a release. The outline, pins and grid moved with the 1.6:1
+- The timing models, abstract and pin order in ``views/`` are those of release
+  1.1. They come from the final database of run ``route_12``, and the clean
+  build of run ``route_13`` wrote them again byte for byte. The outline, pins and grid moved with the 1.6:1
   outline, so a top built on release 1.0.2's abstract must be placed again.
   Route_12's views were read back at a one-instance top in OpenROAD, OpenSTA
   and KLayout (``NUM_CORES=2 python3 tests/views/read_back.py``), which

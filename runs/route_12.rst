@@ -48,9 +48,9 @@ order 0.3, repair after the tree 2.0, global route 7.0 (no overflow),
 detailed route 18.7 (0 violations), ECO 4.7 (6.0 with the slew swap), fill,
 final and GDS 1.9, views 4.4. The make signoff took about 12 minutes.
 
-This build does not yet count as the release build: its stages before the
-ECO ran at e12d956, and the clean ``make signoff`` of the release has to
-repeat it.
+This build is not the release build, because its stages before the ECO ran at
+e12d956. Run ``route_13`` repeated it from a clean clone, and release 1.1 was
+made on that build.
 
 Outline
 -------

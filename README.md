@@ -29,25 +29,28 @@ The outline is 205.632 x 128.520 um (1.6:1).
 | 1.0 | b7c5b1a | `route_5` | SIGNOFF PASS, 29 passed (record run at d356cbb, `runs/signoff_5.txt`); `--release` at b7c5b1a: SIGNOFF PASS, 31 passed, seven planted faults caught, record equal (`runs/release_1_0.txt`) | first signed-off release; the ECO repairs setup by same-footprint Vt swaps |
 | 1.0.1 | 923f75f | `route_6` | SIGNOFF PASS, 28 passed (record run at 8a55173, `runs/signoff_6.txt`); `--release` at 923f75f: SIGNOFF PASS, 31 passed, seven planted faults caught, record equal (`runs/release_1_0_1.txt`) | RTL and flow as in 1.0; three new bench cases and a cycle-by-cycle check of the AFE codes after each reset (`runs/mutants_1.rst`); limitations of the loops described (`doc/plan.rst`); timing models of its own build |
 | 1.0.2 | 590514a | `route_8` | SIGNOFF PASS, 29 passed (record run at 0991f36 from a clean build, `runs/signoff_8.txt`); `--release` at 590514a: SIGNOFF PASS, 31 passed, seven planted faults caught, record equal (`runs/release_1_0_2.txt`) | cells are mirrored by an own pass in a fixed order (`flow/mirror.tcl`), so a clean build repeats (`runs/route_7.rst`) |
+| 1.1 | 9d47ffe | `route_13` | SIGNOFF PASS, 29 passed (record run at 707fb1f from a clean build, `runs/signoff_13.txt`); `--release` at 9d47ffe: SIGNOFF PASS, 31 passed, seven planted faults caught, record equal (`runs/release_1_1.txt`) | timing loop kept in lock (integrator hold at the phase limits, PHASE write clears it, leakage on the FIR taps after the main tap); 1.6:1 outline; clock tree, scan order and hold repair of route_10; endpoint gate, stack script and kit Liberty in the views; ECO slew swap; route_13 repeats route_12 byte for byte in its final DEF and netlist |
 
-Release 1.0.2 is the last release. Since then the timing loop's integrator
-holds while the phase is held at a limit and a `PHASE` write clears it, the
-FIR's taps after the main tap leak towards zero, and the outline is 1.6:1
-(`doc/plan.rst`; the model's figures under Limitations of the loops). The flow
-stitches the chains again in the order of the clock tree, repairs hold with the
-kit's delay cells first, builds the `clk` tree with SLVT buffers and a branch
-of its own for the macros (`runs/route_10.rst`), and swaps the driver of a pin
-over its slew limit after routing. The placement report's endpoint gate stops
-on one unconstrained endpoint as on several, the stack script changes nothing
-but the layers, and the hand-off models come from the kit's Liberty as
+Release 1.1 is the last release. Since release 1.0.2 the timing loop's
+integrator holds while the phase is held at a limit and a `PHASE` write clears
+it, the FIR's taps after the main tap leak towards zero, and the outline is
+1.6:1 (`doc/plan.rst`; the model's figures under Limitations of the loops).
+The flow stitches the chains again in the order of the clock tree, repairs hold
+with the kit's delay cells first, builds the `clk` tree with SLVT buffers and a
+branch of its own for the macros (`runs/route_10.rst`), and swaps the driver of
+a pin over its slew limit after routing. The placement report's endpoint gate
+stops on one unconstrained endpoint as on several, the stack script changes
+nothing but the layers, and the hand-off models come from the kit's Liberty as
 installed.
 
-Run `route_12` built all of this from an empty build folder on 12 threads, and
-`make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` at d8cf2a3 gave SIGNOFF
-PASS (`runs/signoff_12.txt`, `runs/route_12.rst`). The views in `views/` are
-route_12's. Release 1.1 is not made yet: it needs a clean `make signoff` that
-repeats route_12 with `rebuilt` equal, then `--release`. Nothing is pending
-(`signoff/pending` is empty).
+Run `route_12` built all of this from an empty build folder on 12 threads,
+and `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` at d8cf2a3 gave SIGNOFF
+PASS (`runs/signoff_12.txt`, `runs/route_12.rst`). Run `route_13` built the
+same inputs again in a fresh clone and an empty build folder. Its placement
+database, final DEF and netlist equal route_12's byte for byte, its views equal
+the committed ones, and its sign-off recorded the same figures
+(`runs/route_13.rst`). `--release` on that build then passed. The views in
+`views/` are release 1.1's. Nothing is pending (`signoff/pending` is empty).
 
 The figures below come from `route_12` at d8cf2a3, with route_10's beside
 them where they changed.
@@ -116,8 +119,8 @@ Known weaknesses:
 - The flow repeats in what it hands off, not in every byte of its
   databases: from the global route on, two builds of one commit gave `.odb`
   files that differ in bytes while their content agrees (`runs/route_7.rst`).
-  The GDS and SPEF carry a date. Repeatability was shown at 12 threads only,
-  and not yet for the flow of route_12.
+  The GDS and SPEF carry a date. Repeatability was shown at 12 threads only
+  (route_13 against route_12).
 - CI meets its 20 minute aim only on an idle machine: 19.2 minutes with the
   Makefile's 8 cores and nothing else running (`runs/ci_4.rst`), 21.7 with
   other work beside it (`runs/ci_3.rst`). The flow lane sets the time, and it
