@@ -24,8 +24,8 @@ class Channel:
 
     pulse "tanh" gives each transition a tanh shape of width t50 with the
     shift, asymmetry and jitter below. pulse "pr121" passes the pattern through
-    sinc(t) + 2 sinc(t - 1) + sinc(t - 2), 4 ADC LSB per level at unit gain,
-    and ignores those four arguments. vga_law "exponential" scales by
+    sinc(t) + 2 sinc(t - 1) + sinc(t - 2) + post sinc(t - 3), 4 ADC LSB per
+    level at unit gain, and ignores those four arguments. vga_law "exponential" scales by
     2^((code - 128) / 64) and "linear" by code / 128. noise is in readback
     units and noise_lsb in ADC LSB rms, both ahead of the VGA.
     """
@@ -33,7 +33,7 @@ class Channel:
     def __init__(self, seed, cycles, *, t50=1.0, nlts=0.05, asymmetry=0.05,
                  quadratic=0.03, jitter=0.005, noise=0.02, ppm=0.0, phase=0.3,
                  gain=0.95, offset=0.5, code_delay=4, pulse="tanh",
-                 vga_law="exponential", noise_lsb=0.0):
+                 vga_law="exponential", noise_lsb=0.0, post=0.0):
         # RandomState keeps its stream across numpy releases, unlike Generator.
         rng = np.random.RandomState(seed)
         count = 4 * cycles
@@ -45,7 +45,7 @@ class Channel:
         self.bits = bits
 
         if pulse == "pr121":
-            readback = pr121_readback(rng, bits, times)
+            readback = pr121_readback(rng, bits, times, post)
         else:
             readback = tanh_readback(rng, bits, times, t50, nlts, asymmetry, jitter)
         readback += quadratic * readback * readback
@@ -100,7 +100,7 @@ def tanh_readback(rng, bits, times, t50, nlts, asymmetry, jitter):
     return readback
 
 
-def pr121_readback(rng, bits, times):
+def pr121_readback(rng, bits, times, post):
     # random bits ahead of the pattern, so that the first samples see a full span
     pattern = np.concatenate((rng.choice(np.array([-1.0, 1.0]), size=SINC_SPAN), bits))
     nearest = np.floor(times).astype(np.int64)
@@ -109,5 +109,5 @@ def pr121_readback(rng, bits, times):
         k = nearest + distance
         x = times - k
         readback += pattern[k + SINC_SPAN] * (np.sinc(x) + 2.0 * np.sinc(x - 1.0)
-                                              + np.sinc(x - 2.0))
+                                              + np.sinc(x - 2.0) + post * np.sinc(x - 3.0))
     return readback / 4.0

@@ -326,6 +326,12 @@ CLEAN = dict(nlts=0.0, asymmetry=0.0, quadratic=0.0, jitter=0.0, noise=0.0, offs
 PR121 = dict(pulse="pr121", vga_law="linear", quadratic=0.0, noise=0.0, noise_lsb=0.3,
              gain=0.95, offset=0.5, phase=0.3)
 
+# The same with a post-cursor of half a level at delay 3, for the FIR to equalize
+POST121 = dict(PR121, post=0.5)
+
+# Clean tanh transitions, linear VGA, 0.3 LSB rms noise, nominal AFE
+TANH = dict(CLEAN, noise_lsb=0.3, vga_law="linear", gain=1.0, phase=0.3)
+
 
 def random_gaps(rng, share, longest):
     """Return gaps(cycle) with bursts of afe_valid low covering about `share`."""

@@ -288,7 +288,7 @@ class RdcModel:
             for lane in range(LANES):
                 y = slot.y_lin[lane]
                 s = slot.s[lane]
-                z += y * prev_s - prev_y * s
+                z += y * prev_s - prev_y * s + s * ((3 * y) >> 4)
                 prev_y = y
                 prev_s = s
             self.prev_y = prev_y
@@ -322,8 +322,7 @@ class RdcModel:
                 newest = taps - 1 + lane
                 for tap in range(taps):
                     q[tap] += e5 * delay_line[newest - tap]
-                d = slot.d[lane]
-                ge += e if d > 0 else -e if d < 0 else 0
+                ge += e * slot.s[lane]
                 oe += e
             slot.q = q
             slot.ge = ge

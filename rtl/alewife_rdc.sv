@@ -295,7 +295,7 @@ module alewife_rdc
     .rst           (rst),
     .test_mode     (test_mode),
     .e_lin         (e_lin),
-    .d             (d),
+    .s_sum         (s_sum),
     .valid         (slot_valid),
     .vga_mu        (vga_mu),
     .off_mu        (off_mu),

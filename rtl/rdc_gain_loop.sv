@@ -6,7 +6,7 @@ module rdc_gain_loop
   input  logic                            rst,
   input  logic                            test_mode,
   input  logic signed [ELIN_W-1:0]        e_lin [LANES],
-  input  logic signed [D_W-1:0]           d [LANES],
+  input  logic signed [S_W-1:0]           s_sum [LANES],
   input  logic                            valid,
   input  logic [7:0]                      vga_mu,
   input  logic [7:0]                      off_mu,
@@ -20,20 +20,20 @@ module rdc_gain_loop
   output logic signed [OFF_CODE_W-1:0]    offset_code
 );
 
-  localparam int GAIN_PROD_W = GAIN_ERR_W + 9;
+  localparam int GAIN_PROD_W = GE_W + 9;
   localparam int GAIN_STEP_W = GAIN_PROD_W - 8;
+  localparam int OFF_PROD_W = GAIN_ERR_W + 9;
+  localparam int OFF_STEP_W = OFF_PROD_W - 8;
 
-  logic signed [GAIN_ERR_W-1:0]  signed_error [LANES];
-  logic [LANES-1:0]              negated;
-  logic signed [GAIN_ERR_W-1:0]  ge_next;
+  logic signed [GE_W-1:0]        ge_next;
   logic signed [GAIN_ERR_W-1:0]  oe_next;
-  logic signed [GAIN_ERR_W-1:0]  ge;
+  logic signed [GE_W-1:0]        ge;
   logic signed [GAIN_ERR_W-1:0]  oe;
   logic                          error_valid;
   logic signed [GAIN_STEP_W-1:0] ge_step;
-  logic signed [GAIN_STEP_W-1:0] oe_step;
+  logic signed [OFF_STEP_W-1:0]  oe_step;
   logic                          step_valid;
-  logic signed [VGA_ACC_W+1:0]   vga_next;
+  logic signed [GAIN_STEP_W:0]   vga_next;
   logic signed [OFF_ACC_W+2:0]   off_next;
   logic [VGA_ACC_W-1:0]          vga_acc;
   logic signed [OFF_ACC_W-1:0]   off_acc;
@@ -42,23 +42,9 @@ module rdc_gain_loop
   logic                          gclk_step;
   logic                          gclk_vga;
 
-  // Edge c+6, error terms. A negative d inverts e_lin and adds one in the sum,
-  // so that both sums are single carry-save trees.
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      negated[l] = d[l] < 0;
-      if (d[l] == 0)
-        signed_error[l] = '0;
-      else if (negated[l])
-        signed_error[l] = ~GAIN_ERR_W'(e_lin[l]);
-      else
-        signed_error[l] = GAIN_ERR_W'(e_lin[l]);
-    end
-  end
-
-  assign ge_next = signed_error[0] + signed_error[1] + signed_error[2] + signed_error[3]
-                 + GAIN_ERR_W'(negated[0]) + GAIN_ERR_W'(negated[1])
-                 + GAIN_ERR_W'(negated[2]) + GAIN_ERR_W'(negated[3]);
+  // Edge c+6, error terms
+  assign ge_next = GE_W'(e_lin[0]) * GE_W'(s_sum[0]) + GE_W'(e_lin[1]) * GE_W'(s_sum[1])
+                 + GE_W'(e_lin[2]) * GE_W'(s_sum[2]) + GE_W'(e_lin[3]) * GE_W'(s_sum[3]);
   assign oe_next = GAIN_ERR_W'(e_lin[0]) + GAIN_ERR_W'(e_lin[1]) + GAIN_ERR_W'(e_lin[2]) + GAIN_ERR_W'(e_lin[3]);
 
   rdc_clock_gate u_gate_error (
@@ -83,7 +69,7 @@ module rdc_gain_loop
 
   always_ff @(posedge gclk_step) begin
     ge_step <= GAIN_STEP_W'((GAIN_PROD_W'(ge) * GAIN_PROD_W'(signed'({1'b0, vga_mu}))) >>> 8);
-    oe_step <= GAIN_STEP_W'((GAIN_PROD_W'(oe) * GAIN_PROD_W'(signed'({1'b0, off_mu}))) >>> 8);
+    oe_step <= OFF_STEP_W'((OFF_PROD_W'(oe) * OFF_PROD_W'(signed'({1'b0, off_mu}))) >>> 8);
   end
 
   always_ff @(posedge clk) begin
@@ -97,7 +83,7 @@ module rdc_gain_loop
   end
 
   // Edge c+8, integrators
-  assign vga_next = (VGA_ACC_W + 2)'({1'b0, vga_acc}) - (VGA_ACC_W + 2)'(ge_step);
+  assign vga_next = (GAIN_STEP_W + 1)'({1'b0, vga_acc}) - (GAIN_STEP_W + 1)'(ge_step);
   assign off_next = (OFF_ACC_W + 3)'(off_acc) - (OFF_ACC_W + 3)'(oe_step);
   assign vga_update = step_valid & ~vga_freeze;
 
@@ -114,7 +100,7 @@ module rdc_gain_loop
       vga_acc <= VGA_ACC_W'(VGA_CODE_RESET << 8);
     else if (vga_write)
       vga_acc <= {vga_value, 8'b0};
-    else if (vga_next > (VGA_ACC_W + 2)'(2 ** VGA_ACC_W - 1))
+    else if (vga_next > (GAIN_STEP_W + 1)'(2 ** VGA_ACC_W - 1))
       vga_acc <= '1;
     else if (vga_next < 0)
       vga_acc <= '0;

@@ -53,6 +53,7 @@ package rdc_pkg;
 
   // Gain and offset loops
   localparam int GAIN_ERR_W = 16;
+  localparam int GE_W = 20;
   localparam int VGA_ACC_W = 16;
   localparam int OFF_ACC_W = 14;
   localparam int VGA_CODE_W = 8;

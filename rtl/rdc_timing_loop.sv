@@ -2,8 +2,8 @@
 //
 // The detector output z is registered at c+6, the filter products at c+7, the
 // step and the integrator at c+8 and the phase accumulator at c+9. We regroup
-// z by S, so that the differences of y_lin that multiply S are formed at c+5
-// beside the slicer and z takes five products instead of eight. The phase
+// z by S, so that the factors of y_lin that multiply S are formed at c+5
+// beside the slicer and z takes five products instead of twelve. The phase
 // copies that the interpolators hold are loaded from phase_next on phase_load.
 // When the sample offset would pass +1 we drop the accumulator by four samples
 // and leave a skip pending, which the next valid block at the interpolator takes.
@@ -38,8 +38,9 @@ module rdc_timing_loop
 
   logic signed [YLIN_W-1:0]       last_y;
   logic signed [YLIN_W-1:0]       y_first;
-  logic signed [YLIN_W-1:0]       y_third;
-  logic signed [YLIN_W:0]         difference [LANES-1];
+  logic signed [YLIN_W-1:0]       bias [LANES];
+  logic signed [YLIN_W+1:0]       factor [LANES-1];
+  logic signed [YLIN_W:0]         factor_last;
   logic signed [S_W-1:0]          prev_s;
   logic signed [Z_W-1:0]          z_next;
   logic signed [Z_W-1:0]          z;
@@ -62,7 +63,7 @@ module rdc_timing_loop
   logic signed [PACC_W-1:0]       pacc;
   logic                           slip;
   logic                           gclk_last;
-  logic                           gclk_difference;
+  logic                           gclk_factor;
   logic                           gclk_prev;
   logic                           gclk_z;
   logic                           gclk_product;
@@ -85,20 +86,26 @@ module rdc_timing_loop
       last_y <= y_lin[LANES-1];
   end
 
-  // Edge c+5, the factors of S(0) to S(2) and the two single samples
-  rdc_clock_gate u_gate_difference (
+  // The detector's bias term, 3/16 of y_lin
+  always_comb begin
+    for (int l = 0; l < LANES; l++)
+      bias[l] = YLIN_W'(((YLIN_W + 2)'(y_lin[l]) + ((YLIN_W + 2)'(y_lin[l]) <<< 1)) >>> 4);
+  end
+
+  // Edge c+5, the factors of S(0) to S(3) and the single sample
+  rdc_clock_gate u_gate_factor (
     .clk         (clk),
     .enable      (y_valid),
     .test_enable (test_mode),
-    .gated_clk   (gclk_difference)
+    .gated_clk   (gclk_factor)
   );
 
-  always_ff @(posedge gclk_difference) begin
-    difference[0] <= (YLIN_W + 1)'(y_lin[1]) - (YLIN_W + 1)'(last_y);
-    difference[1] <= (YLIN_W + 1)'(y_lin[2]) - (YLIN_W + 1)'(y_lin[0]);
-    difference[2] <= (YLIN_W + 1)'(y_lin[3]) - (YLIN_W + 1)'(y_lin[1]);
+  always_ff @(posedge gclk_factor) begin
+    factor[0] <= (YLIN_W + 2)'(y_lin[1]) - (YLIN_W + 2)'(last_y) + (YLIN_W + 2)'(bias[0]);
+    factor[1] <= (YLIN_W + 2)'(y_lin[2]) - (YLIN_W + 2)'(y_lin[0]) + (YLIN_W + 2)'(bias[1]);
+    factor[2] <= (YLIN_W + 2)'(y_lin[3]) - (YLIN_W + 2)'(y_lin[1]) + (YLIN_W + 2)'(bias[2]);
+    factor_last <= (YLIN_W + 1)'(bias[3]) - (YLIN_W + 1)'(y_lin[2]);
     y_first <= y_lin[0];
-    y_third <= y_lin[2];
   end
 
   // S of lane 3 of the previous valid slot
@@ -116,13 +123,14 @@ module rdc_timing_loop
       prev_s <= s_sum[LANES-1];
   end
 
-  // Edge c+6, timing error. With y(-1) and S(-1) from the previous slot,
-  // z = y0 S(-1) + S0 (y1 - y(-1)) + S1 (y2 - y0) + S2 (y3 - y1) - S3 y2.
+  // Edge c+6, timing error. With y(-1) and S(-1) from the previous slot and
+  // b(y) = (3 y) >>> 4, z = y0 S(-1) + S0 (y1 - y(-1) + b(y0))
+  // + S1 (y2 - y0 + b(y1)) + S2 (y3 - y1 + b(y2)) + S3 (b(y3) - y2).
   assign z_next = Z_W'(y_first) * Z_W'(prev_s)
-                + Z_W'(s_sum[0]) * Z_W'(difference[0])
-                + Z_W'(s_sum[1]) * Z_W'(difference[1])
-                + Z_W'(s_sum[2]) * Z_W'(difference[2])
-                - Z_W'(s_sum[3]) * Z_W'(y_third);
+                + Z_W'(s_sum[0]) * Z_W'(factor[0])
+                + Z_W'(s_sum[1]) * Z_W'(factor[1])
+                + Z_W'(s_sum[2]) * Z_W'(factor[2])
+                + Z_W'(s_sum[3]) * Z_W'(factor_last);
 
   rdc_clock_gate u_gate_z (
     .clk         (clk),
