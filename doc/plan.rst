@@ -251,10 +251,24 @@ otherwise learn the residual timing error and hide it from the detector. Since
 ``y_lin`` and ``S_n`` are both known at edge ``c+5``, the detector works right
 behind the slicer. For a valid slot, edge ``c+6`` registers
 
-``z = sum over lanes of (y_lin[n] * S_(n-1) - y_lin[n-1] * S_n)``
+``z = sum over lanes of (y_lin[n] * S_(n-1) - y_lin[n-1] * S_n + S_n * b(y_lin[n]))``
 
-where lane 0 takes ``y_lin[n-1]`` and ``S_(n-1)`` from lane 3 of the previous
-valid slot. ``z`` is 19 bits. ``d = A S``, so the loop gain absorbs ``A``.
+with ``b(y) = (3 * y) >>> 4``, where lane 0 takes ``y_lin[n-1]`` and ``S_(n-1)``
+from lane 3 of the previous valid slot. ``z`` is 19 bits. ``d = A S``, so the
+loop gain absorbs ``A``. The hardware groups the sum by ``S``. Edge ``c+5``
+registers the factors ``y_lin[n+1] - y_lin[n-1] + b(y_lin[n])`` of lanes 0 to 2
+and ``b(y_lin[3]) - y_lin[2]`` of lane 3, so that ``z`` takes five products.
+
+*Where the loop settles.* The first two terms are the plain Mueller-Muller
+error. On a symmetric pulse their mean is zero where the samples straddle the
+pulse's centre, but the slicer decides ``a_n`` from the smallest cursor
+(``g0 = 1``), which lies on the rising edge of the pulse. Its error-free window
+therefore reaches about 17 steps of 1/32 sample later than that zero and only
+about 5 earlier, and a loop that settled there lost a bit on a transient of a
+fifth of a sample. The third term adds 3/16 of ``sum y_lin * S_n``, which is
+about ``4 * 6 * A`` per slot at lock and scales with the signal like the rest
+of ``z``. It moves the zero about 6 steps later, to the middle of the window,
+whatever the gain. The figures are under Limitations of the loops.
 
 The loop filter has a proportional gain ``tl_kp`` and an integral gain
 ``tl_ki``, both 8 bits unsigned, and a 24-bit integrator ``I``. Edge ``c+7``
@@ -321,8 +335,8 @@ Gain and offset loops
 ---------------------
 
 Both loops use the linear error, so that they cannot trade against the tables.
-For a valid slot, edge ``c+6`` registers ``ge = sum over lanes of e_lin * sgn(d_n)``
-and ``oe = sum over lanes of e_lin``, edge ``c+7`` registers the steps
+For a valid slot, edge ``c+6`` registers ``ge = sum over lanes of e_lin * S_n``
+(20 bits) and ``oe = sum over lanes of e_lin`` (16 bits), edge ``c+7`` registers the steps
 ``(ge * vga_mu) >>> 8`` and ``(oe * off_mu) >>> 8``, and edge ``c+8`` updates
 
 ``vga_acc = usat16(vga_acc - ((ge * vga_mu) >>> 8))``, unless ``vga_freeze``
@@ -335,6 +349,12 @@ and ``oe = sum over lanes of e_lin``, edge ``c+7`` registers the steps
 at the west pins at edge ``c+9`` and are loaded every cycle. A host write to
 ``VGA_CODE`` or ``OFFSET_CODE`` sets the accumulator to the code shifted left by
 8 and wins over that edge's step.
+
+The gain error weights each sample by its target level ``S_n``, which is the
+LMS gradient of the amplitude. With random data and the reset target, the mean
+of ``ge`` is about ``-4 * 6 * A`` times the relative gain error, three times
+what a weight of ``sgn(d_n)`` gives, so the reset ``vga_mu`` of 4 moves the
+code by about one step in 70 cycles at a gain error of 15%.
 
 Why the loops use different errors
 ----------------------------------

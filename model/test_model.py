@@ -288,6 +288,45 @@ def test_phase_write_clears_integrator():
     assert model.integrator == 0 and model.pacc == 0x10 << 8
 
 
+# timing detector and gain error
+
+def ideal_slots(scale, blocks=200):
+    """Slots of a noise-free [1 2 1] stream at `scale` LSB per level, every loop held."""
+    model = RdcModel()
+    write(model, CTRL, HELD)
+    rng = random.Random(12)
+    bits = [-1, -1] + [rng.choice((-1, 1)) for _ in range(4 * blocks)]
+    samples = [scale * (bits[i + 2] + 2 * bits[i + 1] + bits[i]) for i in range(4 * blocks)]
+    slots = []
+    for block in range(blocks):
+        slot = model.pipe[6]
+        model.step(1, pack_samples(samples[4 * block:4 * block + 4], 6))
+        if slot is not None and block > 16:
+            slots.append(slot)
+    return slots
+
+
+def test_detector_bias_on_ideal_stream():
+    # At the target's scale the Mueller-Muller terms cancel, and z is the bias
+    # 3/16 y_lin S = 12 S^2 of each lane.
+    slots = ideal_slots(4)
+    assert len(slots) > 150
+    for slot in slots:
+        assert slot.y_lin == [64 * level for level in slot.s], slot.y_lin
+        assert slot.z == sum(12 * level * level for level in slot.s), (slot.z, slot.s)
+    assert sum(slot.z for slot in slots) > 0
+
+
+def test_gain_error_weights_by_level():
+    # At 5/4 of the target's scale e_lin = 16 S in every lane.
+    slots = ideal_slots(5)
+    assert len(slots) > 150
+    for slot in slots:
+        assert slot.y_lin == [80 * level for level in slot.s], slot.y_lin
+        assert slot.ge == sum(16 * level * level for level in slot.s), (slot.ge, slot.s)
+        assert slot.oe == sum(16 * level for level in slot.s), (slot.oe, slot.s)
+
+
 # FIR leakage
 
 def test_leakage_decays_taps_after_main_tap():
