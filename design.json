@@ -60,10 +60,10 @@
       "+test=registers,linear_reset,fir_adapt",
       "+test=table_preload,forwarding",
       "+test=target_inverted,target_scaled,loop_saturation,integrator_limit",
-      "+test=slip,slow_clock",
+      "+test=slip,slow_clock,lock_mild,lock_mild_frozen",
       "+test=gain_offset,main_tap_clamp",
-      "+test=longrun",
-      "+test=signal_free,startup_errors,fir_drift",
+      "+test=longrun,lock_post121,lock_post121_frozen",
+      "+test=signal_free,startup_errors,fir_drift,startup_tanh",
       "+test=ahb",
       "+test=saturation",
       "+test=resets"

@@ -34,17 +34,17 @@ Runs
    * - ``target_inverted,target_scaled,loop_saturation,integrator_limit``
      - Timing loop with the target ``g = [-1 -2 -1]``, the target ``A = 48``, the step clipped at -4096 by ``tl_kp = 255`` alone, and the integrator wound into its upper limit of 2^23 - 1 through slips with the step at +4095. Then a ``PHASE`` write clears the integrator, the phase is held at -96 and the loop brings it back there from +63.
      - design review, case 5, specification, Timing loop, Slicer
-   * - ``slip,slow_clock``
-     - Slips at +300 ppm, three of them in ``afe_valid`` gaps, and the phase at -96 with ``slow_clock`` set, read and cleared at -300 ppm.
-     - design review, cases 2, 14 and 15
+   * - ``slip,slow_clock,lock_mild,lock_mild_frozen``
+     - Slips at +300 ppm, three of them in ``afe_valid`` gaps, and the phase at -96 with ``slow_clock`` set, read and cleared at -300 ppm. Then 40,000 cycles from reset on the bench channel at +300 and at +500 ppm, with the FIR adapting and with it frozen after 4,000 cycles, in which no bit may be lost or doubled.
+     - design review, cases 2, 14 and 15, specification, Timing loop (Skips), Limitations of the loops
    * - ``gain_offset,main_tap_clamp``
      - Gain and offset acquisition and a step in both. Then the main tap and its pre-cursor adapting at ``fir_mu = 2``, with the main tap held at its upper limit and released again 43 times, and every coefficient read back after each round.
      - design review, case 1, specification, Linear FIR and its LMS
-   * - ``longrun``
-     - 66,000 cycles with every loop on, after which the pre-cursor and the main tap read back at their reset values.
-     - design review, cases 1 and 13
-   * - ``signal_free,startup_errors,fir_drift``
-     - Lock on the partial-response channel. Pull-in after random ADC samples and a ``PHASE`` write, 16 start-ups from reset with AFE gain and offset errors at +300 ppm, and 80,000 cycles with the FIR adapting under its reset mask and every loop on. The generator writes these cases only from a model that stays in lock on them (verification, Cases).
+   * - ``longrun,lock_post121,lock_post121_frozen``
+     - 66,000 cycles with every loop on, after which the pre-cursor and the main tap read back at their reset values. Then the same tracking runs as on the bench channel, on a ``[1 2 1]`` channel with a post-cursor of half a level that the FIR equalizes.
+     - design review, cases 1 and 13, specification, Timing loop, Linear FIR and its LMS
+   * - ``signal_free,startup_errors,fir_drift,startup_tanh``
+     - Lock on the partial-response channel. Pull-in after random ADC samples and a ``PHASE`` write, 16 start-ups from reset with AFE gain and offset errors at +300 ppm, and 80,000 cycles with the FIR adapting under its reset mask and every loop on. Then 4 start-ups from reset on tanh transitions at AFE gain 0.85 and offset +0.9 LSB. The generator writes these cases only from a model that stays in lock on them (verification, Cases).
      - specification, Timing loop, Linear FIR and its LMS, Why the loops use different errors, Limitations of the loops
    * - ``ahb``
      - AHB map, protocol and table ownership, described below.
@@ -62,17 +62,21 @@ comment that the case generator writes at the top of ``latency_loop``
 
 The ``integrator_limit`` case was run on a copy of the RTL whose integrator
 wraps instead of holding at 2^23 - 1 (``signoff run --only design,bench`` on that
-copy). It failed from stream line 2957 on (``det_sample[2]`` expected -8, seen
-8) until the run stopped at 201 failures, while ``target_inverted``,
-``target_scaled`` and ``loop_saturation`` still passed on that copy.
+copy). It failed from stream line 2950 on (``det_sample[2]`` expected 204, seen
+-220) until the run stopped at its failure limit, while ``target_inverted``,
+``target_scaled`` and ``loop_saturation`` still passed on that copy, and so did
+the other eleven runs.
 
 The ``fir_adapt`` case opens the adapt mask to every tap, so that the
-pre-cursor and the main tap adapt as well, with ``fir_mu = 2``. ``w[1]`` starts
-at 40 so that the pre-cursor has to move. It streams 1,500 cycles with
-``afe_valid`` gaps, freezes the LMS for 1,000 cycles and adapts again for 500
-cycles at ``fir_mu = 5``, and reads every ``FIR_COEF`` after each phase. The
-timing loop runs throughout, because with the phase held the free main tap and
-pre-cursor settle on wrong decisions. The ``target_scaled`` case sets
+pre-cursor and the main tap adapt as well, with ``fir_mu = 2``. The timing loop
+first pulls in for 1,000 cycles under the reset mask and is then frozen. Then
+``w[1]`` is written to 40 so that the pre-cursor has to move, and the case
+streams 1,500 cycles with ``afe_valid`` gaps, freezes the LMS for 1,000 cycles
+and adapts again for 500 cycles at ``fir_mu = 5``, reading every ``FIR_COEF``
+after each phase. The phase is held while every tap adapts. The detector's
+zero lies later than the phase of least error, so with the loop on a fully open
+FIR learns an earlier delay, the loop follows it, and the decisions fail after
+some thousand cycles. The ``target_scaled`` case sets
 ``A = 48``, so that every threshold of the slicer's ``g0 >= 0`` compare has
 bit 4 set (the thresholds are +-48 and +-144). With the reset target the
 thresholds are multiples of 64, and the inverted target takes the other
@@ -242,7 +246,7 @@ products that make up ``z`` is therefore at most 24,576 in size, and
 the unclipped step is at least (-196,608 * 255 - 2^23) / 256 = -228,608, which
 is 33,536 above -2^18. With ``I`` at 2^23 - 1 or below, the unclipped step is
 at most +228,607 by the same sum, so a positive ``step_wide`` stays below 2^18.
-The ``integrator_limit`` case clips the integrator at 2^23 - 1 in 306 updates
+The ``integrator_limit`` case clips the integrator at 2^23 - 1 in 327 updates
 (from the header of the generated case), and no case brings it to -2^23.
 
 *Added table reads.* A read changes nothing but the macro's registered read

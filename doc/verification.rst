@@ -55,79 +55,109 @@ Cases
 
 All testbench runs together must finish in 40 seconds, and the testbench reads
 at most 131,072 stream lines of a case. The longest case, ``startup_errors``,
-has 128,512 (``make cases``).
+has 128,512 (``make cases``). With the cases below, the twelve runs took 13.4 s
+of processor time together, and the longest run 2.7 s (``signoff run
+signoff/alewife_rdc.toml --only lock,design,bench``, figure
+``rtl_simulation_s``).
 
-==================== ==============================================================
-case                 contents
-==================== ==============================================================
-``registers``        reset value, write and read-back of every register, ERROR
-                     responses
-``linear_reset``     streaming from reset with ``table_en`` at 0 and no preload
-``fir_adapt``        every FIR tap adapting (``fir_mu = 2``, ``w[1]`` written to
-                     40), then frozen, then adapting again at ``fir_mu = 5``,
-                     with ``FIR_COEF`` read after each phase
-``table_preload``    preload and read-back of all 16 tables, a short stream with
-                     the tables on, a core reset, and the tables read back kept
-``forwarding``       long runs of equal decisions, so one entry is updated in
-                     almost every cycle (forwarding at ``c+8`` and ``c+10``, and
-                     saturation of the entries and the output)
-``target_inverted``  timing loop with the target ``g = [-1 -2 -1]``
-``target_scaled``    the target ``A = 48``, whose slicer thresholds (+-48,
-                     +-144) are not multiples of 32
-``loop_saturation``  ``tl_kp = 255`` on a channel near the top of the ADC range
-                     at -100 ppm, so that ``z * tl_kp`` alone clips the step at
-                     -4096
-``integrator_limit`` the target ``[1 -2 1]``, which turns the detector's sign, at
-                     +500 ppm, so that the phase runs upwards through slip
-                     after slip and the integrator reaches 2^23 - 1 with the
-                     step clipped at +4095. Then a ``PHASE`` write that clears
-                     the integrator, the reset target, which holds the phase at
-                     -96, and a write of ``PHASE = +63`` from which the loop
-                     brings the phase back
-``slip``             +300 ppm on the partial-response channel with ``afe_valid`` gaps,
-                     seven slips, three of them inside a gap
-``slow_clock``       -300 ppm: the phase reaches -96 and ``slow_clock`` is set,
-                     read, cleared and read again
-``gain_offset``      gain and offset error, acquisition, and a step in both
-``main_tap_clamp``   taps 1 and 2 adapting at ``fir_mu = 2`` on a [1 2 1] channel
-                     at half the target scale, in rounds that hold the main tap
-                     at its upper limit and release it
-``latency_loop``     the loop-latency stimulus with the timing loop's gain on
-``latency_ref``      the same stimulus with ``tl_kp = tl_ki = 0``
-``workload``         sustained workload at the nominal rate, tables preloaded and
-                     on, all loops on (the FIR is frozen after training)
-``longrun``          66,000 cycles with noise and all loops on
-``signal_free``      three rounds of random ADC samples with the timing loop on
-                     (``CTRL = 0x32``), each followed by ``PHASE = 0``, a clear
-                     of ``slow_clock`` and 10,000 cycles of the channel at +100
-                     to +500 ppm, with a core reset before the third round only
-``startup_errors``   16 start-ups from reset at +300 ppm, channel phase -0.5,
-                     -0.45, 0 and +0.8 bit, AFE gain 0.85 with +0.9 LSB of
-                     offset (12) or 1.15 with -0.9 LSB (4), the FIR frozen after
-                     3,000 of 8,000 cycles
-``fir_drift``        80,000 cycles from reset with no register written, the FIR
-                     adapting under its reset mask, ``PHASE`` and ``FIR_COEF``
-                     read every 20,000 cycles
-==================== ==============================================================
+======================== ==============================================================
+case                     contents
+======================== ==============================================================
+``registers``            reset value, write and read-back of every register, ERROR
+                         responses
+``linear_reset``         streaming from reset with ``table_en`` at 0 and no preload
+``fir_adapt``            1,000 cycles of pull-in under the reset mask, then the phase
+                         held and every FIR tap adapting (``fir_mu = 2``, ``w[1]``
+                         written to 40), then frozen, then adapting again at
+                         ``fir_mu = 5``, with ``FIR_COEF`` read after each phase
+``table_preload``        preload and read-back of all 16 tables, a short stream with
+                         the tables on, a core reset, and the tables read back kept
+``forwarding``           long runs of equal decisions, so one entry is updated in
+                         almost every cycle (forwarding at ``c+8`` and ``c+10``, and
+                         saturation of the entries and the output)
+``target_inverted``      timing loop with the target ``g = [-1 -2 -1]``
+``target_scaled``        the target ``A = 48``, whose slicer thresholds (+-48, +-144)
+                         are not multiples of 32
+``loop_saturation``      ``tl_kp = 255`` on a channel near the top of the ADC range at
+                         -100 ppm, so that ``z * tl_kp`` alone clips the step at -4096
+``integrator_limit``     the target ``[1 -2 1]``, which turns the detector's sign, at
+                         +500 ppm with ``tl_kp = 4`` and ``tl_ki = 255``, so that the
+                         phase runs upwards through slip after slip and the integrator
+                         reaches 2^23 - 1 with the step clipped at +4095. Then a
+                         ``PHASE`` write that clears the integrator, the reset target,
+                         which holds the phase at -96, and a write of ``PHASE = +63``
+                         from which the loop brings the phase back
+``slip``                 +300 ppm on the partial-response channel with ``afe_valid``
+                         gaps, seven slips, three of them inside a gap
+``slow_clock``           -300 ppm: the phase reaches -96 and ``slow_clock`` is set,
+                         read, cleared and read again
+``gain_offset``          gain and offset error, acquisition, and a step in both
+``main_tap_clamp``       taps 1 and 2 adapting at ``fir_mu = 2`` on a [1 2 1] channel
+                         at half the target scale, in rounds that hold the main tap at
+                         its upper limit and release it
+``latency_loop``         the loop-latency stimulus with ``tl_kp = 255``: random samples
+                         within +-3 LSB at ``P = 32`` with tap 0 as the only FIR tap,
+                         which keep the decisions alternating and ``z`` at 0, and one
+                         sample 12 LSB lower that flips one decision in its own slot
+``latency_ref``          the same stimulus with ``tl_kp = tl_ki = 0``
+``workload``             sustained workload at the nominal rate, tables preloaded and
+                         on, all loops on (the FIR is frozen after training)
+``longrun``              66,000 cycles with noise and all loops on
+``signal_free``          three rounds of random ADC samples with the timing loop on
+                         (``CTRL = 0x32``), each followed by ``PHASE = 0``, a clear of
+                         ``slow_clock`` and 10,000 cycles of the channel at +100 to
+                         +500 ppm, with a core reset before the third round only
+``startup_errors``       16 start-ups from reset at +300 ppm, channel phase -0.5,
+                         -0.45, 0 and +0.8 bit, AFE gain 0.85 with +0.9 LSB of offset
+                         (12) or 1.15 with -0.9 LSB (4), the FIR frozen after 3,000 of
+                         8,000 cycles
+``fir_drift``            80,000 cycles from reset with no register written, the FIR
+                         adapting under its reset mask, ``PHASE`` and ``FIR_COEF`` read
+                         every 20,000 cycles
+``startup_tanh``         4 start-ups from reset on tanh transitions at +300 ppm,
+                         channel phase -0.5, -0.45, 0 and +0.8 bit, AFE gain 0.85 with
+                         +0.9 LSB of offset, the FIR frozen after 3,000 of 8,000 cycles
+``lock_mild``            two runs from reset on the bench channel, +300 ppm at channel
+                         phase -0.3 bit and +500 ppm at +0.5 bit, 40,000 cycles each
+                         with no register written
+``lock_mild_frozen``     the same runs with ``CTRL = 0x02`` after 4,000 cycles
+``lock_post121``         the runs of ``lock_mild`` on the post-cursor channel
+``lock_post121_frozen``  the runs of ``lock_mild_frozen`` on the post-cursor channel
+======================== ==============================================================
 
-The last three cases use the partial-response channel (``PR121``, see
-Limitations of the loops in the specification), with channel gains of 0.85 to
-1.15 and offsets within 1 LSB. The generator compares the model's decisions
-with the channel's bits at one alignment, so a lost or doubled block counts as
-wrong, and it stops with an error unless
+``signal_free``, ``startup_errors`` and ``fir_drift`` use the partial-response
+channel (``PR121``, see Limitations of the loops in the specification), with
+channel gains of 0.85 to 1.15 and offsets within 1 LSB. ``startup_tanh`` uses
+tanh transitions 1 bit wide, without shift or asymmetry, and 0.3 LSB rms noise
+(``TANH``). The
+``lock_`` cases use the bench channel (``MILD``) and the post-cursor channel
+(``POST121``), which adds half a level at delay 3 to the partial-response pulse,
+so that the pulse is ``[1 2 1 0.5]``. Both run at AFE gain 0.95 and offset
++0.5 LSB. The generator compares the model's decisions with the channel's bits
+at one alignment, so a lost or doubled block counts as wrong, and it stops with
+an error unless
 
 - in each round of ``signal_free``, no decision is wrong from the 3,000th
   output on, and at the end ``PHASE`` is not -96 and ``slow_clock`` reads 0,
 - in each start-up of ``startup_errors``, no decision is wrong in the last
   2,000 outputs and ``PHASE`` is not -96 at the end,
 - in ``fir_drift``, no decision is wrong from the 4,000th output on and the
-  phase is never -96 after 4,000 cycles.
+  phase is never -96 after 4,000 cycles,
+- in each start-up of ``startup_tanh``, no decision is wrong in the last 2,000
+  outputs and the phase never reaches -96,
+- in each run of a ``lock_`` case, at the alignment that fits outputs 4,000 to
+  8,000 of the run best, no 1,000 of the last 8,000 outputs hold more than 1%
+  wrong decisions, and ``slow_clock`` reads 0 at the end.
+
+A lost or doubled bit leaves about half of the later decisions wrong. The bound
+of 1% lets single wrong decisions from noise pass, of which the ``lock_`` runs
+have 0 to 6 in their last 32,000 (from the headers of the generated cases).
 
 The testbench then holds the RTL to the model in every cycle, and compares the
-register reads that end each round and start-up as well.
-``model/test_model.py`` runs ``startup_errors`` and ``fir_drift`` at 10 taps
-with the same checks, because the RTL is built with 6 and the testbench cannot
-run them there.
+register reads that end each round, start-up and run as well.
+``model/test_model.py`` runs ``startup_errors``, ``fir_drift``,
+``startup_tanh`` and the four ``lock_`` cases at 10 taps with the same checks,
+because the RTL is built with 6 and the testbench cannot run them there.
 
 On the RTL of commit b97daa7, which has neither the integrator hold nor the
 leakage, the run ``signal_free,startup_errors,fir_drift`` fails, and each case
@@ -139,6 +169,17 @@ leakage. The loss of lock itself shows when the generator runs with
 ``model/rdc_model.py`` of that commit: every round of ``signal_free`` ends at -96, 3 of the 16 start-ups end at
 -96 (3 of 16 at 10 taps as well), and in ``fir_drift`` the phase reaches -96 in
 cycle 46,486 (56,575 at 10 taps).
+
+The generator stops on each of ``startup_tanh`` and the four ``lock_`` cases
+when it runs with ``model/rdc_model.py`` of commit d801a6f, whose timing
+detector has no ``S (3 y_lin >>> 4)`` term and whose gain error is
+``e_lin sgn(d_n)``. Every start-up of ``startup_tanh`` reaches -96 within 393
+to 436 cycles and ends there with about 30% of the decisions in its last 2,000
+outputs wrong. Every
+run of the ``lock_`` cases loses a bit, with 15,923 to 16,072 of its last
+32,000 decisions wrong, and 7 of the 8 runs end with ``slow_clock`` set. At 10
+taps the same holds, except that the +300 ppm run of ``lock_post121_frozen``
+keeps its bits, and that case stops on its +500 ppm run.
 
 Coverage
 --------

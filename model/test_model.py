@@ -11,7 +11,10 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from gen_cases import fir_drift, startup_errors  # noqa: E402
+from gen_cases import (  # noqa: E402
+    fir_drift, lock_mild, lock_mild_frozen, lock_post121, lock_post121_frozen, startup_errors,
+    startup_tanh,
+)
 from rdc_model import (  # noqa: E402
     CTRL, FIR_COEF, FIR_MASK, INTERP_TAPS, PACC_MAX, PACC_MIN, PHASE, STATUS, TABLE_MU, TL_GAIN,
     BIN_TH0, BIN_TH1, BIN_TH2, RdcModel, pack_samples, table_address, unpack_samples,
@@ -375,6 +378,15 @@ def test_startup_errors_at_ten_taps():
 
 def test_fir_drift_at_ten_taps():
     fir_drift(10, "fir_drift_10")
+
+
+def test_startup_tanh_at_ten_taps():
+    startup_tanh(10, "startup_tanh_10")
+
+
+def test_lock_cases_at_ten_taps():
+    for case in (lock_mild, lock_mild_frozen, lock_post121, lock_post121_frozen):
+        case(10, case.__name__ + "_10")
 
 
 # committed cases
