@@ -2,7 +2,9 @@
 """Behaviour of the loops on the reference model, for the specification's limitations.
 
 Run with the names of the probes to print, or none for all of them. Options
---jobs N (3 by default) and --full (all twelve long runs) go first.
+--jobs N (3 by default) and --full go first. --full runs all twelve long runs,
+every channel phase of slips and a line per start-up of every startup_tanh
+matrix, and prints the detector's whole table.
 """
 
 import os
@@ -15,11 +17,17 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from channel import Channel  # noqa: E402
-from gen_cases import MILD, PR121, Case, decisions, error_rate  # noqa: E402
+from gen_cases import (  # noqa: E402
+    MILD, POST121, PR121, TANH, Case, decisions, error_rate, slips,
+)
 from rdc_model import CTRL, GAIN_MU, PHASE, STATUS, TARGET, TL_GAIN  # noqa: E402
 
 JOBS = 3
 FULL = False
+
+# The bench channel's transition shift, asymmetry and quadratic term on the
+# clean tanh readback, without its jitter and with a nominal AFE
+NONLINEAR_BENCH = dict(TANH, nlts=0.05, asymmetry=0.05, quadratic=0.03)
 
 
 def run(cycles, channel_args, writes=(), seed=5, base=MILD):
@@ -117,29 +125,71 @@ def restart():
 
 
 def startup_run(args):
-    taps, phase, seed = args
+    base, gain, offset, ppm, taps, phase, seed = args
     case = Case("probe", seed, taps)
-    case.channel = Channel(seed, 8200, **dict(PR121, gain=0.85, offset=0.9, phase=phase,
-                                              ppm=300.0))
+    case.channel = Channel(seed, 8200, **dict(base, gain=gain, offset=offset, phase=phase,
+                                              ppm=ppm))
     case.stream(3000)
     case.write(CTRL, 0x02)
     case.stream(5000)
     model = case.model
     last = len(case.outputs)
-    return ("  %2d taps, phase %+.2f, seed %d: P %4d, I %7d, slow_clock %d, min P %4d, "
-            "wrong det_bit %d of %d in the last 2,000 cycles"
-            % (taps, phase, seed, model.phase, model.integrator, model.slow_clock,
-               min(case.phases), wrong_decisions(case, last - 2000, last), 8000))
+    return dict(taps=taps, phase=phase, seed=seed, final=model.phase,
+                integrator=model.integrator, slow=model.slow_clock, lowest=min(case.phases),
+                vga=model.vga_code, offset=model.offset_code,
+                wrong=wrong_decisions(case, last - 2000, last))
+
+
+def startup_line(run):
+    return ("  %(taps)2d taps, phase %(phase)+.2f, seed %(seed)d: P %(final)4d, I %(integrator)7d, "
+            "slow_clock %(slow)d, min P %(lowest)4d, codes %(vga)d/%(offset)+d, wrong det_bit "
+            "%(wrong)d of 8000 in the last 2,000 cycles" % run)
+
+
+def startup_summary(runs):
+    failed = [run for run in runs if run["wrong"] or run["final"] == -96]
+    return ("%d of %d failed (a wrong det_bit in the last 2,000 cycles or P -96 at the end), "
+            "slow_clock set in %d, P at -96 on the way in %d, at most %d wrong"
+            % (len(failed), len(runs), sum(run["slow"] for run in runs),
+               sum(run["lowest"] == -96 for run in runs), max(run["wrong"] for run in runs)))
+
+
+def startup_matrices(matrices):
+    """Twelve start-ups per tap count for each (channel, gain, offset, ppm)."""
+    runs = [(base, gain, offset, ppm, taps, phase, seed)
+            for base, gain, offset, ppm in matrices for taps in (6, 10)
+            for phase in (-0.5, -0.45, 0.0, 0.8) for seed in (1, 2, 3)]
+    with ProcessPoolExecutor(JOBS) as pool:
+        results = list(pool.map(startup_run, runs))
+    return [results[index:index + 24] for index in range(0, len(results), 24)]
 
 
 def startup():
-    print("Start-ups from reset at +300 ppm, gain 0.85, offset +0.9 LSB, "
-          "CTRL 0x02 after 3,000 cycles, 8,000 in all")
-    runs = [(taps, phase, seed) for taps in (6, 10) for phase in (-0.5, -0.45, 0.0, 0.8)
-            for seed in (1, 2, 3)]
-    with ProcessPoolExecutor(JOBS) as pool:
-        for line in pool.map(startup_run, runs):
-            print(line)
+    print("Start-ups from reset on the partial-response channel at +300 ppm, gain 0.85, "
+          "offset +0.9 LSB, CTRL 0x02 after 3,000 cycles, 8,000 in all")
+    runs, = startup_matrices([(PR121, 0.85, 0.9, 300.0)])
+    for run in runs:
+        print(startup_line(run))
+    print("  " + startup_summary(runs))
+
+
+def startup_tanh():
+    print("Start-ups from reset on the tanh readback (TANH), CTRL 0x02 after 3,000 cycles, "
+          "8,000 in all, channel phases -0.5, -0.45, 0 and +0.8 bit, seeds 1 to 3, 6 and 10 taps")
+    matrices = [(TANH, 0.85, 0.9, 300.0, "TANH, +300 ppm, gain 0.85, offset +0.9 LSB"),
+                (TANH, 0.85, 0.9, 0.0, "TANH, 0 ppm, gain 0.85, offset +0.9 LSB"),
+                (TANH, 0.85, 0.9, 100.0, "TANH, +100 ppm, gain 0.85, offset +0.9 LSB"),
+                (TANH, 1.15, 0.9, 300.0, "TANH, +300 ppm, gain 1.15, offset +0.9 LSB"),
+                (TANH, 0.85, -0.9, 300.0, "TANH, +300 ppm, gain 0.85, offset -0.9 LSB"),
+                (NONLINEAR_BENCH, 0.85, 0.9, 300.0,
+                 "NONLINEAR_BENCH, +300 ppm, gain 0.85, offset +0.9 LSB")]
+    results = startup_matrices([matrix[:4] for matrix in matrices])
+    for index, (matrix, runs) in enumerate(zip(matrices, results)):
+        print("  %s:" % matrix[4])
+        if FULL or index == 0:
+            for run in runs:
+                print("  " + startup_line(run))
+        print("    " + startup_summary(runs))
 
 
 def long_run(args):
@@ -187,36 +237,206 @@ def mild_frozen():
     long_runs(MILD, ((CTRL, 0x02),))
 
 
-def mild_detector():
-    print("Bench channel (MILD) at 0 ppm, FIR and timing loop frozen, gain and offset loops on, "
-          "P held by PHASE writes, mean z over 1,000 slots")
+DETECTOR_CHANNELS = (("PR121", PR121), ("TANH", TANH), ("NONLINEAR_BENCH", NONLINEAR_BENCH),
+                     ("POST121", POST121), ("MILD", MILD))
+SWEEP = range(-96, 63, 2)
+SWEEP_SETTLE = 200
+SWEEP_AVERAGE = 600
+
+
+def detector_run(args):
+    name, base = args
+    cycles = 9500 + len(SWEEP) * (SWEEP_SETTLE + SWEEP_AVERAGE)
     case = Case("probe", 7)
-    case.channel = Channel(7, 33 * 1500 + 400, **dict(MILD, phase=0.3))
-    case.write(CTRL, 0x0A)
+    case.channel = Channel(7, cycles + 200, **dict(base, ppm=0.0))
     model = case.model
-    errors = []
+
+    # lock with the FIR adapting, then with it frozen
+    case.stream(6000)
+    case.write(CTRL, 0x02)
+    case.stream(3500)
+    lock = dict(name=name, final=model.phase, lowest=min(case.phases[-1000:]),
+                highest=max(case.phases[-1000:]), vga=model.vga_code, offset=model.offset_code,
+                weights=[acc >> 12 for acc in model.acc])
+
+    # every loop frozen, P set by PHASE writes
+    case.write(CTRL, 0x3A)
+    values = []
     step = model.step
 
     def tapped(valid, word):
-        slot = model.pipe[6]
         outputs = step(valid, word)
+        slot = model.pipe[6]
         if slot is not None:
-            errors.append(slot.z)
+            values.append(slot.z)
         return outputs
     model.step = tapped
-    case.stream(1500)
-    for phase in range(-96, 64, 5):
+
+    table = []
+    for phase in SWEEP:
         case.write(PHASE, phase & 0xFF)
-        errors.clear()
-        case.stream(1500)
-        tail = errors[500:]
+        values.clear()
+        case.stream(SWEEP_SETTLE + SWEEP_AVERAGE)
+        if len(values) != SWEEP_SETTLE + SWEEP_AVERAGE:
+            raise RuntimeError("%s: %d detector values at P %d" % (name, len(values), phase))
+        tail = values[SWEEP_SETTLE:]
         last = len(case.outputs)
-        print("  P %4d: mean z %7.1f, det_bit error rate %.3f"
-              % (phase, sum(tail) / len(tail), error_rate(case, last - 800, last)))
+        table.append((phase, sum(tail) / len(tail), error_rate(case, last - SWEEP_AVERAGE, last)))
+    lock["table"] = table
+    return lock
+
+
+def stable_zero(table, near):
+    """Fall of the mean z through zero nearest to P = near, with the run of positive z below it."""
+    found = None
+    for index in range(len(table) - 1):
+        (phase, value, _), (above, next_value, _) = table[index], table[index + 1]
+        if value > 0 >= next_value:
+            zero = phase + (above - phase) * value / (value - next_value)
+            if found is None or abs(zero - near) < abs(found[0] - near):
+                found = (zero, index)
+    if found is None:
+        return None
+    zero, index = found
+    lowest = index
+    while lowest > 0 and table[lowest - 1][1] > 0:
+        lowest -= 1
+    peak = max(row[1] for row in table[lowest:index + 1])
+    return zero, index, table[lowest][0], peak
+
+
+def clean_window(table, index):
+    """Lowest and highest P of the error-free run that holds row index or index + 1."""
+    clean = [row[2] == 0 for row in table]
+    start = next((row for row in (index, index + 1) if row < len(table) and clean[row]), None)
+    if start is None:
+        return None
+    low = high = start
+    while low > 0 and clean[low - 1]:
+        low -= 1
+    while high < len(table) - 1 and clean[high + 1]:
+        high += 1
+    return table[low][0], table[high][0]
+
+
+def detector_lines(lock):
+    lines = ["  %s: lock P %d (%d .. %d in the last 1,000 cycles), codes %d/%+d, w %s"
+             % (lock["name"], lock["final"], lock["lowest"], lock["highest"], lock["vga"],
+                lock["offset"], " ".join(str(weight) for weight in lock["weights"]))]
+    table = lock["table"]
+    zero = stable_zero(table, lock["final"])
+    if zero is None:
+        lines.append("    mean z never falls through 0 (%.1f .. %.1f)"
+                     % (min(row[1] for row in table), max(row[1] for row in table)))
+        clean = [row[0] for row in table if row[2] == 0]
+        lines.append("    no wrong decision at %d of %d phases%s"
+                     % (len(clean), len(table),
+                        " (P %d .. %d)" % (clean[0], clean[-1]) if clean else ""))
+    else:
+        value, index, positive, peak = zero
+        line = ("    mean z falls through 0 at P %.1f, positive from P %d (peak %+.0f); "
+                % (value, positive, peak))
+        window = clean_window(table, index)
+        if window is None:
+            line += "decisions are wrong on both sides of the zero"
+        else:
+            line += ("no wrong decision from P %d to %d, %.1f steps below the zero and %.1f above"
+                     % (window[0], window[1], value - window[0], window[1] - value))
+        lines.append(line)
+    if FULL:
+        lines.extend("    P %4d: mean z %7.1f, det_bit error rate %.4f" % row for row in table)
+    return lines
+
+
+def detector():
+    print("Timing detector at 0 ppm: 6,000 cycles from reset with the FIR adapting, CTRL 0x02 "
+          "for 3,500, then CTRL 0x3A and P = -96, -94, .. +62 by PHASE writes, mean z and "
+          "det_bit error rate over 600 cycles after 200 at each P")
+    with ProcessPoolExecutor(JOBS) as pool:
+        for lock in pool.map(detector_run, DETECTOR_CHANNELS):
+            print("\n".join(detector_lines(lock)))
+
+
+SLIP_CHANNELS = (("NONLINEAR_BENCH", NONLINEAR_BENCH),
+                 ("POST121", dict(POST121, gain=1.0, offset=0.0)),
+                 ("MILD", MILD))
+SLIP_PPM = (300.0, 400.0, 499.5, 500.0)
+SLIP_PHASES = (-0.3, -0.1, 0.1, 0.3, 0.5)
+SLIP_CYCLES = 40000
+
+
+def fixed_alignment(case, first, last, reference):
+    """Wrong det_bit in outputs first..last at the lag that fits outputs reference[0]..[1] best.
+
+    Returns the count at the reference as well. A lost or doubled bit after the
+    reference leaves about half of the later decisions wrong.
+    """
+    start, end = reference
+    found = decisions(case, start, end)
+    bits = case.channel.bits
+    counts = {lag: int(np.count_nonzero(bits[lag:lag + len(found)] != found))
+              for lag in range(max(0, 4 * start - 64), 4 * start + 64)
+              if lag + len(found) <= len(bits)}
+    lag = min(counts, key=counts.get)
+    tail = decisions(case, first, last)
+    offset = lag + 4 * (first - start)
+    return counts[lag], int(np.count_nonzero(bits[offset:offset + len(tail)] != tail))
+
+
+def slip_run(args):
+    name, base, frozen, taps, ppm, phase = args
+    seed = 11 + 10 * SLIP_PPM.index(ppm) + SLIP_PHASES.index(phase)
+    case = Case("probe", seed, taps)
+    case.channel = Channel(seed, SLIP_CYCLES + 200, **dict(base, ppm=ppm, phase=phase))
+    if frozen:
+        case.stream(4000)
+        case.write(CTRL, 0x02)
+        case.stream(SLIP_CYCLES - 4000)
+    else:
+        case.stream(SLIP_CYCLES)
+    model = case.model
+    last = len(case.outputs)
+    early, late = fixed_alignment(case, last - 4000, last, (3000, 5000))
+    return dict(name=name, frozen=frozen, taps=taps, ppm=ppm, phase=phase, seed=seed,
+                slips=slips(case), slow=model.slow_clock, final=model.phase,
+                lowest=min(case.phases[5000:]), early=early, late=late)
+
+
+def slip_line(run):
+    return ("  %(taps)2d taps, %(ppm)5.1f ppm, phase %(phase)+.1f, seed %(seed)d: %(slips)2d slips, "
+            "slow_clock %(slow)d, P %(final)4d at the end, min P %(lowest)4d after cycle 5,000, "
+            "wrong det_bit %(early)d of 8000 in cycles 3,000 to 5,000 and %(late)d of 16000 "
+            "in the last 4,000 at that alignment" % run)
+
+
+def slip_summary(runs):
+    return ("%d of %d with a wrong det_bit in the last 4,000 cycles (at most %d of 16000), "
+            "%d of them with more than 20%% wrong, slow_clock set in %d, %d .. %d slips"
+            % (sum(run["late"] > 0 for run in runs), len(runs), max(run["late"] for run in runs),
+               sum(run["late"] > 3200 for run in runs), sum(run["slow"] for run in runs),
+               min(run["slips"] for run in runs), max(run["slips"] for run in runs)))
+
+
+def slips_probe():
+    print("Slips, %d cycles from reset at +300, +400, +499.5 and +500 ppm, nominal AFE on "
+          "NONLINEAR_BENCH and POST121, the bench channel (MILD) as it is, with no register "
+          "written or CTRL 0x02 after 4,000 cycles" % SLIP_CYCLES)
+    phases = SLIP_PHASES if FULL else (-0.3, 0.5)
+    groups = [(name, base, frozen) for name, base in SLIP_CHANNELS for frozen in (False, True)]
+    runs = [(name, base, frozen, taps, ppm, phase) for name, base, frozen in groups
+            for taps in (6, 10) for ppm in SLIP_PPM for phase in phases]
+    with ProcessPoolExecutor(JOBS) as pool:
+        results = list(pool.map(slip_run, runs))
+    for name, _, frozen in groups:
+        group = [run for run in results if run["name"] == name and run["frozen"] == frozen]
+        print("  %s, %s:" % (name, "CTRL 0x02 after 4,000 cycles" if frozen else "no write"))
+        for run in group:
+            print("  " + slip_line(run))
+        print("    " + slip_summary(group))
 
 
 def target_132():
-    print("Target [1 3 2] at A = 64, 8,000 cycles")
+    print("Target [1 3 2] at A = 64, bench channel (MILD), 8,000 cycles")
     case, slow, errors, _ = run(8000, dict(phase=0.3),
                                 [(TARGET, 64 | 1 << 8 | 3 << 12 | 2 << 16)], seed=7)
     print("  P %d at 800 cycles, %d at the end, slow_clock %d, det_bit error rate %.4f"
@@ -224,7 +444,8 @@ def target_132():
 
 
 def gain_bias():
-    print("Gain loop at equilibrium, mean ge over the last 4,000 cycles")
+    print("Gain loop at equilibrium on the bench channel (MILD), mean ge (sum of e_lin S) "
+          "over the last 4,000 cycles")
     for vga_mu in (4, 16):
         _, _, _, gains = run(8000, dict(phase=0.3), [(GAIN_MU, vga_mu | 4 << 8)], seed=7)
         tail = gains[-4000:]
@@ -232,9 +453,9 @@ def gain_bias():
               % (vga_mu, sum(tail) / len(tail), 128 / vga_mu))
 
 
-PROBES = dict(pull_in=pull_in, restart=restart, startup=startup, adapting=adapting,
-              mild_frozen=mild_frozen, mild_detector=mild_detector, target_132=target_132,
-              gain_bias=gain_bias)
+PROBES = dict(pull_in=pull_in, restart=restart, startup=startup, startup_tanh=startup_tanh,
+              adapting=adapting, mild_frozen=mild_frozen, detector=detector, slips=slips_probe,
+              target_132=target_132, gain_bias=gain_bias)
 
 if __name__ == "__main__":
     names = sys.argv[1:]
