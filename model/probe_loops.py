@@ -17,8 +17,9 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from channel import Channel  # noqa: E402
+import rdc_model  # noqa: E402
 from gen_cases import (  # noqa: E402
-    MILD, POST121, PR121, TANH, Case, decisions, error_rate, slips,
+    MILD, POST121, PR121, TANH, Case, decisions, error_rate, mean_square_error, slips, workload,
 )
 from rdc_model import CTRL, GAIN_MU, PHASE, STATUS, TARGET, TL_GAIN  # noqa: E402
 
@@ -453,9 +454,65 @@ def gain_bias():
               % (vga_mu, sum(tail) / len(tail), 128 / vga_mu))
 
 
+def biased(args):
+    """Run one probe function with another detector bias (numerator, shift)."""
+    bias, function, function_args = args
+    rdc_model.DETECTOR_BIAS = bias
+    return function(function_args)
+
+
+def workload_errors(_):
+    case = workload()
+    first, second = 6000, 12000
+    last = len(case.outputs)
+    return (mean_square_error(case, first, second), mean_square_error(case, last - 6000, last),
+            error_rate(case, first, second))
+
+
+def noise_run(args):
+    base, noise, ppm = args
+    case = Case("probe", 3)
+    case.channel = Channel(3, 20200, **dict(base, noise_lsb=noise, ppm=ppm, phase=0.1))
+    case.stream(20000)
+    last = len(case.outputs)
+    return error_rate(case, last - 10000, last), case.model.slow_clock
+
+
+BIASES = (((0, 0), "none"), ((1, 4), "1/16"), ((1, 3), "1/8"), ((3, 4), "3/16"))
+
+
+def bias():
+    print("Detector bias S (b y_lin) against the linear error and the loops' margins. The model "
+          "runs with b changed; the design has 3/16")
+    noise_runs = [(base, 0.9, ppm) for base in (NONLINEAR_BENCH, POST121) for ppm in (0.0, 300.0)]
+    startups = [(TANH, 0.85, 0.9, ppm, 6, phase, seed) for ppm in (0.0, 300.0)
+                for phase in (-0.5, -0.45, 0.0, 0.8) for seed in (1, 2, 3)]
+    slip_runs = [(name, base, frozen, 6, ppm, phase) for name, base in SLIP_CHANNELS[:2]
+                 for frozen in (False, True) for ppm in (300.0, 500.0) for phase in (-0.3, 0.5)]
+    for value, name in BIASES:
+        with ProcessPoolExecutor(JOBS) as pool:
+            errors = pool.submit(biased, (value, workload_errors, None))
+            noisy = list(pool.map(biased, [(value, noise_run, run) for run in noise_runs]))
+            started = list(pool.map(biased, [(value, startup_run, run) for run in startups]))
+            tracked = list(pool.map(biased, [(value, slip_run, run) for run in slip_runs]))
+            without, with_tables, wrong = errors.result()
+        print("  b = %s: workload mean square of y - d %.0f without tables (det_bit error rate "
+              "%.4f) and %.0f with them; at 0.9 LSB rms noise det_bit error rate %s; start-ups "
+              "at gain 0.85 and +0.9 LSB on TANH at 0 and +300 ppm (12 each, 6 taps): %d with a "
+              "wrong det_bit in the last 2,000 cycles, %d at -96 on the way; slips on "
+              "NONLINEAR_BENCH and POST121: %d of %d runs with more than 20%% wrong"
+              % (name, without, wrong, with_tables,
+                 " ".join("%.4f%s" % (rate, " (slow_clock)" if slow else "")
+                          for rate, slow in noisy),
+                 sum(run["wrong"] > 0 for run in started),
+                 sum(run["lowest"] == -96 for run in started),
+                 sum(run["late"] > 3200 for run in tracked), len(tracked)))
+        sys.stdout.flush()
+
+
 PROBES = dict(pull_in=pull_in, restart=restart, startup=startup, startup_tanh=startup_tanh,
               adapting=adapting, mild_frozen=mild_frozen, detector=detector, slips=slips_probe,
-              target_132=target_132, gain_bias=gain_bias)
+              target_132=target_132, gain_bias=gain_bias, bias=bias)
 
 if __name__ == "__main__":
     names = sys.argv[1:]

@@ -45,6 +45,10 @@ PIPE_DEPTH = 14
 MAIN_TAP = 2
 FIR_LEAK_SHIFT = 10
 
+# The timing detector's bias term is S (3 y_lin >>> 4). probe_loops.py changes
+# it to show what other values would give.
+DETECTOR_BIAS = (3, 4)
+
 
 def signed(value, bits):
     value &= (1 << bits) - 1
@@ -288,7 +292,7 @@ class RdcModel:
             for lane in range(LANES):
                 y = slot.y_lin[lane]
                 s = slot.s[lane]
-                z += y * prev_s - prev_y * s + s * ((3 * y) >> 4)
+                z += y * prev_s - prev_y * s + s * ((DETECTOR_BIAS[0] * y) >> DETECTOR_BIAS[1])
                 prev_y = y
                 prev_s = s
             self.prev_y = prev_y
