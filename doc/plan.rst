@@ -152,14 +152,14 @@ Nyquist. The ``[1 2 1]`` target has a double zero there, and ``e5`` is rounded
 to one ADC LSB. Without it, the taps after the main tap drift with alternating
 signs until they move the zero crossing of the timing detector, and the timing
 loop follows them to its lower limit. With it, each adapting tap after the main
-tap loses 1/1024 of its value per update. For ``w[3] = -18``, a typical settled
-value, that is a pull of 72 accumulator LSB per update.
+tap loses 1/1024 of its value per update. For ``w[3] = 17``, a typical settled
+value, that is a pull of 68 accumulator LSB per update.
 
 Taps 0 to 2 do not leak. The main tap must keep its gain when the host opens it
 to the LMS, and a leaking tap could not be held at a limit by a small constant
 error, because the leakage there (2048 per update) is larger than the LMS step
-of an error of a few LSB. Tap 0 stayed within -8 .. -4 in the FIR probe under
-Limitations of the loops.
+of an error of a few LSB. Tap 0 ended within -28 .. -22 in the 100,000-cycle
+FIR probe under Limitations of the loops.
 
 Slicer
 ------
@@ -319,11 +319,9 @@ phase back without meeting the lower limit.
 
 The lower limit, and with it ``slow_clock``, is reached when the AFE samples
 below the data rate, when the loop runs without a signal in range (an AFE with
-no readback), and during pull-in from reset with gain and offset errors. On the
-partial-response channel at +300 ppm with AFE gain 0.85 and offset +0.9 LSB, the phase
-touched -96 and set ``slow_clock`` in 8 of 24 start-ups, and all 24 locked
-(``python3 model/probe_loops.py startup``). Firmware should therefore clear
-``slow_clock`` once the loop has locked and read it after that.
+no readback), and can be reached during pull-in from reset with gain and offset
+errors beyond the range shown under Limitations of the loops. Firmware should
+therefore clear ``slow_clock`` once the loop has locked and read it after that.
 
 *Latency.* A sample captured at edge 0 changes ``y_lin`` at edge 4, ``z`` at edge
 6, ``step`` at 8 and the phase at 9, and the new phase is used for the block
@@ -372,70 +370,114 @@ Limitations of the loops
 ------------------------
 
 These are known behaviours of the algorithm, seen on the reference model in
-runs that start from reset. Two channels are used. The partial-response channel
-(``PR121`` in ``model/gen_cases.py``) passes a random NRZ pattern through a
-``[1 2 1]`` pulse built from sinc pulses, 4 ADC LSB per level, adds 0.3 LSB rms
-noise, and scales by ``afe_vga_code / 128``. The bench channel (``MILD``) has
-tanh transitions with a transition shift, asymmetry and a quadratic term, and
-most test cases use it. The figures come from ``python3 model/probe_loops.py``
-with the probe named beside each.
+runs that start from reset. The figures come from ``python3
+model/probe_loops.py`` with the probe named beside each. The channels pass a
+random NRZ pattern to the AFE model of ``model/channel.py``.
 
-*Pull-in.* On the partial-response channel at 0 ppm, with AFE gain 0.95 and offset
-+0.5 LSB, the loop locked at every channel phase tried (-0.5 to +0.8 bit) with
-the default loop gains, and no decision was wrong after 2,000 cycles
-(``pull_in``). At +300 ppm with AFE gain 0.85 and offset +0.9 LSB, all 24
-start-ups locked, at channel phases -0.5, -0.45, 0 and +0.8 bit, three seeds
-each, with 6 and with 10 taps. The FIR was frozen after 3,000 cycles, and no
-decision was wrong in the last 2,000 of 8,000 cycles. 8 of them touched -96 on
-the way (``startup``). After 415 to 1,924 cycles of random samples with the
-timing loop on and the FIR, gain and offset loops frozen, the phase stood at -96
-in all 8 runs. The host then wrote ``PHASE = 0`` and released the gain and
-offset loops, and all 8 locked on the partial-response channel (gain 0.88 to 1.13,
-offset within 0.84 LSB, channel phase -0.26 to +0.43 bit, +115 to +437 ppm)
-with no wrong decision after 4,000 cycles (``restart``). Pull-in at other loop
-gains is not tested.
+=================== ==========================================================
+channel             readback
+=================== ==========================================================
+``PR121``           ``[1 2 1]`` pulse built from sinc pulses, 4 ADC LSB per
+                    level, 0.3 LSB rms noise, linear VGA law
+``POST121``         the same pulse with ``0.5 sinc(t - 3)`` added, so that the
+                    pulse is ``[1 2 1 0.5]``
+``TANH``            tanh transitions 1 bit wide (50%), 0.3 LSB rms noise,
+                    linear VGA law
+``NONLINEAR_BENCH`` ``TANH`` with a transition shift of 0.05 bit after a
+                    transition, an asymmetry of 0.05 in the width and
+                    ``r + 0.03 r^2``
+``MILD``            the bench channel of most cases: the same non-linearity
+                    with jitter, noise and an exponential VGA law
+=================== ==========================================================
+
+*Where the loop settles.* With the timing loop frozen after lock and ``P``
+stepped by ``PHASE`` writes, the mean ``z`` falls through zero at ``P`` = -0.5
+on ``PR121``, +0.5 on ``TANH``, +0.2 on ``NONLINEAR_BENCH`` and ``MILD`` and
++2.4 on ``POST121``. No decision was wrong from -8 to +8 on the first two and
+from -8 to +6 on the next two, so the zero sits within one step of the middle
+of the error-free window. On ``POST121`` single decisions fail (0.25% at
+``P`` = +4), which leaves a strict window of 0 .. +2 around the zero
+(``detector``). Without the bias term the zeros lay 1.3 to 3.8 steps above the
+window's early edge on every channel. Mean ``z`` stays positive for 10 to 14
+steps below the zero, so an early excursion is pulled back.
+
+*The bias against the linear error.* The loop now samples later than the phase
+of least ``y_lin - d``, so the equalized samples carry more residual ISI. In
+the ``workload`` case the mean square of ``y - d`` is 1,454 without the tables
+and 205 with them (units of ``y_lin``), against 378 and 73 with no bias. The
+bias of 3/16 is the smallest of none, 1/16, 1/8 and 3/16 with which no start-up
+below touched -96 or decided wrong at its end, no tracking run lost a bit, and
+the loop held lock at 0.9 LSB rms of noise on ``NONLINEAR_BENCH`` and
+``POST121`` at 0 and +300 ppm. With no bias, 8 of 16 tracking runs lost a bit
+and all four noisy runs set ``slow_clock``. With 1/16, the mean square is 567
+(110 with tables) but every start-up touched -96 (``bias``).
+
+*Pull-in.* Start-ups from reset with the FIR frozen after 3,000 of 8,000
+cycles, at channel phases -0.5, -0.45, 0 and +0.8 bit, three seeds each, with 6
+and with 10 taps, all locked with no decision wrong in the last 2,000 cycles
+and without touching -96:
+
+- ``PR121`` at +300 ppm, AFE gain 0.85 and offset +0.9 LSB (``startup``),
+- ``TANH`` at 0, +100 and +300 ppm with gain 0.85 and offset +0.9 LSB, and at
+  +300 ppm with gain 1.15 and +0.9 LSB or gain 0.85 and -0.9 LSB
+  (``startup_tanh``).
+
+``PR121`` at 0 ppm with gain 0.95 and offset +0.5 LSB locked at every channel
+phase from -0.5 to +0.8 bit with no wrong decision after 2,000 cycles
+(``pull_in``). After 415 to 1,924 cycles of random samples with the timing loop
+on and the other loops frozen, the phase stood at -96 in all 8 runs. The host
+then wrote ``PHASE = 0`` and released the loops, and all 8 locked on ``PR121``
+(gain 0.88 to 1.13, offset within 0.84 LSB, +115 to +437 ppm) with no wrong
+decision after 4,000 cycles (``restart``). Pull-in at other loop gains is not
+tested.
+
+The pull-in range does not reach ``NONLINEAR_BENCH`` at gain 0.85 with +0.9
+LSB. At +300 ppm, 22 of the 24 start-ups still had 10 to 122 wrong decisions in
+their last 2,000 cycles, 6 touched -96 and 4 set ``slow_clock``
+(``startup_tanh``). At this corner the tentative decisions are about 17% wrong
+for 2,000 cycles, the offset loop first runs the wrong way, to a code of +4 or
++5, and tap 0 trains to about -51 on the wrong decisions before the FIR is
+frozen. The same channel with offset 0 or +0.5 LSB, and ``TANH`` at the same
+corner, lock.
+
+*Tracking.* From reset with a nominal AFE on ``NONLINEAR_BENCH`` and
+``POST121``, and with ``MILD`` as it is, 40,000 cycles at +300, +400, +499.5
+and +500 ppm and channel phases of -0.3 and +0.5 bit, with 6 and 10 taps, kept
+every bit, with the FIR adapting and with ``CTRL = 0x02`` after 4,000 cycles.
+No run set ``slow_clock``. At one alignment taken from cycles 3,000 to 5,000,
+no decision in the last 4,000 cycles was wrong on ``NONLINEAR_BENCH`` and
+``MILD``, and 7 of the 32 runs on ``POST121`` had 1 to 11 of 16,000 wrong
+(``slips``). The FIR with its reset coefficients, frozen from reset, stayed in
+lock on ``MILD`` for 100,000 cycles at 0, +300 and +500 ppm, with 56 to 144
+wrong decisions during acquisition in the first 20,000 cycles and at most 14
+in any later 20,000 (``--full mild_frozen``).
 
 *FIR against the timing loop.* With the FIR adapting under its reset mask and
-every loop on, 100,000 cycles on the partial-response channel at 0, +300 and +500 ppm
-and channel phases -0.3 and +0.5 bit stayed locked in all 12 runs, 6 with 6 taps
-and 6 with 10 (``--full adapting``). 12 to 17 decisions were wrong during
-acquisition in the first 20,000 cycles and none after that. P stayed within
--27 .. -17, and the taps settled near ``-5 0 256 -18 -1 2``, with the four further
-taps of the 10-tap FIR within -1 .. 0. At +500 ppm P still moved, by 3 steps
-between 20,000 and 100,000 cycles, so longer runs are not covered by these
-figures.
-
-*The bench channel.* On the bench channel the timing loop does not hold lock
-at a positive ppm, even with the FIR frozen at its reset coefficients. In all
-4 runs at +300 and +500 ppm (channel phases -0.3 and +0.5 bit) the phase reached
--96 within 8,800 cycles, ``slow_clock`` was set and about half of the decisions
-were wrong from then on. At 0 ppm the run at phase +0.5 bit stayed locked near
-P = -16 with 3 to 26 wrong decisions per 20,000 cycles, and the run at -0.3 bit
-ran to -96 and decided correctly there (``--full mild_frozen``, the same with 6
-and 10 taps). The cause is where the Mueller-Muller detector puts its zero on
-this channel. With the timing loop frozen and P held by ``PHASE`` writes, the
-mean ``z`` was negative at every P from -96 to +59, including every phase at
-which no decision was wrong (``mild_detector``). The error-free phases form a
-window of about 15 steps in every sample, and inside it the mean ``z`` runs
-from -184 to -839, so the loop pushes the phase to the window's lower edge,
-where decisions start to fail. This is a property of this channel with the
-``[1 2 1]`` target and is not mended in the design. The ``slip`` case, which
-streams 24,000 cycles at +300 ppm, therefore uses the partial-response channel.
+every loop on, 100,000 cycles on ``PR121`` at 0, +300 and +500 ppm and channel
+phases -0.3 and +0.5 bit stayed locked in all 12 runs, 6 with 6 taps and 6 with
+10 (``--full adapting``). 12 to 17 decisions were wrong during acquisition in
+the first 20,000 cycles and none after that. ``P`` stayed within -16 .. -6, and
+the taps settled near ``-27 0 256 17 11 -4``, with the four further taps of the
+10-tap FIR within -2 .. +1. Because the bias moves the loop away from the phase
+of least error, a FIR whose adapt mask also opens the pre-cursor and the main
+tap learns an earlier delay while the loop follows it, and the decisions fail
+after some thousand cycles. The host should open those taps only with the
+timing loop frozen, as the ``fir_adapt`` case does.
 
 *Targets.* The default target ``[1 2 1]`` and its inverse lock. ``[1 3 2]``
-did not lock on the bench channel. The phase ran to -96 within 800 cycles,
-``slow_clock`` was set, and 11% of the decisions were wrong (``target_132``). Case 5 of the
-design review is therefore tested with ``[-1 -2 -1]`` (``target_inverted``).
-A detector for an asymmetric target needs a start-up phase estimate, for
-example from a preamble, which this block does not have.
+on ``MILD`` ran the phase to -96 within 800 cycles and set ``slow_clock``,
+although no decision was wrong there (``target_132``). Case 5 of the design
+review is therefore tested with ``[-1 -2 -1]`` (``target_inverted``). A
+detector for an asymmetric target needs a start-up phase estimate, for example
+from a preamble, which this block does not have.
 
 *Gain-step rounding.* The step ``(ge * vga_mu) >>> 8`` rounds towards minus
 infinity, so the accumulator is pushed up by half an LSB a step on average.
-At equilibrium on the bench channel the mean ``ge`` was +6.5 at ``vga_mu`` 4
-and +6.3 at 16 (``gain_bias``), which means that the amplitude settles high by
-about 1/10 of an ADC LSB in each lane. The probe does not separate the rounding's share from that of the
-channel's non-linearity. Rounding to nearest (adding 128 before the shift)
-would remove the rounding's share.
+At equilibrium on ``MILD`` the mean ``ge`` was +26.4 at ``vga_mu`` 4 and +7.5
+at 16, against +32 and +8 from the rounding alone (``gain_bias``). With
+``ge`` about ``4 * 6 * A`` times the relative gain error, the amplitude settles
+about 1.7% high at ``vga_mu`` 4 and 0.5% at 16. Rounding to nearest (adding
+128 before the shift) would remove this.
 
 Clocks and resets
 -----------------

@@ -241,11 +241,12 @@ either.
 
 *Lower limit of the step.* ``y_lin`` lies within -2048 .. 2047 and S within -12
 .. 12, since S is a signed sum of the three 3-bit target taps. Each of the eight
-products that make up ``z`` is therefore at most 24,576 in size, and
-``|z| <= 196,608``. With ``tl_kp`` at most 255 and ``I`` at -2^23 or above,
-the unclipped step is at least (-196,608 * 255 - 2^23) / 256 = -228,608, which
-is 33,536 above -2^18. With ``I`` at 2^23 - 1 or below, the unclipped step is
-at most +228,607 by the same sum, so a positive ``step_wide`` stays below 2^18.
+Mueller-Muller products in ``z`` is therefore at most 24,576 in size, and each
+of the four bias products ``S * ((3 y_lin) >>> 4)`` at most 4,608, so
+``|z| <= 215,040``. With ``tl_kp`` at most 255 and ``I`` at -2^23 or above,
+the unclipped step is at least (-215,040 * 255 - 2^23) / 256 = -246,968, which
+is 15,176 above -2^18. With ``I`` at 2^23 - 1 or below, the unclipped step is
+at most +246,967 by the same sum, so a positive ``step_wide`` stays below 2^18.
 The ``integrator_limit`` case clips the integrator at 2^23 - 1 in 327 updates
 (from the header of the generated case), and no case brings it to -2^23.
 

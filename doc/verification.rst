@@ -275,8 +275,7 @@ The integrator no longer winds while the phase is held at -96, so
 ``integrator_limit`` now winds it into its upper limit, with the target
 ``[1 -2 1]`` running the phase upwards through slips, and ``loop_saturation``
 clips the step with ``tl_kp = 255`` and the reset ``tl_ki``. ``slip`` moved to
-the partial-response channel, because with the leakage the bench channel lost lock in
-it at +300 ppm (see Limitations of the loops in the specification). No case now
+the partial-response channel, on which the loop then held lock at +300 ppm. No case now
 reaches the integrator's lower limit of -2^23. To get there the integrator must
 fall by 2^23 while the phase descends from at most +63 to -96, and we have not
 found a stimulus that does this. The saturation stays in the RTL as the
@@ -305,6 +304,36 @@ accumulator at 16383 while a skip is pending. The upper limits of the integrator
 and of the step are now reached, in ``integrator_limit``. The default draw put
 no mutant into the changed logic, and the three survivors are the same as
 before.
+
+Two later changes move the timing loop's zero and speed up the gain loop. The
+timing detector of ``rdc_timing_loop`` adds ``S_n * ((3 y_lin[n]) >>> 4)`` in
+each lane, inside the factors of ``S`` that it registers at ``c+5``, and the
+gain error of ``rdc_gain_loop`` is ``sum e_lin * S_n`` in place of
+``sum e_lin * sgn(d_n)``. The specification gives both and their reasons
+(Timing loop, Gain and offset loops, Limitations of the loops). The model's
+tests ``test_detector_bias_on_ideal_stream`` and
+``test_gain_error_weights_by_level`` check both on a noise-free ``[1 2 1]``
+stream, and each fails on the model without the change.
+
+Every case was generated again. ``integrator_limit``, ``fir_adapt`` and the
+latency pair needed new stimuli, and ``startup_tanh`` and the four ``lock_``
+cases were added (Cases, above). ``signoff run signoff/alewife_rdc.toml --only
+lock,design,bench,coverage,mutants`` on commit d4a897f
+gave the figures below. Every bench run passed.
+
+================================= ========================= =========================
+result                            both changes above        bias and gain error
+================================= ========================= =========================
+lines                             650 of 654                645 of 649
+branches                          236 of 238                233 of 235
+mutants caught, general draw      28 of 30                  28 of 30
+mutants caught, control logic     19 of 20                  19 of 20
+================================= ========================= =========================
+
+The gain loop lost its sign select, which took five lines and three branch
+points. The two branches left are still the integrator's lower limit and the
+hold of the phase accumulator at 16383 with a skip pending, and the three
+survivors are the same.
 
 Mutants
 -------
