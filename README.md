@@ -133,15 +133,23 @@ Known weaknesses:
   engines compute every candidate before selecting (about 6,000 cells), kept
   for timing (`doc/plan.rst`, Size).
 - The loops' known limitations are described with their figures in
-  `doc/plan.rst` (Limitations of the loops). On the bench channel of the model
-  (tanh transitions with their non-linearity) the timing loop loses lock at
-  +300 and +500 ppm even with the FIR frozen, because the detector's zero lies
-  at the edge of the error-free window; the lock cases therefore use the
-  partial-response channel. During pull-in from reset with AFE gain and offset
-  errors the phase can touch -96 and set `slow_clock` although the loop then
-  locks (8 of 24 start-ups). Pull-in is tested only at the default loop gains,
-  the target [1 3 2] does not lock, and the gain step's rounding biases the
-  amplitude high by about 1/10 of an ADC LSB.
+  `doc/plan.rst` (Limitations of the loops). The timing detector's bias puts
+  the loop in the middle of the slicer's error-free window, which keeps every
+  bit on every channel tried, but the loop then samples later than the phase
+  of least linear error. In the `workload` case the mean square of `y - d`
+  is 1,454 without the tables and 205 with them, against 378 and 73 with no
+  bias (`python3 model/probe_loops.py bias`). Start-ups on the non-linear
+  readback at AFE gain 0.85 with +0.9 LSB lie outside the pull-in range: 22 of
+  24 still decide wrong in their last 2,000 cycles. A FIR whose adapt mask
+  also opens the pre-cursor and the main tap walks against the loop unless
+  the loop is frozen. Pull-in is tested only at the default loop gains, the
+  target [1 3 2] does not lock, and the gain step's rounding sets the
+  amplitude about 1.7% high at the reset `vga_mu`.
+- The `integrator_limit` case reaches its check only because its stream ends
+  on the limit: once there, the integrator still falls below it in about one
+  valid cycle of six, and `tl_kp = 4` was chosen for where the stream ends.
+  A small change of the model can move it off the limit, and the generator
+  then stops with an error.
 - No bench case reaches the integrator's lower limit of -2^23, and none puts
   the phase accumulator at 16383 with a skip pending, so the integrator's hold
   at the upper limit is checked by the model's own test only
