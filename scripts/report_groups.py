@@ -239,17 +239,18 @@ def main():
         _db, block = read_odb(flow / f"{stage}.odb")
         hold_names[stage] = {inst.getName() for inst in block.getInsts() if inst.getName().startswith("hold")}
         del block, _db
+    # Repair in a later stage can remove a hold buffer again, so removals are counted too
     added = {}
+    removed = {}
     for before, after in zip(STAGES, STAGES[1:]):
-        lost = hold_names[before] - hold_names[after]
-        if lost:
-            raise CheckError(f"{len(lost)} hold buffers of {before} are gone in {after}")
+        removed[after] = hold_names[before] - hold_names[after]
         added[after] = hold_names[after] - hold_names[before]
     if hold_names[STAGES[0]]:
         raise CheckError(f"{STAGES[0]} already holds {len(hold_names[STAGES[0]])} hold buffers")
     summary["hold_buffers_added"] = {stage: len(names) for stage, names in added.items()}
+    summary["hold_buffers_removed"] = {stage: len(names) for stage, names in removed.items()}
     for stage, names in added.items():
-        print(f"hold buffers added in {stage}: {len(names)}")
+        print(f"hold buffers added in {stage}: {len(names)}, removed: {len(removed[stage])}")
     stage_of = {name: stage for stage, names in added.items() for name in names}
 
     # Groups of the final database

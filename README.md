@@ -11,9 +11,9 @@ the loops and preloads the 16 correction tables. The block is one flat level,
 1.0 GHz core clock.
 
 
-![floorplan of run route_12, cells coloured by unit](runs/route_12_units.png)
+![floorplan of run route_14, cells coloured by unit](runs/route_14_units.png)
 
-Run `route_12`, routed. The 16 table macros sit in two rows of eight, with the
+Run `route_14`, routed. The 16 table macros sit in two rows of eight, with the
 M7 straps (white, vertical) and M6 straps (grey, horizontal). Standard cells
 are coloured by unit: green AFE registers and interpolators, yellow FIR, cyan
 FIR LMS, magenta slicer, red table engines, dark green output adders, purple
@@ -31,64 +31,59 @@ The outline is 205.632 x 128.520 um (1.6:1).
 | 1.0.2 | 590514a | `route_8` | SIGNOFF PASS, 29 passed (record run at 0991f36 from a clean build, `runs/signoff_8.txt`); `--release` at 590514a: SIGNOFF PASS, 31 passed, seven planted faults caught, record equal (`runs/release_1_0_2.txt`) | cells are mirrored by an own pass in a fixed order (`flow/mirror.tcl`), so a clean build repeats (`runs/route_7.rst`) |
 | 1.1 | 9d47ffe | `route_13` | SIGNOFF PASS, 29 passed (record run at 707fb1f from a clean build, `runs/signoff_13.txt`); `--release` at 9d47ffe: SIGNOFF PASS, 31 passed, seven planted faults caught, record equal; `--only drc` with seeds 2 to 5 passed each (`runs/release_1_1.txt`) | timing loop kept in lock (integrator hold at the phase limits, PHASE write clears it, leakage on the FIR taps after the main tap); 1.6:1 outline; clock tree, scan order and hold repair of route_10; endpoint gate, stack script and kit Liberty in the views; ECO slew swap; route_13 repeats route_12 byte for byte in its final DEF and netlist |
 
-Release 1.1 is the last release. Since release 1.0.2 the timing loop's
-integrator holds while the phase is held at a limit and a `PHASE` write clears
-it, the FIR's taps after the main tap leak towards zero, and the outline is
-1.6:1 (`doc/plan.rst`; the model's figures under Limitations of the loops).
-The flow stitches the chains again in the order of the clock tree, repairs hold
-with the kit's delay cells first, builds the `clk` tree with SLVT buffers and a
-branch of its own for the macros (`runs/route_10.rst`), and swaps the driver of
-a pin over its slew limit after routing. The placement report's endpoint gate
-stops on one unconstrained endpoint as on several, the stack script changes
-nothing but the layers, and the hand-off models come from the kit's Liberty as
-installed.
+Since release 1.1 the timing detector adds a bias of 3/16 of `y_lin S` in
+each lane, which puts the loop in the middle of the slicer's error-free
+window, and the gain error weights each sample by its target level `S`, which
+triples the gain loop's pull at the reset `vga_mu` (`doc/plan.rst`, Timing
+loop, Gain and offset loops; the model's figures under Limitations of the
+loops). Start-ups at AFE gain 0.85 with +0.9 LSB on tanh transitions, and
+tracking at +300 to +500 ppm on the bench channel and on a channel with a
+post-cursor, now keep every bit, and five new bench cases check this. The flow
+and its scripts are release 1.1's.
 
-Run `route_12` built all of this from an empty build folder on 12 threads,
-and `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` at d8cf2a3 gave SIGNOFF
-PASS (`runs/signoff_12.txt`, `runs/route_12.rst`). Run `route_13` built the
-same inputs again in a fresh clone and an empty build folder. Its placement
-database, final DEF and netlist equal route_12's byte for byte, its views equal
-the committed ones, and its sign-off recorded the same figures
-(`runs/route_13.rst`). `--release` on that build then passed. The views in
-`views/` are release 1.1's. Nothing is pending (`signoff/pending` is empty).
+Run `route_14` built this RTL from a fresh clone and an empty build folder on
+10 threads, and `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` at f82d22f
+gave SIGNOFF PASS (`runs/signoff_14.txt`, `runs/route_14.rst`). The views in
+`views/` are route_14's. Nothing is pending (`signoff/pending` is empty).
 
-The figures below come from `route_12` at d8cf2a3, with route_10's beside
-them where they changed.
+The figures below come from `route_14`, signed off at f82d22f, with
+route_12's beside them where they changed.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | setup +4.6 ps at SS, hold +8.0 ps at FF, both modes (route_10: +8.6 and +6.8) | `route_12` sign-off, d8cf2a3 |
-| `clk` insertion delay | project aim 300 ps at SS | 302.4 ps at SS, 194.0 ps at FF (route_10: 298.0 and 190.6), not met | `route_12` sign-off |
-| skew between registers | project aim: no worse than release 1.0.2 (73.1 ps) | 45.4 ps (route_10: 55.4) | `route_12` sign-off |
-| hold cells | project aim 600 | 422, of them 398 delay cells (route_10: 427) | `route_12` |
-| throughput | at least 4 samples per cycle | 4.0 | `route_12` sign-off bench `workload` |
-| timing loop latency | at most 14 cycles | 9 | `route_12` sign-off bench `latency` |
-| cells | about 50,000 (locked limit 100,000) | 69,531 after synthesis, 81,563 routed (route_10: 70,602 and 81,659) | `route_12` |
-| cell area | project aim: no rise over release 1.0.2 (10,118 um2) | 9,885 um2 (route_10: 9,900) | `route_12` sign-off |
-| SLVT share | at most 25% of cells | 8.6% (`check_slvt`, 7,008 cells) | `route_12` |
-| utilization | 50% at the start | 50.0% at the start, 55.0% routed | `route_12` |
-| outline | 1.6:1, long side east-west, die at most 26,430 um2 | 205.632 x 128.520 um die (1.600:1, 26,428 um2), 201.312 x 124.200 um core (`check_floorplan`) | `route_12` |
-| scan chains | at most 600 flops | 16 chains (15 on clk, 1 on hclk), all 5,515 flops, longest 361, 4,950 of the 5,499 links between flops within one leaf clock net; every chain shifts a pattern in the order of the scan description through the final netlist | `route_12` |
-| strap share on M6 and M7 | at most 20% of tracks | 13.9% and 15.8% | `route_12` |
-| static IR drop | 3% per rail, 2 mW per macro | 2.27% (15.9 mV), each macro at its Liberty power plus 2 mW | `route_12` sign-off |
-| DRC | no error beyond a stock block's | 0 judged markers | `route_12` sign-off |
-| no shape on M8 or M9 | none in the GDS | none (`check_gds_layers`) | `route_12` |
-| coverage | 90% of lines and branches | 650 of 654 lines, 236 of 238 branches | `route_12` sign-off |
-| mutants | 26 of 30 and 14 of 20 | 28 and 19 of the default draw | `route_12` sign-off |
-| power | no limit; project aim: no rise over release 1.0.2 (134.96 mW) | 135.20 mW at TT, bench `workload` (route_10: 135.35), not met | `route_12` sign-off |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | setup +6.0 ps at SS, hold +8.0 ps at FF, both modes (route_12: +4.6 and +8.0) | `route_14` sign-off, f82d22f |
+| `clk` insertion delay | project aim 300 ps at SS | 292.1 ps at SS, 186.8 ps at FF (route_12: 302.4 and 194.0) | `route_14` sign-off |
+| skew between registers | project aim: no worse than release 1.0.2 (73.1 ps) | 53.3 ps (route_12: 45.4) | `route_14` sign-off |
+| hold cells | project aim 600 | 362, of them 337 delay cells (route_12: 422) | `route_14` |
+| throughput | at least 4 samples per cycle | 4.0 | `route_14` sign-off bench `workload` |
+| timing loop latency | at most 14 cycles | 9 | `route_14` sign-off bench `latency` |
+| cells | about 50,000 (locked limit 100,000) | 66,153 after synthesis, 81,198 routed (route_12: 69,531 and 81,563) | `route_14` |
+| cell area | project aim: no rise over release 1.0.2 (10,118 um2) | 9,865 um2 (route_12: 9,885) | `route_14` sign-off |
+| SLVT share | at most 25% of cells | 12.4% (`check_slvt`, 10,033 cells; route_12: 8.6%) | `route_14` |
+| utilization | 50% at the start | 48.8% at the start, 54.9% routed | `route_14` |
+| outline | 1.6:1, long side east-west, die at most 26,430 um2 | 205.632 x 128.520 um die (1.600:1, 26,428 um2), 201.312 x 124.200 um core (`check_floorplan`) | `route_14` |
+| scan chains | at most 600 flops | 16 chains (15 on clk, 1 on hclk), all 5,527 flops, longest 362, 4,955 of the 5,511 links between flops within one leaf clock net; every chain shifts a pattern in the order of the scan description through the final netlist | `route_14` (`make own-checks`, `scripts/report_groups.py`) |
+| strap share on M6 and M7 | at most 20% of tracks | 13.9% and 15.8% | `route_14` |
+| static IR drop | 3% per rail, 2 mW per macro | 2.27% (15.9 mV), each macro at its Liberty power plus 2 mW | `route_14` sign-off |
+| DRC | no error beyond a stock block's | 0 judged markers | `route_14` sign-off |
+| no shape on M8 or M9 | none in the GDS | none (`check_gds_layers`) | `route_14` |
+| coverage | 90% of lines and branches | 645 of 649 lines, 233 of 235 branches | `route_14` sign-off |
+| mutants | 26 of 30 and 14 of 20 | 28 and 19 of the default draw | `route_14` sign-off |
+| power | no limit; project aim: no rise over release 1.0.2 (134.96 mW) | 135.31 mW at TT, bench `workload` (route_12: 135.20), not met | `route_14` sign-off |
 
 Known weakness of the drop check: its solver joins a feed point only to a node
 of its own mesh and leaves out the others without a message, so each feed is
 given as three points along the strap (`runs/grid_1.rst`).
 
-RTL freeze: the RTL was frozen at commit 4999072. One change has been made
-since, with the coverage report as its reason (the unreachable phase clamp of
-`rdc_timing_loop`, listed in `doc/verification.rst` under Changes after the
-RTL freeze).
+RTL freeze: the RTL was frozen at commit 4999072. The changes made since are
+listed with their reasons in `doc/verification.rst` (Changes after the RTL
+freeze): an unreachable phase clamp removed, the integrator hold and FIR
+leakage of release 1.1, and the timing detector's bias and the
+level-weighted gain error that followed it.
 
 Known weaknesses:
 
-- Power is 135.20 mW against release 1.0.2's 134.96 (+0.24 mW), against the
+- Power is 135.31 mW against release 1.0.2's 134.96 (+0.35 mW), against the
   aim of no rise. The SLVT tree buffers and the buffers that give a leaf group
   its own driver cost more than the balancing stages and hold cells they
   replaced (`runs/route_10.rst`). Run `route_11` took the power back with
@@ -100,9 +95,6 @@ Known weaknesses:
   limit one flavour faster, which cleared the one pin of route_12 (338 ps
   against 320), but a port net as long as route_11's (349 ps) may need a
   repeater, which the ECO does not insert.
-- The `clk` insertion delay is 302.4 ps at SS against the project's aim of
-  300 ps (route_10: 298.0). The aim is the project's own, not the
-  specification's.
 - The scan order adds 5.6 mm of scan wire (17.24 mm between flop centres
   against 11.63), because a leaf cluster is looser than a placement band
   (`runs/route_9.rst`).
@@ -115,7 +107,7 @@ Known weaknesses:
   to the older repair by buffers, whose detailed route left 2,066 spacing
   violations on clock nets in `route_4` (cause not traced) and which can stop
   on a pin that it did not touch (DRT-1231); that path has not run since,
-  and neither route_10 nor route_12 needed it.
+  and none of route_10, route_12 and route_14 needed it.
 - The flow repeats in what it hands off, not in every byte of its
   databases: from the global route on, two builds of one commit gave `.odb`
   files that differ in bytes while their content agrees (`runs/route_7.rst`).
