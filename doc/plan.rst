@@ -595,8 +595,9 @@ The placement estimate runs above sign-off. For route_8 the same measurement
 read 479.5 ps after the tree against sign-off's 407.7 ps, a ratio of 0.85, so
 we expected about 290 ps from sign-off for this tree, against the 300 ps that
 we plan for. Sign-off read 298.0 ps at SS and 190.6 ps at FF, with 55.4 ps
-between the earliest and the latest register (run route_10), and 302.4 ps,
-194.0 ps and 45.4 ps on the placement of run route_12. The widest gated groups (``u_fir.gclk_product``, 432 registers,
+between the earliest and the latest register (run route_10), 302.4 ps,
+194.0 ps and 45.4 ps on the placement of run route_12, and 292.1 ps, 186.8 ps
+and 53.3 ps on that of run route_14. The widest gated groups (``u_fir.gclk_product``, 432 registers,
 and ``u_fir_lms.gclk_q``, 312) set the latest arrivals, about 370 ps in the
 estimate, since one gate drives the whole group. Cloning such a gate per
 region is the next step if the skew must come down.

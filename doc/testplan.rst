@@ -469,8 +469,7 @@ Open items
 ----------
 
 Two branches of ``rdc_timing_loop`` are not reached by any run (``signoff run
---only coverage`` on the working tree with the ``signal_free,startup_errors,fir_drift``
-run). Each needs a test of its own:
+--only coverage`` of the sign-off run of route_14). Each needs a test of its own:
 
 - the lower limit of the integrator (-2^23), for which no stimulus has been
   found (verification, Changes after the RTL freeze),
@@ -482,3 +481,9 @@ the model over every case that ``make cases`` writes), so no run reaches the
 integrator's hold at that limit either, and a fault in it would go unseen. The
 model's own test ``test_integrator_holds_at_upper_limit_with_skip_pending``
 checks the hold on the model alone.
+
+Start-ups on the non-linear readback at AFE gain 0.85 with +0.9 LSB of offset
+lie outside the pull-in range that the specification states (Limitations of
+the loops), so no case covers them, and the four ``lock_`` cases allow single
+wrong decisions (at most 1% in any 1,000 outputs) because the post-cursor
+channel leaves a few.

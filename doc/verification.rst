@@ -87,8 +87,9 @@ case                     contents
                          ``PHASE`` write that clears the integrator, the reset target,
                          which holds the phase at -96, and a write of ``PHASE = +63``
                          from which the loop brings the phase back
-``slip``                 +300 ppm on the partial-response channel with ``afe_valid``
-                         gaps, seven slips, three of them inside a gap
+``slip``                 +300 ppm on the bench channel with ``tl_kp = 48``,
+                         ``tl_ki = 8`` and ``afe_valid`` gaps, the FIR frozen after
+                         4,000 cycles, seven slips, three of them inside a gap
 ``slow_clock``           -300 ppm: the phase reaches -96 and ``slow_clock`` is set,
                          read, cleared and read again
 ``gain_offset``          gain and offset error, acquisition, and a step in both
@@ -137,6 +138,8 @@ so that the pulse is ``[1 2 1 0.5]``. Both run at AFE gain 0.95 and offset
 at one alignment, so a lost or doubled block counts as wrong, and it stops with
 an error unless
 
+- in ``slip``, no decision is wrong in the last 4,000 outputs and
+  ``slow_clock`` is 0 at the end,
 - in each round of ``signal_free``, no decision is wrong from the 3,000th
   output on, and at the end ``PHASE`` is not -96 and ``slow_clock`` reads 0,
 - in each start-up of ``startup_errors``, no decision is wrong in the last
@@ -170,10 +173,11 @@ leakage. The loss of lock itself shows when the generator runs with
 -96 (3 of 16 at 10 taps as well), and in ``fir_drift`` the phase reaches -96 in
 cycle 46,486 (56,575 at 10 taps).
 
-The generator stops on each of ``startup_tanh`` and the four ``lock_`` cases
-when it runs with ``model/rdc_model.py`` of commit d801a6f, whose timing
+The generator stops on each of ``slip``, ``startup_tanh`` and the four
+``lock_`` cases when it runs with ``model/rdc_model.py`` of commit d801a6f, whose timing
 detector has no ``S (3 y_lin >>> 4)`` term and whose gain error is
-``e_lin sgn(d_n)``. Every start-up of ``startup_tanh`` reaches -96 within 393
+``e_lin sgn(d_n)``. ``slip`` ends at -96 with ``slow_clock`` set and 31% of
+the decisions in its last 4,000 outputs wrong. Every start-up of ``startup_tanh`` reaches -96 within 393
 to 436 cycles and ends there with about 30% of the decisions in its last 2,000
 outputs wrong. Every
 run of the ``lock_`` cases loses a bit, with 15,923 to 16,072 of its last
@@ -316,8 +320,9 @@ tests ``test_detector_bias_on_ideal_stream`` and
 stream, and each fails on the model without the change.
 
 Every case was generated again. ``integrator_limit``, ``fir_adapt`` and the
-latency pair needed new stimuli, and ``startup_tanh`` and the four ``lock_``
-cases were added (Cases, above). ``signoff run signoff/alewife_rdc.toml --only
+latency pair needed new stimuli, ``slip`` went back to the bench channel with
+a check of its own, and ``startup_tanh`` and the four ``lock_`` cases were
+added (Cases, above). ``signoff run signoff/alewife_rdc.toml --only
 lock,design,bench,coverage,mutants`` on commit d4a897f
 gave the figures below. Every bench run passed.
 

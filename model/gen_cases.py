@@ -595,7 +595,7 @@ def slip_ahead(model):
 def slip():
     case = Case("slip", 61)
     rng = case.rng
-    case.channel = Channel(61, 24200, **dict(PR121, ppm=300.0))
+    case.channel = Channel(61, 24200, **dict(MILD, ppm=300.0))
     case.write(TL_GAIN, 48 | 8 << 8)
     case.stream(4000)
     case.write(CTRL, FIR_FREEZE)
@@ -620,8 +620,12 @@ def slip():
     case.read(STATUS)
     case.read(PHASE)
     last = len(case.outputs)
+    wrong = error_rate(case, last - 4000, last)
+    if wrong or case.model.slow_clock:
+        raise AssertionError("slip: det_bit error rate %.4f in the last 4000 outputs, slow_clock %d, "
+                             "P %d at the end" % (wrong, case.model.slow_clock, case.model.phase))
     case.note = "%d slips, %d in a gap, det_bit error rate %.4f in the last 4000 outputs" % (
-        slips(case), (state["slips"] + 1) // 2, error_rate(case, last - 4000, last))
+        slips(case), (state["slips"] + 1) // 2, wrong)
     return case
 
 
