@@ -323,8 +323,9 @@ Every case was generated again. ``integrator_limit``, ``fir_adapt`` and the
 latency pair needed new stimuli, ``slip`` went back to the bench channel with
 a check of its own, and ``startup_tanh`` and the four ``lock_`` cases were
 added (Cases, above). ``signoff run signoff/alewife_rdc.toml --only
-lock,design,bench,coverage,mutants`` on commit d4a897f
-gave the figures below. Every bench run passed.
+lock,design,bench,coverage,mutants`` on commit d4a897f, before ``slip``
+moved, gave the figures below, and the sign-off of run route_14 at 52e0fa1
+gave the same. Every bench run passed.
 
 ================================= ========================= =========================
 result                            both changes above        bias and gain error

@@ -11,8 +11,10 @@ so no stage ran again (``flow/stages.py`` keys synthesis on the RTL list of
 ``design.json`` only).
 
 ``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`` at f82d22f ended in
-SIGNOFF PASS, 29 passed (``runs/signoff_14.txt``), and wrote the figures of
-``runs/signoff.csv``.
+SIGNOFF PASS, 29 passed, and wrote the figures of ``runs/signoff.csv``. The
+``slip`` case then went back to the bench channel (52e0fa1), and the same run
+on the same build gave SIGNOFF PASS, 29 passed, with ``runs/signoff.csv``
+unchanged and the same coverage and mutant figures (``runs/signoff_14.txt``).
 
 Timing closure
 --------------

@@ -43,15 +43,17 @@ and its scripts are release 1.1's.
 
 Run `route_14` built this RTL from a fresh clone and an empty build folder on
 10 threads, and `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` at f82d22f
-gave SIGNOFF PASS (`runs/signoff_14.txt`, `runs/route_14.rst`). The views in
+gave SIGNOFF PASS. After the `slip` case went back to the bench channel, the
+same run at 52e0fa1 gave SIGNOFF PASS again with the same figures
+(`runs/signoff_14.txt`, `runs/route_14.rst`). The views in
 `views/` are route_14's. Nothing is pending (`signoff/pending` is empty).
 
-The figures below come from `route_14`, signed off at f82d22f, with
+The figures below come from `route_14`, signed off at 52e0fa1, with
 route_12's beside them where they changed.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | setup +6.0 ps at SS, hold +8.0 ps at FF, both modes (route_12: +4.6 and +8.0) | `route_14` sign-off, f82d22f |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | setup +6.0 ps at SS, hold +8.0 ps at FF, both modes (route_12: +4.6 and +8.0) | `route_14` sign-off, 52e0fa1 |
 | `clk` insertion delay | project aim 300 ps at SS | 292.1 ps at SS, 186.8 ps at FF (route_12: 302.4 and 194.0) | `route_14` sign-off |
 | skew between registers | project aim: no worse than release 1.0.2 (73.1 ps) | 53.3 ps (route_12: 45.4) | `route_14` sign-off |
 | hold cells | project aim 600 | 362, of them 337 delay cells (route_12: 422) | `route_14` |
