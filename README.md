@@ -30,10 +30,11 @@ The outline is 205.632 x 128.520 um (1.6:1).
 | 1.0.1 | 923f75f | `route_6` | SIGNOFF PASS, 28 passed (record run at 8a55173, `runs/signoff_6.txt`); `--release` at 923f75f: SIGNOFF PASS, 31 passed, seven planted faults caught, record equal (`runs/release_1_0_1.txt`) | RTL and flow as in 1.0; three new bench cases and a cycle-by-cycle check of the AFE codes after each reset (`runs/mutants_1.rst`); limitations of the loops described (`doc/plan.rst`); timing models of its own build |
 | 1.0.2 | 590514a | `route_8` | SIGNOFF PASS, 29 passed (record run at 0991f36 from a clean build, `runs/signoff_8.txt`); `--release` at 590514a: SIGNOFF PASS, 31 passed, seven planted faults caught, record equal (`runs/release_1_0_2.txt`) | cells are mirrored by an own pass in a fixed order (`flow/mirror.tcl`), so a clean build repeats (`runs/route_7.rst`) |
 | 1.1 | 9d47ffe | `route_13` | SIGNOFF PASS, 29 passed (record run at 707fb1f from a clean build, `runs/signoff_13.txt`); `--release` at 9d47ffe: SIGNOFF PASS, 31 passed, seven planted faults caught, record equal; `--only drc` with seeds 2 to 5 passed each (`runs/release_1_1.txt`) | timing loop kept in lock (integrator hold at the phase limits, PHASE write clears it, leakage on the FIR taps after the main tap); 1.6:1 outline; clock tree, scan order and hold repair of route_10; endpoint gate, stack script and kit Liberty in the views; ECO slew swap; route_13 repeats route_12 byte for byte in its final DEF and netlist |
+| 1.2 | 8611368 | `route_14` | SIGNOFF PASS, 29 passed (record run at 52e0fa1 from a clean build, `runs/signoff_14.txt`); `--release` at 8611368: SIGNOFF PASS, 31 passed, seven planted faults caught, record equal (`runs/release_1_2.txt`) | the timing detector's bias puts the loop in the middle of the slicer's error-free window, and the gain error weights each sample by its target level; five new bench cases and `slip` back on the bench channel; views of route_14 (LEF and pin order unchanged) |
 
-Since release 1.1 the timing detector adds a bias of 3/16 of `y_lin S` in
-each lane, which puts the loop in the middle of the slicer's error-free
-window, and the gain error weights each sample by its target level `S`, which
+Release 1.2 is the last release. Since release 1.1 the timing detector adds
+a bias of 3/16 of `y_lin S` in each lane, which puts the loop in the middle
+of the slicer's error-free window, and the gain error weights each sample by its target level `S`, which
 triples the gain loop's pull at the reset `vga_mu` (`doc/plan.rst`, Timing
 loop, Gain and offset loops; the model's figures under Limitations of the
 loops). Start-ups at AFE gain 0.85 with +0.9 LSB on tanh transitions, and
@@ -45,8 +46,9 @@ Run `route_14` built this RTL from a fresh clone and an empty build folder on
 10 threads, and `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` at f82d22f
 gave SIGNOFF PASS. After the `slip` case went back to the bench channel, the
 same run at 52e0fa1 gave SIGNOFF PASS again with the same figures
-(`runs/signoff_14.txt`, `runs/route_14.rst`). The views in
-`views/` are route_14's. Nothing is pending (`signoff/pending` is empty).
+(`runs/signoff_14.txt`, `runs/route_14.rst`). `--release` on that build then
+passed. The views in `views/` are release 1.2's. Nothing is pending
+(`signoff/pending` is empty).
 
 The figures below come from `route_14`, signed off at 52e0fa1, with
 route_12's beside them where they changed.
@@ -115,10 +117,12 @@ Known weaknesses:
   files that differ in bytes while their content agrees (`runs/route_7.rst`).
   The GDS and SPEF carry a date. Repeatability was shown at 12 threads only
   (route_13 against route_12).
-- CI meets its 20 minute aim only on an idle machine: 19.2 minutes with the
-  Makefile's 8 cores and nothing else running (`runs/ci_4.rst`), 21.7 with
-  other work beside it (`runs/ci_3.rst`). The flow lane sets the time, and it
-  places without timing.
+- CI's time against its 20 minute aim depends on the load beside it: 19.2
+  minutes with the Makefile's 8 cores and nothing else running
+  (`runs/ci_4.rst`), 21.7 with other work beside it (`runs/ci_3.rst`). A
+  local run of `.ci/run` from a fresh clone at 8611368 with `NUM_CORES=3`,
+  beside the release run of release 1.2, took about 15 minutes and passed.
+  The flow lane sets the time, and it places without timing.
 - The drop check loads each macro with its Liberty power plus 2 mW (7.5 mW),
   where the specification names 2 mW, and its solver leaves out a feed point
   that lands between its mesh nodes without a message.
