@@ -30,7 +30,7 @@ The outline is 205.632 x 128.520 um (1.6:1).
 | 1.0.1 | 923f75f | `route_6` | SIGNOFF PASS, 28 passed (record run at 8a55173, `runs/signoff_6.txt`); `--release` at 923f75f: SIGNOFF PASS, 31 passed, seven planted faults caught, record equal (`runs/release_1_0_1.txt`) | RTL and flow as in 1.0; three new bench cases and a cycle-by-cycle check of the AFE codes after each reset (`runs/mutants_1.rst`); limitations of the loops described (`doc/plan.rst`); timing models of its own build |
 | 1.0.2 | 590514a | `route_8` | SIGNOFF PASS, 29 passed (record run at 0991f36 from a clean build, `runs/signoff_8.txt`); `--release` at 590514a: SIGNOFF PASS, 31 passed, seven planted faults caught, record equal (`runs/release_1_0_2.txt`) | cells are mirrored by an own pass in a fixed order (`flow/mirror.tcl`), so a clean build repeats (`runs/route_7.rst`) |
 | 1.1 | 9d47ffe | `route_13` | SIGNOFF PASS, 29 passed (record run at 707fb1f from a clean build, `runs/signoff_13.txt`); `--release` at 9d47ffe: SIGNOFF PASS, 31 passed, seven planted faults caught, record equal; `--only drc` with seeds 2 to 5 passed each (`runs/release_1_1.txt`) | timing loop kept in lock (integrator hold at the phase limits, PHASE write clears it, leakage on the FIR taps after the main tap); 1.6:1 outline; clock tree, scan order and hold repair of route_10; endpoint gate, stack script and kit Liberty in the views; ECO slew swap; route_13 repeats route_12 byte for byte in its final DEF and netlist |
-| 1.2 | 8611368 | `route_14` | SIGNOFF PASS, 29 passed (record run at 52e0fa1 from a clean build, `runs/signoff_14.txt`); `--release` at 8611368: SIGNOFF PASS, 31 passed, seven planted faults caught, record equal (`runs/release_1_2.txt`) | the timing detector's bias puts the loop in the middle of the slicer's error-free window, and the gain error weights each sample by its target level; five new bench cases and `slip` back on the bench channel; views of route_14 (LEF and pin order unchanged) |
+| 1.2 | 8611368 | `route_14` | SIGNOFF PASS, 29 passed (record run at 52e0fa1 from a clean build, `runs/signoff_14.txt`); `--release` at 8611368: SIGNOFF PASS, 31 passed, seven planted faults caught, record equal; `--only drc` with seeds 2 to 5 passed each (`runs/release_1_2.txt`) | the timing detector's bias puts the loop in the middle of the slicer's error-free window, and the gain error weights each sample by its target level; five new bench cases and `slip` back on the bench channel; views of route_14 (LEF and pin order unchanged) |
 
 Release 1.2 is the last release. Since release 1.1 the timing detector adds
 a bias of 3/16 of `y_lin S` in each lane, which puts the loop in the middle
