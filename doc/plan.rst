@@ -394,11 +394,11 @@ channel             readback
 stepped by ``PHASE`` writes, the mean ``z`` falls through zero at ``P`` = -0.5
 on ``PR121``, +0.5 on ``TANH``, +0.2 on ``NONLINEAR_BENCH`` and ``MILD`` and
 +2.4 on ``POST121``. No decision was wrong from -8 to +8 on the first two and
-from -8 to +6 on the next two, so the zero sits within one step of the middle
+from -8 to +6 on the next two, so the zero sits within 1.2 steps of the middle
 of the error-free window. On ``POST121`` single decisions fail (0.25% at
 ``P`` = +4), which leaves a strict window of 0 .. +2 around the zero
 (``detector``). Without the bias term the zeros lay 1.3 to 3.8 steps above the
-window's early edge on every channel. Mean ``z`` stays positive for 10 to 14
+window's early edge on every channel. Mean ``z`` stays positive for 12 to 14
 steps below the zero, so an early excursion is pulled back.
 
 *The bias against the linear error.* The loop now samples later than the phase
