@@ -692,11 +692,9 @@ def main_tap_clamp():
     The source is a noise-free [1 2 1] channel at half the target scale, so the
     main tap settles near 512, one above its limit. Each sample other than 0 is
     moved one ADC step at random. In a weak round most steps are towards 0,
-    which holds the main tap at the limit, and in a strong round most are away
-    from 0, which takes it down to about 495. FIR_MU is 2 because the steps of
-    the accumulator must not all be multiples of 32. With phase 0 every u is a
-    multiple of 4, and the low bits that the limit leaves behind would then
-    never reach a coefficient.
+    which holds the main tap at the limit against its leakage, and in a strong
+    round most are away from 0, which takes it down. The leakage pulls about
+    1,020 per update at the limit, so FIR_MU is 5 and the tap starts at 510.
     """
     case = Case("main_tap_clamp", 201)
     rng = case.rng
@@ -727,10 +725,10 @@ def main_tap_clamp():
 
     case.write(CTRL, TIMING_FREEZE | VGA_FREEZE | OFFSET_FREEZE)
     case.write(FIR_MASK, 0b110)
-    case.write(FIR_MU, 2)
-    case.write(FIR_COEF + 8, 500)
+    case.write(FIR_MU, 5)
+    case.write(FIR_COEF + 8, 510)
     for _ in range(12):
-        odds["inward"] = 0.85
+        odds["inward"] = 0.95
         case.stream(300, source)
         case.read(FIR_COEF + 8)
         odds["inward"] = 0.075

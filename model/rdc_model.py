@@ -45,9 +45,9 @@ PIPE_DEPTH = 14
 MAIN_TAP = 2
 FIR_LEAK_SHIFT = 10
 
-# The timing detector's bias term is S (3 y_lin >>> 4). probe_loops.py changes
-# it to show what other values would give.
-DETECTOR_BIAS = (3, 4)
+# The reference pulse is the target moved later by 9/32 of its central
+# difference. probe_loops.py changes the numerator to show what others give.
+REFERENCE_LAG = 9
 
 
 def signed(value, bits):
@@ -88,7 +88,7 @@ class Slot:
     __slots__ = ("samples", "u", "delay_line", "y_lin", "s", "d", "e", "bins", "addr",
                  "own", "r", "corrections", "pairs", "y", "bits", "z", "step",
                  "written", "upd", "ge", "oe", "q", "q_sum", "ge_step", "oe_step",
-                 "z_prop", "z_int")
+                 "z_prop", "z_int", "ref")
 
     def __init__(self, samples):
         self.samples = samples
@@ -165,7 +165,7 @@ class RdcModel:
         self.history = [0] * 12
         self.fir_line = [0] * (taps - 1)
         self.decisions = 0
-        self.prev_y = 0
+        self.prev_e = 0
         self.prev_s = 0
 
         self.pipe = [None] * PIPE_DEPTH
@@ -253,6 +253,7 @@ class RdcModel:
             s_list = []
             d_list = []
             e_list = []
+            ref_list = []
             bins = []
             for lane in range(LANES):
                 a1 = 1 if decisions & 1 else -1
@@ -265,14 +266,18 @@ class RdcModel:
                     a = 1 if y <= threshold else -1
                 s = g0 * a + g1 * a1 + g2 * a2
                 d = amplitude * s
+                slope = g1 * a + (g2 - g0) * a1 - g1 * a2
+                ref = d + ((REFERENCE_LAG * amplitude * slope) >> 6)
                 s_list.append(s)
                 d_list.append(d)
-                e_list.append(y - d)
+                ref_list.append(ref)
+                e_list.append(y - ref)
                 bins.append((y >= th0) + (y >= th1) + (y >= th2))
                 decisions = ((decisions << 1) | (a > 0)) & 0xFFF
             self.decisions = decisions
             slot.s = s_list
             slot.d = d_list
+            slot.ref = ref_list
             slot.e = e_list
             slot.bins = bins
             slot.bits = (((decisions >> 3) & 1) | ((decisions >> 1) & 2)
@@ -286,16 +291,16 @@ class RdcModel:
         # edge c+6: timing error, table read, FIR and gain error terms
         slot = pipe[6]
         if slot is not None:
-            prev_y = self.prev_y
+            prev_e = self.prev_e
             prev_s = self.prev_s
             z = 0
             for lane in range(LANES):
-                y = slot.y_lin[lane]
+                e = slot.e[lane]
                 s = slot.s[lane]
-                z += y * prev_s - prev_y * s + s * ((DETECTOR_BIAS[0] * y) >> DETECTOR_BIAS[1])
-                prev_y = y
+                z += e * prev_s - prev_e * s
+                prev_e = e
                 prev_s = s
-            self.prev_y = prev_y
+            self.prev_e = prev_e
             self.prev_s = prev_s
             slot.z = z
 
@@ -316,13 +321,17 @@ class RdcModel:
 
             taps = self.fir_taps
             delay_line = slot.delay_line
+            erase = self.amplitude * abs(self.g[0])
             q = [0] * taps
             ge = 0
             oe = 0
             for lane in range(LANES):
                 e = slot.e[lane]
-                e5 = (e + 8) >> 4
-                e5 = 15 if e5 > 15 else -16 if e5 < -16 else e5
+                if abs(e) >= erase:
+                    e5 = 0
+                else:
+                    e5 = (e + 8) >> 4
+                    e5 = 15 if e5 > 15 else -16 if e5 < -16 else e5
                 newest = taps - 1 + lane
                 for tap in range(taps):
                     q[tap] += e5 * delay_line[newest - tap]
@@ -336,8 +345,8 @@ class RdcModel:
         slot = pipe[7]
         if slot is not None:
             slot.q_sum = slot.q
-            slot.ge_step = (slot.ge * self.vga_mu) >> 8
-            slot.oe_step = (slot.oe * self.off_mu) >> 8
+            slot.ge_step = (slot.ge * self.vga_mu + 128) >> 8
+            slot.oe_step = (slot.oe * self.off_mu + 128) >> 8
             slot.z_prop = slot.z * self.tl_kp
             slot.z_int = (slot.z * self.tl_ki) >> 6
 
@@ -353,6 +362,8 @@ class RdcModel:
                         value = acc[tap] - (slot.q_sum[tap] << shift)
                         if tap > MAIN_TAP:
                             value -= acc[tap] >> FIR_LEAK_SHIFT
+                        elif tap == MAIN_TAP:
+                            value -= (acc[tap] >> FIR_LEAK_SHIFT) - (256 << 12 >> FIR_LEAK_SHIFT)
                         acc[tap] = sat(value, 22)
             if not self.vga_freeze:
                 value = self.vga_acc - slot.ge_step

@@ -111,6 +111,7 @@ module alewife_rdc
   logic signed [ELIN_W-1:0]        e_lin [LANES];
   logic signed [YLIN_W-1:0]        y_lin5 [LANES];
   logic [BIN_W-1:0]                bin [LANES];
+  logic [ERASE_W-1:0]              erase_limit;
   logic                            slot_valid;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [LANES-1:0]                lane_det_valid;
@@ -265,9 +266,10 @@ module alewife_rdc
     .s_sum     (s_sum),
     .d         (d),
     .e_lin     (e_lin),
-    .y_lin_out (y_lin5),
-    .bin       (bin),
-    .valid     (slot_valid)
+    .y_lin_out   (y_lin5),
+    .bin         (bin),
+    .erase_limit (erase_limit),
+    .valid       (slot_valid)
   );
 
   rdc_fir_lms u_fir_lms (
@@ -278,6 +280,7 @@ module alewife_rdc
     .window_valid (y_valid),
     .e_lin        (e_lin),
     .e_valid      (slot_valid),
+    .erase_limit  (erase_limit),
     .fir_freeze   (fir_freeze),
     .fir_mu       (fir_mu),
     .fir_mask     (fir_mask),
@@ -378,8 +381,7 @@ module alewife_rdc
     .clk              (clk),
     .rst              (rst),
     .test_mode        (test_mode),
-    .y_lin            (y_lin),
-    .y_valid          (y_valid),
+    .e_lin            (e_lin),
     .s_sum            (s_sum),
     .valid            (slot_valid),
     .tl_kp            (tl_kp),

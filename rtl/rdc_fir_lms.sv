@@ -3,8 +3,10 @@
 // Every step of an adapting tap after the main tap also takes 1/1024 of its
 // accumulator away (leakage). The [1 2 1] target gives the LMS almost no pull
 // near Nyquist, and without the leakage these taps drift until they move the
-// timing detector's zero crossing. The main tap and the taps before it do not
-// leak, so that a main tap opened to the LMS keeps its gain.
+// timing detector's zero crossing. The main tap leaks towards its reset value
+// instead, so that it keeps its gain and the VGA loop sets the amplitude. A
+// lane whose error reaches A |g0| adds nothing, because a wrong decision moves
+// the reference level by twice that.
 module rdc_fir_lms
   import rdc_pkg::*;
 (
@@ -15,6 +17,7 @@ module rdc_fir_lms
   input  logic                            window_valid,
   input  logic signed [ELIN_W-1:0]        e_lin [LANES],
   input  logic                            e_valid,
+  input  logic [ERASE_W-1:0]              erase_limit,
   input  logic                            fir_freeze,
   input  logic [2:0]                      fir_mu,
   input  logic [FIR_TAPS-1:0]             fir_mask,
@@ -28,6 +31,7 @@ module rdc_fir_lms
 
   logic signed [U_W-1:0]       window5 [WINDOW];
   logic signed [ELIN_W-1:0]    rounded [LANES];
+  logic [ELIN_W-1:0]           error_size [LANES];
   logic signed [E5_W-1:0]      e5 [LANES];
   logic signed [Q_W-1:0]       q [LANES][FIR_TAPS];
   logic                        q_valid;
@@ -51,11 +55,14 @@ module rdc_fir_lms
     end
   end
 
-  // Error rounded to 5 bits
+  // Error rounded to 5 bits, or erased
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       rounded[l] = (e_lin[l] + ELIN_W'(8)) >>> 4;
-      if (rounded[l] > ELIN_W'(15))
+      error_size[l] = e_lin[l][ELIN_W-1] ? ELIN_W'(-e_lin[l]) : ELIN_W'(e_lin[l]);
+      if (error_size[l] >= ELIN_W'(erase_limit))
+        e5[l] = '0;
+      else if (rounded[l] > ELIN_W'(15))
         e5[l] = 5'sd15;
       else if (rounded[l] < -ELIN_W'(16))
         e5[l] = -5'sd16;
@@ -114,6 +121,8 @@ module rdc_fir_lms
 
     if (t > MAIN_TAP) begin : g_leak
       assign leak = (FIR_ACC_W + 1)'(acc) >>> LEAK_SHIFT;
+    end else if (t == MAIN_TAP) begin : g_main
+      assign leak = ((FIR_ACC_W + 1)'(acc) >>> LEAK_SHIFT) - (FIR_ACC_W + 1)'(MAIN_TAP_RESET <<< (FIR_FRAC - LEAK_SHIFT));
     end else begin : g_hold
       assign leak = '0;
     end

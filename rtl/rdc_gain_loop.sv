@@ -1,4 +1,8 @@
-// VGA gain and offset integrators on the linear error
+// VGA gain and offset integrators on the linear error.
+//
+// Both steps are rounded to nearest. With the floor of the product, each
+// integrator would creep half a step per update, and the VGA loop would settle
+// 2% above the target amplitude.
 module rdc_gain_loop
   import rdc_pkg::*;
 (
@@ -68,8 +72,8 @@ module rdc_gain_loop
   );
 
   always_ff @(posedge gclk_step) begin
-    ge_step <= GAIN_STEP_W'((GAIN_PROD_W'(ge) * GAIN_PROD_W'(signed'({1'b0, vga_mu}))) >>> 8);
-    oe_step <= OFF_STEP_W'((OFF_PROD_W'(oe) * OFF_PROD_W'(signed'({1'b0, off_mu}))) >>> 8);
+    ge_step <= GAIN_STEP_W'((GAIN_PROD_W'(ge) * GAIN_PROD_W'(signed'({1'b0, vga_mu})) + GAIN_PROD_W'(128)) >>> 8);
+    oe_step <= OFF_STEP_W'((OFF_PROD_W'(oe) * OFF_PROD_W'(signed'({1'b0, off_mu})) + OFF_PROD_W'(128)) >>> 8);
   end
 
   always_ff @(posedge clk) begin

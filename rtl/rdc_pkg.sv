@@ -29,6 +29,8 @@ package rdc_pkg;
   localparam int S_W = 5;
   localparam int D_W = 13;
   localparam int ELIN_W = 14;
+  localparam int ERASE_W = 10;
+  localparam int REFERENCE_LAG = 9;
   localparam int PAIR_W = CORR_W + 1;
   localparam int DET_W = 10;
 
@@ -41,7 +43,7 @@ package rdc_pkg;
   localparam int MAIN_TAP_RESET = 256;
 
   // Timing loop
-  localparam int Z_W = 19;
+  localparam int Z_W = 21;
   localparam int STEP_W = 13;
   localparam int INTEG_W = 24;
   localparam int PACC_W = 16;

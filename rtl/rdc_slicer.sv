@@ -1,12 +1,13 @@
 // Tentative decisions against the partial-response target.
 //
-// The four thresholds A * (g1 a(n-1) + g2 a(n-2)) and the eight targets A * S
-// depend on TARGET alone, so we hold them in registers shared by the lanes. Each
-// lane compares y_lin with the four thresholds and forms its error against all
-// eight targets at once. The lanes then chain from lane 0 through 4:1
-// multiplexers on the two previous decisions, and the same multiplexers pick the
-// error, S and d. Lane 0 takes its previous decisions from lanes 3 and 2 of the
-// previous valid slot in the decision history.
+// The four thresholds A * (g1 a(n-1) + g2 a(n-2)), the eight targets A * S and
+// the eight reference levels depend on TARGET alone, so we hold them in
+// registers shared by the lanes. Each lane compares y_lin with the four
+// thresholds and forms its linear error against all eight reference levels at
+// once. The lanes then chain from lane 0 through 4:1 multiplexers on the two
+// previous decisions, and the same multiplexers pick the error, S and d. Lane 0
+// takes its previous decisions from lanes 3 and 2 of the previous valid slot in
+// the decision history.
 module rdc_slicer
   import rdc_pkg::*;
 (
@@ -28,16 +29,25 @@ module rdc_slicer
   output logic signed [ELIN_W-1:0]  e_lin [LANES],
   output logic signed [YLIN_W-1:0]  y_lin_out [LANES],
   output logic [BIN_W-1:0]          bin [LANES],
+  output logic [ERASE_W-1:0]        erase_limit,
   output logic                      valid
 );
+
+  localparam int SLOPE_W = 6;
+  localparam int LAG_PROD_W = 18;
 
   logic signed [S_W-1:0]    past [4];
   logic signed [D_W-1:0]    threshold_next [4];
   logic signed [S_W-1:0]    s_value_next [8];
   logic signed [D_W-1:0]    d_value_next [8];
+  logic signed [SLOPE_W-1:0] slope [8];
+  logic signed [D_W-1:0]    ref_value_next [8];
+  logic [3:0]               g0_size;
+  logic [ERASE_W-1:0]       erase_limit_next;
   logic signed [D_W-1:0]    threshold [4];
   logic signed [S_W-1:0]    s_value [8];
   logic signed [D_W-1:0]    d_value [8];
+  logic signed [D_W-1:0]    ref_value [8];
   logic                     inverted;
   logic                     candidate [LANES][4];
   logic signed [ELIN_W-1:0] error_candidate [LANES][8];
@@ -55,7 +65,9 @@ module rdc_slicer
 
   assign amplitude = {1'b0, target_a};
 
-  // Thresholds and targets, index {a(n-1), a(n-2)} and {a(n), a(n-1), a(n-2)}
+  // Thresholds, targets and reference levels, index {a(n-1), a(n-2)} and
+  // {a(n), a(n-1), a(n-2)}. The reference is the target moved later by
+  // REFERENCE_LAG / 32 of its central difference g1 a(n) + (g2 - g0) a(n-1) - g1 a(n-2).
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       past[i] = (i[1] ? S_W'(target_g1) : -S_W'(target_g1)) + (i[0] ? S_W'(target_g2) : -S_W'(target_g2));
@@ -64,7 +76,14 @@ module rdc_slicer
     for (int i = 0; i < 8; i++) begin
       s_value_next[i] = (i[2] ? S_W'(target_g0) : -S_W'(target_g0)) + past[i % 4];
       d_value_next[i] = D_W'(amplitude) * D_W'(s_value_next[i]);
+      slope[i] = (i[2] ? SLOPE_W'(target_g1) : -SLOPE_W'(target_g1))
+               + (i[1] ? SLOPE_W'(target_g2) - SLOPE_W'(target_g0) : SLOPE_W'(target_g0) - SLOPE_W'(target_g2))
+               + (i[0] ? -SLOPE_W'(target_g1) : SLOPE_W'(target_g1));
+      ref_value_next[i] = d_value_next[i]
+                        + D_W'((LAG_PROD_W'(REFERENCE_LAG) * LAG_PROD_W'(amplitude) * LAG_PROD_W'(slope[i])) >>> 6);
     end
+    g0_size = target_g0[2] ? -4'(target_g0) : 4'(target_g0);
+    erase_limit_next = ERASE_W'(target_a) * ERASE_W'(g0_size);
   end
 
   always_ff @(posedge clk) begin
@@ -74,8 +93,10 @@ module rdc_slicer
     for (int i = 0; i < 8; i++) begin
       s_value[i] <= s_value_next[i];
       d_value[i] <= d_value_next[i];
+      ref_value[i] <= ref_value_next[i];
     end
     inverted <= target_g0 < 0;
+    erase_limit <= erase_limit_next;
   end
 
   // Four candidate decisions and eight candidate errors per lane
@@ -88,7 +109,7 @@ module rdc_slicer
           candidate[l][i] = (D_W'(y_lin[l]) >= threshold[i]);
       end
       for (int i = 0; i < 8; i++) begin
-        error_candidate[l][i] = ELIN_W'(y_lin[l]) - ELIN_W'(d_value[i]);
+        error_candidate[l][i] = ELIN_W'(y_lin[l]) - ELIN_W'(ref_value[i]);
       end
     end
   end

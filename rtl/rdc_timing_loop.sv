@@ -1,12 +1,12 @@
-// Mueller-Muller timing loop: detector on y_lin, PI filter and phase accumulator.
+// Mueller-Muller timing loop: detector on the linear error, PI filter and phase accumulator.
 //
 // The detector output z is registered at c+6, the filter products at c+7, the
-// step and the integrator at c+8 and the phase accumulator at c+9. We regroup
-// z by S, so that the factors of y_lin that multiply S are formed at c+5
-// beside the slicer and z takes five products instead of twelve. The phase
-// copies that the interpolators hold are loaded from phase_next on phase_load.
-// When the sample offset would pass +1 we drop the accumulator by four samples
-// and leave a skip pending, which the next valid block at the interpolator takes.
+// step and the integrator at c+8 and the phase accumulator at c+9. We group z
+// by the error, so that it takes five products of e_lin and differences of S,
+// all from the slicer's registers. The phase copies that the interpolators hold
+// are loaded from phase_next on phase_load. When the sample offset would pass
+// +1 we drop the accumulator by four samples and leave a skip pending, which
+// the next valid block at the interpolator takes.
 // The integrator stops while the accumulator is held at a limit and the error
 // pushes further into it, and a host write of PHASE clears it.
 module rdc_timing_loop
@@ -15,8 +15,7 @@ module rdc_timing_loop
   input  logic                      clk,
   input  logic                      rst,
   input  logic                      test_mode,
-  input  logic signed [YLIN_W-1:0]  y_lin [LANES],
-  input  logic                      y_valid,
+  input  logic signed [ELIN_W-1:0]  e_lin [LANES],
   input  logic signed [S_W-1:0]     s_sum [LANES],
   input  logic                      valid,
   input  logic [7:0]                tl_kp,
@@ -36,11 +35,7 @@ module rdc_timing_loop
   localparam int INTEG_STEP_W = GAIN_PROD_W - 6;
   localparam int STEP_SUM_W = GAIN_PROD_W + 1;
 
-  logic signed [YLIN_W-1:0]       last_y;
-  logic signed [YLIN_W-1:0]       y_first;
-  logic signed [YLIN_W-1:0]       bias [LANES];
-  logic signed [YLIN_W+1:0]       factor [LANES-1];
-  logic signed [YLIN_W:0]         factor_last;
+  logic signed [ELIN_W-1:0]       prev_e;
   logic signed [S_W-1:0]          prev_s;
   logic signed [Z_W-1:0]          z_next;
   logic signed [Z_W-1:0]          z;
@@ -62,8 +57,6 @@ module rdc_timing_loop
   logic signed [PACC_W-1:0]       pacc_next;
   logic signed [PACC_W-1:0]       pacc;
   logic                           slip;
-  logic                           gclk_last;
-  logic                           gclk_factor;
   logic                           gclk_prev;
   logic                           gclk_z;
   logic                           gclk_product;
@@ -71,44 +64,7 @@ module rdc_timing_loop
   logic                           gclk_integ;
   logic                           gclk_phase;
 
-  // Edge c+5, y_lin of lane 3 of the previous valid slot
-  rdc_clock_gate u_gate_last (
-    .clk         (clk),
-    .enable      (y_valid | rst),
-    .test_enable (test_mode),
-    .gated_clk   (gclk_last)
-  );
-
-  always_ff @(posedge gclk_last) begin
-    if (rst)
-      last_y <= '0;
-    else
-      last_y <= y_lin[LANES-1];
-  end
-
-  // The detector's bias term, 3/16 of y_lin
-  always_comb begin
-    for (int l = 0; l < LANES; l++)
-      bias[l] = YLIN_W'(((YLIN_W + 2)'(y_lin[l]) + ((YLIN_W + 2)'(y_lin[l]) <<< 1)) >>> 4);
-  end
-
-  // Edge c+5, the factors of S(0) to S(3) and the single sample
-  rdc_clock_gate u_gate_factor (
-    .clk         (clk),
-    .enable      (y_valid),
-    .test_enable (test_mode),
-    .gated_clk   (gclk_factor)
-  );
-
-  always_ff @(posedge gclk_factor) begin
-    factor[0] <= (YLIN_W + 2)'(y_lin[1]) - (YLIN_W + 2)'(last_y) + (YLIN_W + 2)'(bias[0]);
-    factor[1] <= (YLIN_W + 2)'(y_lin[2]) - (YLIN_W + 2)'(y_lin[0]) + (YLIN_W + 2)'(bias[1]);
-    factor[2] <= (YLIN_W + 2)'(y_lin[3]) - (YLIN_W + 2)'(y_lin[1]) + (YLIN_W + 2)'(bias[2]);
-    factor_last <= (YLIN_W + 1)'(bias[3]) - (YLIN_W + 1)'(y_lin[2]);
-    y_first <= y_lin[0];
-  end
-
-  // S of lane 3 of the previous valid slot
+  // e and S of lane 3 of the previous valid slot
   rdc_clock_gate u_gate_prev (
     .clk         (clk),
     .enable      (valid | rst),
@@ -117,20 +73,22 @@ module rdc_timing_loop
   );
 
   always_ff @(posedge gclk_prev) begin
-    if (rst)
+    if (rst) begin
+      prev_e <= '0;
       prev_s <= '0;
-    else
+    end else begin
+      prev_e <= e_lin[LANES-1];
       prev_s <= s_sum[LANES-1];
+    end
   end
 
-  // Edge c+6, timing error. With y(-1) and S(-1) from the previous slot and
-  // b(y) = (3 y) >>> 4, z = y0 S(-1) + S0 (y1 - y(-1) + b(y0))
-  // + S1 (y2 - y0 + b(y1)) + S2 (y3 - y1 + b(y2)) + S3 (b(y3) - y2).
-  assign z_next = Z_W'(y_first) * Z_W'(prev_s)
-                + Z_W'(s_sum[0]) * Z_W'(factor[0])
-                + Z_W'(s_sum[1]) * Z_W'(factor[1])
-                + Z_W'(s_sum[2]) * Z_W'(factor[2])
-                + Z_W'(s_sum[3]) * Z_W'(factor_last);
+  // Edge c+6, timing error. With e(-1) and S(-1) from the previous slot,
+  // z = -e(-1) S0 + e0 (S(-1) - S1) + e1 (S0 - S2) + e2 (S1 - S3) + e3 S2.
+  assign z_next = -Z_W'(prev_e) * Z_W'(s_sum[0])
+                + Z_W'(e_lin[0]) * (Z_W'(prev_s) - Z_W'(s_sum[1]))
+                + Z_W'(e_lin[1]) * (Z_W'(s_sum[0]) - Z_W'(s_sum[2]))
+                + Z_W'(e_lin[2]) * (Z_W'(s_sum[1]) - Z_W'(s_sum[3]))
+                + Z_W'(e_lin[3]) * Z_W'(s_sum[2]);
 
   rdc_clock_gate u_gate_z (
     .clk         (clk),
