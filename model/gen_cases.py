@@ -332,6 +332,10 @@ POST121 = dict(PR121, post=0.5)
 # Clean tanh transitions, linear VGA, 0.3 LSB rms noise, nominal AFE
 TANH = dict(CLEAN, noise_lsb=0.3, vga_law="linear", gain=1.0, phase=0.3)
 
+# The bench channel's transition shift, asymmetry and quadratic term on the
+# clean tanh readback, without its jitter and with a nominal AFE
+NONLINEAR_BENCH = dict(TANH, nlts=0.05, asymmetry=0.05, quadratic=0.03)
+
 
 def random_gaps(rng, share, longest):
     """Return gaps(cycle) with bursts of afe_valid low covering about `share`."""
@@ -1066,6 +1070,154 @@ def startup_tanh(fir_taps=None, name="startup_tanh"):
     return case
 
 
+STARTUP_NONLINEAR_SEED = 261
+STARTUP_NONLINEAR_STARTS = 16
+STARTUP_NONLINEAR_PER_CASE = 4
+STARTUP_NONLINEAR_CYCLES = 20000
+STARTUP_NONLINEAR_LAST = 2000
+
+
+def startup_nonlinear(fir_taps=None, name="startup_nonlinear"):
+    """Start-ups from reset on the non-linear readback at AFE gain 0.85 and offset +0.9 LSB.
+
+    No register is written, so every loop and the FIR's reset mask start
+    together at 0 ppm, each from a channel phase drawn from -0.1 to +0.25 bit.
+    The testbench reads at most 131,072 stream lines of a case, so the sixteen
+    start-ups are written as four cases of four (NAME_a to NAME_d).
+    """
+    rng = random.Random(STARTUP_NONLINEAR_SEED)
+    cases = []
+    failures = []
+    marks = []
+    for index in range(STARTUP_NONLINEAR_STARTS):
+        seed = STARTUP_NONLINEAR_SEED + index
+        part, place = divmod(index, STARTUP_NONLINEAR_PER_CASE)
+        if place:
+            case.reset()
+        else:
+            case = Case("%s_%s" % (name, "abcd"[part]), seed, fir_taps)
+            cases.append(case)
+            marks.append([])
+        phase = rng.uniform(-0.1, 0.25)
+        case.channel = Channel(seed, STARTUP_NONLINEAR_CYCLES + 100,
+                               **dict(NONLINEAR_BENCH, gain=0.85, offset=0.9, phase=phase, ppm=0.0))
+        origin = len(case.outputs)
+        first = len(case.phases)
+        case.stream(STARTUP_NONLINEAR_CYCLES)
+        _, status = case.read(STATUS)
+        _, final = case.read(PHASE)
+        _, vga = case.read(VGA_CODE)
+        _, offset = case.read(OFFSET_CODE)
+
+        last = len(case.outputs)
+        wrong = wrong_decisions(case, last - STARTUP_NONLINEAR_LAST, last, origin)
+        lowest = min(case.phases[first:])
+        final = final - 256 if final & 128 else final
+        marks[-1].append("%d: lowest P %d, codes %d/%d" % (index + 1, lowest, vga, signed6(offset)))
+        if wrong or final == -96 or status & 1:
+            failures.append("start-up %d (phase %+.3f): %d of %d det_bit wrong in the last %d "
+                            "outputs, lowest P %d, P %d at the end, first at -96 in cycle %s, "
+                            "slow_clock %d, codes %d/%d"
+                            % (index + 1, phase, round(wrong * 4 * STARTUP_NONLINEAR_LAST),
+                               4 * STARTUP_NONLINEAR_LAST, STARTUP_NONLINEAR_LAST, lowest, final,
+                               first_at(case.phases[first:], -96), status & 1, vga,
+                               signed6(offset)))
+    if failures:
+        raise AssertionError("%s: %d of %d start-ups lost: %s"
+                             % (name, len(failures), STARTUP_NONLINEAR_STARTS, "; ".join(failures)))
+    for case, text in zip(cases, marks):
+        case.note = "start-ups %s" % "; ".join(text)
+    return tuple(cases)
+
+
+FIR_OPEN_RUNS = ((0.0, -0.3), (300.0, 0.5))
+FIR_OPEN_TRAINING = 4000
+FIR_OPEN_EARLY = 2000
+FIR_OPEN_CYCLES = 40000
+FIR_OPEN_MAIN_TAP = (224, 288)
+
+
+def stream_watching_main_tap(case, cycles):
+    """Stream and return the lowest and highest main tap coefficient after any edge."""
+    model = case.model
+    step = model.step
+    seen = [model.acc[2] >> 12] * 2
+
+    def tapped(valid, word):
+        outputs = step(valid, word)
+        weight = model.acc[2] >> 12
+        seen[0] = min(seen[0], weight)
+        seen[1] = max(seen[1], weight)
+        return outputs
+
+    model.step = tapped
+    try:
+        case.stream(cycles)
+    finally:
+        del model.step
+    return seen
+
+
+def fir_open(fir_taps=None, name="fir_open"):
+    """Every FIR tap opened to the LMS while the timing loop tracks the partial-response channel.
+
+    Each run locks from reset under the reset mask, and then FIR_MASK is
+    written with every tap set, the pre-cursor and the main tap included. The
+    decisions are aligned to the channel bits once, before the write, so that
+    a lost or doubled bit after it shows as wrong decisions.
+    """
+    case = Case(name, 271, fir_taps)
+    failures = []
+    marks = []
+    for index, (ppm, phase) in enumerate(FIR_OPEN_RUNS):
+        if index:
+            case.reset()
+        case.channel = Channel(271 + index, FIR_OPEN_TRAINING + FIR_OPEN_CYCLES + 100,
+                               **dict(PR121, gain=1.0, offset=0.0, ppm=ppm, phase=phase))
+        origin = len(case.outputs)
+        first = len(case.phases)
+        case.stream(FIR_OPEN_TRAINING)
+        opened = len(case.outputs)
+        offset, early = alignment(case, origin + FIR_OPEN_EARLY, opened, origin)
+
+        case.write(FIR_MASK, (1 << case.fir_taps) - 1)
+        lowest_main, highest_main = stream_watching_main_tap(case, FIR_OPEN_CYCLES)
+        _, status = case.read(STATUS)
+        _, final = case.read(PHASE)
+        _, vga = case.read(VGA_CODE)
+        _, offset_code = case.read(OFFSET_CODE)
+        coefficients = read_coefficients(case)
+
+        last = len(case.outputs)
+        missed = misses(case, offset, opened, last, origin)
+        lowest = min(case.phases[first:])
+        final = final - 256 if final & 128 else final
+        text = ("%+.0f ppm, phase %+.2f: %d slips, lowest P %d, P %d at the end, main tap %d..%d, "
+                "%d of %d det_bit wrong after the write, codes %d/%d, w %s"
+                % (ppm, phase, slips_from(case, first), lowest, final, lowest_main, highest_main,
+                   np.sum(missed), missed.size, vga, signed6(offset_code),
+                   " ".join(str(value) for value in coefficients)))
+        marks.append(text)
+        if (early or np.sum(missed) or lowest == -96 or status & 1
+                or lowest_main < FIR_OPEN_MAIN_TAP[0] or highest_main > FIR_OPEN_MAIN_TAP[1]):
+            failures.append("%s, det_bit error rate %.4f in outputs %d to %d, first wrong "
+                            "decision %s after the write, P first at -96 in cycle %s, "
+                            "slow_clock %d"
+                            % (text, early, FIR_OPEN_EARLY, opened - origin,
+                               first_at(missed, True), first_at(case.phases[first:], -96),
+                               status & 1))
+    if failures:
+        raise AssertionError("%s: %d of %d runs failed: %s"
+                             % (name, len(failures), len(FIR_OPEN_RUNS), "; ".join(failures)))
+    case.note = "; ".join(marks)
+    return case
+
+
+def slips_from(case, first):
+    phases = case.phases[first:]
+    return sum(1 for a, b in zip(phases, phases[1:]) if b < a - 64)
+
+
 def first_at(phases, value):
     return next((cycle for cycle, phase in enumerate(phases) if phase == value), None)
 
@@ -1209,6 +1361,8 @@ def all_cases():
     yield startup_errors()
     yield fir_drift()
     yield startup_tanh()
+    yield from startup_nonlinear()
+    yield fir_open()
     yield lock_mild()
     yield lock_mild_frozen()
     yield lock_post121()

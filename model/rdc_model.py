@@ -360,10 +360,10 @@ class RdcModel:
                 for tap in range(self.fir_taps):
                     if mask >> tap & 1:
                         value = acc[tap] - (slot.q_sum[tap] << shift)
-                        if tap > MAIN_TAP:
-                            value -= acc[tap] >> FIR_LEAK_SHIFT
-                        elif tap == MAIN_TAP:
+                        if tap == MAIN_TAP:
                             value -= (acc[tap] >> FIR_LEAK_SHIFT) - (256 << 12 >> FIR_LEAK_SHIFT)
+                        elif tap:
+                            value -= acc[tap] >> FIR_LEAK_SHIFT
                         acc[tap] = sat(value, 22)
             if not self.vga_freeze:
                 value = self.vga_acc - slot.ge_step

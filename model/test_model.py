@@ -12,12 +12,13 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from gen_cases import (  # noqa: E402
-    fir_drift, lock_mild, lock_mild_frozen, lock_post121, lock_post121_frozen, startup_errors,
-    startup_tanh,
+    fir_drift, fir_open, lock_mild, lock_mild_frozen, lock_post121, lock_post121_frozen,
+    startup_errors, startup_nonlinear, startup_tanh,
 )
 from rdc_model import (  # noqa: E402
-    CTRL, FIR_COEF, FIR_MASK, INTERP_TAPS, PACC_MAX, PACC_MIN, PHASE, STATUS, TABLE_MU, TL_GAIN,
-    BIN_TH0, BIN_TH1, BIN_TH2, RdcModel, pack_samples, table_address, unpack_samples,
+    CTRL, FIR_COEF, FIR_MASK, FIR_MU, GAIN_MU, INTERP_TAPS, PACC_MAX, PACC_MIN, PHASE, STATUS,
+    TABLE_MU, TL_GAIN, BIN_TH0, BIN_TH1, BIN_TH2, RdcModel, pack_samples, table_address,
+    unpack_samples,
 )
 
 TABLE_EN = 1
@@ -309,49 +310,183 @@ def ideal_slots(scale, blocks=200):
     return slots
 
 
-def test_detector_bias_on_ideal_stream():
-    # At the target's scale the Mueller-Muller terms cancel, and z is the bias
-    # 3/16 y_lin S = 12 S^2 of each lane.
+def decisions_of(slots):
+    """Tentative decisions of consecutive slots, oldest first, -1 or +1."""
+    return [1 if slot.bits >> lane & 1 else -1 for slot in slots for lane in range(4)]
+
+
+def test_reference_error_and_detector_on_ideal_stream():
+    # At the target's scale y_lin = 64 S, so e_lin is the reference's offset
+    # from the target with its sign turned, -(9 * 64 * slope) >>> 6 with
+    # slope = 2 a(n) - 2 a(n-2).
     slots = ideal_slots(4)
     assert len(slots) > 150
-    for slot in slots:
+    bits = decisions_of(slots)
+    errors = []
+    levels = []
+    for index, slot in enumerate(slots):
         assert slot.y_lin == [64 * level for level in slot.s], slot.y_lin
-        assert slot.z == sum(12 * level * level for level in slot.s), (slot.z, slot.s)
-    assert sum(slot.z for slot in slots) > 0
+        for lane in range(4):
+            n = 4 * index + lane
+            if n < 2:
+                continue
+            assert slot.s[lane] == bits[n] + 2 * bits[n - 1] + bits[n - 2], (index, lane)
+            slope = 2 * bits[n] - 2 * bits[n - 2]
+            assert slot.e[lane] == -((9 * 64 * slope) >> 6), (index, lane, slot.e, slope)
+        errors.extend(slot.e)
+        levels.extend(slot.s)
+
+    # Mueller-Muller on the linear error, lane 0 taking lane 3 of the slot before
+    for index, slot in enumerate(slots[1:], 1):
+        expected = sum(errors[n] * levels[n - 1] - errors[n - 1] * levels[n]
+                       for n in range(4 * index, 4 * index + 4))
+        assert slot.z == expected, (index, slot.z, expected)
+    assert any(slot.z for slot in slots)
 
 
-def test_gain_error_weights_by_level():
-    # At 5/4 of the target's scale e_lin = 16 S in every lane.
+def test_gain_and_offset_steps_round_to_nearest():
+    # At 5/4 of the target's scale e_lin = 16 S - 9 slope in every lane
     slots = ideal_slots(5)
-    assert len(slots) > 150
-    for slot in slots:
+    bits = decisions_of(slots)
+    rounded = 0
+    for index, slot in enumerate(slots[1:], 1):
         assert slot.y_lin == [80 * level for level in slot.s], slot.y_lin
-        assert slot.ge == sum(16 * level * level for level in slot.s), (slot.ge, slot.s)
-        assert slot.oe == sum(16 * level for level in slot.s), (slot.oe, slot.s)
+        assert slot.ge_step == (slot.ge * 4 + 128) >> 8, (slot.ge, slot.ge_step)
+        assert slot.oe_step == (slot.oe * 4 + 128) >> 8, (slot.oe, slot.oe_step)
+        rounded += slot.ge_step != (slot.ge * 4) >> 8 or slot.oe_step != (slot.oe * 4) >> 8
+        errors = []
+        for lane in range(4):
+            n = 4 * index + lane
+            errors.append(16 * slot.s[lane] - 9 * (2 * bits[n] - 2 * bits[n - 2]))
+        assert slot.e == errors, (index, slot.e, errors)
+        assert slot.ge == sum(error * level for error, level in zip(errors, slot.s))
+        assert slot.oe == sum(errors)
+    assert rounded
+
+    # The accumulators take the rounded steps
+    model = RdcModel()
+    write(model, CTRL, FIR_FREEZE | TIMING_FREEZE)
+    write(model, GAIN_MU, 37 | 91 << 8)
+    rng = random.Random(14)
+    moved = 0
+    for _ in range(400):
+        slot = model.pipe[7]
+        vga, offset = model.vga_acc, model.off_acc
+        model.step(1, pack_samples([rng.randint(-20, 20) for _ in range(4)], 6))
+        if slot is None:
+            continue
+        assert model.vga_acc == max(0, min(65535, vga - ((slot.ge * 37 + 128) >> 8)))
+        assert model.off_acc == sat(offset - ((slot.oe * 91 + 128) >> 8), 14)
+        moved += model.vga_acc != vga
+    assert moved > 100
 
 
-# FIR leakage
+# FIR LMS
 
-def test_leakage_decays_taps_after_main_tap():
+def sat5(value):
+    return max(-16, min(15, value))
+
+
+def expected_accumulators(model, slot, before):
+    """Accumulators after the update of slot, from the rule of the LMS."""
+    taps = model.fir_taps
+    erase = model.amplitude * abs(model.g[0])
+    after = []
+    for tap in range(taps):
+        if not model.fir_mask >> tap & 1:
+            after.append(before[tap])
+            continue
+        total = 0
+        for lane in range(4):
+            error = slot.e[lane]
+            if abs(error) < erase:
+                total += sat5((error + 8) >> 4) * slot.delay_line[taps - 1 + lane - tap]
+        value = before[tap] - (total << model.fir_mu)
+        if tap == 2:
+            value -= (before[tap] >> 10) - 1024
+        elif tap:
+            value -= before[tap] >> 10
+        after.append(sat(value, 22))
+    return after
+
+
+def adapting_from_full_history(source, mask):
+    """Model with the histories filled from source() while held, then the FIR adapting alone."""
+    model = RdcModel()
+    write(model, CTRL, HELD)
+    write(model, FIR_MASK, mask)
+    for _ in range(30):
+        model.step(1, pack_samples(source(), 6))
+    settle(model, 20)
+    write(model, CTRL, TIMING_FREEZE | VGA_FREEZE | OFFSET_FREEZE)
+    return model
+
+
+def test_fir_erasure_at_target_step():
+    # Blocks of 22 give y_lin = 352 against a reference of 256 in every lane,
+    # an error of 96, so every lane is left out and no accumulator moves.
+    model = adapting_from_full_history(lambda: [22] * 4, 0x3F)
+    write(model, FIR_MU, 4)
+    reset = list(model.acc)
+    for _ in range(300):
+        model.step(1, pack_samples([22] * 4, 6))
+    settle(model, 20)
+    assert model.acc == reset, (model.acc, reset)
+
+    # At 5/4 of the target's scale e_lin is 16 S - 9 slope, so the outer levels
+    # sit on the limit of 64 and half of the inner ones at 68. A step of one
+    # ADC LSB at random moves e_lin by 16, so that lanes fall on both sides of
+    # the limit and the lanes below it give the taps a step. The main tap is
+    # held, because it would soon scale the levels below the limit.
+    rng = random.Random(15)
+    bits = [-1, -1]
+
+    def source():
+        samples = []
+        for _ in range(4):
+            bits.append(rng.choice((-1, 1)))
+            samples.append(5 * (bits[-1] + 2 * bits[-2] + bits[-3]) + rng.choice((-1, 0, 1)))
+        return samples
+
+    model = adapting_from_full_history(source, 0x3B)
+    erased = kept = 0
+    for _ in range(200):
+        slot = model.pipe[7]
+        before = list(model.acc)
+        model.step(1, pack_samples(source(), 6))
+        if slot is None:
+            continue
+        assert model.acc == expected_accumulators(model, slot, before), (slot.e, before, model.acc)
+        erased += sum(abs(error) >= 64 for error in slot.e)
+        kept += sum(abs(error) < 64 and sat5((error + 8) >> 4) != 0 for error in slot.e)
+    assert erased > 100 and kept > 100, (erased, kept)
+    assert all(model.acc[tap] != 0 for tap in range(6)), model.acc
+
+
+def test_leakage_pulls_main_tap_to_reset_value_and_taps_from_1_to_zero():
     for taps in (6, 10):
-        model = RdcModel(taps)
-        write(model, FIR_MASK, (1 << taps) - 1)
-        start = {0: 100, 1: 30, 2: 200, 3: -60, taps - 1: 7}
-        for tap, value in start.items():
-            write(model, FIR_COEF + 4 * tap, value & 0x3FF)
+        for main in (200, 300):
+            model = RdcModel(taps)
+            write(model, FIR_MASK, (1 << taps) - 1)
+            start = {0: 100, 1: 30, 2: main, 3: -60, taps - 1: 7}
+            for tap, value in start.items():
+                write(model, FIR_COEF + 4 * tap, value & 0x3FF)
 
-        # Zero samples make every LMS term zero, so only the leakage acts,
-        # once per valid slot, and only after the main tap.
-        blocks = 1000
-        for _ in range(blocks):
-            model.step(1, 0)
-        settle(model, 20)
-        for tap in range(taps):
-            expected = start.get(tap, 0) << 12
-            if tap > 2:
+            # Zero samples make every LMS term zero, so only the leakage acts,
+            # once per valid slot. Tap 0 keeps its value.
+            blocks = 1000
+            for _ in range(blocks):
+                model.step(1, 0)
+            settle(model, 20)
+            for tap in range(taps):
+                expected = start.get(tap, 0) << 12
                 for _ in range(blocks):
-                    expected -= expected >> 10
-            assert model.acc[tap] == expected, (taps, tap, model.acc[tap], expected)
+                    if tap == 2:
+                        expected -= (expected >> 10) - 1024
+                    elif tap:
+                        expected -= expected >> 10
+                assert model.acc[tap] == expected, (taps, tap, model.acc[tap], expected)
+            assert abs((model.acc[2] >> 12) - 256) < abs(main - 256) // 2, model.acc[2] >> 12
 
 
 def test_leakage_holds_with_fir_freeze():
@@ -382,6 +517,14 @@ def test_fir_drift_at_ten_taps():
 
 def test_startup_tanh_at_ten_taps():
     startup_tanh(10, "startup_tanh_10")
+
+
+def test_startup_nonlinear_at_ten_taps():
+    startup_nonlinear(10, "startup_nonlinear_10")
+
+
+def test_fir_open_at_ten_taps():
+    fir_open(10, "fir_open_10")
 
 
 def test_lock_cases_at_ten_taps():

@@ -1,12 +1,11 @@
 // LMS update of the shared FIR coefficients from the four lanes.
 //
-// Every step of an adapting tap after the main tap also takes 1/1024 of its
-// accumulator away (leakage). The [1 2 1] target gives the LMS almost no pull
-// near Nyquist, and without the leakage these taps drift until they move the
-// timing detector's zero crossing. The main tap leaks towards its reset value
-// instead, so that it keeps its gain and the VGA loop sets the amplitude. A
-// lane whose error reaches A |g0| adds nothing, because a wrong decision moves
-// the reference level by twice that.
+// Every step of an adapting tap other than tap 0 also takes 1/1024 of its
+// accumulator away (leakage), the main tap's towards its reset value and the
+// others' towards 0. Without it, the FIR trades its delay with the timing loop
+// and its gain with the VGA loop, and the taps drift. A lane whose error
+// reaches A |g0| adds nothing, because a wrong decision moves the reference
+// level by twice that.
 module rdc_fir_lms
   import rdc_pkg::*;
 (
@@ -119,10 +118,10 @@ module rdc_fir_lms
     logic                        adapt;
     logic                        gclk_acc;
 
-    if (t > MAIN_TAP) begin : g_leak
-      assign leak = (FIR_ACC_W + 1)'(acc) >>> LEAK_SHIFT;
-    end else if (t == MAIN_TAP) begin : g_main
+    if (t == MAIN_TAP) begin : g_main
       assign leak = ((FIR_ACC_W + 1)'(acc) >>> LEAK_SHIFT) - (FIR_ACC_W + 1)'(MAIN_TAP_RESET <<< (FIR_FRAC - LEAK_SHIFT));
+    end else if (t > 0) begin : g_leak
+      assign leak = (FIR_ACC_W + 1)'(acc) >>> LEAK_SHIFT;
     end else begin : g_hold
       assign leak = '0;
     end
