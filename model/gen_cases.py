@@ -1158,7 +1158,7 @@ def stream_watching_main_tap(case, cycles):
     return seen
 
 
-def fir_open(fir_taps=None, name="fir_open"):
+def fir_open(fir_taps=None, name="fir_open", runs=FIR_OPEN_RUNS, channel=PR121, seed=271):
     """Every FIR tap opened to the LMS while the timing loop tracks the partial-response channel.
 
     Each run locks from reset under the reset mask, and then FIR_MASK is
@@ -1166,14 +1166,14 @@ def fir_open(fir_taps=None, name="fir_open"):
     decisions are aligned to the channel bits once, before the write, so that
     a lost or doubled bit after it shows as wrong decisions.
     """
-    case = Case(name, 271, fir_taps)
+    case = Case(name, seed, fir_taps)
     failures = []
     marks = []
-    for index, (ppm, phase) in enumerate(FIR_OPEN_RUNS):
+    for index, (ppm, phase) in enumerate(runs):
         if index:
             case.reset()
-        case.channel = Channel(271 + index, FIR_OPEN_TRAINING + FIR_OPEN_CYCLES + 100,
-                               **dict(PR121, gain=1.0, offset=0.0, ppm=ppm, phase=phase))
+        case.channel = Channel(seed + index, FIR_OPEN_TRAINING + FIR_OPEN_CYCLES + 100,
+                               **dict(channel, gain=1.0, offset=0.0, ppm=ppm, phase=phase))
         origin = len(case.outputs)
         first = len(case.phases)
         case.stream(FIR_OPEN_TRAINING)
@@ -1208,9 +1208,14 @@ def fir_open(fir_taps=None, name="fir_open"):
                                status & 1))
     if failures:
         raise AssertionError("%s: %d of %d runs failed: %s"
-                             % (name, len(failures), len(FIR_OPEN_RUNS), "; ".join(failures)))
+                             % (name, len(failures), len(runs), "; ".join(failures)))
     case.note = "; ".join(marks)
     return case
+
+
+def fir_open_post121(fir_taps=None, name="fir_open_post121"):
+    """The same on the channel with a post-cursor at +500 ppm, where the pre-cursor must hold."""
+    return fir_open(fir_taps, name, ((500.0, 0.1),), POST121, 273)
 
 
 def slips_from(case, first):
@@ -1363,6 +1368,7 @@ def all_cases():
     yield startup_tanh()
     yield from startup_nonlinear()
     yield fir_open()
+    yield fir_open_post121()
     yield lock_mild()
     yield lock_mild_frozen()
     yield lock_post121()

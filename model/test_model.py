@@ -12,8 +12,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from gen_cases import (  # noqa: E402
-    fir_drift, fir_open, lock_mild, lock_mild_frozen, lock_post121, lock_post121_frozen,
-    startup_errors, startup_nonlinear, startup_tanh,
+    fir_drift, fir_open, fir_open_post121, lock_mild, lock_mild_frozen, lock_post121,
+    lock_post121_frozen, startup_errors, startup_nonlinear, startup_tanh,
 )
 from rdc_model import (  # noqa: E402
     CTRL, FIR_COEF, FIR_MASK, FIR_MU, GAIN_MU, INTERP_TAPS, PACC_MAX, PACC_MIN, PHASE, STATUS,
@@ -525,6 +525,7 @@ def test_startup_nonlinear_at_ten_taps():
 
 def test_fir_open_at_ten_taps():
     fir_open(10, "fir_open_10")
+    fir_open_post121(10, "fir_open_post121_10")
 
 
 def test_lock_cases_at_ten_taps():
