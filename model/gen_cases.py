@@ -545,6 +545,45 @@ def target_scaled():
     return case
 
 
+def lms_error_limits():
+    """Errors beyond the 5-bit range of the LMS error, which erasure leaves to targets with g0 above 1.
+
+    With the reset target the erasure limit is A = 64, so the rounded error
+    stays within -4 .. +4. The target [3 2 1] at A = 128 raises the limit to
+    384, and every tap adapts at fir_mu 0 with the timing loop frozen.
+    """
+    case = Case("lms_error_limits", 145)
+    case.channel = Channel(145, 1300, **MILD)
+    case.stream(1000)
+    case.write(CTRL, TIMING_FREEZE)
+    case.write(TARGET, 128 | 3 << 8 | 2 << 12 | 1 << 16)
+    case.write(FIR_MASK, (1 << case.fir_taps) - 1)
+    model = case.model
+    step = model.step
+    limits = [0, 0]
+
+    def tapped(valid, word):
+        slot = model.pipe[5]
+        if slot is not None and not model.fir_freeze:
+            erase = model.amplitude * abs(model.g[0])
+            for error in slot.e:
+                rounded = (error + 8) >> 4
+                if abs(error) < erase:
+                    limits[0] += rounded < -16
+                    limits[1] += rounded > 15
+        return step(valid, word)
+
+    model.step = tapped
+    case.stream(200)
+    del model.step
+    read_coefficients(case)
+    if not all(limits):
+        raise AssertionError("lms_error_limits: rounded errors below -16 in %d lanes and above "
+                             "15 in %d, both must occur" % tuple(limits))
+    case.note = "rounded LMS error below -16 in %d lanes and above 15 in %d" % tuple(limits)
+    return case
+
+
 def read_coefficients(case):
     values = []
     for tap in range(case.fir_taps):
@@ -1353,6 +1392,7 @@ def all_cases():
     yield forwarding()
     yield target_inverted()
     yield target_scaled()
+    yield lms_error_limits()
     yield loop_saturation()
     yield integrator_limit()
     yield slip()

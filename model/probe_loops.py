@@ -19,17 +19,13 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from channel import Channel  # noqa: E402
 import rdc_model  # noqa: E402
 from gen_cases import (  # noqa: E402
-    MILD, POST121, PR121, TANH, Case, decisions, error_rate, mean_square_error, slips, workload,
+    MILD, NONLINEAR_BENCH, POST121, PR121, TANH, Case, decisions, error_rate, mean_square_error,
+    slips, workload,
 )
-from rdc_model import CTRL, GAIN_MU, PHASE, STATUS, TARGET, TL_GAIN  # noqa: E402
+from rdc_model import CTRL, FIR_MASK, GAIN_MU, PHASE, STATUS, TARGET, TL_GAIN  # noqa: E402
 
 JOBS = 3
 FULL = False
-
-# The bench channel's transition shift, asymmetry and quadratic term on the
-# clean tanh readback, without its jitter and with a nominal AFE
-NONLINEAR_BENCH = dict(TANH, nlts=0.05, asymmetry=0.05, quadratic=0.03)
-
 
 def run(cycles, channel_args, writes=(), seed=5, base=MILD):
     case = Case("probe", seed)
@@ -450,14 +446,155 @@ def gain_bias():
     for vga_mu in (4, 16):
         _, _, _, gains = run(8000, dict(phase=0.3), [(GAIN_MU, vga_mu | 4 << 8)], seed=7)
         tail = gains[-4000:]
-        print("  vga_mu %2d: mean ge %+.1f (rounding alone predicts +%.0f)"
-              % (vga_mu, sum(tail) / len(tail), 128 / vga_mu))
+        print("  vga_mu %2d: mean ge %+.1f (one LSB of the accumulator is %.0f of ge)"
+              % (vga_mu, sum(tail) / len(tail), 256 / vga_mu))
 
 
-def biased(args):
-    """Run one probe function with another detector bias (numerator, shift)."""
-    bias, function, function_args = args
-    rdc_model.DETECTOR_BIAS = bias
+def nonlinear_startup_run(args):
+    taps, phase, seed, ppm, cycles, freeze_at = args
+    case = Case("probe", seed, taps)
+    case.channel = Channel(seed, cycles + 200, **dict(NONLINEAR_BENCH, gain=0.85, offset=0.9,
+                                                      phase=phase, ppm=ppm))
+    if freeze_at:
+        case.stream(freeze_at)
+        case.write(CTRL, 0x02)
+        case.stream(cycles - freeze_at)
+    else:
+        case.stream(2000)
+        early_offset = case.model.offset_code
+        case.stream(cycles - 2000)
+    model = case.model
+    last = len(case.outputs)
+    return dict(taps=taps, phase=phase, seed=seed, final=model.phase, slow=model.slow_clock,
+                lowest=min(case.phases), vga=model.vga_code, offset=model.offset_code,
+                early_offset=None if freeze_at else early_offset,
+                wrong=wrong_decisions(case, last - 2000, last))
+
+
+def nonlinear_runs(ppm, cycles, freeze_at, seeds):
+    runs = []
+    for taps in (6, 10):
+        for group in seeds:
+            draw = random.Random(1000 + group)
+            runs.extend((taps, draw.uniform(-0.1, 0.25), 100 * group + index, ppm, cycles,
+                         freeze_at) for index in range(16))
+    with ProcessPoolExecutor(JOBS) as pool:
+        return list(pool.map(nonlinear_startup_run, runs))
+
+
+def startup_nonlinear():
+    seeds = range(1, 17) if FULL else range(1, 5)
+    print("Start-ups from reset on NONLINEAR_BENCH at AFE gain 0.85 and offset +0.9 LSB, no "
+          "register written, 0 ppm, 20,000 cycles, channel phase drawn from -0.1 to +0.25 bit, "
+          "%d start-ups with 6 and with 10 taps" % (16 * len(seeds)))
+    results = nonlinear_runs(0.0, 20000, 0, seeds)
+    early = sorted(set(run["early_offset"] for run in results))
+    print("  " + startup_summary(results))
+    print("  offset code after 2,000 cycles %s, %d of them above 0; at the end %d .. %d"
+          % (" ".join("%+d" % value for value in early),
+             sum(run["early_offset"] > 0 for run in results),
+             min(run["offset"] for run in results), max(run["offset"] for run in results)))
+    print("The same at +300 ppm with CTRL 0x02 after 3,000 of 8,000 cycles")
+    results = nonlinear_runs(300.0, 8000, 3000, range(1, 3))
+    print("  " + startup_summary(results))
+
+
+OPEN_CHANNELS = (("PR121", PR121), ("POST121", POST121), ("TANH", TANH),
+                 ("NONLINEAR_BENCH", NONLINEAR_BENCH), ("MILD", MILD))
+
+
+def open_run(args):
+    name, base, taps, mask, ppm, phase, cycles = args
+    seed = 3 + int(ppm) + int(10 * phase)
+    case = Case("probe", seed, taps)
+    settings = dict(base, ppm=ppm, phase=phase)
+    if name != "MILD":
+        settings.update(gain=1.0, offset=0.0)
+    case.channel = Channel(seed, cycles + 4200, **settings)
+    case.stream(4000)
+    before = wrong_decisions(case, 2000, 4000)
+    case.write(FIR_MASK, ((1 << taps) - 1) if mask is None else mask)
+    case.stream(cycles)
+    model = case.model
+    last = len(case.outputs)
+    _, late = fixed_alignment(case, 4000, last, (2000, 4000))
+    return dict(name=name, taps=taps, mask=mask, ppm=ppm, phase=phase, before=before, late=late,
+                decisions=4 * (last - 4000), slow=model.slow_clock, final=model.phase,
+                lowest=min(case.phases[4000:]), vga=model.vga_code,
+                weights=[acc >> 12 for acc in model.acc])
+
+
+def open_line(run):
+    return ("  %(name)s, %(taps)d taps, %(ppm)3.0f ppm, phase %(phase)+.1f: %(late)d of %(decisions)d "
+            "wrong after the write, slow_clock %(slow)d, lowest P %(lowest)d, VGA %(vga)d, w %(w)s"
+            % dict(run, w=" ".join(str(value) for value in run["weights"])))
+
+
+def fir_open():
+    print("Every FIR tap opened to the LMS (FIR_MASK all ones) after 4,000 cycles from reset, "
+          "then 40,000 cycles, nominal AFE (MILD as it is), at one alignment taken from cycles "
+          "2,000 to 4,000")
+    runs = [(name, base, taps, None, ppm, phase, 40000) for name, base in OPEN_CHANNELS
+            for taps in (6, 10) for ppm in (0.0, 300.0, 500.0) for phase in (-0.3, 0.1, 0.5)]
+    with ProcessPoolExecutor(JOBS) as pool:
+        results = list(pool.map(open_run, runs))
+    for name, _ in OPEN_CHANNELS:
+        group = [run for run in results if run["name"] == name]
+        bad = [run for run in group if run["late"] or run["slow"] or run["before"]]
+        main = [run["weights"][2] for run in group]
+        print("  %s: %d of %d runs with a wrong decision after the write (at most %d), "
+              "slow_clock in %d, main tap %d .. %d, VGA %d .. %d at the end"
+              % (name, len(bad), len(group), max(run["late"] for run in group),
+                 sum(run["slow"] for run in group), min(main), max(main),
+                 min(run["vga"] for run in group), max(run["vga"] for run in group)))
+        if FULL or bad:
+            for run in (group if FULL else bad):
+                print("  " + open_line(run))
+    print("Only the main tap (0x3D) or only the pre-cursor (0x3B) opened besides the reset "
+          "mask, 6 taps")
+    runs = [(name, base, 6, mask, ppm, 0.1, 40000) for name, base in OPEN_CHANNELS[:2]
+            for mask in (0x3D, 0x3B) for ppm in (0.0, 300.0, 500.0)]
+    with ProcessPoolExecutor(JOBS) as pool:
+        for run in pool.map(open_run, runs):
+            print("  mask 0x%02X" % run["mask"] + open_line(run)[1:])
+    if FULL:
+        print("200,000 cycles after the write, 6 taps")
+        runs = [(name, base, 6, None, ppm, phase, 200000)
+                for name, base in (OPEN_CHANNELS[0], OPEN_CHANNELS[4])
+                for ppm in (0.0, 300.0) for phase in (-0.3, 0.5)]
+        with ProcessPoolExecutor(JOBS) as pool:
+            for run in pool.map(open_run, runs):
+                print(open_line(run))
+
+
+def offset_run(args):
+    base, gain, offset, seed = args
+    case = Case("probe", seed)
+    case.channel = Channel(seed, 12200, **dict(base, gain=gain, offset=offset, ppm=0.0,
+                                               phase=random.Random(seed).uniform(-0.1, 0.25)))
+    case.stream(12000)
+    last = len(case.outputs)
+    return case.model.phase == -96 or wrong_decisions(case, last - 2000, last) > 0
+
+
+def offset_range():
+    offsets = (-6.0, -5.0, -4.0, -3.0, 3.0, 4.0, 5.0, 6.0)
+    print("Start-ups from reset at 0 ppm, 12,000 cycles, six channel seeds each: how many end "
+          "at -96 or with a wrong det_bit in the last 2,000 cycles, by AFE offset in LSB")
+    for name, base in (("PR121", PR121), ("NONLINEAR_BENCH", NONLINEAR_BENCH)):
+        for gain in (0.85, 1.0):
+            runs = [(base, gain, offset, seed) for offset in offsets for seed in range(6)]
+            with ProcessPoolExecutor(JOBS) as pool:
+                failed = list(pool.map(offset_run, runs))
+            print("  %s, gain %.2f: %s" % (name, gain, ", ".join(
+                "%+.0f: %d" % (offset, sum(failed[6 * index:6 * index + 6]))
+                for index, offset in enumerate(offsets))))
+
+
+def with_lag(args):
+    """Run one probe function with another reference lag (numerator over 32)."""
+    lag, function, function_args = args
+    rdc_model.REFERENCE_LAG = lag
     return function(function_args)
 
 
@@ -478,41 +615,83 @@ def noise_run(args):
     return error_rate(case, last - 10000, last), case.model.slow_clock
 
 
-BIASES = (((0, 0), "none"), ((1, 4), "1/16"), ((1, 3), "1/8"), ((3, 4), "3/16"))
+def lowest_z(args):
+    taps, seed = args
+    model = rdc_model.RdcModel(6)
+    for addr, data in ((CTRL, 0x3A), (FIR_MASK, 0), (rdc_model.FIR_COEF + 8, 511),
+                       (TARGET, 255 | (taps[0] & 7) << 8 | (taps[1] & 7) << 12
+                        | (taps[2] & 7) << 16)):
+        model.write(addr, data)
+        model.step(0, 0)
+    draw = random.Random(seed)
+    lowest = 0
+    for _ in range(1500):
+        model.step(1, rdc_model.pack_samples([draw.choice((31, -32)) for _ in range(4)], 6))
+        slot = model.pipe[6]
+        if slot is not None:
+            lowest = min(lowest, slot.z)
+    return lowest, taps
 
 
-def bias():
-    print("Detector bias S (b y_lin) against the linear error and the loops' margins. The model "
-          "runs with b changed; the design has 3/16")
+def detector_range():
+    print("Lowest z over two runs of 1,500 blocks of random full-scale samples (+31, -32) for "
+          "each target with taps from -4, -3, 1, 2, 3 at A = 255, w[2] = 511, every loop frozen")
+    values = (-4, -3, 1, 2, 3)
+    runs = [((g0, g1, g2), seed) for g0 in values for g1 in values for g2 in values
+            for seed in (0, 1)]
+    with ProcessPoolExecutor(JOBS) as pool:
+        results = sorted(pool.map(lowest_z, runs))
+    print("  lowest %d with target %s; %d of %d runs below -20,000"
+          % (results[0][0], list(results[0][1]), sum(value < -20000 for value, _ in results),
+             len(results)))
+
+
+LAGS = (0, 3, 6, 9, 12)
+
+
+def reference():
+    print("Reference lag against the linear error and the loops' margins. The model runs with "
+          "the lag changed; the design has 9/32")
     noise_runs = [(base, 0.9, ppm) for base in (NONLINEAR_BENCH, POST121) for ppm in (0.0, 300.0)]
     startups = [(TANH, 0.85, 0.9, ppm, 6, phase, seed) for ppm in (0.0, 300.0)
                 for phase in (-0.5, -0.45, 0.0, 0.8) for seed in (1, 2, 3)]
     slip_runs = [(name, base, frozen, 6, ppm, phase) for name, base in SLIP_CHANNELS[:2]
                  for frozen in (False, True) for ppm in (300.0, 500.0) for phase in (-0.3, 0.5)]
-    for value, name in BIASES:
+    open_runs = [(name, base, 6, None, ppm, 0.1, 40000) for name, base in OPEN_CHANNELS[:2]
+                 for ppm in (0.0, 300.0, 500.0)]
+    for lag in LAGS:
         with ProcessPoolExecutor(JOBS) as pool:
-            errors = pool.submit(biased, (value, workload_errors, None))
-            noisy = list(pool.map(biased, [(value, noise_run, run) for run in noise_runs]))
-            started = list(pool.map(biased, [(value, startup_run, run) for run in startups]))
-            tracked = list(pool.map(biased, [(value, slip_run, run) for run in slip_runs]))
+            errors = pool.submit(with_lag, (lag, workload_errors, None))
+            noisy = list(pool.map(with_lag, [(lag, noise_run, run) for run in noise_runs]))
+            started = list(pool.map(with_lag, [(lag, startup_run, run) for run in startups]))
+            tracked = list(pool.map(with_lag, [(lag, slip_run, run) for run in slip_runs]))
+            opened = list(pool.map(with_lag, [(lag, open_run, run) for run in open_runs]))
+            locks = list(pool.map(with_lag, [(lag, detector_run, channel)
+                                             for channel in DETECTOR_CHANNELS]))
             without, with_tables, wrong = errors.result()
-        print("  b = %s: workload mean square of y - d %.0f without tables (det_bit error rate "
-              "%.4f) and %.0f with them; at 0.9 LSB rms noise det_bit error rate %s; start-ups "
-              "at gain 0.85 and +0.9 LSB on TANH at 0 and +300 ppm (12 each, 6 taps): %d with a "
-              "wrong det_bit in the last 2,000 cycles, %d at -96 on the way; slips on "
-              "NONLINEAR_BENCH and POST121: %d of %d runs with more than 20%% wrong"
-              % (name, without, wrong, with_tables,
+        print("  lag %2d/32: workload mean square of y - d %.0f without tables (det_bit error "
+              "rate %.4f) and %.0f with them; at 0.9 LSB rms noise det_bit error rate %s; "
+              "start-ups at gain 0.85 and +0.9 LSB on TANH at 0 and +300 ppm (12 each, 6 taps): "
+              "%d with a wrong det_bit in the last 2,000 cycles, %d at -96 on the way; slips on "
+              "NONLINEAR_BENCH and POST121: %d of %d runs with more than 20%% wrong; every tap "
+              "open on PR121 and POST121 at 0, +300 and +500 ppm: wrong decisions %s"
+              % (lag, without, wrong, with_tables,
                  " ".join("%.4f%s" % (rate, " (slow_clock)" if slow else "")
                           for rate, slow in noisy),
                  sum(run["wrong"] > 0 for run in started),
                  sum(run["lowest"] == -96 for run in started),
-                 sum(run["late"] > 3200 for run in tracked), len(tracked)))
+                 sum(run["late"] > 3200 for run in tracked), len(tracked),
+                 " ".join(str(run["late"]) for run in opened)))
+        for lock in locks:
+            print("  " + detector_lines(lock)[1].strip().replace("mean z", lock["name"] + ": mean z"))
         sys.stdout.flush()
 
 
 PROBES = dict(pull_in=pull_in, restart=restart, startup=startup, startup_tanh=startup_tanh,
               adapting=adapting, mild_frozen=mild_frozen, detector=detector, slips=slips_probe,
-              target_132=target_132, gain_bias=gain_bias, bias=bias)
+              target_132=target_132, gain_bias=gain_bias, startup_nonlinear=startup_nonlinear,
+              fir_open=fir_open, offset_range=offset_range, reference=reference,
+              detector_range=detector_range)
 
 if __name__ == "__main__":
     names = sys.argv[1:]

@@ -111,7 +111,8 @@ module alewife_rdc
   logic signed [ELIN_W-1:0]        e_lin [LANES];
   logic signed [YLIN_W-1:0]        y_lin5 [LANES];
   logic [BIN_W-1:0]                bin [LANES];
-  logic [ERASE_W-1:0]              erase_limit;
+  logic signed [S_W:0]             s_diff [3];
+  logic                            erase [LANES];
   logic                            slot_valid;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [LANES-1:0]                lane_det_valid;
@@ -268,7 +269,8 @@ module alewife_rdc
     .e_lin     (e_lin),
     .y_lin_out   (y_lin5),
     .bin         (bin),
-    .erase_limit (erase_limit),
+    .s_diff      (s_diff),
+    .erase       (erase),
     .valid       (slot_valid)
   );
 
@@ -280,7 +282,7 @@ module alewife_rdc
     .window_valid (y_valid),
     .e_lin        (e_lin),
     .e_valid      (slot_valid),
-    .erase_limit  (erase_limit),
+    .erase        (erase),
     .fir_freeze   (fir_freeze),
     .fir_mu       (fir_mu),
     .fir_mask     (fir_mask),
@@ -383,6 +385,7 @@ module alewife_rdc
     .test_mode        (test_mode),
     .e_lin            (e_lin),
     .s_sum            (s_sum),
+    .s_diff           (s_diff),
     .valid            (slot_valid),
     .tl_kp            (tl_kp),
     .tl_ki            (tl_ki),

@@ -16,7 +16,7 @@ module rdc_fir_lms
   input  logic                            window_valid,
   input  logic signed [ELIN_W-1:0]        e_lin [LANES],
   input  logic                            e_valid,
-  input  logic [ERASE_W-1:0]              erase_limit,
+  input  logic                            erase [LANES],
   input  logic                            fir_freeze,
   input  logic [2:0]                      fir_mu,
   input  logic [FIR_TAPS-1:0]             fir_mask,
@@ -30,7 +30,6 @@ module rdc_fir_lms
 
   logic signed [U_W-1:0]       window5 [WINDOW];
   logic signed [ELIN_W-1:0]    rounded [LANES];
-  logic [ELIN_W-1:0]           error_size [LANES];
   logic signed [E5_W-1:0]      e5 [LANES];
   logic signed [Q_W-1:0]       q [LANES][FIR_TAPS];
   logic                        q_valid;
@@ -58,8 +57,7 @@ module rdc_fir_lms
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       rounded[l] = (e_lin[l] + ELIN_W'(8)) >>> 4;
-      error_size[l] = e_lin[l][ELIN_W-1] ? ELIN_W'(-e_lin[l]) : ELIN_W'(e_lin[l]);
-      if (error_size[l] >= ELIN_W'(erase_limit))
+      if (erase[l])
         e5[l] = '0;
       else if (rounded[l] > ELIN_W'(15))
         e5[l] = 5'sd15;

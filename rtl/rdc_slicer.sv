@@ -3,11 +3,12 @@
 // The four thresholds A * (g1 a(n-1) + g2 a(n-2)), the eight targets A * S and
 // the eight reference levels depend on TARGET alone, so we hold them in
 // registers shared by the lanes. Each lane compares y_lin with the four
-// thresholds and forms its linear error against all eight reference levels at
-// once. The lanes then chain from lane 0 through 4:1 multiplexers on the two
-// previous decisions, and the same multiplexers pick the error, S and d. Lane 0
-// takes its previous decisions from lanes 3 and 2 of the previous valid slot in
-// the decision history.
+// thresholds and forms its linear error and erasure flag against all eight
+// reference levels at once. The lanes then chain from lane 0 through 4:1
+// multiplexers on the two previous decisions, and the same multiplexers pick
+// the error, the flag, S, d and the differences of S that the timing detector
+// multiplies. Lane 0 takes its previous decisions from lanes 3 and 2 of the
+// previous valid slot in the decision history.
 module rdc_slicer
   import rdc_pkg::*;
 (
@@ -29,7 +30,8 @@ module rdc_slicer
   output logic signed [ELIN_W-1:0]  e_lin [LANES],
   output logic signed [YLIN_W-1:0]  y_lin_out [LANES],
   output logic [BIN_W-1:0]          bin [LANES],
-  output logic [ERASE_W-1:0]        erase_limit,
+  output logic signed [S_W:0]       s_diff [3],
+  output logic                      erase [LANES],
   output logic                      valid
 );
 
@@ -41,13 +43,21 @@ module rdc_slicer
   logic signed [S_W-1:0]    s_value_next [8];
   logic signed [D_W-1:0]    d_value_next [8];
   logic signed [SLOPE_W-1:0] slope [8];
-  logic signed [D_W-1:0]    ref_value_next [8];
+  logic signed [D_W-1:0]    lag_value_next [8];
   logic [3:0]               g0_size;
   logic [ERASE_W-1:0]       erase_limit_next;
   logic signed [D_W-1:0]    threshold [4];
   logic signed [S_W-1:0]    s_value [8];
   logic signed [D_W-1:0]    d_value [8];
+  logic signed [D_W-1:0]    lag_value [8];
   logic signed [D_W-1:0]    ref_value [8];
+  logic [ERASE_W-1:0]       erase_limit;
+  logic                     erase_candidate [LANES][8];
+  logic                     erase_by_prior [LANES][4];
+  logic                     erase_pick [LANES];
+  logic signed [S_W-1:0]    last_s;
+  logic signed [S_W:0]      diff_by_prior [3][4];
+  logic signed [S_W:0]      diff_pick [3];
   logic                     inverted;
   logic                     candidate [LANES][4];
   logic signed [ELIN_W-1:0] error_candidate [LANES][8];
@@ -79,8 +89,7 @@ module rdc_slicer
       slope[i] = (i[2] ? SLOPE_W'(target_g1) : -SLOPE_W'(target_g1))
                + (i[1] ? SLOPE_W'(target_g2) - SLOPE_W'(target_g0) : SLOPE_W'(target_g0) - SLOPE_W'(target_g2))
                + (i[0] ? -SLOPE_W'(target_g1) : SLOPE_W'(target_g1));
-      ref_value_next[i] = d_value_next[i]
-                        + D_W'((LAG_PROD_W'(REFERENCE_LAG) * LAG_PROD_W'(amplitude) * LAG_PROD_W'(slope[i])) >>> 6);
+      lag_value_next[i] = D_W'((LAG_PROD_W'(REFERENCE_LAG) * LAG_PROD_W'(amplitude) * LAG_PROD_W'(slope[i])) >>> 6);
     end
     g0_size = target_g0[2] ? -4'(target_g0) : 4'(target_g0);
     erase_limit_next = ERASE_W'(target_a) * ERASE_W'(g0_size);
@@ -93,10 +102,17 @@ module rdc_slicer
     for (int i = 0; i < 8; i++) begin
       s_value[i] <= s_value_next[i];
       d_value[i] <= d_value_next[i];
-      ref_value[i] <= ref_value_next[i];
+      lag_value[i] <= lag_value_next[i];
     end
     inverted <= target_g0 < 0;
     erase_limit <= erase_limit_next;
+  end
+
+  // The reference levels take a second cycle, one add after the products
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      ref_value[i] <= d_value[i] + lag_value[i];
+    end
   end
 
   // Four candidate decisions and eight candidate errors per lane
@@ -110,6 +126,8 @@ module rdc_slicer
       end
       for (int i = 0; i < 8; i++) begin
         error_candidate[l][i] = ELIN_W'(y_lin[l]) - ELIN_W'(ref_value[i]);
+        erase_candidate[l][i] = (error_candidate[l][i] < 0 ? -error_candidate[l][i] : error_candidate[l][i])
+                              >= ELIN_W'(erase_limit);
       end
     end
   end
@@ -120,10 +138,12 @@ module rdc_slicer
       for (int i = 0; i < 4; i++) begin
         if (candidate[l][i]) begin
           error_by_prior[l][i] = error_candidate[l][4 + i];
+          erase_by_prior[l][i] = erase_candidate[l][4 + i];
           s_by_prior[l][i] = s_value[4 + i];
           d_by_prior[l][i] = d_value[4 + i];
         end else begin
           error_by_prior[l][i] = error_candidate[l][i];
+          erase_by_prior[l][i] = erase_candidate[l][i];
           s_by_prior[l][i] = s_value[i];
           d_by_prior[l][i] = d_value[i];
         end
@@ -143,10 +163,25 @@ module rdc_slicer
     a[3] = candidate[3][prior[3]];
   end
 
+  // Differences of S for the timing detector, S(-1) - S1, S0 - S2 and S1 - S3.
+  // Each is formed for the four values of the later lane's S before the chain
+  // picks one, so that the subtraction runs beside the chain.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      diff_by_prior[0][i] = (S_W + 1)'(last_s) - (S_W + 1)'(s_by_prior[1][i]);
+      diff_by_prior[1][i] = (S_W + 1)'(s_pick[0]) - (S_W + 1)'(s_by_prior[2][i]);
+      diff_by_prior[2][i] = (S_W + 1)'(s_pick[1]) - (S_W + 1)'(s_by_prior[3][i]);
+    end
+    diff_pick[0] = diff_by_prior[0][prior[1]];
+    diff_pick[1] = diff_by_prior[1][prior[2]];
+    diff_pick[2] = diff_by_prior[2][prior[3]];
+  end
+
   // Picks and amplitude bin
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       error[l] = error_by_prior[l][prior[l]];
+      erase_pick[l] = erase_by_prior[l][prior[l]];
       s_pick[l] = s_by_prior[l][prior[l]];
       d_pick[l] = d_by_prior[l][prior[l]];
       level[l] = BIN_W'(y_lin[l] >= bin_th0) + BIN_W'(y_lin[l] >= bin_th1) + BIN_W'(y_lin[l] >= bin_th2);
@@ -157,11 +192,14 @@ module rdc_slicer
   always_ff @(posedge clk) begin
     if (rst) begin
       decisions <= '0;
+      last_s <= '0;
       valid <= 1'b0;
     end else begin
       valid <= y_valid;
-      if (y_valid)
+      if (y_valid) begin
         decisions <= {a, decisions[DEC_W-1:LANES]};
+        last_s <= s_pick[LANES-1];
+      end
     end
   end
 
@@ -179,6 +217,10 @@ module rdc_slicer
       e_lin[l] <= error[l];
       y_lin_out[l] <= y_lin[l];
       bin[l] <= level[l];
+      erase[l] <= erase_pick[l];
+    end
+    for (int k = 0; k < 3; k++) begin
+      s_diff[k] <= diff_pick[k];
     end
   end
 

@@ -2,8 +2,8 @@
 //
 // The detector output z is registered at c+6, the filter products at c+7, the
 // step and the integrator at c+8 and the phase accumulator at c+9. We group z
-// by the error, so that it takes five products of e_lin and differences of S,
-// all from the slicer's registers. The phase copies that the interpolators hold
+// by the error, so that it takes five products of e_lin and S or differences
+// of S, all from the slicer's registers. The phase copies that the interpolators hold
 // are loaded from phase_next on phase_load. When the sample offset would pass
 // +1 we drop the accumulator by four samples and leave a skip pending, which
 // the next valid block at the interpolator takes.
@@ -17,6 +17,7 @@ module rdc_timing_loop
   input  logic                      test_mode,
   input  logic signed [ELIN_W-1:0]  e_lin [LANES],
   input  logic signed [S_W-1:0]     s_sum [LANES],
+  input  logic signed [S_W:0]       s_diff [3],
   input  logic                      valid,
   input  logic [7:0]                tl_kp,
   input  logic [7:0]                tl_ki,
@@ -36,7 +37,6 @@ module rdc_timing_loop
   localparam int STEP_SUM_W = GAIN_PROD_W + 1;
 
   logic signed [ELIN_W-1:0]       prev_e;
-  logic signed [S_W-1:0]          prev_s;
   logic signed [Z_W-1:0]          z_next;
   logic signed [Z_W-1:0]          z;
   logic                           z_valid;
@@ -64,7 +64,7 @@ module rdc_timing_loop
   logic                           gclk_integ;
   logic                           gclk_phase;
 
-  // e and S of lane 3 of the previous valid slot
+  // e of lane 3 of the previous valid slot
   rdc_clock_gate u_gate_prev (
     .clk         (clk),
     .enable      (valid | rst),
@@ -73,21 +73,19 @@ module rdc_timing_loop
   );
 
   always_ff @(posedge gclk_prev) begin
-    if (rst) begin
+    if (rst)
       prev_e <= '0;
-      prev_s <= '0;
-    end else begin
+    else
       prev_e <= e_lin[LANES-1];
-      prev_s <= s_sum[LANES-1];
-    end
   end
 
-  // Edge c+6, timing error. With e(-1) and S(-1) from the previous slot,
+  // Edge c+6, timing error. With e(-1) from the previous slot and the
+  // slicer's differences S(-1) - S1, S0 - S2 and S1 - S3,
   // z = -e(-1) S0 + e0 (S(-1) - S1) + e1 (S0 - S2) + e2 (S1 - S3) + e3 S2.
   assign z_next = -Z_W'(prev_e) * Z_W'(s_sum[0])
-                + Z_W'(e_lin[0]) * (Z_W'(prev_s) - Z_W'(s_sum[1]))
-                + Z_W'(e_lin[1]) * (Z_W'(s_sum[0]) - Z_W'(s_sum[2]))
-                + Z_W'(e_lin[2]) * (Z_W'(s_sum[1]) - Z_W'(s_sum[3]))
+                + Z_W'(e_lin[0]) * Z_W'(s_diff[0])
+                + Z_W'(e_lin[1]) * Z_W'(s_diff[1])
+                + Z_W'(e_lin[2]) * Z_W'(s_diff[2])
                 + Z_W'(e_lin[3]) * Z_W'(s_sum[2]);
 
   rdc_clock_gate u_gate_z (
