@@ -48,7 +48,8 @@ edge  work                                                                  unit
 2     sum of products, round, saturate to 8 bits                            ``rdc_interp``
 3     ``FIR_TAPS`` products in each lane                                    ``rdc_fir``
 4     adder tree, ``y_lin``                                                 ``rdc_fir``
-5     slicer: ``a_n``, ``S_n``, ``d_n``, bin, ``e_lin``; decision bus       ``rdc_slicer``
+5     slicer: ``a_n``, ``S_n``, ``d_n``, bin, ``e_lin`` and its erasure     ``rdc_slicer``
+      flag, differences of ``S``; decision bus
 6     table read address captured in the macro; timing error ``z``; FIR     ``rdc_vtable``,
       and gain error terms                                                  ``rdc_timing_loop``
 7     registered read data, field picked by bin; loop filter, LMS and gain  ``rdc_vtable``,
@@ -63,7 +64,7 @@ edge  work                                                                  unit
 
 *Reset state.* Reset clears every history, so that the first slots after reset
 are fully defined: the sample history and the FIR delay line hold 0, the decision
-history holds -1 (bit 0), and the timing detector's previous ``y_lin`` and ``S``
+history holds -1 (bit 0), and the timing detector's previous ``e_lin`` and ``S``
 are 0. The valid bits, loops, accumulators, codes and detector registers take the
 reset values of the interface specification. Each accumulator resets to its
 register's reset value with zero low bits, and the integrator ``I`` to 0. Pure
@@ -128,8 +129,9 @@ lane registers its ``FIR_TAPS`` products (18 bits), and at edge ``c+4`` it
 registers ``y_lin``, which has four bits below the ADC's LSB.
 
 Each coefficient is the top 10 bits of a 22-bit accumulator ``acc[t]``
-(``w[t] = acc[t] >>> 12``). The update uses the linear error of the slicer,
-rounded to 5 bits: ``e5 = sat5((e_lin + 8) >>> 4)``.
+(``w[t] = acc[t] >>> 12``). The update uses the slicer's linear error rounded
+to 5 bits, ``e5 = sat5((e_lin + 8) >>> 4)``, and erased: a lane whose error has
+``|e_lin| >= A |g0|`` gives ``e5 = 0``.
 
 - Edge ``c+6``: each lane registers ``q[l][t] = e5 * u[n-t]``, with the ``u``
   values that made that lane's ``y_lin``.
@@ -137,29 +139,50 @@ rounded to 5 bits: ``e5 = sat5((e_lin + 8) >>> 4)``.
   registered.
 - Edge ``c+8``: for a valid slot, with ``fir_freeze`` low and ``fir_mask`` bit
   ``t`` set, ``acc[t] = sat22(acc[t] - (q[t] << fir_mu) - leak[t])``. The
-  leakage ``leak[t]`` is ``acc[t] >>> 10`` for the taps after the main tap
-  (``t`` from 3 up) and 0 for taps 0 to 2.
+  leakage ``leak[t]`` is ``(acc[2] >>> 10) - 1024`` for the main tap, 0 for
+  tap 0 and ``acc[t] >>> 10`` for the pre-cursor and the taps after the main
+  tap.
 
 The new coefficients are used by the products at edge ``c+9`` and later. A host
 write to ``FIR_COEF[t]`` sets ``acc[t]`` to the written value shifted left by 12.
 It wins over the LMS step of the same edge, which is lost. At reset ``w[2]`` is
-256 (1.0), the other taps are 0, and the adapt mask holds taps 1 and 2. Held
-main and pre-cursor taps cannot move the FIR's delay, and the leakage keeps the
-taps after the main tap from building one.
+256 (1.0), the other taps are 0, and the adapt mask holds taps 1 and 2.
 
-The leakage is needed because the LMS has almost no restoring force near
-Nyquist. The ``[1 2 1]`` target has a double zero there, and ``e5`` is rounded
-to one ADC LSB. Without it, the taps after the main tap drift with alternating
-signs until they move the zero crossing of the timing detector, and the timing
-loop follows them to its lower limit. With it, each adapting tap after the main
-tap loses 1/1024 of its value per update. For ``w[3] = 17``, a typical settled
-value, that is a pull of 68 accumulator LSB per update.
+*Erasure.* A wrong tentative decision moves the reference level by
+``2 A |g0|``, so its error is almost always ``A |g0|`` or more. The LMS then
+leaves that lane out. During acquisition a quarter or more of the decisions
+can be wrong for some thousand cycles. Without erasure, tap 0 and the taps
+after the main tap can train on them into a state that keeps them wrong,
+while the timing loop runs to its lower limit (Limitations of the loops). A lane with
+a right decision and a large error, for example at a gain error of 25% or more
+on the outer levels, is left out as well. The other lanes still adapt, and
+the gain loop, which does not erase, removes such an error first.
 
-Taps 0 to 2 do not leak. The main tap must keep its gain when the host opens it
-to the LMS, and a leaking tap could not be held at a limit by a small constant
-error, because the leakage there (2048 per update) is larger than the LMS step
-of an error of a few LSB. Tap 0 ended within -28 .. -22 in the 100,000-cycle
-FIR probe under Limitations of the loops.
+*Leakage.* Each adapting tap except tap 0 loses 1/1024 of its distance from
+its reset value per update. The leaks give a restoring force to three
+settings that the LMS alone leaves free:
+
+- The taps after the main tap. The LMS has almost no restoring force near
+  Nyquist, because the ``[1 2 1]`` target has a double zero there and ``e5``
+  is rounded to one ADC LSB. Without leakage these taps drift with
+  alternating signs until they move the zero crossing of the timing detector,
+  and the timing loop follows them to its lower limit. For ``w[3] = 17``, a
+  typical settled value, the leak pulls 68 accumulator LSB per update.
+- The delay. With the pre-cursor open, a shift of the FIR's delay and an
+  equal shift of the loop's phase give the same samples, so the two can move
+  together. Without the leak the pre-cursor walks to -70 or beyond on the
+  partial-response channel with a post-cursor (``POST121`` under Limitations
+  of the loops), and at +300 to +500 ppm the equalizer then loses its margin.
+  With it the pre-cursor stays near -10.
+- The amplitude. With the main tap open, the main tap and the VGA code both
+  set the amplitude. On a non-linear readback the FIR's gradient and the gain
+  loop's settle at slightly different amplitudes, and without a leak the two
+  walk apart until the VGA code reaches 255 and the main tap 0. The main tap
+  therefore leaks towards 256. The leak pulls 4 accumulator LSB per update for
+  each LSB of ``w[2]`` away from 256, so a main tap held at 511 by the LMS
+  needs a step of 1,020 per update against it.
+
+Tap 0 does not leak, so that a small constant error can hold it at a limit.
 
 Slicer
 ------
@@ -178,9 +201,30 @@ hardware computes the four candidate decisions of each lane and chains them with
 registered, so they follow a write one cycle later.
 
 At edge ``c+5`` the slicer registers for each lane ``a_n``, ``S_n`` (5 bits),
-``d_n`` (13 bits), the linear error ``e_lin = y_lin - d_n`` (14 bits), ``y_lin``
-and the amplitude bin ``b = [y_lin >= th0] + [y_lin >= th1] + [y_lin >= th2]``
-(0 to 3), with ``th0..th2`` 12 bits signed.
+``d_n`` (13 bits), the linear error ``e_lin = y_lin - r_n`` (14 bits), its
+erasure flag ``|e_lin| >= A |g0|``, ``y_lin`` and the amplitude bin
+``b = [y_lin >= th0] + [y_lin >= th1] + [y_lin >= th2]`` (0 to 3), with
+``th0..th2`` 12 bits signed. For the timing detector it also registers the
+three differences ``S_(n-1) - S_(n+1)`` of lanes 0 to 2 (6 bits), lane 0
+taking ``S`` of lane 3 of the previous valid slot from a register of its own
+that reset clears. The flag and the differences are formed for each candidate
+beside the decision chain and picked by its multiplexers, like the error.
+
+*Reference level.* The linear error is taken against the target moved later
+by 9/32 of its central difference, not against ``d_n`` itself:
+
+``r_n = A S_n + ((9 * A * c_n) >>> 6)`` with ``c_n = g1 a_n + (g2 - g0) a_(n-1) - g1 a_(n-2)``
+
+``c_n / 2`` is the central difference of the target at the three cursors, so
+for ``[1 2 1]`` the reference pulse is ``[1.28 2 0.72]`` and, at ``A = 64``,
+``r_n = d_n + 18 (a_n - a_(n-2))``. The FIR's LMS, the timing detector and the
+gain and offset loops all work from this error, and the tables from
+``y_n - d_n``. The eight reference levels depend on TARGET alone. ``A S`` and
+the lag term are registered beside the thresholds and their sum one cycle
+later, so the levels follow a write of TARGET two cycles after it, and the
+lanes pick the error from eight candidates as before. ``r_n`` fits 13 bits
+for every TARGET (at most ``255 * 12 + 537``). Timing loop, Where the loop settles, gives the reason for
+the lag.
 
 The decision bus is 12 bits: the decisions of the slot and of the two previous
 valid slots. The window of the table of lag ``k`` in lane ``l`` is
@@ -246,29 +290,33 @@ slot's valid bit. The detector registers keep their values through bubbles.
 Timing loop
 -----------
 
-The Mueller-Muller detector reads ``y_lin`` and not ``y_n``. The tables would
-otherwise learn the residual timing error and hide it from the detector. Since
-``y_lin`` and ``S_n`` are both known at edge ``c+5``, the detector works right
-behind the slicer. For a valid slot, edge ``c+6`` registers
+The Mueller-Muller detector reads the linear error and not ``y_n``. The tables
+would otherwise learn the residual timing error and hide it from the detector.
+For a valid slot, edge ``c+6`` registers
 
-``z = sum over lanes of (y_lin[n] * S_(n-1) - y_lin[n-1] * S_n + S_n * b(y_lin[n]))``
+``z = sum over lanes of (e_lin[n] * S_(n-1) - e_lin[n-1] * S_n)``
 
-with ``b(y) = (3 * y) >>> 4``, where lane 0 takes ``y_lin[n-1]`` and ``S_(n-1)``
-from lane 3 of the previous valid slot. ``z`` is 19 bits. ``d = A S``, so the
-loop gain absorbs ``A``. The hardware groups the sum by ``S``. Edge ``c+5``
-registers the factors ``y_lin[n+1] - y_lin[n-1] + b(y_lin[n])`` of lanes 0 to 2
-and ``b(y_lin[3]) - y_lin[2]`` of lane 3, so that ``z`` takes five products.
+where lane 0 takes ``e_lin[n-1]`` and ``S_(n-1)`` from lane 3 of the previous
+valid slot. ``z`` is 21 bits (at most 541,920 in size, for any TARGET).
+Because ``A S_n S_(n-1) - A S_(n-1) S_n`` is 0, ``z`` is the classic detector on
+``y_lin`` less the same sum taken over the lag term ``r_n - d_n``, which depends
+on the decisions alone. For the reset target at ``A = 64`` that term adds 72
+per lane on average. The hardware groups the sum by the error,
+``-e(-1) S0 + e0 (S(-1) - S1) + e1 (S0 - S2) + e2 (S1 - S3) + e3 S2``, with
+the differences of ``S`` from the slicer's registers, so that ``z`` takes
+five products of registered values.
 
-*Where the loop settles.* The first two terms are the plain Mueller-Muller
-error. On a symmetric pulse their mean is zero where the samples straddle the
-pulse's centre, but the slicer decides ``a_n`` from the smallest cursor
-(``g0 = 1``), which lies on the rising edge of the pulse. Its error-free window
-therefore reaches about 17 steps of 1/32 sample later than that zero and only
-about 5 earlier, and a loop that settled there lost a bit on a transient of a
-fifth of a sample. The third term adds 3/16 of ``sum y_lin * S_n``, which is
-about ``4 * 6 * A`` per slot at lock and scales with the signal like the rest
-of ``z``. It moves the zero about 6 steps later, to the middle of the window,
-whatever the gain. The figures are under Limitations of the loops.
+*Where the loop settles.* The mean of ``z`` is zero where the equalized pulse
+equals the reference pulse, which is also where the FIR's LMS drives it. An
+FIR with every tap open therefore has no delay to learn from the loop, and the
+loop none to chase in the FIR. The classic detector on ``d_n`` would settle
+where the pulse is symmetric about its middle cursor. The slicer, however,
+decides ``a_n`` from the smallest cursor (``g0 = 1``), which lies on the rising
+edge of the pulse, and its error-free window reaches about 17 steps of 1/32
+sample later than that point and only about 5 earlier. A loop that settles
+there loses a bit on a transient of a fifth of a sample. The reference's lag of
+9/32 of the central difference moves the zero about 6 steps later, into the
+middle of the window. The figures are under Limitations of the loops.
 
 The loop filter has a proportional gain ``tl_kp`` and an integral gain
 ``tl_ki``, both 8 bits unsigned, and a 24-bit integrator ``I``. Edge ``c+7``
@@ -335,11 +383,12 @@ Gain and offset loops
 Both loops use the linear error, so that they cannot trade against the tables.
 For a valid slot, edge ``c+6`` registers ``ge = sum over lanes of e_lin * S_n``
 (20 bits) and ``oe = sum over lanes of e_lin`` (16 bits), edge ``c+7`` registers the steps
-``(ge * vga_mu) >>> 8`` and ``(oe * off_mu) >>> 8``, and edge ``c+8`` updates
+rounded to nearest, ``(ge * vga_mu + 128) >>> 8`` and ``(oe * off_mu + 128) >>> 8``,
+and edge ``c+8`` updates
 
-``vga_acc = usat16(vga_acc - ((ge * vga_mu) >>> 8))``, unless ``vga_freeze``
+``vga_acc = usat16(vga_acc - ((ge * vga_mu + 128) >>> 8))``, unless ``vga_freeze``
 
-``off_acc = sat14(off_acc - ((oe * off_mu) >>> 8))``, unless ``offset_freeze``
+``off_acc = sat14(off_acc - ((oe * off_mu + 128) >>> 8))``, unless ``offset_freeze``
 
 ``vga_mu`` and ``off_mu`` are 8 bits unsigned. The codes are
 ``afe_vga_code = vga_acc >> 8`` (8 bits, reset 128) and
@@ -352,19 +401,26 @@ The gain error weights each sample by its target level ``S_n``, which is the
 LMS gradient of the amplitude. With random data and the reset target, the mean
 of ``ge`` is about ``-4 * 6 * A`` times the relative gain error, three times
 what a weight of ``sgn(d_n)`` gives, so the reset ``vga_mu`` of 4 moves the
-code by about one step in 70 cycles at a gain error of 15%.
+code by about one step in 70 cycles at a gain error of 15%. The reference's
+lag adds nothing to the mean of ``ge``, because ``sum c_n S_n`` is 0 over the
+eight decision patterns of any target.
+
+The steps are rounded to nearest. With the floor of the product each
+accumulator would creep up by half an LSB per update, and the VGA loop would
+settle about 2% above the target amplitude.
 
 Why the loops use different errors
 ----------------------------------
 
-The FIR, the gain loop and the offset loop adapt from ``e_lin = y_lin - d_n``.
-The tables adapt from ``sgn(y_n - d_n)``. The timing detector reads ``y_lin``.
-An FIR that adapts freely can learn a fractional delay and walk against the
-timing loop, so its main tap and pre-cursor are held by the adapt mask from reset,
-and the taps after the main tap leak towards zero.
-Tables that fed the timing detector would cancel most of its error. Every loop
-has a freeze bit and a host override. The override of the timing loop, a write
-of ``PHASE``, also clears its integrator.
+The FIR, the timing detector, the gain loop and the offset loop work from
+``e_lin``, the linear error against the reference level. Because the FIR and
+the detector share it, the detector's zero is the FIR's point of least error,
+and the FIR can adapt any tap while the loop runs. The tables adapt from
+``sgn(y_n - d_n)``, against the target, and would cancel most of the
+detector's error if they fed it. The FIR leaves out lanes whose error shows a
+wrong decision, and its main tap leaks towards 1.0, so that the VGA loop alone
+sets the amplitude. Every loop has a freeze bit and a host override. The
+override of the timing loop, a write of ``PHASE``, also clears its integrator.
 
 Limitations of the loops
 ------------------------
@@ -391,36 +447,54 @@ channel             readback
 =================== ==========================================================
 
 *Where the loop settles.* With the timing loop frozen after lock and ``P``
-stepped by ``PHASE`` writes, the mean ``z`` falls through zero at ``P`` = -0.5
-on ``PR121``, +0.5 on ``TANH``, +0.2 on ``NONLINEAR_BENCH`` and ``MILD`` and
-+2.4 on ``POST121``. No decision was wrong from -8 to +8 on the first two and
-from -8 to +6 on the next two, so the zero sits within 1.2 steps of the middle
-of the error-free window. On ``POST121`` single decisions fail (0.25% at
-``P`` = +4), which leaves a strict window of 0 .. +2 around the zero
-(``detector``). Without the bias term the zeros lay 1.3 to 3.8 steps above the
-window's early edge on every channel. Mean ``z`` stays positive for 12 to 14
-steps below the zero, so an early excursion is pulled back.
+stepped by ``PHASE`` writes, the mean ``z`` falls through zero at ``P`` = -5.0
+on ``PR121``, -3.8 on ``TANH``, -4.3 on ``NONLINEAR_BENCH``, -3.3 on
+``POST121`` and -4.5 on ``MILD``. No decision was wrong from -14 to +6, -14 to
++8, -14 to +2, -12 to +8 and -14 to +4 in the same order, so the zero lies 8.7
+to 10.2 steps above the early edge of the error-free window and 6.3 to 11.8
+below its late edge. Mean ``z`` stays positive for 11 to 13 steps below the
+zero, so an early excursion is pulled back (``detector``).
 
-*The bias against the linear error.* The loop now samples later than the phase
-of least ``y_lin - d``, so the equalized samples carry more residual ISI. In
-the ``workload`` case the mean square of ``y - d`` is 1,454 without the tables
-and 205 with them (units of ``y_lin``), against 378 and 73 with no bias. The
-bias of 3/16 is the smallest of none, 1/16, 1/8 and 3/16 with which no start-up
-below touched -96 or decided wrong at its end, no tracking run lost a bit, and
-the loop held lock at 0.9 LSB rms of noise on ``NONLINEAR_BENCH`` and
-``POST121`` at 0 and +300 ppm. With no bias, 8 of 16 tracking runs lost a bit
-and all four noisy runs set ``slow_clock``. With 1/16, the mean square is 567
-(110 with tables) but every start-up touched -96 (``bias``).
+*The reference against the linear error.* The loop and the FIR settle on the
+reference pulse, so ``y_lin`` differs from the target by the lag term, 18 at
+``A = 64`` for each transition pattern. The tables, which adapt against the
+target, take it out of ``y_n``. In the ``workload`` case the mean square of
+``y - d`` is 952 without the tables and 114 with them (units of ``y_lin``,
+from the case's header). With the lag set to 0, 3/32, 6/32 and 12/32 in the
+model, the same mean squares were 306 and 65, 388 and 73, 594 and 96, and
+1,421 and 140. With no lag, 24 of 24 start-ups on ``TANH`` at gain 0.85 and
++0.9 LSB touched -96 and 2 ended with wrong decisions, and at 0.9 LSB rms of
+noise two of four runs set ``slow_clock``, one of them with 46% of the
+decisions wrong. With 3/32, 19 start-ups touched -96 and one noisy run had 17%
+wrong. From 6/32 on every start-up and every tracking run kept its bits
+(``reference``). 9/32 is kept rather than 6/32, at the cost of the higher
+mean square, because of the margins. With 9/32 the zero lies within 1.7 steps
+of the middle of the error-free window on every channel, and the window on
+``POST121`` is 20 steps wide. With 6/32 the zero lies 6.2 to 7.8 steps above
+the early edge on every channel and up to 3.8 steps from the middle, and the
+window on ``POST121`` is 14 steps wide.
 
-*Pull-in.* Start-ups from reset with the FIR frozen after 3,000 of 8,000
-cycles, at channel phases -0.5, -0.45, 0 and +0.8 bit, three seeds each, with 6
-and with 10 taps, all locked with no decision wrong in the last 2,000 cycles
-and without touching -96:
+*Pull-in.* Start-ups from reset reached lock with no decision wrong in their
+last 2,000 cycles and without touching -96 in every run below, with 6 and with
+10 taps:
 
-- ``PR121`` at +300 ppm, AFE gain 0.85 and offset +0.9 LSB (``startup``),
-- ``TANH`` at 0, +100 and +300 ppm with gain 0.85 and offset +0.9 LSB, and at
-  +300 ppm with gain 1.15 and +0.9 LSB or gain 0.85 and -0.9 LSB
-  (``startup_tanh``).
+- ``NONLINEAR_BENCH`` at 0 ppm, AFE gain 0.85 and offset +0.9 LSB, no register
+  written, 20,000 cycles, channel phase drawn from -0.1 to +0.25 bit: 512
+  start-ups, 256 with each tap count. The offset code stood at -2 to +2 after
+  2,000 cycles and at -5 or -4 at the end. The same corner at +300 ppm with
+  ``CTRL = 0x02`` after 3,000 of 8,000 cycles: 64 start-ups
+  (``--full startup_nonlinear``).
+- ``PR121`` at +300 ppm, gain 0.85 and offset +0.9 LSB, and ``TANH`` at 0,
+  +100 and +300 ppm with gain 0.85 and offset +0.9 LSB, at +300 ppm with gain
+  1.15 and +0.9 LSB or gain 0.85 and -0.9 LSB, and ``NONLINEAR_BENCH`` at
+  +300 ppm with gain 0.85 and +0.9 LSB, each at channel phases -0.5, -0.45, 0
+  and +0.8 bit with three seeds and ``CTRL = 0x02`` after 3,000 of 8,000
+  cycles: 24 start-ups each (``startup``, ``startup_tanh``).
+- ``PR121`` and ``NONLINEAR_BENCH`` at 0 ppm and gain 0.85 or 1.0, with
+  offsets of -5, -4, -3, +3, +4 and +5 LSB, six start-ups of 12,000 cycles
+  each: all locked but one on ``PR121`` at gain 1.0 and -5 LSB. At -6 LSB two
+  of six failed on every channel and gain, at +6 LSB two of six on ``PR121``
+  (``offset_range``).
 
 ``PR121`` at 0 ppm with gain 0.95 and offset +0.5 LSB locked at every channel
 phase from -0.5 to +0.8 bit with no wrong decision after 2,000 cycles
@@ -431,53 +505,53 @@ then wrote ``PHASE = 0`` and released the loops, and all 8 locked on ``PR121``
 decision after 4,000 cycles (``restart``). Pull-in at other loop gains is not
 tested.
 
-The pull-in range does not reach ``NONLINEAR_BENCH`` at gain 0.85 with +0.9
-LSB. At +300 ppm, 22 of the 24 start-ups still had 10 to 122 wrong decisions in
-their last 2,000 cycles, 6 touched -96 and 4 set ``slow_clock``
-(``startup_tanh``). At this corner the tentative decisions are about 17% wrong
-for 2,000 cycles, the offset loop first runs the wrong way, to a code of +4 or
-+5, and tap 0 trains to about -51 on the wrong decisions before the FIR is
-frozen. The same channel with offset 0 or +0.5 LSB, and ``TANH`` at the same
-corner, lock.
+During acquisition the tentative decisions can be a quarter wrong for some
+thousand cycles, and the offset loop, which works on the same decisions,
+then moves the wrong way at first in some start-ups (the code above 0 after
+2,000 cycles in 24 of the 512 at the corner above). The FIR's erasure keeps the
+FIR from training on those decisions, and the offset comes back once the
+decisions are right. The offset loop does not erase, because it would then
+stop wherever every lane's error reaches ``A |g0|``, that is for an offset of
+4 LSB or more at ``A = 64``, which it pulls in now.
 
 *Tracking.* From reset with a nominal AFE on ``NONLINEAR_BENCH`` and
 ``POST121``, and with ``MILD`` as it is, 40,000 cycles at +300, +400, +499.5
 and +500 ppm and channel phases of -0.3 and +0.5 bit, with 6 and 10 taps, kept
 every bit, with the FIR adapting and with ``CTRL = 0x02`` after 4,000 cycles.
-No run set ``slow_clock``. At one alignment taken from cycles 3,000 to 5,000,
-no decision in the last 4,000 cycles was wrong on ``NONLINEAR_BENCH`` and
-``MILD``, and 7 of the 32 runs on ``POST121`` had 1 to 11 of 16,000 wrong
-(``slips``). The FIR with its reset coefficients, frozen from reset, stayed in
-lock on ``MILD`` for 100,000 cycles at 0, +300 and +500 ppm, with 56 to 144
-wrong decisions during acquisition in the first 20,000 cycles and at most 14
-in any later 20,000 (``--full mild_frozen``).
+No run set ``slow_clock``, and at one alignment taken from cycles 3,000 to
+5,000 no decision in the last 4,000 cycles was wrong (``slips``). The FIR with
+its reset coefficients, frozen from reset, stayed in lock on ``MILD`` for
+100,000 cycles at 0, +300 and +500 ppm, with 41 to 87 wrong decisions during
+acquisition in the first 20,000 cycles and none after them
+(``--full mild_frozen``). With the FIR adapting under its reset mask and every
+loop on, 100,000 cycles on ``PR121`` at the same rates and channel phases -0.3
+and +0.5 bit stayed locked in all 12 runs, 6 with 6 taps and 6 with 10, with
+12 to 26 wrong decisions in the first 20,000 cycles and none after them. ``P``
+stayed within -20 .. -11, and the taps settled near ``-9 0 256 -4 -1 1``
+(``--full adapting``).
 
-*FIR against the timing loop.* With the FIR adapting under its reset mask and
-every loop on, 100,000 cycles on ``PR121`` at 0, +300 and +500 ppm and channel
-phases -0.3 and +0.5 bit stayed locked in all 12 runs, 6 with 6 taps and 6 with
-10 (``--full adapting``). 12 to 17 decisions were wrong during acquisition in
-the first 20,000 cycles and none after that. ``P`` stayed within -16 .. -6, and
-the taps settled near ``-27 0 256 17 11 -4``, with the four further taps of the
-10-tap FIR within -2 .. +1. Because the bias moves the loop away from the phase
-of least error, a FIR whose adapt mask also opens the pre-cursor and the main
-tap learns an earlier delay while the loop follows it, and the decisions fail
-after some thousand cycles. The host should open those taps only with the
-timing loop frozen, as the ``fir_adapt`` case does.
+*FIR with every tap open.* With ``FIR_MASK`` written to all ones after 4,000
+cycles of lock from reset, 40,000 further cycles on ``PR121``, ``POST121``,
+``TANH``, ``NONLINEAR_BENCH`` and ``MILD`` at 0, +300 and +500 ppm and channel
+phases -0.3, +0.1 and +0.5 bit, with 6 and 10 taps, gave no wrong decision
+after the write in any of the 90 runs, at one alignment taken before it. The
+main tap ended within 242 .. 256 and the VGA code within 131 .. 157. Opening
+only the main tap (0x3D) or only the pre-cursor (0x3B) gave none on ``PR121``
+and ``POST121`` either (``fir_open``). In 200,000 cycles after the write on ``PR121`` and
+``MILD`` at 0 and +300 ppm no decision was wrong either, the main tap ended
+within 252 .. 255 and the VGA code within 135 .. 148 (``--full fir_open``).
 
 *Targets.* The default target ``[1 2 1]`` and its inverse lock. ``[1 3 2]``
-on ``MILD`` ran the phase to -96 within 800 cycles and set ``slow_clock``,
-although no decision was wrong there (``target_132``). Case 5 of the design
-review is therefore tested with ``[-1 -2 -1]`` (``target_inverted``). A
-detector for an asymmetric target needs a start-up phase estimate, for example
-from a preamble, which this block does not have.
+on ``MILD`` took the phase to -39 within 800 cycles and to -96 by 8,000, and set
+``slow_clock`` (``target_132``). Case 5 of the design review is therefore tested
+with ``[-1 -2 -1]`` (``target_inverted``). A detector for an asymmetric target
+needs a start-up phase estimate, for example from a preamble, which this block
+does not have. The reference level follows any target, but its lag of 9/32 was
+chosen on ``[1 2 1]`` only.
 
-*Gain-step rounding.* The step ``(ge * vga_mu) >>> 8`` rounds towards minus
-infinity, so the accumulator is pushed up by half an LSB a step on average.
-At equilibrium on ``MILD`` the mean ``ge`` was +26.4 at ``vga_mu`` 4 and +7.5
-at 16, against +32 and +8 from the rounding alone (``gain_bias``). With
-``ge`` about ``4 * 6 * A`` times the relative gain error, the amplitude settles
-about 1.7% high at ``vga_mu`` 4 and 0.5% at 16. Rounding to nearest (adding
-128 before the shift) would remove this.
+*Gain-step rounding.* At equilibrium on ``MILD`` the mean ``ge`` was -4.2 at
+``vga_mu`` 4 and -1.4 at 16, a fifteenth and a tenth of one accumulator LSB
+(``gain_bias``).
 
 Clocks and resets
 -----------------

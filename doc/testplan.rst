@@ -25,21 +25,21 @@ Runs
    * - ``latency``
      - ``latency_loop`` and ``latency_ref`` against the model, then ``latency_ref`` once more with the perturbed sample moved by 24 LSB, which gives the first output that sample reaches. The figure is the first output that differs between the two cases, less that forward latency, printed as ``FIGURE loop_latency_cycles``.
      - specification, Timing loop (Latency), design review, case 4
-   * - ``registers,linear_reset,fir_adapt``
-     - The register map as the model sees it, streaming from reset with ``table_en`` at 0 and no preload, and every FIR tap adapting and then frozen, with the coefficients read back after each phase.
-     - design review, case 9, specification, Linear FIR and its LMS
+   * - ``registers,linear_reset,fir_adapt,startup_nonlinear_a,startup_nonlinear_b``
+     - The register map as the model sees it, streaming from reset with ``table_en`` at 0 and no preload, and every FIR tap adapting and then frozen, with the coefficients read back after each phase. Then the first 8 of 16 start-ups from reset with no register written on the non-linear readback at AFE gain 0.85 and offset +0.9 LSB.
+     - design review, case 9, specification, Linear FIR and its LMS, Limitations of the loops
    * - ``table_preload,forwarding``
      - Preload and read-back of all 16 tables, tables kept through a core reset, and one entry updated in almost every cycle.
      - design review, cases 3 and 9, specification, Table correction and its update
-   * - ``target_inverted,target_scaled,loop_saturation,integrator_limit``
-     - Timing loop with the target ``g = [-1 -2 -1]``, the target ``A = 48``, the step clipped at -4096 by ``tl_kp = 255`` alone, and the integrator wound into its upper limit of 2^23 - 1 through slips with the step at +4095. Then a ``PHASE`` write clears the integrator, the phase is held at -96 and the loop brings it back there from +63.
-     - design review, case 5, specification, Timing loop, Slicer
+   * - ``target_inverted,target_scaled,lms_error_limits,loop_saturation,integrator_limit,startup_nonlinear_c,fir_open_post121``
+     - Timing loop with the target ``g = [-1 -2 -1]``, the target ``A = 48``, the target ``[3 2 1]`` at ``A = 128`` with every tap adapting, whose erasure limit of 384 lets the LMS error reach both 5-bit limits, the step clipped at -4096 by ``tl_kp = 255`` alone, and the integrator wound into its upper limit of 2^23 - 1 through slips with the step at +4095. Then a ``PHASE`` write clears the integrator, the phase is held at -96 and the loop brings it back there from +63. Then start-ups 9 to 12 of the non-linear readback, and every FIR tap opened after lock on the post-cursor channel at +500 ppm.
+     - design review, case 5, specification, Timing loop, Slicer, Linear FIR and its LMS
    * - ``slip,slow_clock,lock_mild,lock_mild_frozen``
      - Slips at +300 ppm, three of them in ``afe_valid`` gaps, and the phase at -96 with ``slow_clock`` set, read and cleared at -300 ppm. Then 40,000 cycles from reset on the bench channel at +300 and at +500 ppm, with the FIR adapting and with it frozen after 4,000 cycles, in which no bit may be lost or doubled.
      - design review, cases 2, 14 and 15, specification, Timing loop (Skips), Limitations of the loops
-   * - ``gain_offset,main_tap_clamp``
-     - Gain and offset acquisition and a step in both. Then the main tap and its pre-cursor adapting at ``fir_mu = 2``, with the main tap held at its upper limit and released again 43 times, and every coefficient read back after each round.
-     - design review, case 1, specification, Linear FIR and its LMS
+   * - ``gain_offset,main_tap_clamp,startup_nonlinear_d,fir_open``
+     - Gain and offset acquisition and a step in both. Then the main tap and its pre-cursor adapting at ``fir_mu = 5``, with the main tap held at its upper limit against its leak and released again 40 times, and every coefficient read back after each round. Then start-ups 13 to 16 of the non-linear readback, and every FIR tap opened after lock on the partial-response channel at 0 and +300 ppm, 40,000 cycles each.
+     - design review, case 1, specification, Linear FIR and its LMS, Limitations of the loops
    * - ``longrun,lock_post121,lock_post121_frozen``
      - 66,000 cycles with every loop on, after which the pre-cursor and the main tap read back at their reset values. Then the same tracking runs as on the bench channel, on a ``[1 2 1]`` channel with a post-cursor of half a level that the FIR equalizes.
      - design review, cases 1 and 13, specification, Timing loop, Linear FIR and its LMS
@@ -73,10 +73,8 @@ first pulls in for 1,000 cycles under the reset mask and is then frozen. Then
 ``w[1]`` is written to 40 so that the pre-cursor has to move, and the case
 streams 1,500 cycles with ``afe_valid`` gaps, freezes the LMS for 1,000 cycles
 and adapts again for 500 cycles at ``fir_mu = 5``, reading every ``FIR_COEF``
-after each phase. The phase is held while every tap adapts. The detector's
-zero lies later than the phase of least error, so with the loop on a fully open
-FIR learns an earlier delay, the loop follows it, and the decisions fail after
-some thousand cycles. The ``target_scaled`` case sets
+after each phase. The phase is held while every tap adapts, and the
+``fir_open`` cases adapt every tap with the loop on. The ``target_scaled`` case sets
 ``A = 48``, so that every threshold of the slicer's ``g0 >= 0`` compare has
 bit 4 set (the thresholds are +-48 and +-144). With the reset target the
 thresholds are multiples of 64, and the inverted target takes the other
@@ -239,16 +237,21 @@ either.
      - The table reads in every cycle. Again only the read data changes, and
        both users take it in the cycle right after their own read.
 
-*Lower limit of the step.* ``y_lin`` lies within -2048 .. 2047 and S within -12
-.. 12, since S is a signed sum of the three 3-bit target taps. Each of the eight
-Mueller-Muller products in ``z`` is therefore at most 24,576 in size, and each
-of the four bias products ``S * ((3 y_lin) >>> 4)`` at most 4,608, so
-``|z| <= 215,040``. With ``tl_kp`` at most 255 and ``I`` at -2^23 or above,
-the unclipped step is at least (-215,040 * 255 - 2^23) / 256 = -246,968, which
-is 15,176 above -2^18. With ``I`` at 2^23 - 1 or below, the unclipped step is
-at most +246,967 by the same sum, so a positive ``step_wide`` stays below 2^18.
-The ``integrator_limit`` case clips the integrator at 2^23 - 1 in 327 updates
-(from the header of the generated case), and no case brings it to -2^23.
+*Lower limit of the step.* The survivor in ``rdc_timing_loop`` sets bit 18 of
+the 23-bit ``step_wide`` in the compare with -4096. It changes the outcome only
+for ``step_wide`` within -266,240 .. -262,145, where bit 18 is 0 and the forced
+bit lifts the value above -4096. With ``tl_kp`` at most 255 and ``I`` at
+-2^23 or above, that needs ``z`` of -230,276 or below. Each of the eight
+products of ``z`` is at most 5,644 * 12 in size (``e_lin`` against a
+reference level of at most 3,597, ``S`` within -12 .. 12), so the bound
+``|z| <= 541,920`` that sets its 21 bits does not rule this out, and the
+mutant is not proved harmless. The slicer ties ``e_lin`` to its own decision,
+so the bound is far from what inputs give: on the model, two runs of 1,500
+blocks of random full-scale samples (+31 and -32) for each of 125 targets at
+``A = 255`` with ``w[2] = 511`` gave ``z`` of -23,024 at the lowest
+(``python3 model/probe_loops.py detector_range``). No case brings
+``step_wide`` below -2^18, and the mutant stays a survivor of the default
+draw.
 
 *Added table reads.* A read changes nothing but the macro's registered read
 data, whether the macro keeps that data between reads or not. It has two users:

@@ -93,9 +93,9 @@ case                     contents
 ``slow_clock``           -300 ppm: the phase reaches -96 and ``slow_clock`` is set,
                          read, cleared and read again
 ``gain_offset``          gain and offset error, acquisition, and a step in both
-``main_tap_clamp``       taps 1 and 2 adapting at ``fir_mu = 2`` on a [1 2 1] channel
+``main_tap_clamp``       taps 1 and 2 adapting at ``fir_mu = 5`` on a [1 2 1] channel
                          at half the target scale, in rounds that hold the main tap at
-                         its upper limit and release it
+                         its upper limit against its leak and release it
 ``latency_loop``         the loop-latency stimulus with ``tl_kp = 255``: random samples
                          within +-3 LSB at ``P = 32`` with tap 0 as the only FIR tap,
                          which keep the decisions alternating and ``z`` at 0, and one
@@ -124,14 +124,28 @@ case                     contents
 ``lock_mild_frozen``     the same runs with ``CTRL = 0x02`` after 4,000 cycles
 ``lock_post121``         the runs of ``lock_mild`` on the post-cursor channel
 ``lock_post121_frozen``  the runs of ``lock_mild_frozen`` on the post-cursor channel
+``startup_nonlinear_a``  16 start-ups from reset with no register written, 20,000
+to ``_d``                cycles each, on the non-linear readback at 0 ppm, channel
+                         phase drawn from -0.1 to +0.25 bit, AFE gain 0.85 with +0.9
+                         LSB of offset, four start-ups in each of the four cases
+``fir_open``             two runs from reset on the partial-response channel with a
+                         nominal AFE, 0 ppm at channel phase -0.3 bit and +300 ppm at
+                         +0.5 bit: 4,000 cycles under the reset mask, then
+                         ``FIR_MASK`` with every tap set and 40,000 cycles
+``fir_open_post121``     the same on the post-cursor channel at +500 ppm and +0.1 bit
 ======================== ==============================================================
 
-``signal_free``, ``startup_errors`` and ``fir_drift`` use the partial-response
-channel (``PR121``, see Limitations of the loops in the specification), with
+``signal_free``, ``startup_errors``, ``fir_drift`` and ``fir_open`` use the
+partial-response channel (``PR121``, see Limitations of the loops in the
+specification), with
 channel gains of 0.85 to 1.15 and offsets within 1 LSB. ``startup_tanh`` uses
 tanh transitions 1 bit wide, without shift or asymmetry, and 0.3 LSB rms noise
-(``TANH``). The
-``lock_`` cases use the bench channel (``MILD``) and the post-cursor channel
+(``TANH``), and ``startup_nonlinear`` adds to it the transition shift,
+asymmetry and quadratic term of the bench channel (``NONLINEAR_BENCH``). The
+sixteen start-ups are four cases because the testbench reads at most 131,072
+stream lines of a case. ``fir_open_post121`` uses the post-cursor channel
+below with a nominal AFE. The ``lock_`` cases use the bench channel (``MILD``)
+and the post-cursor channel
 (``POST121``), which adds half a level at delay 3 to the partial-response pulse,
 so that the pulse is ``[1 2 1 0.5]``. Both run at AFE gain 0.95 and offset
 +0.5 LSB. The generator compares the model's decisions with the channel's bits
@@ -150,7 +164,13 @@ an error unless
   outputs and the phase never reaches -96,
 - in each run of a ``lock_`` case, at the alignment that fits outputs 4,000 to
   8,000 of the run best, no 1,000 of the last 8,000 outputs hold more than 1%
-  wrong decisions, and ``slow_clock`` reads 0 at the end.
+  wrong decisions, and ``slow_clock`` reads 0 at the end,
+- in each start-up of ``startup_nonlinear``, no decision is wrong in the last
+  2,000 outputs, and ``PHASE`` is not -96 and ``slow_clock`` reads 0 at the end,
+- in each run of ``fir_open`` and ``fir_open_post121``, no decision is wrong in
+  outputs 2,000 to 4,000, none is wrong after the ``FIR_MASK`` write at the
+  alignment found before it, the phase is never -96, ``slow_clock`` reads 0 at
+  the end and the main tap stays within 224 .. 288 at every edge.
 
 A lost or doubled bit leaves about half of the later decisions wrong. The bound
 of 1% lets single wrong decisions from noise pass, of which the ``lock_`` runs
@@ -159,8 +179,9 @@ have 0 to 6 in their last 32,000 (from the headers of the generated cases).
 The testbench then holds the RTL to the model in every cycle, and compares the
 register reads that end each round, start-up and run as well.
 ``model/test_model.py`` runs ``startup_errors``, ``fir_drift``,
-``startup_tanh`` and the four ``lock_`` cases at 10 taps with the same checks,
-because the RTL is built with 6 and the testbench cannot run them there.
+``startup_tanh``, the four ``lock_`` cases, ``startup_nonlinear``, ``fir_open``
+and ``fir_open_post121`` at 10 taps with the same checks, because the RTL is
+built with 6 and the testbench cannot run them there.
 
 On the RTL of commit b97daa7, which has neither the integrator hold nor the
 leakage, the run ``signal_free,startup_errors,fir_drift`` fails, and each case
@@ -184,6 +205,19 @@ run of the ``lock_`` cases loses a bit, with 15,923 to 16,072 of its last
 32,000 decisions wrong, and 7 of the 8 runs end with ``slow_clock`` set. At 10
 taps the same holds, except that the +300 ppm run of ``lock_post121_frozen``
 keeps its bits, and that case stops on its +500 ppm run.
+
+With ``model/rdc_model.py`` of commit ae935bc, whose detector has the bias
+term and whose FIR neither erases nor leaks its main tap and pre-cursor, the
+generator stops on ``startup_nonlinear`` and on both FIR cases. At 6 taps 9 of
+the 16 start-ups fail, 5 of them ending at -96 with 206 to 2,060 of their last
+8,000 decisions wrong and the others touching -96 with ``slow_clock`` set (8
+fail at 10 taps, 5 at -96). In both ``fir_open`` runs the phase reaches -96
+within about 11,000 cycles of the write, the main tap falls to 3 or 4 and
+about 66,000 of the 160,000 decisions after the write are wrong, at 6 and at
+10 taps. ``fir_open_post121`` also stops with the model of commit 2fd58ca,
+which has every change of this release but the pre-cursor's leak: the
+pre-cursor walks to -71 and 8,999 of 159,920 decisions are wrong after the
+write (121 at 10 taps).
 
 Coverage
 --------
@@ -340,6 +374,47 @@ The gain loop lost its sign select, which took five lines and three branch
 points. The two branches left are still the integrator's lower limit and the
 hold of the phase accumulator at 16383 with a skip pending, and the three
 survivors are the same.
+
+The changes of release 1.3 rework the loops' errors. The slicer forms
+``e_lin`` against a reference level, the target moved later by 9/32 of its
+central difference, from eight levels registered beside its thresholds. The
+timing detector of ``rdc_timing_loop`` takes the Mueller-Muller error of
+``e_lin`` from the slicer's registers, in place of the factors of ``y_lin``
+and the bias term it formed at ``c+5``, and ``z`` grows to 21 bits. The LMS
+of ``rdc_fir_lms`` erases a lane whose error reaches ``A |g0|``, the main tap
+leaks towards 256 and the pre-cursor towards 0, and ``rdc_gain_loop`` rounds
+both steps to nearest. The specification gives each change and its reason
+(Slicer, Linear FIR and its LMS, Timing loop, Gain and offset loops,
+Limitations of the loops). The model's unit tests
+``test_reference_error_and_detector_on_ideal_stream``,
+``test_fir_erasure_at_target_step``,
+``test_leakage_pulls_main_tap_to_reset_value_and_taps_from_1_to_zero`` and
+``test_gain_and_offset_steps_round_to_nearest`` check them on small streams,
+and each fails on the model of commit ae935bc.
+
+Every case was generated again. ``main_tap_clamp`` needed ``fir_mu = 5`` and
+a start at 510 to reach the limit against the leak, and ``startup_nonlinear``,
+``fir_open``, ``fir_open_post121`` and ``lms_error_limits`` were added (Cases,
+above). With erasure the 5-bit limits of the LMS error are reached only for
+a target with ``|g0|`` above 1 or a large ``A``, which ``lms_error_limits``
+sets. ``signoff run signoff/alewife_rdc.toml --only coverage,mutants`` on
+commit 1199fd4, before ``lms_error_limits``, gave 643 of 651 lines and 234 of
+238 branches, the two new ones left being the LMS error's limits, and caught
+28 of 30 mutants of the default draw and 20 of 20 in control logic. COVERAGE2
+
+================================= ========================= =========================
+result                            release 1.2               release 1.3
+================================= ========================= =========================
+lines                             645 of 649                TABLELINES
+branches                          233 of 235                TABLEBRANCHES
+mutants caught, general draw      28 of 30                  TABLEMUT
+mutants caught, control logic     19 of 20                  TABLECTRL
+================================= ========================= =========================
+
+The survivors of the general draw are the added table reads of lane 2, lag 1,
+and bit 18 of ``step_wide`` in the lower limit of the loop step. The wider
+``z`` takes away the bound that showed the second one harmless, and the
+testbench plan gives what is left of the argument (Mutant survivors).
 
 Mutants
 -------

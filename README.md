@@ -82,8 +82,9 @@ given as three points along the strap (`runs/grid_1.rst`).
 RTL freeze: the RTL was frozen at commit 4999072. The changes made since are
 listed with their reasons in `doc/verification.rst` (Changes after the RTL
 freeze): an unreachable phase clamp removed, the integrator hold and FIR
-leakage of release 1.1, and the timing detector's bias and the
-level-weighted gain error that followed it.
+leakage of release 1.1, the level-weighted gain error of release 1.2, and the
+reference level, the detector on the linear error, the FIR's erasure and
+leaks and the rounded gain and offset steps of release 1.3.
 
 Known weaknesses:
 
@@ -131,18 +132,20 @@ Known weaknesses:
   engines compute every candidate before selecting (about 6,000 cells), kept
   for timing (`doc/plan.rst`, Size).
 - The loops' known limitations are described with their figures in
-  `doc/plan.rst` (Limitations of the loops). The timing detector's bias puts
-  the loop in the middle of the slicer's error-free window, which keeps every
-  bit on every channel tried, but the loop then samples later than the phase
-  of least linear error. In the `workload` case the mean square of `y - d`
-  is 1,454 without the tables and 205 with them, against 378 and 73 with no
-  bias (`python3 model/probe_loops.py bias`). Start-ups on the non-linear
-  readback at AFE gain 0.85 with +0.9 LSB lie outside the pull-in range: 22 of
-  24 still decide wrong in their last 2,000 cycles. A FIR whose adapt mask
-  also opens the pre-cursor and the main tap walks against the loop unless
-  the loop is frozen. Pull-in is tested only at the default loop gains, the
-  target [1 3 2] does not lock, and the gain step's rounding sets the
-  amplitude about 1.7% high at the reset `vga_mu`.
+  `doc/plan.rst` (Limitations of the loops). The loop and the FIR settle on
+  a reference pulse, the target moved later by 9/32 of its central
+  difference, which keeps the loop in the middle of the slicer's error-free
+  window with any FIR tap adapting. The equalized samples then differ from
+  the target on transitions: in the `workload` case the mean square of
+  `y - d` is 952 without the tables and 114 with them, against 306 and 65
+  with no lag, which loses start-ups and lock at 0.9 LSB rms of noise, and
+  594 and 96 with a lag of 6/32, which passed the same runs with the zero
+  up to 3.8 steps of 1/32 sample from the window's middle, against 1.7 at
+  9/32 (`python3 model/probe_loops.py reference`).
+  During acquisition the offset loop still moves the wrong way at first in
+  some start-ups. Pull-in is tested only at the default loop gains, start-ups
+  at AFE offsets of 6 LSB fail in some runs, and the target [1 3 2] does not
+  lock.
 - The `integrator_limit` case reaches its check only because its stream ends
   on the limit: once there, the integrator still falls below it in about one
   valid cycle of six, and `tl_kp = 4` was chosen for where the stream ends.
