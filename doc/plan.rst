@@ -48,8 +48,8 @@ edge  work                                                                  unit
 2     sum of products, round, saturate to 8 bits                            ``rdc_interp``
 3     ``FIR_TAPS`` products in each lane                                    ``rdc_fir``
 4     adder tree, ``y_lin``                                                 ``rdc_fir``
-5     slicer: ``a_n``, ``S_n``, ``d_n``, bin, ``e_lin`` and its erasure     ``rdc_slicer``
-      flag, differences of ``S``; decision bus
+5     slicer: ``a_n``, ``S_n``, ``d_n``, bin, ``e_lin``, differences of     ``rdc_slicer``
+      ``S``; decision bus
 6     table read address captured in the macro; timing error ``z``; FIR     ``rdc_vtable``,
       and gain error terms                                                  ``rdc_timing_loop``
 7     registered read data, field picked by bin; loop filter, LMS and gain  ``rdc_vtable``,
@@ -201,14 +201,14 @@ hardware computes the four candidate decisions of each lane and chains them with
 registered, so they follow a write one cycle later.
 
 At edge ``c+5`` the slicer registers for each lane ``a_n``, ``S_n`` (5 bits),
-``d_n`` (13 bits), the linear error ``e_lin = y_lin - r_n`` (14 bits), its
-erasure flag ``|e_lin| >= A |g0|``, ``y_lin`` and the amplitude bin
-``b = [y_lin >= th0] + [y_lin >= th1] + [y_lin >= th2]`` (0 to 3), with
-``th0..th2`` 12 bits signed. For the timing detector it also registers the
-three differences ``S_(n-1) - S_(n+1)`` of lanes 0 to 2 (6 bits), lane 0
-taking ``S`` of lane 3 of the previous valid slot from a register of its own
-that reset clears. The flag and the differences are formed for each candidate
-beside the decision chain and picked by its multiplexers, like the error.
+``d_n`` (13 bits), the linear error ``e_lin = y_lin - r_n`` (14 bits), ``y_lin``
+and the amplitude bin ``b = [y_lin >= th0] + [y_lin >= th1] + [y_lin >= th2]``
+(0 to 3), with ``th0..th2`` 12 bits signed. For the timing detector it also
+registers the three differences ``S_(n-1) - S_(n+1)`` of lanes 0 to 2 (6 bits),
+lane 0 taking ``S`` of lane 3 of the previous valid slot from a register of its
+own that reset clears. The differences are formed for each candidate of the
+later lane beside the decision chain and picked by its multiplexers, like the
+error. The erasure limits ``+-A |g0|`` are registered beside the thresholds.
 
 *Reference level.* The linear error is taken against the target moved later
 by 9/32 of its central difference, not against ``d_n`` itself:

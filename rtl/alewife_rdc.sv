@@ -112,7 +112,8 @@ module alewife_rdc
   logic signed [YLIN_W-1:0]        y_lin5 [LANES];
   logic [BIN_W-1:0]                bin [LANES];
   logic signed [S_W:0]             s_diff [3];
-  logic                            erase [LANES];
+  logic signed [ELIN_W-1:0]        erase_high;
+  logic signed [ELIN_W-1:0]        erase_low;
   logic                            slot_valid;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [LANES-1:0]                lane_det_valid;
@@ -270,7 +271,8 @@ module alewife_rdc
     .y_lin_out   (y_lin5),
     .bin         (bin),
     .s_diff      (s_diff),
-    .erase       (erase),
+    .erase_high  (erase_high),
+    .erase_low   (erase_low),
     .valid       (slot_valid)
   );
 
@@ -282,7 +284,8 @@ module alewife_rdc
     .window_valid (y_valid),
     .e_lin        (e_lin),
     .e_valid      (slot_valid),
-    .erase        (erase),
+    .erase_high   (erase_high),
+    .erase_low    (erase_low),
     .fir_freeze   (fir_freeze),
     .fir_mu       (fir_mu),
     .fir_mask     (fir_mask),

@@ -16,7 +16,8 @@ module rdc_fir_lms
   input  logic                            window_valid,
   input  logic signed [ELIN_W-1:0]        e_lin [LANES],
   input  logic                            e_valid,
-  input  logic                            erase [LANES],
+  input  logic signed [ELIN_W-1:0]        erase_high,
+  input  logic signed [ELIN_W-1:0]        erase_low,
   input  logic                            fir_freeze,
   input  logic [2:0]                      fir_mu,
   input  logic [FIR_TAPS-1:0]             fir_mask,
@@ -57,7 +58,7 @@ module rdc_fir_lms
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       rounded[l] = (e_lin[l] + ELIN_W'(8)) >>> 4;
-      if (erase[l])
+      if (e_lin[l] >= erase_high || e_lin[l] <= erase_low)
         e5[l] = '0;
       else if (rounded[l] > ELIN_W'(15))
         e5[l] = 5'sd15;

@@ -3,12 +3,12 @@
 // The four thresholds A * (g1 a(n-1) + g2 a(n-2)), the eight targets A * S and
 // the eight reference levels depend on TARGET alone, so we hold them in
 // registers shared by the lanes. Each lane compares y_lin with the four
-// thresholds and forms its linear error and erasure flag against all eight
-// reference levels at once. The lanes then chain from lane 0 through 4:1
-// multiplexers on the two previous decisions, and the same multiplexers pick
-// the error, the flag, S, d and the differences of S that the timing detector
-// multiplies. Lane 0 takes its previous decisions from lanes 3 and 2 of the
-// previous valid slot in the decision history.
+// thresholds and forms its linear error against all eight reference levels at
+// once. The lanes then chain from lane 0 through 4:1 multiplexers on the two
+// previous decisions, and the same multiplexers pick the error, S, d and the
+// differences of S that the timing detector multiplies. Lane 0 takes its
+// previous decisions from lanes 3 and 2 of the previous valid slot in the
+// decision history.
 module rdc_slicer
   import rdc_pkg::*;
 (
@@ -31,18 +31,21 @@ module rdc_slicer
   output logic signed [YLIN_W-1:0]  y_lin_out [LANES],
   output logic [BIN_W-1:0]          bin [LANES],
   output logic signed [S_W:0]       s_diff [3],
-  output logic                      erase [LANES],
+  output logic signed [ELIN_W-1:0]  erase_high,
+  output logic signed [ELIN_W-1:0]  erase_low,
   output logic                      valid
 );
 
-  localparam int SLOPE_W = 6;
-  localparam int LAG_PROD_W = 18;
+  localparam int LAG_W = 18;
 
   logic signed [S_W-1:0]    past [4];
   logic signed [D_W-1:0]    threshold_next [4];
   logic signed [S_W-1:0]    s_value_next [8];
   logic signed [D_W-1:0]    d_value_next [8];
-  logic signed [SLOPE_W-1:0] slope [8];
+  logic signed [LAG_W-1:0]  lag_scale;
+  logic signed [LAG_W-1:0]  lag_outer;
+  logic signed [LAG_W-1:0]  lag_inner;
+  logic signed [LAG_W-1:0]  lag_sum [8];
   logic signed [D_W-1:0]    lag_value_next [8];
   logic [3:0]               g0_size;
   logic [ERASE_W-1:0]       erase_limit_next;
@@ -51,10 +54,6 @@ module rdc_slicer
   logic signed [D_W-1:0]    d_value [8];
   logic signed [D_W-1:0]    lag_value [8];
   logic signed [D_W-1:0]    ref_value [8];
-  logic [ERASE_W-1:0]       erase_limit;
-  logic                     erase_candidate [LANES][8];
-  logic                     erase_by_prior [LANES][4];
-  logic                     erase_pick [LANES];
   logic signed [S_W-1:0]    last_s;
   logic signed [S_W:0]      diff_by_prior [3][4];
   logic signed [S_W:0]      diff_pick [3];
@@ -86,10 +85,21 @@ module rdc_slicer
     for (int i = 0; i < 8; i++) begin
       s_value_next[i] = (i[2] ? S_W'(target_g0) : -S_W'(target_g0)) + past[i % 4];
       d_value_next[i] = D_W'(amplitude) * D_W'(s_value_next[i]);
-      slope[i] = (i[2] ? SLOPE_W'(target_g1) : -SLOPE_W'(target_g1))
-               + (i[1] ? SLOPE_W'(target_g2) - SLOPE_W'(target_g0) : SLOPE_W'(target_g0) - SLOPE_W'(target_g2))
-               + (i[0] ? -SLOPE_W'(target_g1) : SLOPE_W'(target_g1));
-      lag_value_next[i] = D_W'((LAG_PROD_W'(REFERENCE_LAG) * LAG_PROD_W'(amplitude) * LAG_PROD_W'(slope[i])) >>> 6);
+    end
+
+    // Lag term (REFERENCE_LAG A c) >>> 6 with c = g1 a(n) + (g2 - g0) a(n-1) - g1 a(n-2).
+    // The outer cursors give 0 or +-2 g1 and the middle one +-(g2 - g0), so two
+    // products serve all eight levels.
+    lag_scale = LAG_W'(REFERENCE_LAG) * LAG_W'(amplitude);
+    lag_outer = lag_scale * LAG_W'(target_g1) * LAG_W'(2);
+    lag_inner = lag_scale * (LAG_W'(target_g2) - LAG_W'(target_g0));
+    for (int i = 0; i < 8; i++) begin
+      lag_sum[i] = (i[1] ? lag_inner : -lag_inner);
+      if (i[2] && !i[0])
+        lag_sum[i] = lag_sum[i] + lag_outer;
+      else if (!i[2] && i[0])
+        lag_sum[i] = lag_sum[i] - lag_outer;
+      lag_value_next[i] = D_W'(lag_sum[i] >>> 6);
     end
     g0_size = target_g0[2] ? -4'(target_g0) : 4'(target_g0);
     erase_limit_next = ERASE_W'(target_a) * ERASE_W'(g0_size);
@@ -105,7 +115,8 @@ module rdc_slicer
       lag_value[i] <= lag_value_next[i];
     end
     inverted <= target_g0 < 0;
-    erase_limit <= erase_limit_next;
+    erase_high <= ELIN_W'(erase_limit_next);
+    erase_low <= -ELIN_W'(erase_limit_next);
   end
 
   // The reference levels take a second cycle, one add after the products
@@ -126,8 +137,6 @@ module rdc_slicer
       end
       for (int i = 0; i < 8; i++) begin
         error_candidate[l][i] = ELIN_W'(y_lin[l]) - ELIN_W'(ref_value[i]);
-        erase_candidate[l][i] = (error_candidate[l][i] < 0 ? -error_candidate[l][i] : error_candidate[l][i])
-                              >= ELIN_W'(erase_limit);
       end
     end
   end
@@ -138,12 +147,10 @@ module rdc_slicer
       for (int i = 0; i < 4; i++) begin
         if (candidate[l][i]) begin
           error_by_prior[l][i] = error_candidate[l][4 + i];
-          erase_by_prior[l][i] = erase_candidate[l][4 + i];
           s_by_prior[l][i] = s_value[4 + i];
           d_by_prior[l][i] = d_value[4 + i];
         end else begin
           error_by_prior[l][i] = error_candidate[l][i];
-          erase_by_prior[l][i] = erase_candidate[l][i];
           s_by_prior[l][i] = s_value[i];
           d_by_prior[l][i] = d_value[i];
         end
@@ -181,7 +188,6 @@ module rdc_slicer
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       error[l] = error_by_prior[l][prior[l]];
-      erase_pick[l] = erase_by_prior[l][prior[l]];
       s_pick[l] = s_by_prior[l][prior[l]];
       d_pick[l] = d_by_prior[l][prior[l]];
       level[l] = BIN_W'(y_lin[l] >= bin_th0) + BIN_W'(y_lin[l] >= bin_th1) + BIN_W'(y_lin[l] >= bin_th2);
@@ -217,7 +223,6 @@ module rdc_slicer
       e_lin[l] <= error[l];
       y_lin_out[l] <= y_lin[l];
       bin[l] <= level[l];
-      erase[l] <= erase_pick[l];
     end
     for (int k = 0; k < 3; k++) begin
       s_diff[k] <= diff_pick[k];
