@@ -388,7 +388,7 @@ both steps to nearest. The specification gives each change and its reason
 Limitations of the loops). The model's unit tests
 ``test_reference_error_and_detector_on_ideal_stream``,
 ``test_fir_erasure_at_target_step``,
-``test_leakage_pulls_main_tap_to_reset_value_and_taps_from_1_to_zero`` and
+``test_leakage_pulls_main_tap_to_reset_value_and_other_taps_to_zero`` and
 ``test_gain_and_offset_steps_round_to_nearest`` check them on small streams,
 and each fails on the model of commit ae935bc.
 

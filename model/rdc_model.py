@@ -44,6 +44,10 @@ TABLES = 16
 PIPE_DEPTH = 14
 MAIN_TAP = 2
 FIR_LEAK_SHIFT = 10
+TAP0_LEAK_SHIFT = 12
+
+# Fraction bits of the VGA and offset accumulators below their codes
+CODE_FRAC = 12
 
 # The reference pulse is the target moved later by 9/32 of its central
 # difference. probe_loops.py changes the numerator to show what others give.
@@ -159,7 +163,7 @@ class RdcModel:
         self.pacc = 0
         self.phase = 0
         self.integrator = 0
-        self.vga_acc = 128 << 8
+        self.vga_acc = 128 << CODE_FRAC
         self.off_acc = 0
 
         self.history = [0] * 12
@@ -189,8 +193,8 @@ class RdcModel:
         pacc_before = self.pacc
 
         # AFE code registers
-        self.vga_code = self.vga_acc >> 8
-        self.offset_code = self.off_acc >> 8
+        self.vga_code = self.vga_acc >> CODE_FRAC
+        self.offset_code = self.off_acc >> CODE_FRAC
 
         # edge c+9: output sum and detector registers
         slot = pipe[9]
@@ -345,8 +349,8 @@ class RdcModel:
         slot = pipe[7]
         if slot is not None:
             slot.q_sum = slot.q
-            slot.ge_step = (slot.ge * self.vga_mu + 128) >> 8
-            slot.oe_step = (slot.oe * self.off_mu + 128) >> 8
+            slot.ge_step = (slot.ge * self.vga_mu + 8) >> 4
+            slot.oe_step = (slot.oe * self.off_mu + 8) >> 4
             slot.z_prop = slot.z * self.tl_kp
             slot.z_int = (slot.z * self.tl_ki) >> 6
 
@@ -364,13 +368,16 @@ class RdcModel:
                             value -= (acc[tap] >> FIR_LEAK_SHIFT) - (256 << 12 >> FIR_LEAK_SHIFT)
                         elif tap:
                             value -= acc[tap] >> FIR_LEAK_SHIFT
+                        else:
+                            value -= acc[tap] >> TAP0_LEAK_SHIFT
                         acc[tap] = sat(value, 22)
             if not self.vga_freeze:
                 value = self.vga_acc - slot.ge_step
-                self.vga_acc = 65535 if value > 65535 else 0 if value < 0 else value
+                top = (1 << (8 + CODE_FRAC)) - 1
+                self.vga_acc = top if value > top else 0 if value < 0 else value
             if not self.offset_freeze:
                 value = self.off_acc - slot.oe_step
-                self.off_acc = sat(value, 14)
+                self.off_acc = sat(value, 6 + CODE_FRAC)
             if not self.timing_freeze:
                 step = (slot.z_prop + self.integrator) >> 8
                 if step < -4096:
@@ -492,8 +499,8 @@ class RdcModel:
 
     def quiescent(self):
         return (not self.queued and all(slot is None for slot in self.pipe)
-                and self.vga_code == self.vga_acc >> 8
-                and self.offset_code == self.off_acc >> 8)
+                and self.vga_code == self.vga_acc >> CODE_FRAC
+                and self.offset_code == self.off_acc >> CODE_FRAC)
 
     def _register_exists(self, offset):
         if offset in (CTRL, STATUS, TARGET, BIN_TH0, BIN_TH1, BIN_TH2, TABLE_MU,
@@ -568,9 +575,9 @@ class RdcModel:
             self.phase = value
             self.integrator = 0
         elif addr == VGA_CODE:
-            self.vga_acc = (data & 0xFF) << 8
+            self.vga_acc = (data & 0xFF) << CODE_FRAC
         elif addr == OFFSET_CODE:
-            self.off_acc = signed(data, 6) << 8
+            self.off_acc = signed(data, 6) << CODE_FRAC
         else:
             self.acc[(addr - FIR_COEF) >> 2] = signed(data, 10) << 12
 

@@ -348,12 +348,10 @@ def test_gain_and_offset_steps_round_to_nearest():
     # At 5/4 of the target's scale e_lin = 16 S - 9 slope in every lane
     slots = ideal_slots(5)
     bits = decisions_of(slots)
-    rounded = 0
     for index, slot in enumerate(slots[1:], 1):
         assert slot.y_lin == [80 * level for level in slot.s], slot.y_lin
-        assert slot.ge_step == (slot.ge * 4 + 128) >> 8, (slot.ge, slot.ge_step)
-        assert slot.oe_step == (slot.oe * 4 + 128) >> 8, (slot.oe, slot.oe_step)
-        rounded += slot.ge_step != (slot.ge * 4) >> 8 or slot.oe_step != (slot.oe * 4) >> 8
+        assert slot.ge_step == (slot.ge * 4 + 8) >> 4, (slot.ge, slot.ge_step)
+        assert slot.oe_step == (slot.oe * 4 + 8) >> 4, (slot.oe, slot.oe_step)
         errors = []
         for lane in range(4):
             n = 4 * index + lane
@@ -361,24 +359,27 @@ def test_gain_and_offset_steps_round_to_nearest():
         assert slot.e == errors, (index, slot.e, errors)
         assert slot.ge == sum(error * level for error, level in zip(errors, slot.s))
         assert slot.oe == sum(errors)
-    assert rounded
 
-    # The accumulators take the rounded steps
+    # The accumulators take the rounded steps, which differ from the floor
+    # of the product in many updates
     model = RdcModel()
     write(model, CTRL, FIR_FREEZE | TIMING_FREEZE)
     write(model, GAIN_MU, 37 | 91 << 8)
     rng = random.Random(14)
     moved = 0
+    rounded = 0
     for _ in range(400):
         slot = model.pipe[7]
         vga, offset = model.vga_acc, model.off_acc
         model.step(1, pack_samples([rng.randint(-20, 20) for _ in range(4)], 6))
         if slot is None:
             continue
-        assert model.vga_acc == max(0, min(65535, vga - ((slot.ge * 37 + 128) >> 8)))
-        assert model.off_acc == sat(offset - ((slot.oe * 91 + 128) >> 8), 14)
+        assert model.vga_acc == max(0, min((1 << 20) - 1, vga - ((slot.ge * 37 + 8) >> 4)))
+        assert model.off_acc == sat(offset - ((slot.oe * 91 + 8) >> 4), 18)
         moved += model.vga_acc != vga
-    assert moved > 100
+        rounded += ((slot.ge * 37 + 8) >> 4) != (slot.ge * 37) >> 4
+        rounded += ((slot.oe * 91 + 8) >> 4) != (slot.oe * 91) >> 4
+    assert moved > 100 and rounded > 100, (moved, rounded)
 
 
 # FIR LMS
@@ -406,6 +407,8 @@ def expected_accumulators(model, slot, before):
             value -= (before[tap] >> 10) - 1024
         elif tap:
             value -= before[tap] >> 10
+        else:
+            value -= before[tap] >> 12
         after.append(sat(value, 22))
     return after
 
@@ -463,7 +466,7 @@ def test_fir_erasure_at_target_step():
     assert all(model.acc[tap] != 0 for tap in range(6)), model.acc
 
 
-def test_leakage_pulls_main_tap_to_reset_value_and_taps_from_1_to_zero():
+def test_leakage_pulls_main_tap_to_reset_value_and_other_taps_to_zero():
     for taps in (6, 10):
         for main in (200, 300):
             model = RdcModel(taps)
@@ -473,7 +476,7 @@ def test_leakage_pulls_main_tap_to_reset_value_and_taps_from_1_to_zero():
                 write(model, FIR_COEF + 4 * tap, value & 0x3FF)
 
             # Zero samples make every LMS term zero, so only the leakage acts,
-            # once per valid slot. Tap 0 keeps its value.
+            # once per valid slot. Tap 0 leaks four times slower.
             blocks = 1000
             for _ in range(blocks):
                 model.step(1, 0)
@@ -485,6 +488,8 @@ def test_leakage_pulls_main_tap_to_reset_value_and_taps_from_1_to_zero():
                         expected -= (expected >> 10) - 1024
                     elif tap:
                         expected -= expected >> 10
+                    else:
+                        expected -= expected >> 12
                 assert model.acc[tap] == expected, (taps, tap, model.acc[tap], expected)
             assert abs((model.acc[2] >> 12) - 256) < abs(main - 256) // 2, model.acc[2] >> 12
 

@@ -1,9 +1,10 @@
 // LMS update of the shared FIR coefficients from the four lanes.
 //
-// Every step of an adapting tap other than tap 0 also takes 1/1024 of its
-// accumulator away (leakage), the main tap's towards its reset value and the
-// others' towards 0. Without it, the FIR trades its delay with the timing loop
-// and its gain with the VGA loop, and the taps drift. A lane whose error
+// Every step of an adapting tap also takes 1/1024 of its accumulator away
+// (leakage), the main tap's towards its reset value and the others' towards 0.
+// Without it, the FIR trades its delay with the timing loop and its gain with
+// the VGA loop, and the taps drift. Tap 0 leaks by 1/4096 only, so that a
+// small constant error can still hold it at a limit. A lane whose error
 // reaches A |g0| adds nothing, because a wrong decision moves the reference
 // level by twice that.
 module rdc_fir_lms
@@ -28,6 +29,7 @@ module rdc_fir_lms
 
   localparam int QSUM_W = Q_W + 2;
   localparam int LEAK_SHIFT = 10;
+  localparam int TAP0_LEAK_SHIFT = 12;
 
   logic signed [U_W-1:0]       window5 [WINDOW];
   logic signed [ELIN_W-1:0]    rounded [LANES];
@@ -121,8 +123,8 @@ module rdc_fir_lms
       assign leak = ((FIR_ACC_W + 1)'(acc) >>> LEAK_SHIFT) - (FIR_ACC_W + 1)'(MAIN_TAP_RESET <<< (FIR_FRAC - LEAK_SHIFT));
     end else if (t > 0) begin : g_leak
       assign leak = (FIR_ACC_W + 1)'(acc) >>> LEAK_SHIFT;
-    end else begin : g_hold
-      assign leak = '0;
+    end else begin : g_slow
+      assign leak = (FIR_ACC_W + 1)'(acc) >>> TAP0_LEAK_SHIFT;
     end
 
     assign acc_next = (FIR_ACC_W + 1)'(acc) - ((FIR_ACC_W + 1)'(q_sum[t]) <<< fir_mu) - leak;

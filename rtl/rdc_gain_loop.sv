@@ -2,7 +2,8 @@
 //
 // Both steps are rounded to nearest. With the floor of the product, each
 // integrator would creep half a step per update, and the VGA loop would settle
-// 2% above the target amplitude.
+// 2% above the target amplitude. The accumulators keep 12 bits below their
+// codes, so that the rounding leaves no dead zone at the smallest step sizes.
 module rdc_gain_loop
   import rdc_pkg::*;
 (
@@ -25,9 +26,9 @@ module rdc_gain_loop
 );
 
   localparam int GAIN_PROD_W = GE_W + 9;
-  localparam int GAIN_STEP_W = GAIN_PROD_W - 8;
+  localparam int GAIN_STEP_W = GAIN_PROD_W - 4;
   localparam int OFF_PROD_W = GAIN_ERR_W + 9;
-  localparam int OFF_STEP_W = OFF_PROD_W - 8;
+  localparam int OFF_STEP_W = OFF_PROD_W - 4;
 
   logic signed [GE_W-1:0]        ge_next;
   logic signed [GAIN_ERR_W-1:0]  oe_next;
@@ -72,8 +73,8 @@ module rdc_gain_loop
   );
 
   always_ff @(posedge gclk_step) begin
-    ge_step <= GAIN_STEP_W'((GAIN_PROD_W'(ge) * GAIN_PROD_W'(signed'({1'b0, vga_mu})) + GAIN_PROD_W'(128)) >>> 8);
-    oe_step <= OFF_STEP_W'((OFF_PROD_W'(oe) * OFF_PROD_W'(signed'({1'b0, off_mu})) + OFF_PROD_W'(128)) >>> 8);
+    ge_step <= GAIN_STEP_W'((GAIN_PROD_W'(ge) * GAIN_PROD_W'(signed'({1'b0, vga_mu})) + GAIN_PROD_W'(8)) >>> 4);
+    oe_step <= OFF_STEP_W'((OFF_PROD_W'(oe) * OFF_PROD_W'(signed'({1'b0, off_mu})) + OFF_PROD_W'(8)) >>> 4);
   end
 
   always_ff @(posedge clk) begin
@@ -101,9 +102,9 @@ module rdc_gain_loop
   // A host write wins over the step of the same edge
   always_ff @(posedge gclk_vga) begin
     if (rst)
-      vga_acc <= VGA_ACC_W'(VGA_CODE_RESET << 8);
+      vga_acc <= VGA_ACC_W'(VGA_CODE_RESET << CODE_FRAC);
     else if (vga_write)
-      vga_acc <= {vga_value, 8'b0};
+      vga_acc <= {vga_value, {CODE_FRAC{1'b0}}};
     else if (vga_next > (GAIN_STEP_W + 1)'(2 ** VGA_ACC_W - 1))
       vga_acc <= '1;
     else if (vga_next < 0)
@@ -116,7 +117,7 @@ module rdc_gain_loop
     if (rst)
       off_acc <= '0;
     else if (offset_write)
-      off_acc <= {offset_value, 8'b0};
+      off_acc <= {offset_value, {CODE_FRAC{1'b0}}};
     else if (step_valid && !offset_freeze) begin
       if (off_next > (OFF_ACC_W + 3)'(2 ** (OFF_ACC_W - 1) - 1))
         off_acc <= {1'b0, {(OFF_ACC_W - 1){1'b1}}};

@@ -56,8 +56,9 @@ package rdc_pkg;
   // Gain and offset loops
   localparam int GAIN_ERR_W = 16;
   localparam int GE_W = 20;
-  localparam int VGA_ACC_W = 16;
-  localparam int OFF_ACC_W = 14;
+  localparam int CODE_FRAC = 12;
+  localparam int VGA_ACC_W = 8 + CODE_FRAC;
+  localparam int OFF_ACC_W = 6 + CODE_FRAC;
   localparam int VGA_CODE_W = 8;
   localparam int OFF_CODE_W = 6;
   localparam int VGA_CODE_RESET = 128;
