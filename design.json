@@ -58,7 +58,7 @@
       "+test=workload",
       "+test=latency",
       "+test=registers,linear_reset,fir_adapt,startup_nonlinear_a,startup_nonlinear_b",
-      "+test=table_preload,forwarding",
+      "+test=table_preload,forwarding,coefficient_write,offset_small_step",
       "+test=target_inverted,target_scaled,lms_error_limits,loop_saturation,integrator_limit,startup_nonlinear_c,fir_open_post121",
       "+test=slip,slow_clock,lock_mild,lock_mild_frozen",
       "+test=gain_offset,main_tap_clamp,startup_nonlinear_d,fir_open",

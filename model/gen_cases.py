@@ -584,6 +584,53 @@ def lms_error_limits():
     return case
 
 
+def coefficient_write():
+    """A host write of tap 0 far from its settled value, with every loop on, and the recovery.
+
+    After lock at +300 ppm, FIR_COEF[0] = -128 leaves the error of almost every
+    lane above the erasure limit, so the LMS takes no step from the error and
+    only tap 0's leak brings it back.
+    """
+    case = Case("coefficient_write", 147)
+    case.channel = Channel(147, 34100, **dict(PR121, ppm=300.0, phase=0.1))
+    case.stream(4000)
+    case.write(FIR_COEF, -128 & 0x3FF)
+    case.stream(30000)
+    weights = read_coefficients(case)
+    _, status = case.read(STATUS)
+    last = len(case.outputs)
+    wrong = wrong_decisions(case, last - 4000, last, 0)
+    if wrong or not -64 <= weights[0] <= 64:
+        raise AssertionError("coefficient_write: %d det_bit wrong in the last 4000 outputs, "
+                             "w %s at the end" % (round(wrong * 16000), weights))
+    case.note = "w %s and slow_clock %d at the end, no det_bit wrong in the last 4000 outputs" % (
+        " ".join(str(value) for value in weights), status & 1)
+    return case
+
+
+def offset_small_step():
+    """The smallest nonzero gain and offset steps (GAIN_MU = 0x0101) on tanh transitions.
+
+    At AFE gain 0.85 and offset +0.9 LSB both loops must still settle: the mean
+    of y - d over the last 8,000 decisions must lie within one offset code
+    (4 in units of y_lin).
+    """
+    case = Case("offset_small_step", 149)
+    case.channel = Channel(149, 40100, **dict(TANH, gain=0.85, offset=0.9, phase=0.1))
+    case.write(GAIN_MU, 1 | 1 << 8)
+    case.stream(40000)
+    _, vga = case.read(VGA_CODE)
+    _, offset = case.read(OFFSET_CODE)
+    errors = case.model_errors[-8000:]
+    mean = sum(errors) / len(errors)
+    if abs(mean) > 4:
+        raise AssertionError("offset_small_step: mean y - d %.1f over the last 8000 decisions, "
+                             "codes %d/%d" % (mean, vga, signed6(offset)))
+    case.note = "codes %d/%d, mean y - d %.1f over the last 8000 decisions" % (
+        vga, signed6(offset), mean)
+    return case
+
+
 def read_coefficients(case):
     values = []
     for tap in range(case.fir_taps):
@@ -1393,6 +1440,8 @@ def all_cases():
     yield target_inverted()
     yield target_scaled()
     yield lms_error_limits()
+    yield coefficient_write()
+    yield offset_small_step()
     yield loop_saturation()
     yield integrator_limit()
     yield slip()
