@@ -4,7 +4,7 @@ Alewife-RDC design review
 The plan was reviewed against the requirements by working concrete cases through
 it: ordinary operation, limits, errors and mode changes, and the budgets. Only
 faults shown with a failing case are listed. A second review of the plan added
-cases 13 to 18, a review of the revised power grid cases 19 to 21, and a review of the scan order, hold repair and clock trees of release 1.1 cases 28 to 36. Every fix is in the specification, and the last column names the
+cases 13 to 18, a review of the revised power grid cases 19 to 21, a review of the scan order, hold repair and clock trees of release 1.1 cases 28 to 36, and a review of the loops of release 1.3 (reference level, detector on the linear error, erasure, leaks and rounded steps), worked on the reference model, cases 37 to 40. Every fix is in the specification, and the last column names the
 testbench run or flow run that covers it.
 
 .. list-table::
@@ -196,3 +196,23 @@ testbench run or flow run that covers it.
      - low
      - None needed. The stages sit beside the tree's root buffer and drive only its input. The plan now says so.
      - ``scripts/clock_tree_report.tcl`` on ``route_10``
+   * - 37
+     - ``FIR_COEF[0] = -128`` written after lock on the partial-response channel leaves almost every lane's error above ``A |g0|``. Erasure takes away tap 0's whole gradient, tap 0 had no leak, and 14 to 42% of the decisions stayed wrong for 60,000 cycles at 0 to +500 ppm.
+     - medium
+     - Tap 0 leaks by 1/4096, which still lets a constant error hold it at a limit.
+     - bench case ``coefficient_write``
+   * - 38
+     - At 0 ppm, after a write of ``FIR_COEF[0] = -96`` during lock, the loop pulls in towards the lock point near -101. Its error-free window reaches above -96, so the phase holds at -96 and ``slow_clock`` is set again after a clear, with every decision right.
+     - medium
+     - None in the design: the phase range and the meaning of ``slow_clock`` are part of the interface. The plan states the case and the restart by ``PHASE = 0``.
+     - ``python3 model/probe_loops.py parked``
+   * - 39
+     - With ``GAIN_MU = 0x0101`` the steps, rounded to nearest at 8 bits below the code, were 0 for ``|oe| < 128``. The offset loop stopped at code -1 for +0.9 LSB of AFE offset, 0.65 LSB short.
+     - medium
+     - The VGA and offset accumulators keep 12 bits below their codes, so the step is ``(x * mu + 8) >>> 4`` with the same loop gain.
+     - bench case ``offset_small_step``
+   * - 40
+     - The plan said that the error of a wrong decision is almost always ``A |g0|`` or more. At 0.9 to 1.2 LSB rms of noise only the first wrong decision of a burst was erased, 56% of all wrong decisions.
+     - low
+     - The plan now says that the later decisions of a burst are taken against the slicer's own wrong history and are not all left out.
+     - none (a statement of the plan)

@@ -139,9 +139,9 @@ to 5 bits, ``e5 = sat5((e_lin + 8) >>> 4)``, and erased: a lane whose error has
   registered.
 - Edge ``c+8``: for a valid slot, with ``fir_freeze`` low and ``fir_mask`` bit
   ``t`` set, ``acc[t] = sat22(acc[t] - (q[t] << fir_mu) - leak[t])``. The
-  leakage ``leak[t]`` is ``(acc[2] >>> 10) - 1024`` for the main tap, 0 for
-  tap 0 and ``acc[t] >>> 10`` for the pre-cursor and the taps after the main
-  tap.
+  leakage ``leak[t]`` is ``(acc[2] >>> 10) - 1024`` for the main tap,
+  ``acc[0] >>> 12`` for tap 0 and ``acc[t] >>> 10`` for the pre-cursor and
+  the taps after the main tap.
 
 The new coefficients are used by the products at edge ``c+9`` and later. A host
 write to ``FIR_COEF[t]`` sets ``acc[t]`` to the written value shifted left by 12.
@@ -371,6 +371,15 @@ no readback), and can be reached during pull-in from reset with gain and offset
 errors beyond the range shown under Limitations of the loops. Firmware should
 therefore clear ``slow_clock`` once the loop has locked and read it after that.
 
+At 0 ppm the lock points lie 32 steps apart, and the loop can pull in towards
+one just below -96 (about -101 for the reset target) whose error-free window
+reaches above the limit. The phase then holds at -96 and ``slow_clock`` is set
+while every decision is right, 5 steps from the middle of the window. On the
+model this happened on ``PR121`` after a write of ``FIR_COEF[0] = -96`` during
+lock, and not on ``MILD`` (``python3 model/probe_loops.py parked``). Firmware
+that finds ``slow_clock`` set restarts the loop with ``PHASE = 0``, from which
+it locks again (``restart`` under Limitations of the loops).
+
 *Latency.* A sample captured at edge 0 changes ``y_lin`` at edge 4, ``z`` at edge
 6, ``step`` at 8 and the phase at 9, and the new phase is used for the block
 captured at edge 9. The loop takes 9 cycles, against the specification's limit
@@ -383,19 +392,19 @@ Gain and offset loops
 Both loops use the linear error, so that they cannot trade against the tables.
 For a valid slot, edge ``c+6`` registers ``ge = sum over lanes of e_lin * S_n``
 (20 bits) and ``oe = sum over lanes of e_lin`` (16 bits), edge ``c+7`` registers the steps
-rounded to nearest, ``(ge * vga_mu + 128) >>> 8`` and ``(oe * off_mu + 128) >>> 8``,
+rounded to nearest, ``(ge * vga_mu + 8) >>> 4`` and ``(oe * off_mu + 8) >>> 4``,
 and edge ``c+8`` updates
 
-``vga_acc = usat16(vga_acc - ((ge * vga_mu + 128) >>> 8))``, unless ``vga_freeze``
+``vga_acc = usat20(vga_acc - ((ge * vga_mu + 8) >>> 4))``, unless ``vga_freeze``
 
-``off_acc = sat14(off_acc - ((oe * off_mu + 128) >>> 8))``, unless ``offset_freeze``
+``off_acc = sat18(off_acc - ((oe * off_mu + 8) >>> 4))``, unless ``offset_freeze``
 
 ``vga_mu`` and ``off_mu`` are 8 bits unsigned. The codes are
-``afe_vga_code = vga_acc >> 8`` (8 bits, reset 128) and
-``afe_offset_code = off_acc >>> 8`` (6 bits signed, reset 0). They are registered
+``afe_vga_code = vga_acc >> 12`` (8 bits, reset 128) and
+``afe_offset_code = off_acc >>> 12`` (6 bits signed, reset 0). They are registered
 at the west pins at edge ``c+9`` and are loaded every cycle. A host write to
 ``VGA_CODE`` or ``OFFSET_CODE`` sets the accumulator to the code shifted left by
-8 and wins over that edge's step.
+12 and wins over that edge's step.
 
 The gain error weights each sample by its target level ``S_n``, which is the
 LMS gradient of the amplitude. With random data and the reset target, the mean
@@ -407,7 +416,11 @@ eight decision patterns of any target.
 
 The steps are rounded to nearest. With the floor of the product each
 accumulator would creep up by half an LSB per update, and the VGA loop would
-settle about 2% above the target amplitude.
+settle about 2% above the target amplitude. Rounding leaves a dead zone in
+which the step is 0, ``|ge * vga_mu| < 8`` and ``|oe * off_mu| < 8``. The 12
+bits below the codes keep it small: at ``off_mu = 1`` it corresponds to a mean
+error of 2 per lane, an eighth of an ADC LSB, where 8 bits below the code left
+2 LSB of offset uncorrected.
 
 Why the loops use different errors
 ----------------------------------
@@ -480,7 +493,7 @@ last 2,000 cycles and without touching -96 in every run below, with 6 and with
 
 - ``NONLINEAR_BENCH`` at 0 ppm, AFE gain 0.85 and offset +0.9 LSB, no register
   written, 20,000 cycles, channel phase drawn from -0.1 to +0.25 bit: 512
-  start-ups, 256 with each tap count. The offset code stood at -2 to +2 after
+  start-ups, 256 with each tap count. The offset code stood at -2 to +1 after
   2,000 cycles and at -5 or -4 at the end. The same corner at +300 ppm with
   ``CTRL = 0x02`` after 3,000 of 8,000 cycles: 64 start-ups
   (``--full startup_nonlinear``).
@@ -508,7 +521,7 @@ tested.
 During acquisition the tentative decisions can be a quarter wrong for some
 thousand cycles, and the offset loop, which works on the same decisions,
 then moves the wrong way at first in some start-ups (the code above 0 after
-2,000 cycles in 24 of the 512 at the corner above). The FIR's erasure keeps the
+2,000 cycles in 17 of the 512 at the corner above). The FIR's erasure keeps the
 FIR from training on those decisions, and the offset comes back once the
 decisions are right. The offset loop does not erase, because it would then
 stop wherever every lane's error reaches ``A |g0|``, that is for an offset of

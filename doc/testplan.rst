@@ -28,9 +28,9 @@ Runs
    * - ``registers,linear_reset,fir_adapt,startup_nonlinear_a,startup_nonlinear_b``
      - The register map as the model sees it, streaming from reset with ``table_en`` at 0 and no preload, and every FIR tap adapting and then frozen, with the coefficients read back after each phase. Then the first 8 of 16 start-ups from reset with no register written on the non-linear readback at AFE gain 0.85 and offset +0.9 LSB.
      - design review, case 9, specification, Linear FIR and its LMS, Limitations of the loops
-   * - ``table_preload,forwarding``
-     - Preload and read-back of all 16 tables, tables kept through a core reset, and one entry updated in almost every cycle.
-     - design review, cases 3 and 9, specification, Table correction and its update
+   * - ``table_preload,forwarding,coefficient_write,offset_small_step``
+     - Preload and read-back of all 16 tables, tables kept through a core reset, and one entry updated in almost every cycle. Then tap 0 written far from its settled value during lock, and the smallest gain and offset steps from reset.
+     - design review, cases 3, 9, 37 and 39, specification, Table correction and its update, Linear FIR and its LMS, Gain and offset loops
    * - ``target_inverted,target_scaled,lms_error_limits,loop_saturation,integrator_limit,startup_nonlinear_c,fir_open_post121``
      - Timing loop with the target ``g = [-1 -2 -1]``, the target ``A = 48``, the target ``[3 2 1]`` at ``A = 128`` with every tap adapting, whose erasure limit of 384 lets the LMS error reach both 5-bit limits, the step clipped at -4096 by ``tl_kp = 255`` alone, and the integrator wound into its upper limit of 2^23 - 1 through slips with the step at +4095. Then a ``PHASE`` write clears the integrator, the phase is held at -96 and the loop brings it back there from +63. Then start-ups 9 to 12 of the non-linear readback, and every FIR tap opened after lock on the post-cursor channel at +500 ppm.
      - design review, case 5, specification, Timing loop, Slicer, Linear FIR and its LMS

@@ -78,6 +78,13 @@ case                     contents
 ``target_inverted``      timing loop with the target ``g = [-1 -2 -1]``
 ``target_scaled``        the target ``A = 48``, whose slicer thresholds (+-48, +-144)
                          are not multiples of 32
+``lms_error_limits``     the target ``[3 2 1]`` at ``A = 128`` with every tap adapting
+                         and the timing loop frozen, whose erasure limit of 384 lets
+                         the LMS error reach both of its 5-bit limits
+``coefficient_write``    ``FIR_COEF[0] = -128`` written after 4,000 cycles of lock on the
+                         partial-response channel at +300 ppm, then 30,000 cycles
+``offset_small_step``    ``GAIN_MU = 0x0101`` from reset on tanh transitions at AFE gain
+                         0.85 and +0.9 LSB, 40,000 cycles
 ``loop_saturation``      ``tl_kp = 255`` on a channel near the top of the ADC range at
                          -100 ppm, so that ``z * tl_kp`` alone clips the step at -4096
 ``integrator_limit``     the target ``[1 -2 1]``, which turns the detector's sign, at
@@ -167,6 +174,12 @@ an error unless
   wrong decisions, and ``slow_clock`` reads 0 at the end,
 - in each start-up of ``startup_nonlinear``, no decision is wrong in the last
   2,000 outputs, and ``PHASE`` is not -96 and ``slow_clock`` reads 0 at the end,
+- in ``lms_error_limits``, the rounded LMS error falls below -16 and above 15
+  in lanes that are not erased,
+- in ``coefficient_write``, no decision is wrong in the last 4,000 outputs and
+  ``w[0]`` is within -64 .. 64 at the end,
+- in ``offset_small_step``, the mean of ``y - d`` over the last 8,000
+  decisions is within 4 (one offset code),
 - in each run of ``fir_open`` and ``fir_open_post121``, no decision is wrong in
   outputs 2,000 to 4,000, none is wrong after the ``FIR_MASK`` write at the
   alignment found before it, the phase is never -96, ``slow_clock`` reads 0 at
@@ -218,6 +231,12 @@ about 66,000 of the 160,000 decisions after the write are wrong, at 6 and at
 which has every change of this release but the pre-cursor's leak: the
 pre-cursor walks to -71 and 8,999 of 159,920 decisions are wrong after the
 write (121 at 10 taps).
+
+``coefficient_write`` and ``offset_small_step`` stop with the model of commit
+5bd6277, whose tap 0 does not leak and whose VGA and offset accumulators keep
+8 bits below their codes: 6,806 of the last 16,000 decisions are wrong with
+``w[0]`` still at -144, and the mean of ``y - d`` is 9.7 with the offset code
+stuck at -1.
 
 Coverage
 --------

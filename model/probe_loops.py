@@ -646,6 +646,33 @@ def detector_range():
              len(results)))
 
 
+def parked_run(args):
+    name, base = args
+    case = Case("probe", 1)
+    case.channel = Channel(1, 30200, **dict(base, ppm=0.0))
+    case.stream(4000)
+    case.write(rdc_model.FIR_COEF, -96 & 0x3FF)
+    case.stream(16000)
+    case.write(STATUS, 1)
+    start = len(case.phases)
+    case.stream(10000)
+    model = case.model
+    last = len(case.outputs)
+    return ("  %s: P %d .. %d after the clear, slow_clock %d at the end, wrong det_bit %d of 8000 "
+            "in the last 2,000 cycles, w %s"
+            % (name, min(case.phases[start:]), max(case.phases[start:]), model.slow_clock,
+               wrong_decisions(case, last - 2000, last),
+               " ".join(str(acc >> 12) for acc in model.acc)))
+
+
+def parked():
+    print("0 ppm, FIR_COEF[0] = -96 written after 4,000 cycles of lock, STATUS = 1 after 20,000, "
+          "10,000 cycles more")
+    with ProcessPoolExecutor(JOBS) as pool:
+        for line in pool.map(parked_run, (("PR121", PR121), ("MILD", MILD))):
+            print(line)
+
+
 LAGS = (0, 3, 6, 9, 12)
 
 
@@ -691,7 +718,7 @@ PROBES = dict(pull_in=pull_in, restart=restart, startup=startup, startup_tanh=st
               adapting=adapting, mild_frozen=mild_frozen, detector=detector, slips=slips_probe,
               target_132=target_132, gain_bias=gain_bias, startup_nonlinear=startup_nonlinear,
               fir_open=fir_open, offset_range=offset_range, reference=reference,
-              detector_range=detector_range)
+              detector_range=detector_range, parked=parked)
 
 if __name__ == "__main__":
     names = sys.argv[1:]
