@@ -461,31 +461,32 @@ channel             readback
 
 *Where the loop settles.* With the timing loop frozen after lock and ``P``
 stepped by ``PHASE`` writes, the mean ``z`` falls through zero at ``P`` = -5.0
-on ``PR121``, -3.8 on ``TANH``, -4.3 on ``NONLINEAR_BENCH``, -3.3 on
-``POST121`` and -4.5 on ``MILD``. No decision was wrong from -14 to +6, -14 to
-+8, -14 to +2, -12 to +8 and -14 to +4 in the same order, so the zero lies 8.7
-to 10.2 steps above the early edge of the error-free window and 6.3 to 11.8
-below its late edge. Mean ``z`` stays positive for 11 to 13 steps below the
-zero, so an early excursion is pulled back (``detector``).
+on ``PR121``, -4.0 on ``TANH``, -4.6 on ``NONLINEAR_BENCH``, -3.4 on
+``POST121`` and -4.6 on ``MILD``. No decision was wrong from -14 to +6, -14 to
++8, -14 to +4, -12 to +2 and -14 to +4 in the same order, so the zero lies 8.6
+to 10.0 steps above the early edge of the error-free window and 5.4 to 12.0
+below its late edge, within 1.6 steps of its middle. Mean ``z`` stays positive
+for 11 to 13 steps below the zero, so an early excursion is pulled back
+(``detector``).
 
 *The reference against the linear error.* The loop and the FIR settle on the
 reference pulse, so ``y_lin`` differs from the target by the lag term, 18 at
 ``A = 64`` for each transition pattern. The tables, which adapt against the
 target, take it out of ``y_n``. In the ``workload`` case the mean square of
-``y - d`` is 952 without the tables and 114 with them (units of ``y_lin``,
+``y - d`` is 914 without the tables and 110 with them (units of ``y_lin``,
 from the case's header). With the lag set to 0, 3/32, 6/32 and 12/32 in the
-model, the same mean squares were 306 and 65, 388 and 73, 594 and 96, and
-1,421 and 140. With no lag, 24 of 24 start-ups on ``TANH`` at gain 0.85 and
-+0.9 LSB touched -96 and 2 ended with wrong decisions, and at 0.9 LSB rms of
-noise two of four runs set ``slow_clock``, one of them with 46% of the
-decisions wrong. With 3/32, 19 start-ups touched -96 and one noisy run had 17%
-wrong. From 6/32 on every start-up and every tracking run kept its bits
-(``reference``). 9/32 is kept rather than 6/32, at the cost of the higher
-mean square, because of the margins. With 9/32 the zero lies within 1.7 steps
-of the middle of the error-free window on every channel, and the window on
-``POST121`` is 20 steps wide. With 6/32 the zero lies 6.2 to 7.8 steps above
-the early edge on every channel and up to 3.8 steps from the middle, and the
-window on ``POST121`` is 14 steps wide.
+model, the same mean squares were 309 and 64, 383 and 70, 584 and 92, and
+1,377 and 136. With no lag, 24 of 24 start-ups on ``TANH`` at gain 0.85 and
++0.9 LSB touched -96 and 3 ended with wrong decisions, at 0.9 LSB rms of noise
+two of four runs set ``slow_clock``, one of them with 46% of the decisions
+wrong, and one run with every tap open on ``POST121`` at +500 ppm decided 8
+wrong. With 3/32, 18 start-ups touched -96 and one noisy run had 17% wrong.
+From 6/32 on every start-up, every tracking run and every run with the taps
+open kept its bits (``reference``). 9/32 is kept rather than 6/32, at the cost
+of the higher mean square, because of the margins. With 9/32 the zero lies
+within 1.6 steps of the middle of the error-free window on every channel.
+With 6/32 it lies 6.1 to 7.5 steps above the early edge and up to 3.9 steps
+from the middle.
 
 *Pull-in.* Start-ups from reset reached lock with no decision wrong in their
 last 2,000 cycles and without touching -96 in every run below, with 6 and with
@@ -505,9 +506,8 @@ last 2,000 cycles and without touching -96 in every run below, with 6 and with
   cycles: 24 start-ups each (``startup``, ``startup_tanh``).
 - ``PR121`` and ``NONLINEAR_BENCH`` at 0 ppm and gain 0.85 or 1.0, with
   offsets of -5, -4, -3, +3, +4 and +5 LSB, six start-ups of 12,000 cycles
-  each: all locked but one on ``PR121`` at gain 1.0 and -5 LSB. At -6 LSB two
-  of six failed on every channel and gain, at +6 LSB two of six on ``PR121``
-  (``offset_range``).
+  each: all locked. At -6 LSB one to three of six failed on every channel and
+  gain, at +6 LSB two of six on ``PR121`` (``offset_range``).
 
 ``PR121`` at 0 ppm with gain 0.95 and offset +0.5 LSB locked at every channel
 phase from -0.5 to +0.8 bit with no wrong decision after 2,000 cycles
@@ -534,13 +534,13 @@ every bit, with the FIR adapting and with ``CTRL = 0x02`` after 4,000 cycles.
 No run set ``slow_clock``, and at one alignment taken from cycles 3,000 to
 5,000 no decision in the last 4,000 cycles was wrong (``slips``). The FIR with
 its reset coefficients, frozen from reset, stayed in lock on ``MILD`` for
-100,000 cycles at 0, +300 and +500 ppm, with 41 to 87 wrong decisions during
+100,000 cycles at 0, +300 and +500 ppm, with 41 to 98 wrong decisions during
 acquisition in the first 20,000 cycles and none after them
 (``--full mild_frozen``). With the FIR adapting under its reset mask and every
 loop on, 100,000 cycles on ``PR121`` at the same rates and channel phases -0.3
 and +0.5 bit stayed locked in all 12 runs, 6 with 6 taps and 6 with 10, with
 12 to 26 wrong decisions in the first 20,000 cycles and none after them. ``P``
-stayed within -20 .. -11, and the taps settled near ``-9 0 256 -4 -1 1``
+stayed within -20 .. -11, and the taps settled near ``-8 0 256 -4 -1 1``
 (``--full adapting``).
 
 *FIR with every tap open.* With ``FIR_MASK`` written to all ones after 4,000
@@ -548,11 +548,11 @@ cycles of lock from reset, 40,000 further cycles on ``PR121``, ``POST121``,
 ``TANH``, ``NONLINEAR_BENCH`` and ``MILD`` at 0, +300 and +500 ppm and channel
 phases -0.3, +0.1 and +0.5 bit, with 6 and 10 taps, gave no wrong decision
 after the write in any of the 90 runs, at one alignment taken before it. The
-main tap ended within 242 .. 256 and the VGA code within 131 .. 157. Opening
+main tap ended within 241 .. 256 and the VGA code within 132 .. 157. Opening
 only the main tap (0x3D) or only the pre-cursor (0x3B) gave none on ``PR121``
 and ``POST121`` either (``fir_open``). In 200,000 cycles after the write on ``PR121`` and
 ``MILD`` at 0 and +300 ppm no decision was wrong either, the main tap ended
-within 252 .. 255 and the VGA code within 135 .. 148 (``--full fir_open``).
+within 251 .. 255 and the VGA code within 135 .. 149 (``--full fir_open``).
 
 *Targets.* The default target ``[1 2 1]`` and its inverse lock. ``[1 3 2]``
 on ``MILD`` took the phase to -39 within 800 cycles and to -96 by 8,000, and set
@@ -563,7 +563,8 @@ does not have. The reference level follows any target, but its lag of 9/32 was
 chosen on ``[1 2 1]`` only.
 
 *Gain-step rounding.* At equilibrium on ``MILD`` the mean ``ge`` was -4.2 at
-``vga_mu`` 4 and -1.4 at 16, a fifteenth and a tenth of one accumulator LSB
+``vga_mu`` 4 and +0.1 at 16. With ``ge`` about ``-4 * 6 * A`` times the
+relative gain error, that puts the amplitude within 0.3% of the target
 (``gain_bias``).
 
 Clocks and resets

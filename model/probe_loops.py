@@ -446,8 +446,9 @@ def gain_bias():
     for vga_mu in (4, 16):
         _, _, _, gains = run(8000, dict(phase=0.3), [(GAIN_MU, vga_mu | 4 << 8)], seed=7)
         tail = gains[-4000:]
-        print("  vga_mu %2d: mean ge %+.1f (one LSB of the accumulator is %.0f of ge)"
-              % (vga_mu, sum(tail) / len(tail), 256 / vga_mu))
+        mean = sum(tail) / len(tail)
+        print("  vga_mu %2d: mean ge %+.1f, an amplitude %+.2f%% from the target"
+              % (vga_mu, mean, -100.0 * mean / (4 * 6 * 64)))
 
 
 def nonlinear_startup_run(args):

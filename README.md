@@ -137,15 +137,18 @@ Known weaknesses:
   difference, which keeps the loop in the middle of the slicer's error-free
   window with any FIR tap adapting. The equalized samples then differ from
   the target on transitions: in the `workload` case the mean square of
-  `y - d` is 952 without the tables and 114 with them, against 306 and 65
+  `y - d` is 914 without the tables and 110 with them, against 309 and 64
   with no lag, which loses start-ups and lock at 0.9 LSB rms of noise, and
-  594 and 96 with a lag of 6/32, which passed the same runs with the zero
-  up to 3.8 steps of 1/32 sample from the window's middle, against 1.7 at
+  584 and 92 with a lag of 6/32, which passed the same runs with the zero
+  up to 3.9 steps of 1/32 sample from the window's middle, against 1.6 at
   9/32 (`python3 model/probe_loops.py reference`).
   During acquisition the offset loop still moves the wrong way at first in
-  some start-ups. Pull-in is tested only at the default loop gains, start-ups
-  at AFE offsets of 6 LSB fail in some runs, and the target [1 3 2] does not
-  lock.
+  some start-ups. At 0 ppm the loop can pull in towards a lock point just
+  below -96 and hold the phase there with `slow_clock` set while every
+  decision is right (`python3 model/probe_loops.py parked`); firmware then
+  restarts it with `PHASE = 0`. Pull-in is tested only at the default loop
+  gains, start-ups at AFE offsets of 6 LSB fail in some runs, and the target
+  [1 3 2] does not lock.
 - The `integrator_limit` case reaches its check only because its stream ends
   on the limit: once there, the integrator still falls below it in about one
   valid cycle of six, and `tl_kp = 4` was chosen for where the stream ends.
@@ -161,7 +164,10 @@ Known weaknesses:
   be off (`runs/place_2.rst`). The floorplan check's 65% ceiling on placed
   utilization is the project's own figure, not the specification's.
 - Mutant survivors that no port can show are argued in `doc/testplan.rst`
-  (Mutant survivors).
+  (Mutant survivors). One of the default draw, bit 18 of `step_wide` in the
+  step's lower limit, is no longer shown harmless: the 21-bit `z` of release
+  1.3 could reach the step that shows it in principle, although no input
+  tried on the model came within a tenth of it and no case does.
 
 `signoff` can't judge three things, so the project's own scripts in `scripts/`
 check them: the four-state reset run, the scan shift through every chain, and
