@@ -127,10 +127,10 @@ Known weaknesses:
 - The drop check loads each macro with its Liberty power plus 2 mW (7.5 mW),
   where the specification names 2 mW, and its solver leaves out a feed point
   that lands between its mesh nodes without a message.
-- The block has about 70,600 cells after synthesis against the requirement's
-  "about 50,000"; no allowed tap count reaches it, and the slicer and table
-  engines compute every candidate before selecting (about 6,000 cells), kept
-  for timing (`doc/plan.rst`, Size).
+- The cell count after synthesis in the table above is well over the
+  requirement's "about 50,000"; no allowed tap count reaches it, and the
+  slicer and table engines compute every candidate before selecting (about
+  6,000 cells), kept for timing (`doc/plan.rst`, Size).
 - The loops' known limitations are described with their figures in
   `doc/plan.rst` (Limitations of the loops). The loop and the FIR settle on
   a reference pulse, the target moved later by 9/32 of its central
