@@ -485,8 +485,10 @@ integrator's hold at that limit either, and a fault in it would go unseen. The
 model's own test ``test_integrator_holds_at_upper_limit_with_skip_pending``
 checks the hold on the model alone.
 
-Start-ups on the non-linear readback at AFE gain 0.85 with +0.9 LSB of offset
-lie outside the pull-in range that the specification states (Limitations of
-the loops), so no case covers them, and the four ``lock_`` cases allow single
-wrong decisions (at most 1% in any 1,000 outputs) because the post-cursor
-channel leaves a few.
+The four ``lock_`` cases still allow single wrong decisions (at most 1% in
+any 1,000 outputs), although none of their runs has one now (from the headers
+of the generated cases). The bench runs each case at 6 taps only, and
+``coefficient_write``, ``offset_small_step`` and ``lms_error_limits`` have no
+10-tap run in the model's tests. No case holds the phase at -96 with every
+decision right (design review, case 38); the probe ``parked`` shows it on the
+model only.
