@@ -186,8 +186,8 @@ an error unless
   the end and the main tap stays within 224 .. 288 at every edge.
 
 A lost or doubled bit leaves about half of the later decisions wrong. The bound
-of 1% lets single wrong decisions from noise pass, of which the ``lock_`` runs
-have 0 to 6 in their last 32,000 (from the headers of the generated cases).
+of 1% lets single wrong decisions from noise pass. The ``lock_`` runs have none
+in their last 32,000 (from the headers of the generated cases).
 
 The testbench then holds the RTL to the model in every cycle, and compares the
 register reads that end each round, start-up and run as well.
