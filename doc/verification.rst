@@ -418,31 +418,35 @@ above). With erasure the 5-bit limits of the LMS error are reached only for
 a target with ``|g0|`` above 1 or a large ``A``, which ``lms_error_limits``
 sets. ``signoff run signoff/alewife_rdc.toml --only coverage,mutants`` on
 commit 1199fd4, before ``lms_error_limits``, gave 643 of 651 lines and 234 of
-238 branches, the two new ones left being the LMS error's limits, and caught
-28 of 30 mutants of the default draw and 20 of 20 in control logic. COVERAGE2
+238 branches, the two new ones left being the LMS error's limits. The same
+run on commit 6e9ab0b, the RTL of the release, gave the figures below.
 
 ================================= ========================= =========================
 result                            release 1.2               release 1.3
 ================================= ========================= =========================
-lines                             645 of 649                TABLELINES
-branches                          233 of 235                TABLEBRANCHES
-mutants caught, general draw      28 of 30                  TABLEMUT
-mutants caught, control logic     19 of 20                  TABLECTRL
+lines                             645 of 649                667 of 671
+branches                          233 of 235                239 of 241
+mutants caught, general draw      28 of 30                  29 of 30
+mutants caught, control logic     19 of 20                  19 of 20
 ================================= ========================= =========================
 
-The survivors of the general draw are the added table reads of lane 2, lag 1,
-and bit 18 of ``step_wide`` in the lower limit of the loop step. The wider
-``z`` takes away the bound that showed the second one harmless, and the
-testbench plan gives what is left of the argument (Mutant survivors).
+The two branches left are still the integrator's lower limit and the hold of
+the phase accumulator at 16383 with a skip pending. The survivor of the
+general draw is bit 18 of ``step_wide`` in the lower limit of the loop step:
+the wider ``z`` takes away the bound that showed it harmless, and the
+testbench plan gives what is left of the argument (Mutant survivors). The
+survivor in control logic is the read enable of the table of lane 2, lag 1,
+stuck at 1, which only adds table reads (Mutant survivors).
 
 Mutants
 -------
 
 The sign-off mutant check (``signoff run signoff/alewife_rdc.toml --only
-mutants``) catches 28 of the 30 mutants of its default draw and 19 of the 20 in
-control logic, against bars of 26 and 14, as in run ``signoff_3``. The same
-three survive. Two only add reads to the table of lane 2, lag 1, and one sets
-bit 18 of ``step_wide`` in the lower limit of the loop step.
+mutants``) catches 29 of the 30 mutants of its default draw and 19 of the 20 in
+control logic on the RTL of release 1.3, against bars of 26 and 14. The
+survivors are bit 18 of ``step_wide`` stuck at 1 in the lower limit of the loop
+step and the read enable of the table of lane 2, lag 1, stuck at 1, which only
+adds table reads.
 
 The draws of ``--seed 2`` and ``--seed 3`` found that no case let the
 pre-cursor or the main tap adapt, and that no target needed bit 4 of a slicer
