@@ -4,7 +4,7 @@ Alewife-RDC design review
 The plan was reviewed against the requirements by working concrete cases through
 it: ordinary operation, limits, errors and mode changes, and the budgets. Only
 faults shown with a failing case are listed. A second review of the plan added
-cases 13 to 18, a review of the revised power grid cases 19 to 21, a review of the scan order, hold repair and clock trees of release 1.1 cases 28 to 36, and a review of the loops of release 1.3 (reference level, detector on the linear error, erasure, leaks and rounded steps), worked on the reference model, cases 37 to 40. Every fix is in the specification, and the last column names the
+cases 13 to 18, a review of the revised power grid cases 19 to 21, a review of the scan order, hold repair and clock trees of release 1.1 cases 28 to 36, and a review of the loops as reworked after release 1.2 (reference level, detector on the linear error, erasure, leaks and rounded steps), worked on the reference model, cases 37 to 40. Every fix is in the specification, and the last column names the
 testbench run or flow run that covers it.
 
 .. list-table::

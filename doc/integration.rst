@@ -310,6 +310,9 @@ hand-off shift SDC holds ``test_mode`` at 1 as the tester does.
 Not yet characterised
 ---------------------
 
+- The RTL at the head of the repository, with the loops reworked after
+  release 1.2, has no layout yet (run ``route_15`` stopped in detailed
+  routing). These notes and the views describe release 1.2's build.
 - The timing models in ``views/`` come from the final database of run
   ``route_14``, and the abstract and pin order came out equal to release
   1.1's. A top built on release 1.1's abstract keeps its placement, but must

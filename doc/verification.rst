@@ -394,7 +394,7 @@ points. The two branches left are still the integrator's lower limit and the
 hold of the phase accumulator at 16383 with a skip pending, and the three
 survivors are the same.
 
-The changes of release 1.3 rework the loops' errors. The slicer forms
+The changes after release 1.2 rework the loops' errors. The slicer forms
 ``e_lin`` against a reference level, the target moved later by 9/32 of its
 central difference, from eight levels registered beside its thresholds. The
 timing detector of ``rdc_timing_loop`` takes the Mueller-Muller error of
@@ -419,10 +419,10 @@ a target with ``|g0|`` above 1 or a large ``A``, which ``lms_error_limits``
 sets. ``signoff run signoff/alewife_rdc.toml --only coverage,mutants`` on
 commit 1199fd4, before ``lms_error_limits``, gave 643 of 651 lines and 234 of
 238 branches, the two new ones left being the LMS error's limits. The same
-run on commit 6e9ab0b, the RTL of the release, gave the figures below.
+run on commit 6e9ab0b, the RTL at the head, gave the figures below.
 
 ================================= ========================= =========================
-result                            release 1.2               release 1.3
+result                            release 1.2               reworked loops
 ================================= ========================= =========================
 lines                             645 of 649                667 of 671
 branches                          233 of 235                239 of 241
@@ -443,7 +443,7 @@ Mutants
 
 The sign-off mutant check (``signoff run signoff/alewife_rdc.toml --only
 mutants``) catches 29 of the 30 mutants of its default draw and 19 of the 20 in
-control logic on the RTL of release 1.3, against bars of 26 and 14. The
+control logic on the RTL of the reworked loops (6e9ab0b), against bars of 26 and 14. The
 survivors are bit 18 of ``step_wide`` stuck at 1 in the lower limit of the loop
 step and the read enable of the table of lane 2, lag 1, stuck at 1, which only
 adds table reads.

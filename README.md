@@ -32,23 +32,35 @@ The outline is 205.632 x 128.520 um (1.6:1).
 | 1.1 | 9d47ffe | `route_13` | SIGNOFF PASS, 29 passed (record run at 707fb1f from a clean build, `runs/signoff_13.txt`); `--release` at 9d47ffe: SIGNOFF PASS, 31 passed, seven planted faults caught, record equal; `--only drc` with seeds 2 to 5 passed each (`runs/release_1_1.txt`) | timing loop kept in lock (integrator hold at the phase limits, PHASE write clears it, leakage on the FIR taps after the main tap); 1.6:1 outline; clock tree, scan order and hold repair of route_10; endpoint gate, stack script and kit Liberty in the views; ECO slew swap; route_13 repeats route_12 byte for byte in its final DEF and netlist |
 | 1.2 | 8611368 | `route_14` | SIGNOFF PASS, 29 passed (record run at 52e0fa1 from a clean build, `runs/signoff_14.txt`); `--release` at 8611368: SIGNOFF PASS, 31 passed, seven planted faults caught, record equal; `--only drc` with seeds 2 to 5 passed each (`runs/release_1_2.txt`) | the timing detector's bias puts the loop in the middle of the slicer's error-free window, and the gain error weights each sample by its target level; five new bench cases and `slip` back on the bench channel; views of route_14 (LEF and pin order unchanged) |
 
-Release 1.2 is the last release. Since release 1.1 the timing detector adds
-a bias of 3/16 of `y_lin S` in each lane, which puts the loop in the middle
-of the slicer's error-free window, and the gain error weights each sample by its target level `S`, which
-triples the gain loop's pull at the reset `vga_mu` (`doc/plan.rst`, Timing
-loop, Gain and offset loops; the model's figures under Limitations of the
-loops). Start-ups at AFE gain 0.85 with +0.9 LSB on tanh transitions, and
-tracking at +300 to +500 ppm on the bench channel and on a channel with a
-post-cursor, now keep every bit, and five new bench cases check this. The flow
-and its scripts are release 1.1's.
+Release 1.2 is the last release, and the figures below are its own. The RTL
+has changed since: the loops now take their errors against a reference pulse
+(the target moved later by 9/32 of its central difference), the timing
+detector is the Mueller-Muller error of that linear error, the FIR leaves out
+lanes whose error shows a wrong decision and leaks every tap towards its reset
+value, and the gain and offset steps round to nearest with 12 bits below the
+codes (`doc/plan.rst`, Slicer, Linear FIR and its LMS, Timing loop, Gain and
+offset loops, Limitations of the loops). On the model, start-ups on the
+non-linear readback at AFE gain 0.85 with +0.9 LSB now lock (512 of 512), and
+every FIR tap can be opened to the LMS while the loops run (90 runs on five
+channels). The new bench cases `startup_nonlinear_a` to `_d`, `fir_open`,
+`fir_open_post121`, `coefficient_write`, `offset_small_step` and
+`lms_error_limits` check this on the RTL, and the bench, coverage (667 of 671
+lines, 239 of 241 branches) and mutants (29 of 30, 19 of 20) pass on it.
 
-Run `route_14` built this RTL from a fresh clone and an empty build folder on
+This RTL is not laid out. Its run `route_15` stopped in detailed routing on
+one M2 spacing between a clock delay stage's net and the VDD rail at a row
+end, which the router and the stage's own rerouting did not clear, so `make
+signoff` and `--release` did not run on it, the views in `views/` are
+release 1.2's, and the RTL at the head of the repository is not signed off
+(`runs/route_15.rst`). Synthesis of the laid-out state gave 82,995 cells,
+against 66,153 for release 1.2.
+
+Run `route_14` built release 1.2's RTL from a fresh clone and an empty build folder on
 10 threads, and `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` at f82d22f
 gave SIGNOFF PASS. After the `slip` case went back to the bench channel, the
 same run at 52e0fa1 gave SIGNOFF PASS again with the same figures
 (`runs/signoff_14.txt`, `runs/route_14.rst`). `--release` on that build then
-passed. The views in `views/` are release 1.2's. Nothing is pending
-(`signoff/pending` is empty).
+passed. `signoff/pending` is empty.
 
 The figures below come from `route_14`, signed off at 52e0fa1, with
 route_12's beside them where they changed.
@@ -84,7 +96,8 @@ listed with their reasons in `doc/verification.rst` (Changes after the RTL
 freeze): an unreachable phase clamp removed, the integrator hold and FIR
 leakage of release 1.1, the level-weighted gain error of release 1.2, and the
 reference level, the detector on the linear error, the FIR's erasure and
-leaks and the rounded gain and offset steps of release 1.3.
+leaks and the rounded gain and offset steps that followed, which are not
+laid out yet.
 
 Known weaknesses:
 
@@ -167,7 +180,8 @@ Known weaknesses:
   (Mutant survivors). One of the default draw, bit 18 of `step_wide` in the
   step's lower limit, is no longer shown harmless: the 21-bit `z` of release
   1.3 could reach the step that shows it in principle, although no input
-  tried on the model came within a tenth of it and no case does.
+  tried on the model came within a tenth of it and no case does. This holds
+  for the RTL at the head, which is not laid out.
 
 `signoff` can't judge three things, so the project's own scripts in `scripts/`
 check them: the four-state reset run, the scan shift through every chain, and
