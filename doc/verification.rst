@@ -55,10 +55,10 @@ Cases
 
 All testbench runs together must finish in 40 seconds, and the testbench reads
 at most 131,072 stream lines of a case. The longest case, ``startup_errors``,
-has 128,512 (``make cases``). With the cases below, the twelve runs took 13.4 s
-of processor time together, and the longest run 2.7 s (``signoff run
-signoff/alewife_rdc.toml --only lock,design,bench``, figure
-``rtl_simulation_s``).
+has 128,512 (``make cases``). With the cases below, the twelve runs took 21.0 s
+of processor time together (``make bench`` at commit 71b72b7, figure
+``rtl_simulation_s``, beside a layout run), against 14.3 s for release 1.2's
+cases.
 
 ======================== ==============================================================
 case                     contents
