@@ -49,6 +49,13 @@ delay target, so every path is mapped for the delay of the longest one, and
 the split shortened that. This was not tried further: the script has no
 delay target of the clock period in this flow.
 
+The split was taken back out (221d7b7). Its starting utilization of 55.5%
+failed CI's floorplan check against the specification's 50% +- 2%, and it had
+not routed either. Without it the floorplan starts at 50.8%. The RTL at the
+head is therefore b51a4c2's in its timing loop, with the z path 54.9 ps short
+after global routing, and mending that without the area is the next step
+besides the routing below.
+
 Detailed routing
 ----------------
 
@@ -74,7 +81,7 @@ Not run
 -------
 
 ECO, fill, GDS, views, ``make signoff``, ``--release`` and the read-back did
-not run on this RTL. CI's lanes (lock, design, bench, coverage, mutants and
-the flow through placement) ran on it. ``signoff run --only
-coverage,mutants`` on 6e9ab0b gave 667 of 671 lines, 239 of 241 branches, 29
-of 30 mutants and 19 of 20 in control logic.
+not run on this RTL. ``signoff run --only coverage,mutants`` on 6e9ab0b, with the
+split, gave 667 of 671 lines, 239 of 241 branches, 29 of 30 mutants and 19 of
+20 in control logic. CI at the head gave the figures in the verification
+document.

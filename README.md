@@ -52,8 +52,12 @@ one M2 spacing between a clock delay stage's net and the VDD rail at a row
 end, which the router and the stage's own rerouting did not clear, so `make
 signoff` and `--release` did not run on it, the views in `views/` are
 release 1.2's, and the RTL at the head of the repository is not signed off
-(`runs/route_15.rst`). Synthesis of the laid-out state gave 82,995 cells,
-against 66,153 for release 1.2.
+(`runs/route_15.rst`). The RTL at the head synthesizes to 70,350 cells,
+against 66,153 for release 1.2, and its detector sum, the longest path of the
+timing loop, was 54.9 ps short after global routing. A version that kept the
+detector's sum in two parts was 34.5 ps short there, but took 82,995 cells and
+put the floorplan's starting utilization at 55.5%, over the specification's
+50%, so it was taken back out.
 
 Run `route_14` built release 1.2's RTL from a fresh clone and an empty build folder on
 10 threads, and `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` at f82d22f
