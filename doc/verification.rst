@@ -418,13 +418,15 @@ above). With erasure the 5-bit limits of the LMS error are reached only for
 a target with ``|g0|`` above 1 or a large ``A``, which ``lms_error_limits``
 sets. ``signoff run signoff/alewife_rdc.toml --only coverage,mutants`` on
 commit 1199fd4, before ``lms_error_limits``, gave 643 of 651 lines and 234 of
-238 branches, the two new ones left being the LMS error's limits. The same
-run on commit 6e9ab0b, the RTL at the head, gave the figures below.
+238 branches, the two new ones left being the LMS error's limits. The
+function lane of CI (``make ci``, which runs ``signoff run --only
+lock,design,bench,coverage,mutants``) on the RTL at the head, commit 2d804d9,
+gave the figures below.
 
 ================================= ========================= =========================
 result                            release 1.2               reworked loops
 ================================= ========================= =========================
-lines                             645 of 649                667 of 671
+lines                             645 of 649                664 of 668
 branches                          233 of 235                239 of 241
 mutants caught, general draw      28 of 30                  29 of 30
 mutants caught, control logic     19 of 20                  19 of 20
@@ -443,7 +445,7 @@ Mutants
 
 The sign-off mutant check (``signoff run signoff/alewife_rdc.toml --only
 mutants``) catches 29 of the 30 mutants of its default draw and 19 of the 20 in
-control logic on the RTL of the reworked loops (6e9ab0b), against bars of 26 and 14. The
+control logic on the RTL of the reworked loops (2d804d9), against bars of 26 and 14. The
 survivors are bit 18 of ``step_wide`` stuck at 1 in the lower limit of the loop
 step and the read enable of the table of lane 2, lag 1, stuck at 1, which only
 adds table reads.

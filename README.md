@@ -44,7 +44,7 @@ non-linear readback at AFE gain 0.85 with +0.9 LSB now lock (512 of 512), and
 every FIR tap can be opened to the LMS while the loops run (90 runs on five
 channels). The new bench cases `startup_nonlinear_a` to `_d`, `fir_open`,
 `fir_open_post121`, `coefficient_write`, `offset_small_step` and
-`lms_error_limits` check this on the RTL, and the bench, coverage (667 of 671
+`lms_error_limits` check this on the RTL, and the bench, coverage (664 of 668
 lines, 239 of 241 branches) and mutants (29 of 30, 19 of 20) pass on it.
 
 This RTL is not laid out. Its run `route_15` stopped in detailed routing on
