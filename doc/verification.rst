@@ -420,7 +420,7 @@ sets. ``signoff run signoff/alewife_rdc.toml --only coverage,mutants`` on
 commit 1199fd4, before ``lms_error_limits``, gave 643 of 651 lines and 234 of
 238 branches, the two new ones left being the LMS error's limits. The
 function lane of CI (``make ci``, which runs ``signoff run --only
-lock,design,bench,coverage,mutants``) on the RTL at the head, commit 2d804d9,
+lock,design,bench,coverage,mutants``) at commit 5ef741c, whose RTL is the head's,
 gave the figures below.
 
 ================================= ========================= =========================
@@ -445,7 +445,7 @@ Mutants
 
 The sign-off mutant check (``signoff run signoff/alewife_rdc.toml --only
 mutants``) catches 29 of the 30 mutants of its default draw and 19 of the 20 in
-control logic on the RTL of the reworked loops (2d804d9), against bars of 26 and 14. The
+control logic on the RTL of the reworked loops (CI at 5ef741c), against bars of 26 and 14. The
 survivors are bit 18 of ``step_wide`` stuck at 1 in the lower limit of the loop
 step and the read enable of the table of lane 2, lag 1, stuck at 1, which only
 adds table reads.
