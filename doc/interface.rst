@@ -174,7 +174,7 @@ phase below -96 after a loop step                               held at -96, ``s
 Saturations are part of the arithmetic: the interpolator output to 8 bits,
 ``y_lin`` to 12, the FIR error to 5, the FIR accumulators to 22, the table entries
 to 16, the detector sample to 10, the loop step to 13, the integrator to 24, the
-VGA accumulator to 16 bits unsigned and the offset accumulator to 14 bits signed.
+VGA accumulator to 20 bits unsigned and the offset accumulator to 18 bits signed.
 
 Resets
 ------

@@ -158,9 +158,9 @@ a right decision and a large error, for example at a gain error of 25% or more
 on the outer levels, is left out as well. The other lanes still adapt, and
 the gain loop, which does not erase, removes such an error first.
 
-*Leakage.* Each adapting tap except tap 0 loses 1/1024 of its distance from
-its reset value per update. The leaks give a restoring force to three
-settings that the LMS alone leaves free:
+*Leakage.* Every adapting tap loses part of its distance from its reset value
+per update, 1/1024 for each tap other than tap 0. The leaks give a restoring
+force to three settings that the LMS alone leaves free:
 
 - The taps after the main tap. The LMS has almost no restoring force near
   Nyquist, because the ``[1 2 1]`` target has a double zero there and ``e5``
@@ -182,7 +182,8 @@ settings that the LMS alone leaves free:
   each LSB of ``w[2]`` away from 256, so a main tap held at 511 by the LMS
   needs a step of 1,020 per update against it.
 
-Tap 0 does not leak, so that a small constant error can hold it at a limit.
+Tap 0 leaks only by 1/4096 per update, so that a small constant error can
+still hold it at a limit.
 
 Slicer
 ------
@@ -504,10 +505,24 @@ last 2,000 cycles and without touching -96 in every run below, with 6 and with
   +300 ppm with gain 0.85 and +0.9 LSB, each at channel phases -0.5, -0.45, 0
   and +0.8 bit with three seeds and ``CTRL = 0x02`` after 3,000 of 8,000
   cycles: 24 start-ups each (``startup``, ``startup_tanh``).
-- ``PR121`` and ``NONLINEAR_BENCH`` at 0 ppm and gain 0.85 or 1.0, with
-  offsets of -5, -4, -3, +3, +4 and +5 LSB, six start-ups of 12,000 cycles
-  each: all locked. At -6 LSB one to three of six failed on every channel and
-  gain, at +6 LSB two of six on ``PR121`` (``offset_range``).
+- ``PR121`` at 0 ppm, AFE gain 0.85 or 1.0 and offset +3, -3, +4 or -4 LSB,
+  no register written, 20,000 cycles, channel phase drawn from -0.5 to +0.8
+  bit: 256 start-ups at 3 LSB and 256 at 4 LSB, shared evenly between the
+  signs, the gains and the tap counts (``offset_range``).
+
+From 5 LSB of offset a start-up can stop at -96. The same 256 start-ups at +5
+or -5 LSB set ``slow_clock`` in 39 runs on ``PR121`` and in 41 on
+``NONLINEAR_BENCH``, at channel phases across the whole range and in 61 of the
+80 at gain 0.85. At the end 30 and 27 of them held the phase at -96, and 6 on
+each channel had wrong decisions in the last 2,000 cycles, 1,134 to 1,252 of
+8,000 in five runs on ``PR121`` and 1 to 10 in the other seven. In every run
+that set ``slow_clock`` we then wrote ``PHASE = 0`` and cleared the bit, and all
+80 locked with no wrong decision in the last 2,000 of 10,000 further cycles and
+without returning to -96 (``offset_range``). At 6 LSB the probe runs only six
+start-ups of 12,000 cycles for each channel, gain and offset, at channel phases
+from -0.1 to +0.25 bit. One to three of six ended at -96 or with wrong
+decisions at -6 LSB on every channel and gain, and two of six at +6 LSB on
+``PR121`` (``offset_range``).
 
 ``PR121`` at 0 ppm with gain 0.95 and offset +0.5 LSB locked at every channel
 phase from -0.5 to +0.8 bit with no wrong decision after 2,000 cycles

@@ -3,8 +3,8 @@
 
 Run with the names of the probes to print, or none for all of them. Options
 --jobs N (3 by default) and --full go first. --full runs all twelve long runs,
-every channel phase of slips and a line per start-up of every startup_tanh
-matrix, and prints the detector's whole table.
+every channel phase of slips, a line per start-up of every startup_tanh
+matrix and of offset_range, and prints the detector's whole table.
 """
 
 import os
@@ -578,10 +578,52 @@ def offset_run(args):
     return case.model.phase == -96 or wrong_decisions(case, last - 2000, last) > 0
 
 
+OFFSET_SETS = (("PR121", PR121, 3.0), ("PR121", PR121, 4.0), ("PR121", PR121, 5.0),
+               ("NONLINEAR_BENCH", NONLINEAR_BENCH, 5.0))
+OFFSET_STARTUPS = 256
+
+
+def offset_startup_run(args):
+    name, base, offset, gain, taps, phase, seed = args
+    case = Case("probe", seed, taps)
+    case.channel = Channel(seed, 30200, **dict(base, gain=gain, offset=offset, phase=phase,
+                                               ppm=0.0))
+    case.stream(20000)
+    model = case.model
+    last = len(case.outputs)
+    result = dict(name=name, offset=offset, gain=gain, taps=taps, phase=phase, seed=seed,
+                  touched=min(case.phases) == -96, slow=model.slow_clock, final=model.phase,
+                  wrong=wrong_decisions(case, last - 2000, last))
+
+    # firmware restart on slow_clock
+    if model.slow_clock:
+        case.write(PHASE, 0)
+        case.write(STATUS, 1)
+        start = len(case.phases)
+        case.stream(10000)
+        last = len(case.outputs)
+        result.update(again=min(case.phases[start:]) == -96, restart_slow=model.slow_clock,
+                      restart_final=model.phase,
+                      restart_wrong=wrong_decisions(case, last - 2000, last))
+    return result
+
+
+def offset_startup_line(run):
+    line = ("  %(taps)2d taps, gain %(gain).2f, offset %(offset)+.0f, phase %(phase)+.3f, "
+            "seed %(seed)d: P %(final)4d, wrong det_bit %(wrong)d of 8000 in the last 2,000 "
+            "cycles" % run)
+    if run["slow"]:
+        line += ("; after PHASE 0: P %(restart_final)d, %(again_text)s, slow_clock "
+                 "%(restart_slow)d, wrong det_bit %(restart_wrong)d of 8000 in the last 2,000 "
+                 "cycles" % dict(run, again_text="at -96 again" if run["again"]
+                                 else "not at -96"))
+    return line
+
+
 def offset_range():
-    offsets = (-6.0, -5.0, -4.0, -3.0, 3.0, 4.0, 5.0, 6.0)
     print("Start-ups from reset at 0 ppm, 12,000 cycles, six channel seeds each: how many end "
           "at -96 or with a wrong det_bit in the last 2,000 cycles, by AFE offset in LSB")
+    offsets = (-6.0, 6.0)
     for name, base in (("PR121", PR121), ("NONLINEAR_BENCH", NONLINEAR_BENCH)):
         for gain in (0.85, 1.0):
             runs = [(base, gain, offset, seed) for offset in offsets for seed in range(6)]
@@ -590,6 +632,42 @@ def offset_range():
             print("  %s, gain %.2f: %s" % (name, gain, ", ".join(
                 "%+.0f: %d" % (offset, sum(failed[6 * index:6 * index + 6]))
                 for index, offset in enumerate(offsets))))
+
+    print("Start-ups from reset at 0 ppm, no register written, 20,000 cycles, %d per set: "
+          "6 and 10 taps, AFE gain 0.85 and 1.0, offset + and -, channel phase drawn from "
+          "-0.5 to +0.8 bit. Firmware that finds slow_clock set then writes PHASE 0 and "
+          "STATUS 1 and runs 10,000 cycles more" % OFFSET_STARTUPS)
+
+    # the same seeds and phases in every set
+    draw = random.Random(2000)
+    phases = [draw.uniform(-0.5, 0.8) for _ in range(OFFSET_STARTUPS)]
+    runs = []
+    for name, base, size in OFFSET_SETS:
+        for index, phase in enumerate(phases):
+            taps = 6 if index < OFFSET_STARTUPS // 2 else 10
+            gain = (0.85, 1.0)[index % 2]
+            offset = (size, -size)[index // 2 % 2]
+            runs.append((name, base, offset, gain, taps, phase, 1 + index))
+    with ProcessPoolExecutor(JOBS) as pool:
+        results = list(pool.map(offset_startup_run, runs))
+
+    for number, (name, _, size) in enumerate(OFFSET_SETS):
+        group = results[number * OFFSET_STARTUPS:(number + 1) * OFFSET_STARTUPS]
+        stopped = [run for run in group if run["slow"]]
+        relocked = [run for run in stopped
+                    if not run["again"] and not run["restart_slow"] and not run["restart_wrong"]]
+        print("  %s, offset +-%.0f LSB: %d of %d touched -96, %d set slow_clock, %d ended at "
+              "-96, %d with a wrong det_bit in the last 2,000 cycles (at most %d of 8000); "
+              "restarted with PHASE 0: %d of %d locked with no wrong det_bit in the last "
+              "2,000 cycles and no return to -96"
+              % (name, size, sum(run["touched"] for run in group), len(group), len(stopped),
+                 sum(run["final"] == -96 for run in group),
+                 sum(run["wrong"] > 0 for run in group), max(run["wrong"] for run in group),
+                 len(relocked), len(stopped)))
+        for run in group:
+            if FULL or run["slow"] or run["touched"] or run["wrong"]:
+                print("  " + offset_startup_line(run))
+        sys.stdout.flush()
 
 
 def with_lag(args):

@@ -164,8 +164,11 @@ Known weaknesses:
   below -96 and hold the phase there with `slow_clock` set while every
   decision is right (`python3 model/probe_loops.py parked`); firmware then
   restarts it with `PHASE = 0`. Pull-in is tested only at the default loop
-  gains, start-ups at AFE offsets of 6 LSB fail in some runs, and the target
-  [1 3 2] does not lock.
+  gains. Start-ups on the partial-response channel locked without touching
+  -96 at AFE offsets of 3 and 4 LSB, but from 5 LSB about one in six stops at
+  -96 with `slow_clock` set, some with wrong decisions, until firmware
+  restarts it with `PHASE = 0` (`python3 model/probe_loops.py offset_range`).
+  The target [1 3 2] does not lock.
 - The `integrator_limit` case reaches its check only because its stream ends
   on the limit: once there, the integrator still falls below it in about one
   valid cycle of six, and `tl_kp = 4` was chosen for where the stream ends.
