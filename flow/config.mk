@@ -30,6 +30,15 @@ export SYNTH_ARGS = -noabc
 # in LVT with ideal wires; this one meets it, for 10% more cells.
 export ABC_AREA = 1
 
+# Our copy of that script gives map a delay target (flow/synth.tcl). Without
+# one, map's target is its fastest mapping of the worst path, 1,783 units for
+# the detector's single sum and 1,472 with the sum kept in two parts, and the
+# tighter target cost 12,600 cells across every unit. At 1,650 the split
+# detector costs 1,300 cells.
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
+export ABC_MAP_SCRIPT = $(FLOW_DIR)/abc_map.script
+export ABC_MAP_DELAY = 1650
+
 # Table macro
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib

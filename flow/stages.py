@@ -130,7 +130,7 @@ STAGES = [
     {"name": "platform", "inputs": ["scripts/make_platform.py"],
      "commands": [[sys.executable, "scripts/make_platform.py"]],
      "outputs": ["build/platform/asap7_7m/config.mk"]},
-    {"name": "synth", "inputs": ["flow/config.mk"], "more_inputs": design_files,
+    {"name": "synth", "inputs": ["flow/config.mk", "flow/synth.tcl", "flow/abc_map.script"], "more_inputs": design_files,
      "extra": DONT_USE + design_sources(), "clean": [ORFS_WORK],
      "commands": synth_command(), "outputs": [str(BUILD / "1_synth.v")]},
     {"name": "2_1_floorplan", "inputs": ["flow/floorplan.tcl"] + TCL_COMMON + FUNC_SDC,
@@ -165,7 +165,7 @@ STAGES = [
     {"name": "5_1_global_route", "inputs": ["flow/global_route.tcl", "flow/images.tcl", "flow/hold.tcl"] + TCL_COMMON + FUNC_SDC,
      "commands": [openroad("flow/global_route.tcl")], "env": {"QT_QPA_PLATFORM": "offscreen"},
      "outputs": [str(BUILD / "5_1_global_route.odb"), str(BUILD / "reports/5_1_congestion.png")]},
-    {"name": "5_2_route", "inputs": ["flow/detail_route.tcl"] + TCL_COMMON + FUNC_SDC,
+    {"name": "5_2_route", "inputs": ["flow/detail_route.tcl", "flow/violations.tcl"] + TCL_COMMON + FUNC_SDC,
      "commands": [openroad("flow/detail_route.tcl")], "outputs": [str(BUILD / "5_2_route.odb")]},
     {"name": "5_3_eco", "inputs": ["flow/eco.tcl", "flow/eco_timing.tcl"] + TCL_COMMON + FUNC_SDC
      + ["constraints/shift.sdc"],
