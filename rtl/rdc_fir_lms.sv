@@ -1,10 +1,11 @@
 // LMS update of the shared FIR coefficients from the four lanes.
 //
-// Every step of an adapting tap also takes 1/1024 of its accumulator away
+// Every step of an adapting tap also takes part of its accumulator away
 // (leakage), the main tap's towards its reset value and the others' towards 0.
 // Without it, the FIR trades its delay with the timing loop and its gain with
-// the VGA loop, and the taps drift. Tap 0 leaks by 1/4096 only, so that a
-// small constant error can still hold it at a limit. A lane whose error
+// the VGA loop, and the taps drift. The leak is 1/1024 of the distance, and
+// 1/4096 for tap 0, so that a small constant error can still hold it at a
+// limit. A lane whose error
 // reaches A |g0| adds nothing, because a wrong decision moves the reference
 // level by twice that.
 module rdc_fir_lms

@@ -3,7 +3,8 @@
 // The detector output z is registered at c+6, the filter products at c+7, the
 // step and the integrator at c+8 and the phase accumulator at c+9. We group z
 // by the error, so that it takes five products of e_lin and S or differences
-// of S, all from the slicer's registers. The phase copies that the interpolators hold
+// of S, all from the slicer's registers, and keep it as two parts up to the
+// step. The phase copies that the interpolators hold
 // are loaded from phase_next on phase_load. When the sample offset would pass
 // +1 we drop the accumulator by four samples and leave a skip pending, which
 // the next valid block at the interpolator takes.
@@ -37,10 +38,13 @@ module rdc_timing_loop
   localparam int STEP_SUM_W = GAIN_PROD_W + 1;
 
   logic signed [ELIN_W-1:0]       prev_e;
-  logic signed [Z_W-1:0]          z_next;
-  logic signed [Z_W-1:0]          z;
+  logic signed [Z_W-1:0]          z_lanes_next;
+  logic signed [Z_W-1:0]          z_ends_next;
+  logic signed [Z_W-1:0]          z_lanes;
+  logic signed [Z_W-1:0]          z_ends;
   logic                           z_valid;
-  logic signed [GAIN_PROD_W-1:0]  z_kp;
+  logic signed [GAIN_PROD_W-1:0]  z_kp_lanes;
+  logic signed [GAIN_PROD_W-1:0]  z_kp_ends;
   logic signed [INTEG_STEP_W-1:0] z_ki;
   logic                           product_valid;
   logic signed [STEP_SUM_W-1:0]   step_sum;
@@ -79,14 +83,16 @@ module rdc_timing_loop
       prev_e <= e_lin[LANES-1];
   end
 
-  // Edge c+6, timing error. With e(-1) from the previous slot and the
-  // slicer's differences S(-1) - S1, S0 - S2 and S1 - S3,
+  // Edge c+6, timing error in two parts. With e(-1) from the previous slot
+  // and the slicer's differences S(-1) - S1, S0 - S2 and S1 - S3,
   // z = -e(-1) S0 + e0 (S(-1) - S1) + e1 (S0 - S2) + e2 (S1 - S3) + e3 S2.
-  assign z_next = -Z_W'(prev_e) * Z_W'(s_sum[0])
-                + Z_W'(e_lin[0]) * Z_W'(s_diff[0])
-                + Z_W'(e_lin[1]) * Z_W'(s_diff[1])
-                + Z_W'(e_lin[2]) * Z_W'(s_diff[2])
-                + Z_W'(e_lin[3]) * Z_W'(s_sum[2]);
+  // The two parts are added only after the loop filter's products, at c+8,
+  // where the stage has room for a third operand.
+  assign z_lanes_next = Z_W'(e_lin[0]) * Z_W'(s_diff[0])
+                      + Z_W'(e_lin[1]) * Z_W'(s_diff[1])
+                      + Z_W'(e_lin[2]) * Z_W'(s_diff[2]);
+  assign z_ends_next = -Z_W'(prev_e) * Z_W'(s_sum[0])
+                     + Z_W'(e_lin[3]) * Z_W'(s_sum[2]);
 
   rdc_clock_gate u_gate_z (
     .clk         (clk),
@@ -96,7 +102,8 @@ module rdc_timing_loop
   );
 
   always_ff @(posedge gclk_z) begin
-    z <= z_next;
+    z_lanes <= z_lanes_next;
+    z_ends <= z_ends_next;
   end
 
   // Edge c+7, filter products
@@ -108,13 +115,15 @@ module rdc_timing_loop
   );
 
   always_ff @(posedge gclk_product) begin
-    z_kp <= GAIN_PROD_W'(z) * GAIN_PROD_W'(signed'({1'b0, tl_kp}));
-    z_ki <= INTEG_STEP_W'((GAIN_PROD_W'(z) * GAIN_PROD_W'(signed'({1'b0, tl_ki}))) >>> 6);
+    z_kp_lanes <= GAIN_PROD_W'(z_lanes) * GAIN_PROD_W'(signed'({1'b0, tl_kp}));
+    z_kp_ends <= GAIN_PROD_W'(z_ends) * GAIN_PROD_W'(signed'({1'b0, tl_kp}));
+    z_ki <= INTEG_STEP_W'((GAIN_PROD_W'(z_lanes) * GAIN_PROD_W'(signed'({1'b0, tl_ki}))
+                         + GAIN_PROD_W'(z_ends) * GAIN_PROD_W'(signed'({1'b0, tl_ki}))) >>> 6);
   end
 
   // Edge c+8, step and integrator
   assign advance = product_valid & ~timing_freeze;
-  assign step_sum = STEP_SUM_W'(z_kp) + STEP_SUM_W'(integ);
+  assign step_sum = STEP_SUM_W'(z_kp_lanes) + STEP_SUM_W'(z_kp_ends) + STEP_SUM_W'(integ);
   assign step_wide = (STEP_SUM_W - 8)'(step_sum >>> 8);
   assign integ_next = (INTEG_W + 1)'(integ) + (INTEG_W + 1)'(z_ki);
 
