@@ -67,9 +67,11 @@ reset-x:
 scan-shift: scan-chains
 	python3 scripts/check_scan_shift.py build/flow/6_final.v --chains build/flow/alewife_rdc_scan.stil
 
-# The placement report's endpoint gate, shown to stop on one free output
+# The placement report's endpoint gate and the routing report's parser,
+# each shown to stop on a bad input
 flow-checks:
 	sta -no_init -exit tests/flow/unconstrained_gate.tcl
+	sta -no_init -exit tests/flow/route_violations.tcl
 
 own-checks: reset-x scan-shift
 	python3 scripts/check_slvt.py build/flow/6_final.odb
