@@ -305,7 +305,11 @@ on the decisions alone. For the reset target at ``A = 64`` that term adds 72
 per lane on average. The hardware groups the sum by the error,
 ``-e(-1) S0 + e0 (S(-1) - S1) + e1 (S0 - S2) + e2 (S1 - S3) + e3 S2``, with
 the differences of ``S`` from the slicer's registers, so that ``z`` takes
-five products of registered values.
+five products of registered values. It keeps ``z`` as two registered parts,
+the three lane products and the two end products, and adds them only at edge
+``c+8`` with the filter's products, because the five-product sum did not fit
+one cycle at SS. The products, the step and the integrator are the same
+numbers as with ``z`` in one register.
 
 *Where the loop settles.* The mean of ``z`` is zero where the equalized pulse
 equals the reference pulse, which is also where the FIR's LMS drives it. An
