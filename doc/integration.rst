@@ -57,14 +57,16 @@ The abstract blocks every layer that holds a shape over the whole outline,
 except around the pins. A signal pin is left free with 0.072 um around it,
 because the router treats the blockage as wide metal, which must keep that
 distance from a minimum-width wire. Each supply strap is left free over its
-own outline only. The read-back of run ``route_14`` finds no metal of the
-block in the free area other than the pins' own.
+own outline only. The read-back of release 1.2's views (run ``route_14``)
+found no metal of the block in the free area other than the pins' own. The
+abstract of run ``route_16`` is the same file, but its GDS has not been read
+back.
 
 Outline and pins
 ----------------
 
 The outline is 205.632 x 128.520 um (1.6:1), a core of 201.312 x 124.200 um
-with a 2.16 um margin on each side (run ``route_14``). Data flows from west to east.
+with a 2.16 um margin on each side (run ``route_16``). Data flows from west to east.
 Signal pins are 0.024 um wide and reach 0.192 um into the block, on the routing
 tracks of their layer. VDD and VSS are pins on the M7 straps (see Power below).
 
@@ -78,7 +80,7 @@ the floorplan alone, so every run of one floorplan gives the same file (the
 databases of commits 40108fa, 499b46b and 3547e38 give identical files), and
 the sign-off run compares the copy with the one just built. After a change to
 the floorplan or to ``flow/pins.tcl`` we copy the new file into ``views/`` and
-commit it. The table below groups the file by interface (run ``route_14``).
+commit it. The table below groups the file by interface (run ``route_16``).
 Positions are the pin centres in um, along the edge from the south-west
 corner of the outline.
 
@@ -128,8 +130,8 @@ handshake (Alewife-RDC specification, section Clocks and resets).
 ======== ====== =========== =========== ================================ ================================
 clock    edge   func        shift       insertion delay at SS            insertion delay at FF
 ======== ====== =========== =========== ================================ ================================
-``clk``  west   1.0 ns      10 ns       292 ps (run ``route_14``)        187 ps (run ``route_14``)
-``hclk`` north  4.0 ns      10 ns       144 ps (run ``route_14``)        87 ps (run ``route_14``)
+``clk``  west   1.0 ns      10 ns       300 ps (run ``route_16``)        192 ps (run ``route_16``)
+``hclk`` north  4.0 ns      10 ns       144 ps (run ``route_16``)        87 ps (run ``route_16``)
 ======== ====== =========== =========== ================================ ================================
 
 The insertion delay is the mean latency from the clock pin to the registers of
@@ -139,9 +141,9 @@ delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on both clock
 pins, and the latency reports in the views give the spread over the registers.
 Note that the clock pins of the table macros are clocked earlier than the
 flops on purpose, from a branch of their own (Alewife-RDC specification,
-sections Clock trees and Timing budget). Release 1.1 had 302 ps at SS and
-194 ps at FF for ``clk``, and release 1.0.2 had 408 and 235 ps, so a top
-balanced to either must be balanced again.
+sections Clock trees and Timing budget). Release 1.2 (run ``route_14``) had
+292 ps at SS and 187 ps at FF for ``clk``, so a top balanced to it must be
+balanced again. ``hclk`` is within 1 ps of release 1.2.
 
 Timing models
 -------------
@@ -160,16 +162,17 @@ carry no on-chip variation and the top must derate the block as it derates its
 own cells (the block is closed with 5%). Setup and hold checks are single
 values that do not depend on the slew at the pin, and clock-to-output arcs are
 tables of the output load only. The clock arcs assume a sharp edge at the
-clock pins. At SS the mean register latency of ``clk`` is 257.3 ps with a sharp
-edge and 290.3 ps behind the SDC's port driver (``BUFx2``), so the top must add
+clock pins. At SS the mean register latency of ``clk`` is 265.4 ps with a sharp
+edge and 298.5 ps behind the SDC's port driver (``BUFx2``), so the top must add
 the delay that its own clock slew causes in the block's first clock buffer (the
-views' latency reports of run ``route_14``).
+views' latency reports of run ``route_16``).
 
 The top must time the block with propagated clocks. With an ideal clock,
 OpenSTA moves the block's clock pin earlier by the ``min_clock_tree_path``
-arc, which is set by the early branch of the table macros (168 ps at SS in run
-``route_14``) and not by the flops, so every port arc would be off by the
-difference to the mean (about 120 ps at SS). ``tests/views/read_back.tcl`` shows the propagated set-up
+arc, which is set by the early branch of the table macros and not by the
+flops. In run ``route_16`` the arc is 160 ps at SS against a mean of 265 ps,
+both with a sharp edge, so every port arc would be off by about 105 ps.
+``tests/views/read_back.tcl`` shows the propagated set-up
 at a one-instance top. It moves every external delay by the mean register
 latency, which stands for a clock tree of the top that reaches the block's
 clock pins that much earlier than its own registers.
@@ -190,16 +193,20 @@ writes it again. The top must deliver both rails at these points.
 The static drop limit of 3% per rail is taken by the block alone, with ideal
 sources at the feed points and each macro at 7.5 mW (its Liberty power plus
 2 mW). The drop in the grid of the top up to the feed points adds to it, so the
-top must budget for both. In run ``route_14`` the block's own drop was 2.27% on VDD (15.9 mV) and 2.26% on VSS, each at a table macro of
-the north row, which leaves the top 0.73% of the 3% before the cells of the block see more
-than the limit, if the top holds the block to the same 3% in all.
+top must budget for both. In run ``route_16`` the block's own drop on VDD was
+2.27% (15.9 mV), which leaves the top 0.73% of the 3% before the cells of the
+block see more than the limit, if the top holds the block to the same 3% in
+all. The VSS drop of run ``route_16`` has not been read. Its sign-off passed
+the drop check on both rails, but the VSS figure here is still release 1.2's
+(run ``route_14``), 2.26%. In that run the worst point of both rails was at a
+table macro of the north row.
 
 The straps take 13.9% of the M6 tracks and 15.8% of the M7 tracks over the
-block (``check_straps.py``, run ``route_14``). The abstract blocks M1 to M7 over
+block (``check_straps.py``, run ``route_16``). The abstract blocks M1 to M7 over
 the whole block, so the top gets no routing track across it.
 
 The block has one supply pair, so all its power is on VDD and returns on VSS:
-135.3 mW at TT in run ``route_14``, from the sign-off bench's ``workload`` run
+136.4 mW at TT in run ``route_16``, from the sign-off bench's ``workload`` run
 (``clk`` at 1 ns, ``hclk`` at 4 ns, activity from a run without cell delays, so
 glitch power is left out). Sign-off gives 120.2 mW of it to the 16 table
 macros (their Liberty power, typical view only, so an estimate) and 2.3 mW to
@@ -221,8 +228,8 @@ mode        ``test_mode`` ``scan_en`` ``rst_n``        ``hresetn``       clocks
 ``test_mode`` forces all clock gates open and bypasses the reset
 synchronizers. There are 16 chains, each from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 14 shift on ``clk`` and chain 15 on ``hclk``, and
-no chain is longer than 600 flops (5,527 flops in all, the longest chain 362, run
-``route_14``). Each scan flop passes its inverted output (QN) to the next, so
+no chain is longer than 600 flops (5,748 flops in all, the longest chain 377, run
+``route_16``). Each scan flop passes its inverted output (QN) to the next, so
 the data inverts at every stage of a chain. The scan ports are timed in the
 functional mode too, with 200 ps on ``clk`` and 800 ps on ``hclk``, because
 they toggle there. In shift mode they have 2 ns.
@@ -234,13 +241,13 @@ clock, length, overall inversion and its cells in shift order, starting from
 the cell next to ``scan_in[i]``. A ``!`` before a cell marks an inversion
 between that cell and the one before it (or ``scan_in[i]``), and a ``!`` after
 the last cell marks one on the way to ``scan_out[i]``. Timing, procedures and
-patterns are left to the test program. The chains of run ``route_14`` are:
+patterns are left to the test program. The chains of run ``route_16`` are:
 
 ========= ================= ================== ========== ====== ============================
 chain     input             output             clock      flops  ``scan_in`` to ``scan_out``
 ========= ================= ================== ========== ====== ============================
-0 to 13   ``scan_in[i]``    ``scan_out[i]``    ``clk``    362    non-inverting
-14        ``scan_in[14]``   ``scan_out[14]``   ``clk``    356    non-inverting
+0 to 13   ``scan_in[i]``    ``scan_out[i]``    ``clk``    377    inverting
+14        ``scan_in[14]``   ``scan_out[14]``   ``clk``    367    inverting
 15        ``scan_in[15]``   ``scan_out[15]``   ``hclk``   103    inverting
 ========= ================= ================== ========== ====== ============================
 
@@ -310,16 +317,15 @@ hand-off shift SDC holds ``test_mode`` at 1 as the tester does.
 Not yet characterised
 ---------------------
 
-- The RTL at the head of the repository, with the loops reworked after
-  release 1.2, has no layout yet (run ``route_15`` stopped in detailed
-  routing). These notes and the views describe release 1.2's build.
-- The timing models in ``views/`` come from the final database of run
-  ``route_14``, and the abstract and pin order came out equal to release
-  1.1's. A top built on release 1.1's abstract keeps its placement, but must
-  read the new models and balance its clock tree again (see Clocks above).
-  Route_14's views were read back at a one-instance top in OpenROAD, OpenSTA
-  and KLayout (``NUM_CORES=2 python3 tests/views/read_back.py``), which
-  printed ``read_back: PASS every view``, shift mode included.
+- Release 1.3's build is run ``route_16``. The timing models in ``views/``
+  come from its final database, and the abstract and pin order came out
+  byte for byte equal to release 1.2's. A top built on release 1.2's abstract
+  keeps its placement, but must read the new models and balance its clock
+  tree again (see Clocks above). Route_16's views have not been read back at
+  a one-instance top. The last read-back was of release 1.2's views (run
+  ``route_14``) in OpenROAD, OpenSTA and KLayout (``NUM_CORES=2 python3
+  tests/views/read_back.py``), which printed ``read_back: PASS every view``,
+  shift mode included.
 - The table macro has a typical Liberty view only. Every model, SS and FF
   included, times the table macros with it. The port arcs begin or end at
   flops, but the clock arcs (``min_clock_tree_path`` is a macro clock pin) and
