@@ -68,10 +68,13 @@ scan-shift: scan-chains
 	python3 scripts/check_scan_shift.py build/flow/6_final.v --chains build/flow/alewife_rdc_scan.stil
 
 # The placement report's endpoint gate and the routing report's parser,
-# each shown to stop on a bad input
+# each shown to stop on a bad input, and the planted faults' patches, which
+# the release run applies to a copy and which stop applying when the RTL
+# moves under them
 flow-checks:
 	sta -no_init -exit tests/flow/unconstrained_gate.tcl
 	sta -no_init -exit tests/flow/route_violations.tcl
+	for patch in tests/faults/*.patch; do git apply --check $$patch || exit 1; done
 
 own-checks: reset-x scan-shift
 	python3 scripts/check_slvt.py build/flow/6_final.odb
