@@ -57,10 +57,8 @@ The abstract blocks every layer that holds a shape over the whole outline,
 except around the pins. A signal pin is left free with 0.072 um around it,
 because the router treats the blockage as wide metal, which must keep that
 distance from a minimum-width wire. Each supply strap is left free over its
-own outline only. The read-back of release 1.2's views (run ``route_14``)
-found no metal of the block in the free area other than the pins' own. The
-abstract of run ``route_16`` is the same file, but its GDS has not been read
-back.
+own outline only. The read-back of run ``route_16`` finds no metal of the
+block in the free area other than the pins' own.
 
 Outline and pins
 ----------------
@@ -321,9 +319,8 @@ Not yet characterised
   come from its final database, and the abstract and pin order came out
   byte for byte equal to release 1.2's. A top built on release 1.2's abstract
   keeps its placement, but must read the new models and balance its clock
-  tree again (see Clocks above). Route_16's views have not been read back at
-  a one-instance top. The last read-back was of release 1.2's views (run
-  ``route_14``) in OpenROAD, OpenSTA and KLayout (``NUM_CORES=2 python3
+  tree again (see Clocks above). Route_16's views were read back at a
+  one-instance top in OpenROAD, OpenSTA and KLayout (``NUM_CORES=2 python3
   tests/views/read_back.py``), which printed ``read_back: PASS every view``,
   shift mode included.
 - The table macro has a typical Liberty view only. Every model, SS and FF

@@ -432,6 +432,11 @@ mutants caught, general draw      28 of 30                  29 of 30
 mutants caught, control logic     19 of 20                  19 of 20
 ================================= ========================= =========================
 
+The detector then went back to two registered parts up to the step, for
+timing (Timing loop in the specification). The step and the integrator are
+the same numbers, and the sign-off of run route_16 at 0873500 gave
+667 of 671 lines, 239 of 241 branches and the same mutant figures.
+
 The two branches left are still the integrator's lower limit and the hold of
 the phase accumulator at 16383 with a skip pending. The survivor of the
 general draw is bit 18 of ``step_wide`` in the lower limit of the loop step:
@@ -445,7 +450,7 @@ Mutants
 
 The sign-off mutant check (``signoff run signoff/alewife_rdc.toml --only
 mutants``) catches 29 of the 30 mutants of its default draw and 19 of the 20 in
-control logic on the RTL of the reworked loops (CI at 5ef741c), against bars of 26 and 14. The
+control logic on the RTL of release 1.3 (the sign-off of run route_16), against bars of 26 and 14. The
 survivors are bit 18 of ``step_wide`` stuck at 1 in the lower limit of the loop
 step and the read enable of the table of lane 2, lag 1, stuck at 1, which only
 adds table reads.

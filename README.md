@@ -11,9 +11,9 @@ the loops and preloads the 16 correction tables. The block is one flat level,
 1.0 GHz core clock.
 
 
-![floorplan of run route_14, cells coloured by unit](runs/route_14_units.png)
+![floorplan of run route_16, cells coloured by unit](runs/route_16_units.png)
 
-Run `route_14`, routed. The 16 table macros sit in two rows of eight, with the
+Run `route_16`, routed. The 16 table macros sit in two rows of eight, with the
 M7 straps (white, vertical) and M6 straps (grey, horizontal). Standard cells
 are coloured by unit: green AFE registers and interpolators, yellow FIR, cyan
 FIR LMS, magenta slicer, red table engines, dark green output adders, purple
@@ -31,65 +31,56 @@ The outline is 205.632 x 128.520 um (1.6:1).
 | 1.0.2 | 590514a | `route_8` | SIGNOFF PASS, 29 passed (record run at 0991f36 from a clean build, `runs/signoff_8.txt`); `--release` at 590514a: SIGNOFF PASS, 31 passed, seven planted faults caught, record equal (`runs/release_1_0_2.txt`) | cells are mirrored by an own pass in a fixed order (`flow/mirror.tcl`), so a clean build repeats (`runs/route_7.rst`) |
 | 1.1 | 9d47ffe | `route_13` | SIGNOFF PASS, 29 passed (record run at 707fb1f from a clean build, `runs/signoff_13.txt`); `--release` at 9d47ffe: SIGNOFF PASS, 31 passed, seven planted faults caught, record equal; `--only drc` with seeds 2 to 5 passed each (`runs/release_1_1.txt`) | timing loop kept in lock (integrator hold at the phase limits, PHASE write clears it, leakage on the FIR taps after the main tap); 1.6:1 outline; clock tree, scan order and hold repair of route_10; endpoint gate, stack script and kit Liberty in the views; ECO slew swap; route_13 repeats route_12 byte for byte in its final DEF and netlist |
 | 1.2 | 8611368 | `route_14` | SIGNOFF PASS, 29 passed (record run at 52e0fa1 from a clean build, `runs/signoff_14.txt`); `--release` at 8611368: SIGNOFF PASS, 31 passed, seven planted faults caught, record equal; `--only drc` with seeds 2 to 5 passed each (`runs/release_1_2.txt`) | the timing detector's bias puts the loop in the middle of the slicer's error-free window, and the gain error weights each sample by its target level; five new bench cases and `slip` back on the bench channel; views of route_14 (LEF and pin order unchanged) |
+| 1.3 | 818ba09 | `route_16` | SIGNOFF PASS, 29 passed (record run at 0873500 from a clean build, `runs/signoff_16.txt`); `--release` at 8b459f7 failed on a stale fault patch (`runs/release_1_3_first.txt`); `--release` at 818ba09: running | loops on a reference pulse: Mueller-Muller detector on the linear error, erasure in the FIR's LMS, leaks on every tap, rounded gain and offset steps; the detector's sum in two parts up to the step and a delay target for ABC's `map`; nine new bench cases; views of route_16 (LEF and pin order unchanged) |
 
-Release 1.2 is the last release, and the figures below are its own. The RTL
-has changed since: the loops now take their errors against a reference pulse
-(the target moved later by 9/32 of its central difference), the timing
-detector is the Mueller-Muller error of that linear error, the FIR leaves out
-lanes whose error shows a wrong decision and leaks every tap towards its reset
-value, and the gain and offset steps round to nearest with 12 bits below the
-codes (`doc/plan.rst`, Slicer, Linear FIR and its LMS, Timing loop, Gain and
-offset loops, Limitations of the loops). On the model, start-ups on the
-non-linear readback at AFE gain 0.85 with +0.9 LSB now lock (512 of 512), and
-every FIR tap can be opened to the LMS while the loops run (90 runs on five
-channels). The new bench cases `startup_nonlinear_a` to `_d`, `fir_open`,
-`fir_open_post121`, `coefficient_write`, `offset_small_step` and
-`lms_error_limits` check this on the RTL, and the bench, coverage (664 of 668
-lines, 239 of 241 branches) and mutants (29 of 30, 19 of 20) pass on it.
+Release 1.3 is the last release, and the figures below are its own. Its
+loops take their errors against a reference pulse (the target moved later by
+9/32 of its central difference), the timing detector is the Mueller-Muller
+error of that linear error, the FIR leaves out lanes whose error shows a wrong
+decision and leaks every tap towards its reset value, and the gain and offset
+steps round to nearest with 12 bits below the codes (`doc/plan.rst`, Slicer,
+Linear FIR and its LMS, Timing loop, Gain and offset loops, Limitations of the
+loops). On the model, start-ups on the non-linear readback at AFE gain 0.85
+with +0.9 LSB now lock (512 of 512), and every FIR tap can be opened to the
+LMS while the loops run (90 runs on five channels). The bench cases
+`startup_nonlinear_a` to `_d`, `fir_open`, `fir_open_post121`,
+`coefficient_write`, `offset_small_step` and `lms_error_limits` check this on
+the RTL, and they are part of the sign-off runs below.
 
-This RTL is not laid out. Its run `route_15` stopped in detailed routing on
-one M2 spacing between a clock delay stage's net and the VDD rail at a row
-end, which the router and the stage's own rerouting did not clear, so `make
-signoff` and `--release` did not run on it, the views in `views/` are
-release 1.2's, and the RTL at the head of the repository is not signed off
-(`runs/route_15.rst`). The RTL at the head synthesizes to 70,350 cells,
-against 66,153 for release 1.2, and its detector sum, the longest path of the
-timing loop, was 54.9 ps short after global routing. A version that kept the
-detector's sum in two parts was 34.5 ps short there, but took 82,995 cells and
-put the floorplan's starting utilization at 55.5%, over the specification's
-50%, so it was taken back out.
+The detector keeps its sum in two registered parts up to the step, and
+synthesis gives ABC's `map` a fixed delay target, so that the shorter detector
+path does not tighten the mapping of the whole block (`runs/route_16.rst`). Run
+`route_16` built commit 3078339 from a fresh clone and an empty build folder
+on 10 threads, and `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` at
+0873500 gave SIGNOFF PASS (`runs/signoff_16.txt`). The first `--release` on that
+build, at 8b459f7, failed on one planted fault whose patch no longer applied
+to the RTL (`runs/release_1_3_first.txt`). With the patch taken again,
+`--release` at 818ba09 had not finished when this was written. `signoff/pending` is empty.
 
-Run `route_14` built release 1.2's RTL from a fresh clone and an empty build folder on
-10 threads, and `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` at f82d22f
-gave SIGNOFF PASS. After the `slip` case went back to the bench channel, the
-same run at 52e0fa1 gave SIGNOFF PASS again with the same figures
-(`runs/signoff_14.txt`, `runs/route_14.rst`). `--release` on that build then
-passed. `signoff/pending` is empty.
-
-The figures below come from `route_14`, signed off at 52e0fa1, with
-route_12's beside them where they changed.
+The figures below come from `route_16`, signed off at 0873500, with
+release 1.2's (`route_14`) beside them where they changed.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | setup +6.0 ps at SS, hold +8.0 ps at FF, both modes (route_12: +4.6 and +8.0) | `route_14` sign-off, 52e0fa1 |
-| `clk` insertion delay | project aim 300 ps at SS | 292.1 ps at SS, 186.8 ps at FF (route_12: 302.4 and 194.0) | `route_14` sign-off |
-| skew between registers | project aim: no worse than release 1.0.2 (73.1 ps) | 53.3 ps (route_12: 45.4) | `route_14` sign-off |
-| hold cells | project aim 600 | 362, of them 337 delay cells (route_12: 422) | `route_14` |
-| throughput | at least 4 samples per cycle | 4.0 | `route_14` sign-off bench `workload` |
-| timing loop latency | at most 14 cycles | 9 | `route_14` sign-off bench `latency` |
-| cells | about 50,000 (locked limit 100,000) | 66,153 after synthesis, 81,198 routed (route_12: 69,531 and 81,563) | `route_14` |
-| cell area | project aim: no rise over release 1.0.2 (10,118 um2) | 9,865 um2 (route_12: 9,885) | `route_14` sign-off |
-| SLVT share | at most 25% of cells | 12.4% (`check_slvt`, 10,033 cells; route_12: 8.6%) | `route_14` |
-| utilization | 50% at the start | 48.8% at the start, 54.9% routed | `route_14` |
-| outline | 1.6:1, long side east-west, die at most 26,430 um2 | 205.632 x 128.520 um die (1.600:1, 26,428 um2), 201.312 x 124.200 um core (`check_floorplan`) | `route_14` |
-| scan chains | at most 600 flops | 16 chains (15 on clk, 1 on hclk), all 5,527 flops, longest 362, 4,955 of the 5,511 links between flops within one leaf clock net; every chain shifts a pattern in the order of the scan description through the final netlist | `route_14` (`make own-checks`, `scripts/report_groups.py`) |
-| strap share on M6 and M7 | at most 20% of tracks | 13.9% and 15.8% | `route_14` |
-| static IR drop | 3% per rail, 2 mW per macro | 2.27% (15.9 mV), each macro at its Liberty power plus 2 mW | `route_14` sign-off |
-| DRC | no error beyond a stock block's | 0 judged markers | `route_14` sign-off |
-| no shape on M8 or M9 | none in the GDS | none (`check_gds_layers`) | `route_14` |
-| coverage | 90% of lines and branches | 645 of 649 lines, 233 of 235 branches | `route_14` sign-off |
-| mutants | 26 of 30 and 14 of 20 | 28 and 19 of the default draw | `route_14` sign-off |
-| power | no limit; project aim: no rise over release 1.0.2 (134.96 mW) | 135.31 mW at TT, bench `workload` (route_12: 135.20), not met | `route_14` sign-off |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | setup +2.6 ps at SS, hold +8.1 ps at FF, both modes (route_14: +6.0 and +8.0) | `route_16` sign-off, 0873500 |
+| `clk` insertion delay | project aim 300 ps at SS | 300.1 ps at SS, 191.6 ps at FF, the aim missed by 0.1 ps (mean over the registers' clock pins in sign-off's timing tables; route_14: 292.1 and 186.8) | `route_16` sign-off |
+| skew between registers | project aim: no worse than release 1.0.2 (73.1 ps) | not read yet from this build's sign-off report (route_14: 53.3) | `route_16` sign-off |
+| hold cells | project aim 600 | 365, of them 335 delay cells (route_14: 362) | `route_16` (`scripts/report_groups.py`) |
+| throughput | at least 4 samples per cycle | 4.0 | `route_16` sign-off bench `workload` |
+| timing loop latency | at most 14 cycles | 9 | `route_16` sign-off bench `latency` |
+| cells | about 50,000 (locked limit 100,000) | 71,600 after synthesis, 84,298 routed (route_14: 66,153 and 81,198) | `route_16` |
+| cell area | project aim: no rise over release 1.0.2 (10,118 um2) | 10,371 um2, not met (route_14: 9,865) | `route_16` sign-off |
+| SLVT share | at most 25% of cells | 17.6% (`check_slvt`, 14,864 cells; route_14: 12.4%) | `route_16` |
+| utilization | 50% at the start | 51.4% at the start, 56.5% routed (cells and macros over the core; route_14: 48.8% at the start) | `route_16` |
+| outline | 1.6:1, long side east-west, die at most 26,430 um2 | 205.632 x 128.520 um die (1.600:1, 26,428 um2), 201.312 x 124.200 um core (`check_floorplan`) | `route_16` |
+| scan chains | at most 600 flops | 16 chains (15 on clk, 1 on hclk), all 5,748 flops, longest 377, 5,152 of the 5,732 links between flops within one leaf clock net; every chain shifts a pattern in the order of the scan description through the final netlist | `route_16` (`make own-checks`, `scripts/report_groups.py`) |
+| strap share on M6 and M7 | at most 20% of tracks | 13.9% and 15.8% | `route_16` |
+| static IR drop | 3% per rail, 2 mW per macro | 2.27% on VDD (15.9 mV), VSS not read yet, each macro at its Liberty power plus 2 mW; the check passed on both rails (route_14: 2.27%) | `route_16` sign-off |
+| DRC | no error beyond a stock block's | 0 judged markers | `route_16` sign-off |
+| no shape on M8 or M9 | none in the GDS | none (`check_gds_layers`) | `route_16` |
+| coverage | 90% of lines and branches | 667 of 671 lines, 239 of 241 branches | `route_16` sign-off |
+| mutants | 26 of 30 and 14 of 20 | 29 and 19 of the default draw | `route_16` sign-off |
+| power | no limit; project aim: no rise over release 1.0.2 (134.96 mW) | 136.43 mW at TT, bench `workload` (route_14: 135.31), not met | `route_16` sign-off |
 
 Known weakness of the drop check: its solver joins a feed point only to a node
 of its own mesh and leaves out the others without a message, so each feed is
@@ -100,15 +91,16 @@ listed with their reasons in `doc/verification.rst` (Changes after the RTL
 freeze): an unreachable phase clamp removed, the integrator hold and FIR
 leakage of release 1.1, the level-weighted gain error of release 1.2, and the
 reference level, the detector on the linear error, the FIR's erasure and
-leaks and the rounded gain and offset steps that followed, which are not
-laid out yet.
+leaks and the rounded gain and offset steps of release 1.3, and the detector
+kept in two parts up to the step.
 
 Known weaknesses:
 
-- Power is 135.31 mW against release 1.0.2's 134.96 (+0.35 mW), against the
-  aim of no rise. The SLVT tree buffers and the buffers that give a leaf group
-  its own driver cost more than the balancing stages and hold cells they
-  replaced (`runs/route_10.rst`). Run `route_11` took the power back with
+- Power is 136.43 mW against release 1.0.2's 134.96 (+1.47 mW), and cell
+  area 10,371 um2 against 10,118, against the aims of no rise. Release 1.3's
+  loops add logic (cells in the table above). Of release 1.2's 0.35 mW, the SLVT tree buffers and the buffers that
+  give a leaf group its own driver cost more than the balancing stages and
+  hold cells they replaced (`runs/route_10.rst`). Run `route_11` took the power back with
   smaller leaf drivers and no dummy loads (134.62 mW) but failed the slew
   limit on one scan input, and that tree is not in the flow.
 - A chain of the tree order can start or end anywhere in the die, and its
@@ -138,9 +130,10 @@ Known weaknesses:
 - CI's time against its 20 minute aim depends on the load beside it: 19.2
   minutes with the Makefile's 8 cores and nothing else running
   (`runs/ci_4.rst`), 21.7 with other work beside it (`runs/ci_3.rst`). A
-  local run of `.ci/run` from a fresh clone at 8611368 with `NUM_CORES=3`,
-  beside the release run of release 1.2, took about 15 minutes and passed.
-  The flow lane sets the time, and it places without timing.
+  local run of `.ci/run` from a fresh clone at e425296 with `NUM_CORES=10`
+  and an empty `HOME`, beside the release run of release 1.3, took about 27
+  minutes and passed. The flow lane sets the time, and it places without
+  timing.
 - The drop check loads each macro with its Liberty power plus 2 mW (7.5 mW),
   where the specification names 2 mW, and its solver leaves out a feed point
   that lands between its mesh nodes without a message.
@@ -185,10 +178,25 @@ Known weaknesses:
   utilization is the project's own figure, not the specification's.
 - Mutant survivors that no port can show are argued in `doc/testplan.rst`
   (Mutant survivors). One of the default draw, bit 18 of `step_wide` in the
-  step's lower limit, is no longer shown harmless: the 21-bit `z` of release
+  step's lower limit, is no longer shown harmless: the detector of release
   1.3 could reach the step that shows it in principle, although no input
-  tried on the model came within a tenth of it and no case does. This holds
-  for the RTL at the head, which is not laid out.
+  tried on the model came within a tenth of it and no case does.
+- Sign-off's comparison of the RTL with the netlist is not a full proof: 38
+  of 20,660 compare points, bits of the FIR's `y_lin`, rest on 20,000 random
+  cycles (`runs/signoff_16.txt`).
+- Synthesis gives ABC's `map` a fixed delay target of 1,650 of its own units
+  (`flow/config.mk`). It was chosen on the RTL of release 1.3 and must be set
+  again when a change moves the worst path far from it: a path that cannot
+  meet it is mapped for speed alone, and a target far above the worst path
+  gives away the margin that the repair stages rely on.
+- Detailed routing covers a marker against a supply rail with an obstruction
+  and routes its nets again, for the M2 spacing at a row's end that stopped
+  run `route_15`. Run `route_16` routed clean without it, so the step has not
+  run on a real marker, and the cause of that spacing was not traced beyond
+  the row's end.
+- In route_15's build of the single-sum detector, setup repair after the tree
+  hung a chain of 46 rebuffers on one scan link, which then failed by itself.
+  Route_16 has no such chain, and the cause was not traced.
 
 `signoff` can't judge three things, so the project's own scripts in `scripts/`
 check them: the four-state reset run, the scan shift through every chain, and
