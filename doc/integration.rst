@@ -191,13 +191,10 @@ writes it again. The top must deliver both rails at these points.
 The static drop limit of 3% per rail is taken by the block alone, with ideal
 sources at the feed points and each macro at 7.5 mW (its Liberty power plus
 2 mW). The drop in the grid of the top up to the feed points adds to it, so the
-top must budget for both. In run ``route_16`` the block's own drop on VDD was
-2.27% (15.9 mV), which leaves the top 0.73% of the 3% before the cells of the
-block see more than the limit, if the top holds the block to the same 3% in
-all. The VSS drop of run ``route_16`` has not been read. Its sign-off passed
-the drop check on both rails, but the VSS figure here is still release 1.2's
-(run ``route_14``), 2.26%. In that run the worst point of both rails was at a
-table macro of the north row.
+top must budget for both. In run ``route_16`` the block's own drop was 2.27%
+on VDD (15.9 mV) and 2.26% on VSS (15.8 mV), each at a table macro of the
+north row, which leaves the top 0.73% of the 3% before the cells of the block
+see more than the limit, if the top holds the block to the same 3% in all.
 
 The straps take 13.9% of the M6 tracks and 15.8% of the M7 tracks over the
 block (``check_straps.py``, run ``route_16``). The abstract blocks M1 to M7 over

@@ -116,6 +116,7 @@ setup at SS                         +6.0 ps            +2.6 ps
 hold at FF                          +8.0 ps            +8.1 ps
 hold cells                          362                365
 ``clk`` insertion at SS             292.1 ps           300.1 ps
+skew between registers              53.3 ps            35.5 ps
 static IR drop, VDD                 2.27%              2.27%
 power at TT, ``workload``           135.31 mW          136.43 mW
 scan flops, longest chain           5,527, 362         5,748, 377
@@ -129,8 +130,9 @@ the planted fault ``reset_x_offset`` no longer applied to the gain loop, whose
 offset accumulator now keeps 12 bits below the code, so one hunk failed and the
 fault was not planted (``runs/release_1_3_first.txt``). The other six faults
 were caught, and the record came out equal. The patch was taken again against
-the current RTL (818ba09), and ``--release`` ran again on the same build.
-It had not finished when this record was written.
+the current RTL (818ba09), and ``--release`` ran again on the same build:
+SIGNOFF PASS, 31 passed, seven planted faults caught, record equal
+(``runs/release_1_3.txt``).
 
 Views
 -----

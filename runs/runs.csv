@@ -24,6 +24,6 @@ route_10,route_10.rst,6,routed (sign-off at 2bbdd9f),81659,9900,55.1,8.9,8.6,0,6
 route_11,route_11.rst,6,routed (sign-off FAIL: electrical),81188,9829,,8.8,8.7,0,7.1,0,,tree without dummy loads and with BUFx4 leaf drivers (41b2351); 343 hold cells; clk 297.2 ps and skew 54.8 ps at SS; 134.62 mW; one scan input 349 ps of slew against 320 at SS; flow and views taken back to route_10
 route_12,route_12.rst,6,routed (sign-off at d8cf2a3),81563,9885,55.0,8.6,4.6,0,8.0,0,0,loop mends (integrator hold at the phase limits and PHASE clear; leakage on the taps after the main tap); 1.6:1 outline 205.632 x 128.520 um; kit Liberty in the views; ECO slew swap (1 driver); 422 hold cells; clk 302.4 ps and skew 45.4 ps at SS; 135.20 mW; SIGNOFF PASS (29) with its own models; IR 2.27%
 route_13,route_13.rst,6,routed (clean build; sign-off at 707fb1f),81563,9885,55.0,8.6,4.6,0,8.0,0,0,fresh clone and empty build folder of route_12 at 12 threads; placement database byte-equal; final DEF and netlist equal route_12; views equal the committed ones; SIGNOFF PASS (29) with rebuilt equal; runs/signoff.csv unchanged
-route_14,route_14.rst,6,routed (clean build; sign-off at f82d22f and 52e0fa1),81198,9865,54.9,12.4,6.0,0,8.0,0,0,timing detector bias S (3 y_lin >>> 4) and gain error e_lin S (330d71d); fresh clone and empty build folder at 10 threads; ECO 39 setup swaps from -16.7 ps; 362 hold cells; clk 292.1 ps and skew 53.3 ps at SS; 135.31 mW; IR 2.27%; SIGNOFF PASS (29)
+route_14,route_14.rst,6,routed (clean build; sign-off at f82d22f and 52e0fa1),81198,9865,54.9,12.4,6.0,0,8.0,0,0,timing detector bias S (3 y_lin >>> 4) and gain error e_lin S (330d71d); fresh clone and empty build folder at 10 threads; ECO 39 setup swaps from -16.7 ps; 362 hold cells; clk 292.1 ps and skew 53.3 ps at SS; 135.31 mW; IR 2.27%; SIGNOFF PASS (29); --release at 818ba09 SIGNOFF PASS (31)
 route_15,route_15.rst,6,placed (detailed routing stopped; 6e9ab0b with d45996a),98692,11255,60.0,18.0,-8.1,-54.6,7.3,,1 router violation,reworked loops (reference level; detector on the linear error; erasure; leaks; 12 bits below the codes; z in two parts); 82995 cells after synthesis; -34.5 ps after global route; one M2 spacing of clock_delay_net28938 to VDD at a row end left by every routing
-route_16,route_16.rst,6,routed (clean build; sign-off at 0873500),84298,10371,56.5,17.6,2.6,0,8.1,0,0,reworked loops of release 1.3 with z in two parts and map -D 1650 (3078339); fresh clone and empty build folder at 10 threads; 71600 cells after synthesis; -2.5 ps placed; +0.45 ps after the tree; -16.1 ps at global route; 0 router violations; no ECO change; 365 hold cells; clk 300.1 ps at SS; 136.43 mW; IR 2.27% on VDD; SIGNOFF PASS (29)
+route_16,route_16.rst,6,routed (clean build; sign-off at 0873500),84298,10371,56.5,17.6,2.6,0,8.1,0,0,reworked loops of release 1.3 with z in two parts and map -D 1650 (3078339); fresh clone and empty build folder at 10 threads; 71600 cells after synthesis; -2.5 ps placed; +0.45 ps after the tree; -16.1 ps at global route; 0 router violations; no ECO change; 365 hold cells; clk 300.1 ps and skew 35.5 ps at SS; 136.43 mW; IR 2.27%; SIGNOFF PASS (29); --release at 818ba09 SIGNOFF PASS (31)

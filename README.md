@@ -31,7 +31,7 @@ The outline is 205.632 x 128.520 um (1.6:1).
 | 1.0.2 | 590514a | `route_8` | SIGNOFF PASS, 29 passed (record run at 0991f36 from a clean build, `runs/signoff_8.txt`); `--release` at 590514a: SIGNOFF PASS, 31 passed, seven planted faults caught, record equal (`runs/release_1_0_2.txt`) | cells are mirrored by an own pass in a fixed order (`flow/mirror.tcl`), so a clean build repeats (`runs/route_7.rst`) |
 | 1.1 | 9d47ffe | `route_13` | SIGNOFF PASS, 29 passed (record run at 707fb1f from a clean build, `runs/signoff_13.txt`); `--release` at 9d47ffe: SIGNOFF PASS, 31 passed, seven planted faults caught, record equal; `--only drc` with seeds 2 to 5 passed each (`runs/release_1_1.txt`) | timing loop kept in lock (integrator hold at the phase limits, PHASE write clears it, leakage on the FIR taps after the main tap); 1.6:1 outline; clock tree, scan order and hold repair of route_10; endpoint gate, stack script and kit Liberty in the views; ECO slew swap; route_13 repeats route_12 byte for byte in its final DEF and netlist |
 | 1.2 | 8611368 | `route_14` | SIGNOFF PASS, 29 passed (record run at 52e0fa1 from a clean build, `runs/signoff_14.txt`); `--release` at 8611368: SIGNOFF PASS, 31 passed, seven planted faults caught, record equal; `--only drc` with seeds 2 to 5 passed each (`runs/release_1_2.txt`) | the timing detector's bias puts the loop in the middle of the slicer's error-free window, and the gain error weights each sample by its target level; five new bench cases and `slip` back on the bench channel; views of route_14 (LEF and pin order unchanged) |
-| 1.3 | 818ba09 | `route_16` | SIGNOFF PASS, 29 passed (record run at 0873500 from a clean build, `runs/signoff_16.txt`); `--release` at 8b459f7 failed on a stale fault patch (`runs/release_1_3_first.txt`); `--release` at 818ba09: running | loops on a reference pulse: Mueller-Muller detector on the linear error, erasure in the FIR's LMS, leaks on every tap, rounded gain and offset steps; the detector's sum in two parts up to the step and a delay target for ABC's `map`; nine new bench cases; views of route_16 (LEF and pin order unchanged) |
+| 1.3 | 818ba09 | `route_16` | SIGNOFF PASS, 29 passed (record run at 0873500 from a clean build, `runs/signoff_16.txt`); `--release` at 8b459f7 failed on a stale fault patch (`runs/release_1_3_first.txt`); `--release` at 818ba09: SIGNOFF PASS, 31 passed, seven planted faults caught, record equal (`runs/release_1_3.txt`) | loops on a reference pulse: Mueller-Muller detector on the linear error, erasure in the FIR's LMS, leaks on every tap, rounded gain and offset steps; the detector's sum in two parts up to the step and a delay target for ABC's `map`; nine new bench cases; views of route_16 (LEF and pin order unchanged) |
 
 Release 1.3 is the last release, and the figures below are its own. Its
 loops take their errors against a reference pulse (the target moved later by
@@ -55,7 +55,7 @@ on 10 threads, and `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` at
 0873500 gave SIGNOFF PASS (`runs/signoff_16.txt`). The first `--release` on that
 build, at 8b459f7, failed on one planted fault whose patch no longer applied
 to the RTL (`runs/release_1_3_first.txt`). With the patch taken again,
-`--release` at 818ba09 had not finished when this was written. `signoff/pending` is empty.
+`--release` at 818ba09 then passed: SIGNOFF PASS, 31 passed, seven planted faults caught, record equal (`runs/release_1_3.txt`). `signoff/pending` is empty.
 
 The figures below come from `route_16`, signed off at 0873500, with
 release 1.2's (`route_14`) beside them where they changed.
@@ -63,8 +63,8 @@ release 1.2's (`route_14`) beside them where they changed.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | setup +2.6 ps at SS, hold +8.1 ps at FF, both modes (route_14: +6.0 and +8.0) | `route_16` sign-off, 0873500 |
-| `clk` insertion delay | project aim 300 ps at SS | 300.1 ps at SS, 191.6 ps at FF, the aim missed by 0.1 ps (mean over the registers' clock pins in sign-off's timing tables; route_14: 292.1 and 186.8) | `route_16` sign-off |
-| skew between registers | project aim: no worse than release 1.0.2 (73.1 ps) | not read yet from this build's sign-off report (route_14: 53.3) | `route_16` sign-off |
+| `clk` insertion delay | project aim 300 ps at SS | 300.1 ps at SS, 191.6 ps at FF, the aim missed by 0.1 ps (route_14: 292.1 and 186.8) | `route_16` sign-off |
+| skew between registers | project aim: no worse than release 1.0.2 (73.1 ps) | 35.5 ps (route_14: 53.3) | `route_16` sign-off |
 | hold cells | project aim 600 | 365, of them 335 delay cells (route_14: 362) | `route_16` (`scripts/report_groups.py`) |
 | throughput | at least 4 samples per cycle | 4.0 | `route_16` sign-off bench `workload` |
 | timing loop latency | at most 14 cycles | 9 | `route_16` sign-off bench `latency` |
@@ -75,7 +75,7 @@ release 1.2's (`route_14`) beside them where they changed.
 | outline | 1.6:1, long side east-west, die at most 26,430 um2 | 205.632 x 128.520 um die (1.600:1, 26,428 um2), 201.312 x 124.200 um core (`check_floorplan`) | `route_16` |
 | scan chains | at most 600 flops | 16 chains (15 on clk, 1 on hclk), all 5,748 flops, longest 377, 5,152 of the 5,732 links between flops within one leaf clock net; every chain shifts a pattern in the order of the scan description through the final netlist | `route_16` (`make own-checks`, `scripts/report_groups.py`) |
 | strap share on M6 and M7 | at most 20% of tracks | 13.9% and 15.8% | `route_16` |
-| static IR drop | 3% per rail, 2 mW per macro | 2.27% on VDD (15.9 mV), VSS not read yet, each macro at its Liberty power plus 2 mW; the check passed on both rails (route_14: 2.27%) | `route_16` sign-off |
+| static IR drop | 3% per rail, 2 mW per macro | 2.27% (15.9 mV) on VDD and 2.26% on VSS, each macro at its Liberty power plus 2 mW (route_14: 2.27%) | `route_16` sign-off |
 | DRC | no error beyond a stock block's | 0 judged markers | `route_16` sign-off |
 | no shape on M8 or M9 | none in the GDS | none (`check_gds_layers`) | `route_16` |
 | coverage | 90% of lines and branches | 667 of 671 lines, 239 of 241 branches | `route_16` sign-off |
