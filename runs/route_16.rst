@@ -147,4 +147,6 @@ physical netlist and the GDS, and printed ``read_back: PASS every view``.
 Not run
 -------
 
-``--only drc`` with other seeds did not run on this build.
+``--only drc`` with other seeds has no result on this build. Seeds 2 and 3
+were started beside the second release run, with two jobs each, and were
+stopped unfinished after 36 minutes.
